@@ -1,0 +1,29 @@
+// ---------------------------------------------------------------------------
+// swa_reset_sync.sv  Reset synchroniser, asynchronous assert
+// ---------------------------------------------------------------------------
+
+module swa_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic sync_rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // The tester drives the reset directly in test mode, so that scan
+  // patterns can control it.
+  assign sync_rst_n = test_mode ? rst_n : stage2;
+
+endmodule
