@@ -1,0 +1,830 @@
+==========================================
+Sparse Activation Window Assembler (SWA)
+==========================================
+
+Specification
+
+
+1 Design
+========
+
+The sparse activation window assembler feeds one matrix cluster of the
+vision inference accelerator. It takes activations from the fetch unit on a
+576-bit stream at its north edge, stores them as tiles, and rebuilds 3x3
+windows at stride 1 or 2. The nonzero values of each window leave at the
+south edge, with their channel and tap, on a credit stream to the abutting
+multiply-array slice. The window store follows the line-buffered sliding
+window of the convolution engine described in "Vega: A 10-Core SoC for IoT
+End-Nodes with DNN Acceleration and Cognitive Wake-Up From MRAM-Based
+State-Retentive Sleep Mode" (section "Parallel Compute Cluster"), extended
+with nonzero bitmaps and double-buffered tiles.
+
+The block is built in ASAP7 at 1.0 GHz from one hardened partition, placed
+eight times, and a top level. Each partition owns one group of eight
+channels. The levels below are also the names of the sign-off
+configurations.
+
+============  ==========  =====================  =================  ==============================
+Level         Module      Instances              Cells (estimate)   Macros
+============  ==========  =====================  =================  ==============================
+top           swa_top     1                      16,000 of its own  none
+partition     swa_part    u_part0 to u_part7     26,000 each        5 fakeram7_128x64,
+                          (west to east)                            2 fakeram_256x64
+============  ==========  =====================  =================  ==============================
+
+The parameters are held in the package swa_pkg and are never overridden by
+an instance. They are listed below.
+
+=================  =====  ===============================================
+Parameter          Value  Meaning
+=================  =====  ===============================================
+TILE_ROWS          8      rows per tile, the sizing parameter
+TILE_COLS          32     columns per tile
+MAX_WIDTH_TILES    8      widest image in tiles (256 positions)
+CREDIT_DEPTH       24     credits per lane after rst_n
+LANES              8      partitions, one per channel group
+LANE_BITS          72     bits per lane and input beat
+ENTRY_BITS         15     bits per output entry
+BEAT_ENTRIES       16     entries per output beat
+TAG_BITS           14     bits of the position tag
+=================  =====  ===============================================
+
+TILE_ROWS moves the size of the partition more than any other choice. Eight
+rows are planned, and any value from 6 to 8 is accepted, because the
+throughput per window does not depend on it.
+
+**Provisional:** the value of TILE_ROWS chosen after the first synthesis,
+and the logic cell counts of both levels from that synthesis, are entered
+in this paragraph when the synthesis has run.
+
+
+2 Data Format
+=============
+
+2.1 Input beat
+--------------
+
+One beat carries one image position for all 64 channels. Lane g
+(in_data[72g+71:72g]) belongs to u_part{g} and is laid out as follows.
+
+========  ===========================================================
+Bits      Content
+========  ===========================================================
+7:0       nonzero bitmap, bit k set when channel k is nonzero
+71:8      nonzero values, packed from the low byte in channel order
+========  ===========================================================
+
+The value of the j-th nonzero channel sits in bits 8j+15 to 8j+8. Unused
+bytes are zero. Values are INT8.
+
+2.2 Position order
+------------------
+
+The image is W = 32 x width_tiles positions wide and H = TILE_ROWS x
+height_tiles high, with rows and columns counted from 0. Positions arrive
+tile row by tile row. Within a tile row the tiles arrive from left to right,
+within a tile column by column, and each column from top to bottom. The
+stream carries no coordinates. The top counts positions and sends each beat
+to the partitions with a tag (section 5.3). Images follow one another
+without a gap.
+
+2.3 Windows
+-----------
+
+A window is named by its anchor (r, c), which is its bottom-right position.
+It covers rows r-2 to r and columns c-2 to c, so it is centred on
+(r-1, c-1). At stride 1 the anchors are every (r, c) with 1 <= r <= H and
+1 <= c <= W, one window centred on each position. At stride 2 they are the
+anchors with both r and c odd. Positions outside the image read as zero.
+This includes row -1, column -1, row H and column W, so no padding is
+stored.
+
+An image gives W x H windows at stride 1 and ceil(W/2) x ceil(H/2) at
+stride 2.
+
+2.4 Taps
+--------
+
+The tap of a position in a window is 3 x (row - (r-2)) + (col - (c-2)).
+The grid below shows the taps, with the anchor at tap 8.
+
+==========  ==========  ==========  ==========
+Row         Column c-2  Column c-1  Column c
+==========  ==========  ==========  ==========
+r-2         0           1           2
+r-1         3           4           5
+r           6           7           8
+==========  ==========  ==========  ==========
+
+2.5 Issue order
+---------------
+
+Windows issue as their anchor columns arrive. In tile row t and tile k, the
+windows of anchor column c issue once column c has been loaded, for c from
+32k to 32k+31. Within a column, the anchors issue from top to bottom, with
+r from t x TILE_ROWS to t x TILE_ROWS + TILE_ROWS - 1, and only those that
+are anchors. Column 0 and row 0 hold no anchor.
+
+The anchors in column W issue from a zero column after the last tile of
+each tile row, from top to bottom. The anchors in row H issue from a final
+pass over the halo banks after the last tile row, for c from 1 to W,
+(H, W) included. At stride 2 the zero column issues nothing, because W is
+even, and the final pass issues only when H is odd, which needs an odd
+TILE_ROWS.
+
+2.6 Output beats
+----------------
+
+The entries of a window are its nonzeros over the nine positions and eight
+channels, in tap order and, within a tap, in channel order. A window of n
+entries gives max(1, ceil(n/16)) beats, so an empty window still gives one
+beat. Beat j carries entries 16j to 16j+15 and reports min(16, n-16j) in
+out_count. Entry k of a beat sits in out_entry[15k+14:15k] as follows.
+
+========  =======  ==============================================
+Bits      Field    Meaning
+========  =======  ==============================================
+14:11     tap      0 to 8, as in section 2.4
+10:8      channel  channel within the lane's group
+7:0       value    the nonzero INT8 value
+========  =======  ==============================================
+
+Entries at or above out_count are zero. out_last is set on the last beat of
+a window only. A window of 20 entries, for example, gives a beat of 16
+entries and then a beat of 4 with out_last set. A dense window has 72
+entries and gives five beats.
+
+Each lane sends its windows in issue order, and the beats of a window back
+to back. The lanes run apart from one another, because their nonzero counts
+differ.
+
+
+3 Throughput
+============
+
+A window with 16 or fewer entries takes one cycle, and a window of b beats
+takes b cycles. The next window issues in the cycle after the last beat of
+the previous one. At stride 1, a tile outside tile row 0 and tile column 0
+holds 32 x TILE_ROWS anchors. At TILE_ROWS = 8 this is 256 windows, which
+take 1,280 cycles when dense and 256 cycles when every window has at most
+16 entries. Input arrives at one beat a cycle, so the sparse rate matches
+the input rate exactly. These rates hold with credits returned within the
+turnaround of section 4.7. The final pass also issues one sparse window a
+cycle (section 4.5).
+
+
+4 Partition
+===========
+
+4.1 Units
+---------
+
+Each unit of the partition is one module in one file. The units and their
+instances are listed below.
+
+==================  ================  ==========================================
+Instance            Module            Function
+==================  ================  ==========================================
+u_loader            swa_loader        input FIFO, bitmap assembly, value writes
+u_arbiter           swa_bank_arbiter  one access per macro and cycle
+u_window            swa_window        column registers, halo, padding, issue
+u_compactor         swa_compactor     72-to-16 compaction and beat generation
+u_credit            swa_credit        credit counter at the issue point
+u_mbist             swa_mbist         March C- on the seven macros
+u_bank0 to u_bank3  swa_sram_128x64   value banks
+u_bitmap            swa_sram_128x64   column and halo bitmaps
+u_halo0, u_halo1    swa_sram_256x64   halo rows
+==================  ================  ==========================================
+
+Each SRAM wrapper holds its macro as u_macro, so the full names are, for
+example, u_bank0/u_macro. Clock gates and synchronizers are used through
+swa_clock_gate and swa_sync.
+
+4.2 Memory map
+--------------
+
+A partition holds two tile buffers (buf 0 and 1). Each macro word holds the
+64 value bits of one position, or a set of bitmaps. The seven macros are
+mapped as follows.
+
+==========  ===============  =======  ========================================
+Instance    Macro            Address  Contents
+==========  ===============  =======  ========================================
+u_bank{b}   fakeram7_128x64  0-127    values of row r with r mod 4 = b, at
+                                      {buf, r div 4, col[4:0]}
+u_bitmap    fakeram7_128x64  0-63     column bitmap at {buf, col[4:0]}, row r
+                                      in bits 8r+7 to 8r
+u_bitmap    fakeram7_128x64  64-127   halo bitmaps, image column m in word
+                                      64 + m div 4
+u_halo0     fakeram_256x64   0-255    values of row TILE_ROWS-2 of the tile
+                                      row above, at image column m
+u_halo1     fakeram_256x64   0-255    values of row TILE_ROWS-1 of the tile
+                                      row above, at image column m
+==========  ===============  =======  ========================================
+
+In a halo bitmap word, image column m takes bits 16(m mod 4)+15 to
+16(m mod 4). The low byte is halo row 0 (row TILE_ROWS-2 of the tile row
+above) and the high byte is halo row 1. The macros have no write mask, so
+the window engine gathers four columns and writes the whole word.
+
+4.3 Loader
+----------
+
+The loader takes each accepted beat from its FIFO, writes the 64 value bits
+to value bank (row mod 4) and collects the bitmap byte. After the last row
+of a column it writes the column bitmap word. It writes only into a tile
+buffer that the window engine has released.
+
+in_space is high while at least four FIFO entries will be free after the
+current edge. After in_space falls, the top's register of it, and then
+in_ready, fall at the two following edges, so up to three more beats can
+still arrive.
+
+4.4 Bank arbiter
+----------------
+
+Each macro takes one access a cycle. The arbiter decides from registered
+requests and gives the loader priority, so a loader write is never delayed.
+A window engine read that loses is requested again in the next cycle. At
+stride 1 and one window a cycle, a column takes TILE_ROWS cycles. In those
+cycles each value bank sees two reads and two loader writes, each halo bank
+one read and one write, and u_bitmap about 2.5 accesses, so every macro has
+spare cycles.
+
+4.5 Window engine
+-----------------
+
+The window engine holds four column registers of TILE_ROWS + 2 rows by 72
+bits. Three columns feed the windows being issued, and the fourth takes the
+prefetch of the next column. Read data is captured on its own read-valid
+enables, so a hold on the issue side never drops it.
+
+Loading a column reads two words from each value bank, one word from each
+halo bank, and the column bitmap word. The halo bitmap word is read once
+every four columns. After the halo read, rows TILE_ROWS-2 and TILE_ROWS-1
+of the column are written to the same halo address, for the tile row below.
+The registers keep the previous tile's last two columns and their halo
+rows, so no word is read twice. In tile row 0 the halo rows are forced to
+zero. At tile column 0 the two older columns are cleared. A tile buffer is
+released to the loader once the read data of its last column has been
+captured.
+
+The zero column after the last tile of a tile row is a column of zeros
+shifted into the registers without any read. The final pass reads the halo
+banks column by column through a halo column FIFO of four entries. A read
+is issued only against a reserved free entry, so a hold never leaves read
+data without a place. The FIFO covers the registered request, the macro
+read and the capture, so the final pass issues one sparse window a cycle.
+The loader may fill a free tile buffer with the next image while the final
+pass runs, because it never writes the halo banks.
+
+A window is held before issue while its columns are incomplete, while the
+compactor is still taking the previous window's beats, or while fewer
+credits are left than its beat count. The beat count comes from the column
+bitmaps before issue. The hold acts only on the issue side, which is the
+three issuing columns, the issue pointer and the compactor input. It
+reaches each of these registers in the cycle it is decided, through the
+enables of their clock gates. A bank conflict therefore delays a window
+before issue and never changes its latency.
+
+4.6 Compactor and latency
+-------------------------
+
+The compactor is a fixed pipeline with no stall after issue, so the latency
+is the same for every window. The issue edge is the edge that loads the
+first beat of a window into the compactor input register. A window of b
+beats holds the compactor input for b cycles, and each beat carries its
+index through the stages listed below.
+
+=======================  ===============================================
+Edge after issue         Stage
+=======================  ===============================================
+1                        tap counts and per-tap channel lists
+2                        prefix offsets
+3 to 5                   merge of the nine packed lists into 72 entries
+6                        beat select, 16 entries
+7                        partition output register at the south pins
+8                        top retiming register at the out_* ports
+=======================  ===============================================
+
+The first beat of a window is therefore on the out_* ports 8 cycles after
+issue, against a limit of 11. The three spare cycles are kept as the stage
+budget for timing closure. The partition may use up to 9 stages and the top
+one, which gives 10 at most, and any change keeps the latency equal for
+every window.
+
+4.7 Credit loop
+---------------
+
+The credit counter sits at the issue point and starts at CREDIT_DEPTH after
+rst_n. out_credit is registered once at the top and once in the partition
+(credit_q). A window issues only when count + credit_q is at least its beat
+count, and it takes all its credits at issue, so the count is updated as
+count + credit_q - beats. The count never exceeds CREDIT_DEPTH, which an
+assertion in swa_credit checks.
+
+The array returns each credit R + 1 cycles after the beat reaches its
+ports, where R is its turnaround. A beat that enters the compactor at edge
+t goes through the loop below.
+
+==========  ===============================================
+Edge        Event
+==========  ===============================================
+t           beat enters the compactor input
+t+8         beat on the out_* ports
+t+9+R       array drives out_credit high
+t+10+R      top credit register samples it
+t+11+R      partition credit_q is set
+t+12+R      the credit counts for an issue decision
+==========  ===============================================
+
+The loop is therefore 12 cycles at R = 0. With the compactor busy every
+cycle, the beats of the last 11 + R cycles still hold their credits at any
+issue edge, and the issuing window needs b more. Full rate thus needs
+
+    CREDIT_DEPTH >= 11 + R + b.
+
+For dense windows (b = 5) at R = 0 this is 16, the loop plus four.
+CREDIT_DEPTH = 24 keeps dense windows at full rate for R up to 8, and
+single-beat windows for R up to 12. The array must hold CREDIT_DEPTH beats
+per lane, because the block can send that many before any credit returns.
+
+
+5 Top Level
+===========
+
+5.1 Units
+---------
+
+The top contains the units below, besides the eight partitions.
+
+==============  ===============  ================================================
+Instance        Module           Function
+==============  ===============  ================================================
+u_regs          swa_regs         AHB-Lite registers, hclk domain
+u_config_sync   swa_config_sync  configuration crossing from hclk to clk
+u_status_sync   swa_status_sync  status crossing from clk to hclk
+u_fanout        swa_fanout       north input registers per lane, in_ready
+u_sequencer     swa_sequencer    position and tag of each accepted beat
+u_retime        swa_retime       south output and credit registers per lane
+u_stagger       swa_stagger      shift clock groups
+u_bist_ctrl     swa_bist_ctrl    start and status of the eight BIST engines
+u_hclk_mux      swa_clock_mux    hclk or group 0 clock for the register file
+u_core_reset    swa_reset_sync   rst_n synchronizer
+==============  ===============  ================================================
+
+5.2 Input fan-out and ready
+---------------------------
+
+A beat is accepted at a rising edge of clk when in_valid and in_ready are
+both high. in_data is registered above each partition without an enable,
+and the partition's in_valid is the registered accept, so a beat accepted
+at edge j reaches the loader FIFO at edge j+1. in_ready is a register, set
+when the core is configured, running, not in BIST, and all eight in_space
+registers of the cycle before are high.
+
+The run flag follows the core's copy of CTRL.enable, except that a disable
+takes effect at an image boundary. After a disable has been loaded in the
+middle of an image, in_ready keeps following in_space until the last beat
+of that image has been accepted, and is low from the next edge on.
+
+in_valid enters at the middle of the north edge and must reach the accept
+registers above every partition, up to about 390 um away, within the 0.5 ns left
+after its input delay. The eight in_space registers are joined in the same
+way into in_ready.
+
+5.3 Sequencer and tag
+---------------------
+
+The sequencer counts accepted beats and sends with each beat a 14-bit tag,
+which is registered above each partition together with the data. The tag
+fields are given below.
+
+=========  ==========  =====================================================
+Bits       Field       Meaning
+=========  ==========  =====================================================
+2:0        row         row within the tile, 0 to TILE_ROWS-1
+7:3        col         column within the tile, 0 to 31
+10:8       tile        tile column, 0 to 7
+11         first_row   the beat is in tile row 0
+12         last_row    the beat is in tile row height_tiles-1
+13         last_tile   the beat is in tile width_tiles-1
+=========  ==========  =====================================================
+
+The image column {tile, col} is also the halo address. After the last beat
+of an image the sequencer starts the next image at position (0, 0).
+
+5.4 Output retiming
+-------------------
+
+u_retime holds one register stage for all out_* outputs of each lane,
+placed in the south strip under its partition, and one register for each
+out_credit input. Neither has an enable.
+
+5.5 Registers and crossings
+---------------------------
+
+The register file runs on hclk. A free-running toggle handshake in
+u_config_sync carries the word {valid, epoch, enable, stride, width_tiles,
+height_tiles, bist_toggle} to the clk domain. valid is set by any accepted
+control write (CTRL, GEOMETRY or BIST_CTRL) and cleared by hresetn. The clk
+side loads enable from every transfer that has valid set. It loads stride
+and geometry only while it is disabled and idle, so a configuration can
+never change in the middle of an image. It starts BIST when bist_toggle
+differs from its copy and it is disabled and idle. A start that finds the
+core enabled or busy is dropped, and its toggle is copied. The first load
+after rst_n only copies bist_toggle, sets the configured flag, and starts
+nothing.
+
+u_status_sync carries the status word back to hclk the same way. It holds
+the echo of the epoch of the last transfer received, busy, configured, the
+core's enable, the BIST running, done and fail bits and fail maps, and the
+two counters. The status word that first echoes a new epoch already shows
+the result of that transfer, such as a BIST run in progress.
+
+The epoch toggles at each control write accepted while STATUS.pending reads
+0, so at most one epoch is outstanding. STATUS.pending reads 1 until the
+hclk side holds a status word that the core produced after each of these
+events: the last control write that toggled the epoch, the end of hresetn,
+and the end of core reset as seen in the hclk domain. STATUS.core_reset is
+rst_n through a two-flop synchronizer on hclk.
+
+Control writes are accepted only when the state allows them, as the
+interface document gives. When a BIST start is accepted, the hclk side
+shows BIST_STATUS running for every partition and done and fail clear
+until STATUS.pending falls, so a read after the start never returns the
+previous run's result.
+
+
+6 Resets
+========
+
+The two reset domains act alone. No flop except those of the reset
+synchronizers has an asynchronous reset, so scan can reach every other
+flop. The effect of each reset is listed below.
+
+=========  ========================  ==============================  ================================
+Reset      Clears                    While asserted                  After release
+=========  ========================  ==============================  ================================
+rst_n      all clk-domain state of   in_ready and out_valid low,     in_ready low until the
+           top and partitions,       out_credit ignored, AHB reads   configuration has been loaded
+           credits to CREDIT_DEPTH,  served, control writes get      again, images restart at
+           configured flag           ERROR                           position (0, 0)
+hresetn    register file, hclk side  no AHB transfer accepted        core keeps its configuration
+           of both crossings                                         and traffic, STATUS.pending 1
+                                                                     until status arrives
+=========  ========================  ==============================  ================================
+
+rst_n is asserted asynchronously and released through u_core_reset. Each
+partition receives it through one more register. rst_n must stay asserted
+for at least 10 clk cycles with clk running, so that every synchronous
+reset acts and the hclk domain, at 2.5 clk cycles a period, sees it. The
+array must empty its beat buffer and cancel its pending credits while rst_n
+is asserted, because the credit count returns to CREDIT_DEPTH and a credit
+for an older beat would let the block overfill the array.
+
+After rst_n the configuration comes back from the register file within
+about 15 clk cycles, if a control write has been accepted since hresetn. An
+enabled core then takes the next image from its first beat, so the source
+must restart the image that was cut.
+
+hresetn is synchronous to hclk. The clk domain keeps its configuration and
+goes on with its images. The register file returns to its reset values and
+no longer matches the core, so software disables the core and programs it
+again. A disable that arrives in the middle of an image takes effect at its
+end, and the register file's stride and geometry are loaded only when the
+core is idle.
+
+
+7 Clocks and Modes
+==================
+
+7.1 Clocks
+----------
+
+The block has three modes (func, shift and capture). The clocks of each
+mode are listed below.
+
+=======  ====================  =============================  =======  =============
+Mode     Clock                 Source                         Period   Setup / hold
+=======  ====================  =============================  =======  =============
+func     clk                   port clk                       1.0 ns   30 / 10 ps
+func     hclk                  port hclk, asynchronous        2.5 ns   75 / 10 ps
+shift    clk                   port clk, high for 0.4 ns      2.5 ns   300 / 10 ps
+shift    shift_g0 to shift_g3  group gate outputs, rising at  10 ns    300 / 10 ps
+                               0, 2.5, 5.0 and 7.5 ns
+capture  clk                   port clk, all groups together  10 ns    300 / 10 ps
+=======  ====================  =============================  =======  =============
+
+In test_mode the hclk domain takes the group 0 clock through u_hclk_mux.
+A partition's clock pin carries its group clock, so the top times the
+partition's ports against that clock.
+
+7.2 Stagger control
+-------------------
+
+u_stagger has a two-bit counter on the ungated clk and four clock gates,
+one for each group, whose test enables are tied low. Gate g is enabled when
+test_mode or scan_en is low, or when the counter equals g. The counter is
+cleared while scan_en is low, so every shift starts with group 0, and a
+shift is a multiple of four clk pulses. The groups are given below.
+
+=========  ===========================================
+Clock      Drives
+=========  ===========================================
+shift_g0   top registers, u_part0, u_part1
+shift_g1   u_part2, u_part3
+shift_g2   u_part4, u_part5
+shift_g3   u_part6, u_part7
+=========  ===========================================
+
+In shift the tester drives clk at 400 MHz with a high time of 0.4 ns, so
+each group runs at 100 MHz. Group g rises at 2.5g ns and falls at
+2.5g + 0.4 ns in a 10 ns frame. The closest pair of edges in different
+groups is a falling edge and the next group's rising edge, 2.5 - 0.4 =
+2.1 ns apart, which meets the 2 ns that the tester supply needs. A 50% duty
+cycle would leave 1.25 ns. The counter and the reset synchronizers are not
+scanned, because they make the shift clocks and resets.
+
+7.3 Mode constants in timing
+----------------------------
+
+The flow's SDC leaves test_mode and scan_en free, because OpenSTA passes no
+edge through a clock gate whose enable is held at a constant 1. The
+sign-off SDCs set each mode by case analysis on the select pins of the
+scan multiplexers and of u_hclk_mux, not on the clock gate enables, so
+every gate still passes its clock. The shift group clocks are generated
+clocks at the four gate outputs with the waveform of section 7.2. In every
+mode each register and macro clock pin must carry its expected clock,
+which the timing reports show.
+
+7.4 Port budgets
+----------------
+
+The external budgets are counted from the mean clock arrival at the port
+registers. They leave the time below inside the block at the slow corner.
+
+=================  ==========  ============  ===========================================
+Ports              Edge        Outside       Inside
+=================  ==========  ============  ===========================================
+in_*               north       0.5 ns        0.47 ns to the accept and data registers
+out_*              south       0.4 ns        0.57 ns from the retiming registers
+h*                 west        1.1 ns        1.33 ns to and from hclk registers
+=================  ==========  ============  ===========================================
+
+A write's ERROR response depends on hwdata (interface, section 8.2), so
+the path from hwdata to hreadyout and hresp crosses the block in one cycle.
+It has 2.5 - 1.1 - 1.1 - 0.075 = 0.225 ns, enough for a few gates.
+
+Each registered partition port, the configuration and test ports aside,
+has its register within 20 um of the pin and a budget of 0.6 ns outside
+the partition, with minimum delays as section 11 gives.
+
+
+8 Test
+======
+
+8.1 Scan chains and groups
+--------------------------
+
+The block has full scan with clock gating. Each partition has 8 balanced
+chains and the top has 8. Block chain i runs from the top port scan_in[i]
+through chain i of u_part7, u_part6 and so on to u_part0, then through top
+chain i to scan_out[i]. Partition scan_in pins sit on the east edge and
+scan_out pins on the west edge, so each hop crosses one channel.
+
+The order follows one rule. Every hop stays in its group or goes to an
+earlier group, so a flop always captures before its source changes. A hop
+from group g+1 to group g has 2.5 ns of hold margin in shift. A hop to a
+later group would move data two places in one shift. Hops within a group,
+at the partition ports and the top's retiming flops, are ordinary
+same-edge paths and take the normal fast-corner hold check.
+
+Macro chip enables are forced low while scan_en is high, in the SRAM
+wrappers. Every clock gate other than the four group gates takes scan_en
+on its test enable. The chain and group tables for test engineering are
+written at scan insertion. The chain lengths are entered here from the
+first scan insertion.
+
+8.2 Memory BIST
+---------------
+
+swa_mbist runs March C- on the seven macros of its partition in parallel,
+from one address counter over 256 words. The 128-word macros take part
+while the address is below 128. The elements are listed below, with w0 and
+w1 writing the background and its complement and r0 and r1 reading and
+comparing them.
+
+=======  ==========  ===============
+Element  Order       Operations
+=======  ==========  ===============
+1        up          w0
+2        up          r0, w1
+3        up          r1, w0
+4        down        r0, w1
+5        down        r1, w0
+6        up          r0
+=======  ==========  ===============
+
+The run is made twice, first with a solid background (all zeros) and then
+with a checkerboard that alternates bit by bit and word by word (0xAAAA...
+at even addresses and 0x5555... at odd addresses). Each background takes
+10 x 256 = 2,560 cycles, so a run takes 5,120 cycles plus a few to start
+and drain the last compare, 5,125 cycles in all. Read data is compared one
+cycle after the read, and a mismatch sets the macro's bit in the fail map
+until the next start. The run ends with bist_done set and bist_fail set
+when any bit of the map is set.
+
+While BIST runs the engine owns the macros through the wrappers and
+in_ready is low. The platform's models of both macros OR their writes or
+have no body, so simulations use the project's own models, which overwrite,
+return read data one cycle after the edge, and give X while the chip enable
+is low. Results that rest on these models say so.
+
+
+9 Floorplans
+============
+
+9.1 Partition outline
+---------------------
+
+The partition is 1:2 in width to height at 53% utilization, counting
+standard cells and macros over the core of the routed database. The
+outline is derived from the cell estimate as follows.
+
+=======================================  ===========
+Quantity                                 Value
+=======================================  ===========
+standard cells, 26,000 x 0.15 um2        3,900 um2
+growth for scan, tree, repair and hold   17%
+standard cells after routing             4,563 um2
+5 x 16.72 x 21.6 um (128x64)             1,806 um2
+2 x 16.72 x 42.0 um (256x64)             1,404 um2
+macros                                   3,210 um2
+cells and macros                         7,773 um2
+core at 53%                              14,666 um2
+core at 1:2                              85.6 x 171.3 um
+=======================================  ===========
+
+The west macro column is 4 x 21.6 + 42.0 = 106.8 um tall and must stay in
+the north two thirds of the core, above the compactor. This sets a floor of
+1.5 x 106.8 = 160 um on the height, which the area-based figure clears.
+Without the growth allowance the same area would give 48% on this outline,
+which is why the allowance is stated.
+
+**Provisional:** the partition outline is about 86 x 172 um from the
+estimate above. It is derived again from the logic cells of the first
+synthesis, with the same growth allowance and the same height floor, and
+the figures of that synthesis replace these.
+
+9.2 Partition placement and pins
+--------------------------------
+
+The macros stand in two columns along the west and east core edges, from
+the north edge down, with their M4 pins facing the middle. The west column
+(mirrored, MY) holds u_halo0, u_bank0, u_bank1 and u_bitmap, 106.8 um tall.
+The east column holds u_halo1, u_bank2 and u_bank3, 85.2 um tall. This
+leaves 86 - 2 x 16.72 = 52.6 um between them for the column registers. The
+loader sits at the north end between the columns, and the compactor runs
+across the south of the partition. The pins are placed by edge as below.
+
+=====  ====  =====================================================================
+Edge   Pins  Signals
+=====  ====  =====================================================================
+north  117   clk (middle), rst_n, in_valid, in_data, in_tag, in_space, cfg_*,
+             busy, bist_*, test_mode, scan_en
+south  248   out_valid, out_last, out_count, out_entry, out_credit
+east   8     scan_in
+west   8     scan_out
+=====  ====  =====================================================================
+
+The south edge holds 248 pins on about 86 um, a pitch of 0.35 um. That is
+seven M5 tracks of 0.048 um for each pin, so the pins go on M3 and M5 in
+the order of the compactor's output bits and the top's retiming registers.
+The 117 north pins have a pitch of about 0.7 um.
+
+9.3 Top outline
+---------------
+
+The top places the eight partitions in one row from west to east, all R0,
+with channels of 12 um. The outline is derived below.
+
+=======================================  ===========
+Quantity                                 Value
+=======================================  ===========
+partitions, 8 x 86 um                    688 um
+channels, 7 x 12 um                      84 um
+width with end margins                   about 780 um
+north strip                              10 um
+partition height                         172 um
+south strip                              8 um
+height                                   190 um
+aspect                                   4.1 : 1
+=======================================  ===========
+
+The north strip holds the input registers above each partition, the
+sequencer and stagger control in the middle, and the register file at the
+west end. The south strip holds the retiming registers under each
+partition. The top's ports are placed as follows.
+
+=====  =====  ==================================================================
+Edge   Ports  Signals
+=====  =====  ==================================================================
+north  582    in_data lane g above u_part{g}, in_valid and in_ready in the
+              middle, clk, rst_n, test_mode, scan_en
+south  1,984  out_* of lane g under u_part{g}, out_credit[g]
+west   96     hclk, hresetn, AHB-Lite signals, scan_out
+east   8      scan_in
+=====  =====  ==================================================================
+
+The south ports of each lane sit under its partition at the same 0.35 um
+pitch as the partition pins, so the retiming strip connects straight down.
+
+**Provisional:** the top outline of about 780 x 190 um follows from the
+partition estimate and is recomputed when the partition outline is
+derived from the first synthesis.
+
+
+10 Power Grid and Static IR
+===========================
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its power
+pins on M6. Partition signals use M1 to M6. The top has M7 straps over the
+partition pins, and an M8 and M9 mesh fed from VDD and VSS bumps that
+alternate at 50 um pitch, one bump per rail for every 5,000 um2. Top signals
+use M1 to M7.
+
+The limit is 3% of static drop on each rail at 1.25 times the workload's
+power. Static drop scales with power, so 3% / 1.25 = 2.4% is allowed at the
+measured power. The drops of the two levels add, so the limit is split as
+follows.
+
+==========  =====  ==============================================
+Level       Drop   From
+==========  =====  ==============================================
+top         2.0%   bumps to the partition power pins
+partition   0.4%   power pins to the cell rails and macro pins
+==========  =====  ==============================================
+
+Macro power for IR takes 0.9 mW per 128x64 and 1.4 mW per 256x64 at one
+access a cycle, and 0.05 mW idle. All 56 macros at full access give
+40 x 0.9 + 16 x 1.4 = 58.4 mW. The analysis is made for full-rate dense
+tiles and, separately, for scan shift with random data, where the macros
+are idle.
+
+
+11 Hold Plan
+============
+
+A top register and a partition register at the boundary are a few um
+apart, on two unshared clock trees. At the fast corner, after the hold
+time, the 10 ps uncertainty and the 5% derate on both trees, such a path
+has a margin of a few ps, and its wire adds under 1 ps. Each partition has
+336 registered ports that face a top register (in_data, in_tag, in_valid,
+in_space, out_* and out_credit), 2,688 paths in all. Two hold buffers of
+0.058 um2 on each would take 313 um2 at the top, above the 8% cap of
+192 um2 on its 2,400 um2 of cells. Hold at the boundary is
+therefore closed by budget and clock arrival in three ways.
+
+First, the partition's SDC gives each registered port a minimum delay for
+the top's side, so the boundary's hold buffers sit inside the partition,
+where they are counted against its own 8% cap of 312 um2.
+
+Second, the top's south strip is clocked early and its north strip late,
+by about 20 ps and inside the sign-off's window for port registers. The
+early south strip adds margin to the 247 output paths of each partition,
+and the late north strip to its input paths. The clock tree is balanced to
+the latency in the partition's timing model.
+
+Third, the macro clock pins are tapped about 50 ps ahead of the registers
+that drive the macros. The macros need 50 ps of input hold, which would
+otherwise take about five buffers on each of the 513 macro inputs of a
+partition, 150 um2. The early tap costs 50 ps of setup into the macros,
+and the read data arrives 50 ps earlier.
+
+Hold buffers are expected to take about 5% of the cell area in the partition
+and 2% at the top.
+
+
+12 Budgets
+==========
+
+Each target is planned and measured as the table gives.
+
+===============================  ======================================  ==============================================
+Target                           Plan                                    Measured by
+===============================  ======================================  ==============================================
+issue to first beat <= 11        8 cycles, equal for every window        bench latency run on RTL and netlists,
+                                                                         FIGURE window_latency
+dense tile 1,280 cycles          256 windows x 5 beats, no bubble        bench workload run, FIGURE dense_tile_cycles
+sparse tile 256 cycles           one window a cycle                      bench sparse run, FIGURE sparse_tile_cycles
+clk 1.0 GHz at SS                setup met after routing                 sign-off timing, slow corner, all modes
+hold at FF, shift included       section 11, stagger offsets applied     sign-off timing, fast corner, all modes
+SLVT <= 32% per level            RVT and LVT first, SLVT by repair only  own script per level
+hold buffers < 8% of cell area   about 5% partition, 2% top              own script per level
+partition 1:2 at 53%             section 9.1                             floorplan check in CI, routed utilization
+top about 4:1, channels <= 12    section 9.3                             floorplan check in CI
+routing layers                   M1-M6 and M1-M7, power on M8-M9         sign-off routing check
+static IR <= 3% at 1.25x         2.0% top, 0.4% partition at power       sign-off IR, dense and shift workloads
+partition ports                  register within 20 um, 0.6 ns outside   partition SDC and sign-off port budgets
+===============================  ======================================  ==============================================
