@@ -312,7 +312,7 @@ returns the result of an earlier run.
 
 
 9 Concurrent Requests
-====================
+=====================
 
 Where two requests can meet on one address or resource, the outcome is
 fixed as below, or the order is free and either order is correct.
