@@ -1,0 +1,15 @@
+# ---------------------------------------------------------------------------
+# swa_part_flow.sdc  Partition constraints for synthesis and layout
+# ---------------------------------------------------------------------------
+
+# test_mode and scan_en stay free here. A held value would stop the clock at
+# every gate whose enable it fixes, and the flow would then repair neither
+# setup nor hold behind that gate. The sign-off modes hold them.
+
+# ------------------------------- Clock -------------------------------------
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+source sdc/swa_part_common.sdc
