@@ -1,0 +1,65 @@
+// ---------------------------------------------------------------------------
+// swa_fanout.sv  North input registers per lane and in_ready
+// ---------------------------------------------------------------------------
+
+module swa_fanout
+  import swa_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // North ports
+  input  logic                       in_valid,
+  output logic                       in_ready,
+  input  logic [LANES*LANE_BITS-1:0] in_data,
+
+  // Flow control
+  input  logic                       configured,
+  input  logic                       input_open,
+  input  logic                       bist_running,
+  output logic                       accept,
+
+  // Partition side
+  input  logic [TAG_BITS-1:0]        tag,
+  input  logic [LANES-1:0]           lane_space,
+  output logic [LANES-1:0]           lane_valid,
+  output logic [LANES*LANE_BITS-1:0] lane_data,
+  output logic [LANES*TAG_BITS-1:0]  lane_tag
+);
+
+  logic [LANES-1:0] space_q;
+
+  assign accept = in_valid & in_ready;
+
+  // ===========================================================================
+  // Lane registers
+  // ===========================================================================
+
+  // Data and tag load every cycle, and lane_valid marks the accepted beats.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+      lane_data  <= '0;
+      lane_tag   <= '0;
+    end else begin
+      lane_valid <= {LANES{accept}};
+      lane_data  <= in_data;
+      lane_tag   <= {LANES{tag}};
+    end
+  end
+
+  // ===========================================================================
+  // Ready
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_q  <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      space_q  <= lane_space;
+      in_ready <= configured & input_open & ~bist_running & (&space_q);
+    end
+  end
+
+endmodule

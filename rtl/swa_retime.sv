@@ -1,0 +1,64 @@
+// ---------------------------------------------------------------------------
+// swa_retime.sv  South output and credit registers per lane
+// ---------------------------------------------------------------------------
+
+module swa_retime
+  import swa_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // Partition side
+  input  logic [LANES-1:0]            part_out_valid,
+  input  logic [LANES-1:0]            part_out_last,
+  input  logic [LANES*COUNT_BITS-1:0] part_out_count,
+  input  logic [LANES*BEAT_BITS-1:0]  part_out_entry,
+  output logic [LANES-1:0]            part_out_credit,
+
+  // South ports
+  output logic [LANES-1:0]            out_valid,
+  output logic [LANES-1:0]            out_last,
+  output logic [LANES*COUNT_BITS-1:0] out_count,
+  output logic [LANES*BEAT_BITS-1:0]  out_entry,
+  input  logic [LANES-1:0]            out_credit,
+
+  // Status
+  output logic                        busy,
+  output logic [31:0]                 window_count
+);
+
+  // ===========================================================================
+  // Output and credit registers
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid       <= '0;
+      out_last        <= '0;
+      out_count       <= '0;
+      out_entry       <= '0;
+      part_out_credit <= '0;
+    end else begin
+      out_valid       <= part_out_valid;
+      out_last        <= part_out_last;
+      out_count       <= part_out_count;
+      out_entry       <= part_out_entry;
+      part_out_credit <= out_credit;
+    end
+  end
+
+  // ===========================================================================
+  // Window counter
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_count <= '0;
+    end else if (out_valid[0] && out_last[0]) begin
+      window_count <= window_count + 32'd1;
+    end
+  end
+
+  assign busy = |out_valid;
+
+endmodule
