@@ -1,0 +1,34 @@
+# ---------------------------------------------------------------------------
+# Makefile  Layout flow of the partition and the top
+# ---------------------------------------------------------------------------
+
+THREADS ?= 8
+LEVELS   = swa_part swa_top
+STAGES   = synth floorplan grid scan gplace resize dplace timing views image
+FLOW     = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS)
+
+.PHONY: all ci-flow check-floorplan-bad clean $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES)))
+
+all: swa_part swa_top
+
+# ------------------------------- Levels and stages -------------------------
+
+$(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))):
+	$(FLOW) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+
+swa_part: swa_part-timing swa_part-views swa_part-image
+
+swa_top: swa_part-views swa_top-timing swa_top-image
+
+# ------------------------------- CI ----------------------------------------
+
+ci-flow:
+	$(FLOW) LEVEL=swa_part ci
+
+# The settings of this case break the floorplan targets on purpose, so the
+# target passes only when the check rejects them.
+check-floorplan-bad: swa_part-gplace
+	! openroad -python -no_splash -exit flow/check_floorplan.py build/swa_part/3_1_gplace.odb tests/cases/floorplan_bad/swa_part.mk
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS)) build/flow

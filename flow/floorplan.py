@@ -1,0 +1,280 @@
+# ---------------------------------------------------------------------------
+# floorplan.py  Outline, macros, keep-outs and pins by edge
+# ---------------------------------------------------------------------------
+
+import fnmatch
+import math
+import os
+import re
+
+import odb
+from openroad import Design, Tech
+
+level = os.environ["LEVEL"]
+out_dir = os.environ["OUT_DIR"]
+settings = os.environ
+
+SITE_X = 0.054
+ROW_Y = 0.270
+MACRO_GRID_Y = 2.160
+PARTITION_GRID_X = 0.432
+TRACK_OFFSET = {"M4": 0.012, "M5": 0.012}
+TRACK_PITCH = {"M4": 0.048, "M5": 0.048}
+PIN_WIDTH = 0.024
+PIN_LENGTH = 0.240
+
+
+def words(name):
+    return settings.get(name, "").split()
+
+
+def number(name):
+    return float(settings[name])
+
+
+def snap_down(value, grid, origin=0.0):
+    return origin + math.floor((value - origin) / grid + 1e-9) * grid
+
+
+def snap_up(value, grid, origin=0.0):
+    return origin + math.ceil((value - origin) / grid - 1e-9) * grid
+
+
+# ------------------------------- Read the netlist --------------------------
+
+tech = Tech()
+design = Design(tech)
+for lef in [settings["TECH_LEF"]] + words("CELL_LEFS") + words("MACRO_LEFS") + words("EXTRA_LEFS"):
+    design.evalTclString(f"read_lef {lef}")
+design.evalTclString(f"read_verilog {out_dir}/1_synth.v")
+design.evalTclString(f"link_design {level}")
+
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def to_dbu(value):
+    return int(round(value * dbu))
+
+
+def area_um2(master):
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+cell_area = sum(area_um2(inst.getMaster()) for inst in block.getInsts() if not inst.getMaster().isBlock())
+macro_area = sum(area_um2(inst.getMaster()) for inst in macros)
+
+# ------------------------------- Outline -----------------------------------
+
+margin = number("CORE_MARGIN_UM")
+halo = number("MACRO_HALO_UM")
+partitions = words("PARTITION_ROW")
+
+if partitions:
+    # Top: one row of partitions between a north and a south strip.
+    masters = {block.findInst(name).getMaster() for name in partitions}
+    assert len(masters) == 1, "partitions must share one master"
+    part_master = masters.pop()
+    part_width = part_master.getWidth() / dbu
+    part_height = part_master.getHeight() / dbu
+    channel = number("PARTITION_CHANNEL_UM")
+    pitch = snap_down(part_width + channel, PARTITION_GRID_X)
+    core_width = snap_up((len(partitions) - 1) * pitch + part_width, SITE_X)
+    core_height = snap_up(number("SOUTH_STRIP_UM") + part_height + number("NORTH_STRIP_UM"), MACRO_GRID_Y)
+else:
+    # Partition: utilization at the routed stage after the growth allowance.
+    core_area = (cell_area * (1.0 + number("GROWTH")) + macro_area) / number("UTILIZATION")
+    aspect = number("ASPECT")
+    west_height = 0.0
+    for name in words("MACROS_WEST"):
+        master = block.findInst(f"{name}/{settings['MACRO_CELL']}").getMaster()
+        west_height += snap_up(master.getHeight() / dbu, MACRO_GRID_Y)
+    core_height = max(math.sqrt(core_area * aspect), west_height)
+    core_height = snap_up(core_height, MACRO_GRID_Y)
+    core_width = snap_up(core_height / aspect, PARTITION_GRID_X)
+
+core_x0 = margin
+core_y0 = margin
+core_x1 = core_x0 + core_width
+core_y1 = core_y0 + core_height
+die_x1 = snap_up(core_x1 + margin, PARTITION_GRID_X)
+die_y1 = snap_up(core_y1 + margin, MACRO_GRID_Y)
+
+design.evalTclString(
+    f"initialize_floorplan -site asap7sc7p5t"
+    f" -die_area {{0 0 {die_x1:.3f} {die_y1:.3f}}}"
+    f" -core_area {{{core_x0:.3f} {core_y0:.3f} {core_x1:.3f} {core_y1:.3f}}}")
+design.evalTclString(f"source {settings['PLATFORM']}/openRoad/make_tracks.tcl")
+
+
+# ------------------------------- Macros ------------------------------------
+
+def place(inst, x, y, orient):
+    inst.setOrient(orient)
+    inst.setLocation(to_dbu(x), to_dbu(y))
+    inst.setPlacementStatus("FIRM")
+    box = inst.getBBox()
+    blockage = odb.dbBlockage_create(
+        block,
+        box.xMin() - to_dbu(halo), box.yMin() - to_dbu(halo),
+        box.xMax() + to_dbu(halo), box.yMax() + to_dbu(halo))
+    return blockage
+
+
+if partitions:
+    y = snap_up(core_y0 + number("SOUTH_STRIP_UM"), MACRO_GRID_Y)
+    for index, name in enumerate(partitions):
+        place(block.findInst(name), core_x0 + index * pitch, y, "R0")
+else:
+    # Two columns from the north edge, pins facing the middle.
+    columns = [("MACROS_WEST", "MY"), ("MACROS_EAST", "R0")]
+    for column, orient in columns:
+        top = core_y1
+        for name in words(column):
+            inst = block.findInst(f"{name}/{settings['MACRO_CELL']}")
+            width = inst.getMaster().getWidth() / dbu
+            height = inst.getMaster().getHeight() / dbu
+            y = snap_down(top - height, MACRO_GRID_Y, core_y0)
+            if orient == "MY":
+                x = core_x0
+            else:
+                x = snap_down(core_x1 - width, SITE_X, core_x0)
+            place(inst, x, y, orient)
+            top = y
+
+unplaced = [inst.getName() for inst in macros if not inst.isPlaced()]
+assert not unplaced, f"macros without a place: {unplaced}"
+
+# ------------------------------- Pins --------------------------------------
+
+edges = {"north": words("PINS_NORTH"), "south": words("PINS_SOUTH"),
+         "east": words("PINS_EAST"), "west": words("PINS_WEST")}
+middle = words("PIN_MIDDLE")
+lanes = len(partitions) if partitions else 1
+
+
+def edge_of(name):
+    for edge, patterns in edges.items():
+        for pattern in patterns:
+            if fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(name.split("[")[0], pattern):
+                return edge
+    raise SystemExit(f"floorplan: port {name} matches no edge")
+
+
+def split_bit(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    if match:
+        return match.group(1), int(match.group(2))
+    return name, 0
+
+
+bus_width = {}
+for bterm in block.getBTerms():
+    base, bit = split_bit(bterm.getName())
+    bus_width[base] = max(bus_width.get(base, 0), bit + 1)
+
+
+def pattern_rank(name, edge):
+    for rank, pattern in enumerate(edges[edge]):
+        if fnmatch.fnmatchcase(split_bit(name)[0], pattern):
+            return rank
+    return len(edges[edge])
+
+
+def lane_of(name):
+    base, bit = split_bit(name)
+    width = bus_width[base]
+    if lanes > 1 and width >= lanes and width % lanes == 0:
+        return bit // (width // lanes)
+    return None
+
+
+def segment_of_lane(lane, edge):
+    if partitions:
+        box = block.findInst(partitions[lane]).getBBox()
+        return box.xMin() / dbu, box.xMax() / dbu
+    if edge in ("north", "south"):
+        return core_x0, core_x1
+    return core_y0, core_y1
+
+
+def spread(names, low, high, layer):
+    pitch = TRACK_PITCH[layer]
+    offset = TRACK_OFFSET[layer]
+    step = (high - low) / len(names)
+    positions = []
+    used = set()
+    for index in range(len(names)):
+        track = round((low + (index + 0.5) * step - offset) / pitch)
+        while track in used:
+            track += 1
+        used.add(track)
+        positions.append(offset + track * pitch)
+    return positions
+
+
+placements = []
+by_edge = {edge: [] for edge in edges}
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    by_edge[edge_of(bterm.getName())].append(bterm.getName())
+
+for edge, names in by_edge.items():
+    if not names:
+        continue
+    vertical = edge in ("north", "south")
+    layer = settings["PIN_LAYER_NS"] if vertical else settings["PIN_LAYER_EW"]
+    groups = {}
+    for name in names:
+        groups.setdefault(lane_of(name), []).append(name)
+    for lane, group in groups.items():
+        group.sort(key=lambda name: (pattern_rank(name, edge), split_bit(name)))
+        if lane is None and lanes > 1:
+            # Shared pins sit between the two middle partitions.
+            left = block.findInst(partitions[lanes // 2 - 1]).getBBox().xMax() / dbu
+            right = block.findInst(partitions[lanes // 2]).getBBox().xMin() / dbu
+            low, high = left, right
+        elif lane is None:
+            low, high = segment_of_lane(0, edge)
+        else:
+            low, high = segment_of_lane(lane, edge)
+        centre = [name for name in group if name in middle]
+        others = [name for name in group if name not in middle]
+        ordered = others[:len(others) // 2] + centre + others[len(others) // 2:]
+        for name, position in zip(ordered, spread(ordered, low, high, layer)):
+            placements.append((name, edge, layer, position))
+
+for name, edge, layer, position in placements:
+    if edge == "north":
+        location, size = (position, die_y1), (PIN_WIDTH, PIN_LENGTH)
+    elif edge == "south":
+        location, size = (position, 0.0), (PIN_WIDTH, PIN_LENGTH)
+    elif edge == "east":
+        location, size = (die_x1, position), (PIN_LENGTH, PIN_WIDTH)
+    else:
+        location, size = (0.0, position), (PIN_LENGTH, PIN_WIDTH)
+    design.evalTclString(
+        f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{location[0]:.3f} {location[1]:.3f}}}"
+        f" -pin_size {{{size[0]:.3f} {size[1]:.3f}}} -force_to_die_boundary")
+
+# ------------------------------- Report and save ---------------------------
+
+core = block.getCoreArea()
+core_um2 = core.dx() * core.dy() / dbu / dbu
+with open(f"{out_dir}/2_1_floorplan.rpt", "w") as report:
+    rows = [
+        ("die_um", f"{die_x1:.3f} x {die_y1:.3f}"),
+        ("core_um", f"{core_width:.3f} x {core_height:.3f}"),
+        ("cell_area_um2", f"{cell_area:.1f}"),
+        ("macro_area_um2", f"{macro_area:.1f}"),
+        ("utilization_now", f"{(cell_area + macro_area) / core_um2:.3f}"),
+        ("utilization_routed", f"{(cell_area * (1 + number('GROWTH')) + macro_area) / core_um2:.3f}"),
+        ("pins", f"{len(placements)}"),
+    ]
+    for key, value in rows:
+        report.write(f"{key:<20} {value}\n")
+        print(f"{key:<20} {value}")
+
+design.writeDb(f"{out_dir}/2_1_floorplan.odb")

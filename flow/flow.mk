@@ -1,0 +1,169 @@
+# ---------------------------------------------------------------------------
+# flow.mk  Stage rules of one level, rebuilt by content
+# ---------------------------------------------------------------------------
+
+LEVEL       ?= swa_part
+THREADS     ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+OUT         := build/$(LEVEL)
+KIT         := build/flow/kit
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include flow/$(LEVEL).mk
+
+# ------------------------------- Sources -----------------------------------
+
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
+SDC_FILE    ?= sdc/$(LEVEL)_flow.sdc
+
+# ------------------------------- Kit views ---------------------------------
+
+LIB_GROUPS   = AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 SEQ_%_SS_nldm_220123 SIMPLE_%_SS_nldm_211120
+VT_TAG       = $(patsubst %VT,%,$(1))
+KIT_LIBS     = $(foreach vt,$(1),$(foreach group,$(LIB_GROUPS),$(KIT)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+MACRO_NAMES  = fakeram7_128x64 fakeram_256x64
+MACRO_LIBS   = $(foreach macro,$(MACRO_NAMES),$(PLATFORM)/lib/NLDM/$(macro).lib)
+MACRO_LEFS   = $(foreach macro,$(MACRO_NAMES),$(PLATFORM)/lef/$(macro).lef)
+TECH_LEF     = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    = $(foreach tag,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+export LEVEL THREADS FLOW_HOME PLATFORM RTL_FILES SDC_FILE
+export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS EXTRA_LEFS EXTRA_LIBS
+export STA_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT)
+
+$(KIT)/%.lib:
+	@mkdir -p $(KIT)
+	@if [ -f $(PLATFORM)/lib/NLDM/$*.lib ]; then cp $(PLATFORM)/lib/NLDM/$*.lib $@; else gunzip -c $(PLATFORM)/lib/NLDM/$*.lib.gz > $@; fi
+
+# ------------------------------- Content stamps ----------------------------
+
+# A stage reruns when the hash of its inputs' content and settings changes.
+# The stamp file is rewritten only then, so its date moves only then.
+define stamp
+	@mkdir -p $(OUT)/logs
+	@{ sha256sum $(1) | cut -d ' ' -f 1 && echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $@"; fi
+endef
+
+VALUES = $(foreach name,$(1),$(name)=$($(name)))
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+PYROAD   = openroad -python -no_splash -exit -threads $(THREADS)
+YOSYS    = env TMPDIR=/tmp TERM=xterm yosys
+
+.PHONY: FORCE synth floorplan grid scan gplace resize dplace timing views image ci clean
+
+# ------------------------------- 1 Synthesis -------------------------------
+
+SYNTH_SETTINGS = SYNTH_VT SYNTH_HIERARCHY SYNTH_KEEP_MIN_COST SYNTH_ARGS SYNTH_ADDER_MAP \
+                 SYNTH_ABC_SCRIPT SYNTH_BLACKBOXES SYNTH_DONT_USE CLOCK_PERIOD_PS
+
+export SYNTH_LIB_FILES = $(call KIT_LIBS,$(SYNTH_VT))
+export MACRO_LIB_FILES = $(MACRO_LIBS) $(EXTRA_LIBS)
+export SYNTH_LATCH_MAP = $(PLATFORM)/yoSys/cells_latch_R.v
+export SYNTH_TIEHI     = TIEHIx1_ASAP7_75t_R H
+export SYNTH_TIELO     = TIELOx1_ASAP7_75t_R L
+export SYNTH_BUFFER    = BUFx2_ASAP7_75t_R A Y
+export SYNTH_DRIVER_CELL = BUFx2_ASAP7_75t_R
+export SYNTH_LOAD_FF   = 3.898
+export OUT_DIR         = $(OUT)
+export SYNTH_HIERARCHY SYNTH_KEEP_MIN_COST SYNTH_ARGS SYNTH_ADDER_MAP SYNTH_ABC_SCRIPT
+export SYNTH_BLACKBOXES SYNTH_DONT_USE CLOCK_PERIOD_PS
+
+$(OUT)/1_synth.hash: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(call VALUES,$(SYNTH_SETTINGS)))
+
+$(OUT)/1_synth.v: $(OUT)/1_synth.hash $(STA_LIB_FILES)
+	$(YOSYS) -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
+	cat $(OUT)/1_synth_cells.rpt
+
+synth: $(OUT)/1_synth.v
+
+# ------------------------------- 2 Floorplan -------------------------------
+
+FLOORPLAN_SETTINGS = UTILIZATION GROWTH ASPECT CORE_MARGIN_UM MACRO_HALO_UM MACROS_WEST MACROS_EAST \
+                     MACRO_CELL PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST PIN_MIDDLE PIN_LAYER_NS \
+                     PIN_LAYER_EW PARTITION_CHANNEL_UM PARTITION_ROW NORTH_STRIP_UM SOUTH_STRIP_UM
+export $(FLOORPLAN_SETTINGS)
+
+$(OUT)/2_1_floorplan.hash: $(OUT)/1_synth.v FORCE
+	$(call stamp,$(OUT)/1_synth.v $(OUT)/1_synth_cells.rpt flow/floorplan.py $(EXTRA_LEFS),$(call VALUES,$(FLOORPLAN_SETTINGS)))
+
+$(OUT)/2_1_floorplan.odb: $(OUT)/2_1_floorplan.hash
+	$(PYROAD) flow/floorplan.py 2>&1 | tee $(OUT)/logs/2_1_floorplan.log
+
+floorplan: $(OUT)/2_1_floorplan.odb
+
+# ------------------------------- 2 Power grid and taps ---------------------
+
+GRID_SETTINGS = PDN_SCRIPT PDN_PIN_LAYER TAP_DISTANCE_UM MACRO_HALO_UM
+export $(GRID_SETTINGS)
+
+$(OUT)/2_2_grid.hash: $(OUT)/2_1_floorplan.odb FORCE
+	$(call stamp,$(OUT)/2_1_floorplan.odb flow/grid.tcl $(PDN_SCRIPT),$(call VALUES,$(GRID_SETTINGS)))
+
+$(OUT)/2_2_grid.odb: $(OUT)/2_2_grid.hash
+	$(OPENROAD) -log $(OUT)/logs/2_2_grid.log flow/grid.tcl
+
+grid: $(OUT)/2_2_grid.odb
+
+# ------------------------------- 2 Scan flops ------------------------------
+
+SCAN_SETTINGS = SCAN_EXCLUDE
+export $(SCAN_SETTINGS)
+
+$(OUT)/2_3_scan.hash: $(OUT)/2_2_grid.odb FORCE
+	$(call stamp,$(OUT)/2_2_grid.odb flow/scan_replace.py,$(call VALUES,$(SCAN_SETTINGS)))
+
+$(OUT)/2_3_scan.odb: $(OUT)/2_3_scan.hash
+	$(PYROAD) flow/scan_replace.py 2>&1 | tee $(OUT)/logs/2_3_scan.log
+
+scan: $(OUT)/2_3_scan.odb
+
+# ------------------------------- 3 Placement -------------------------------
+
+PLACE_SETTINGS = ROUTING_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_REPAIR_TIMING SYNTH_DONT_USE
+export $(PLACE_SETTINGS)
+
+$(OUT)/3_1_gplace.hash: $(OUT)/2_3_scan.odb FORCE
+	$(call stamp,$(OUT)/2_3_scan.odb $(SDC_FILE) flow/global_place.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS)))
+
+$(OUT)/3_1_gplace.odb: $(OUT)/3_1_gplace.hash $(STA_LIB_FILES)
+	$(OPENROAD) -log $(OUT)/logs/3_1_gplace.log flow/global_place.tcl
+
+$(OUT)/3_2_resize.hash: $(OUT)/3_1_gplace.odb FORCE
+	$(call stamp,$(OUT)/3_1_gplace.odb $(SDC_FILE) flow/resize.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS)))
+
+$(OUT)/3_2_resize.odb: $(OUT)/3_2_resize.hash
+	$(OPENROAD) -log $(OUT)/logs/3_2_resize.log flow/resize.tcl
+
+$(OUT)/3_3_dplace.hash: $(OUT)/3_2_resize.odb FORCE
+	$(call stamp,$(OUT)/3_2_resize.odb flow/detail_place.tcl flow/common.tcl,)
+
+$(OUT)/3_3_dplace.odb: $(OUT)/3_3_dplace.hash
+	$(OPENROAD) -log $(OUT)/logs/3_3_dplace.log flow/detail_place.tcl
+
+gplace: $(OUT)/3_1_gplace.odb
+resize: $(OUT)/3_2_resize.odb
+dplace: $(OUT)/3_3_dplace.odb
+
+# ------------------------------- 3 Timing report ---------------------------
+
+$(OUT)/3_timing.hash: $(OUT)/3_3_dplace.odb FORCE
+	$(call stamp,$(OUT)/3_3_dplace.odb $(SDC_FILE) flow/timing.tcl flow/common.tcl,)
+
+$(OUT)/3_timing.rpt: $(OUT)/3_timing.hash
+	$(OPENROAD) -log $(OUT)/logs/3_timing.log flow/timing.tcl
+
+timing: $(OUT)/3_timing.rpt
+
+# ------------------------------- CI checks ---------------------------------
+
+ci: $(OUT)/3_1_gplace.odb
+	$(OPENROAD) -log $(OUT)/logs/ci_checks.log flow/ci_checks.tcl
+	$(PYROAD) flow/check_floorplan.py $(OUT)/3_1_gplace.odb flow/$(LEVEL).mk
+
+clean:
+	rm -rf $(OUT)

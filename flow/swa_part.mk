@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------------------
+# swa_part.mk  Partition flow settings by stage
+# ---------------------------------------------------------------------------
+
+CLOCK_PORT        = clk
+CLOCK_PERIOD_PS   = 1000
+
+# ------------------------------- Synthesis ---------------------------------
+
+# SLVT stays out of synthesis, so that only repair can add it.
+SYNTH_VT          = RVT LVT
+SYNTH_HIERARCHY   = 1
+SYNTH_KEEP_MIN_COST = 0
+SYNTH_ARGS        =
+SYNTH_ADDER_MAP   =
+SYNTH_ABC_SCRIPT  = $(FLOW_HOME)/scripts/abc_speed.script
+SYNTH_BLACKBOXES  = fakeram7_128x64 fakeram_256x64 ICGx1_ASAP7_75t_R
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and swap to SDFH later.
+SYNTH_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ------------------------------- Floorplan ---------------------------------
+
+UTILIZATION       = 0.53
+GROWTH            = 0.17
+ASPECT            = 2.0
+CORE_MARGIN_UM    = 2.16
+MACRO_HALO_UM     = 2.16
+MACROS_WEST       = u_halo0 u_bank0 u_bank1 u_bitmap
+MACROS_EAST       = u_halo1 u_bank2 u_bank3
+MACRO_CELL        = u_macro
+
+PINS_NORTH        = in_* cfg_* bist_* busy clk rst_n test_mode scan_en
+PINS_SOUTH        = out_*
+PINS_EAST         = scan_in*
+PINS_WEST         = scan_out*
+PIN_MIDDLE        = clk
+PIN_LAYER_NS      = M5
+PIN_LAYER_EW      = M4
+
+# ------------------------------- Power grid --------------------------------
+
+PDN_SCRIPT        = flow/pdn_swa_part.tcl
+PDN_PIN_LAYER     = M6
+TAP_DISTANCE_UM   = 25
+
+# ------------------------------- Scan --------------------------------------
+
+SCAN_EXCLUDE      =
+
+# ------------------------------- Placement ---------------------------------
+
+ROUTING_LAYERS    = M2-M6
+CLOCK_LAYERS      = M4-M6
+PLACE_DENSITY     = 0.60
+PLACE_REPAIR_TIMING = 1
