@@ -110,6 +110,18 @@ module swa_window
   endfunction
 
   // =========================================================================
+  // Configuration
+  // =========================================================================
+
+  // The stride is static while enabled. A register here keeps the port off
+  // the issue paths.
+  logic stride;
+
+  always_ff @(posedge clk) begin
+    stride <= cfg_stride;
+  end
+
+  // =========================================================================
   // Shared state
   // =========================================================================
 
@@ -172,12 +184,12 @@ module swa_window
   assign step_word_read = step_halo_read && word_needed;
 
   // Anchor rows of a tile row
-  assign tile_first = cfg_stride ? {2'd0, !row_parity} : {2'd0, stream_first_row};
-  assign tile_last  = (!cfg_stride || (LAST_ROW_ODD != row_parity)) ? 3'(ROWS - 1)
+  assign tile_first = stride ? {2'd0, !row_parity} : {2'd0, stream_first_row};
+  assign tile_last  = (!stride || (LAST_ROW_ODD != row_parity)) ? 3'(ROWS - 1)
                                                                     : 3'(ROWS - 2);
 
   assign parity_next   = row_parity ^ ROWS_ODD;
-  assign final_follows = stream_last_row && (!cfg_stride || parity_next);
+  assign final_follows = stream_last_row && (!stride || parity_next);
 
   always_comb begin
     step_desc           = '0;
@@ -189,7 +201,7 @@ module swa_window
         step_desc.is_tile   = 1'b1;
         step_desc.need_halo = !stream_first_row;
         step_desc.clear     = (stream_column == 8'd0);
-        step_desc.active    = cfg_stride ? stream_column[0] : (stream_column != 8'd0);
+        step_desc.active    = stride ? stream_column[0] : (stream_column != 8'd0);
       end
       STREAM_ZERO_ROW: begin
         step_desc.active    = 1'b1;
@@ -199,7 +211,7 @@ module swa_window
         step_desc.need_halo = 1'b1;
         step_desc.clear     = (stream_column == 8'd0);
         step_desc.active    = (stream_column != 8'd0)
-                           && (!cfg_stride || (stream_column[0] && row_parity));
+                           && (!stride || (stream_column[0] && row_parity));
         step_desc.first     = 3'd0;
         step_desc.last      = 3'd0;
       end
@@ -246,7 +258,7 @@ module swa_window
               process_buffer <= !process_buffer;
               if (!stream_last_tile) begin
                 stream_state <= STREAM_WAIT;
-              end else if (!cfg_stride) begin
+              end else if (!stride) begin
                 stream_state <= STREAM_ZERO_ROW;
               end else begin
                 row_parity    <= parity_next;
@@ -269,8 +281,8 @@ module swa_window
           if (final_step) begin
             stream_column <= stream_column + 8'd1;
             if (final_end) begin
-              stream_state <= cfg_stride ? STREAM_WAIT : STREAM_ZERO_FINAL;
-              in_image     <= !cfg_stride;
+              stream_state <= stride ? STREAM_WAIT : STREAM_ZERO_FINAL;
+              in_image     <= !stride;
             end
           end
         end
@@ -811,7 +823,7 @@ module swa_window
   assign issue   = pending && compactor_ready && ((beats_select & enough) != 5'd0);
   assign advance = p_valid && p_ready && (!pending || (issue && last_window));
 
-  assign pointer_next = pointer + (cfg_stride ? 3'd2 : 3'd1);
+  assign pointer_next = pointer + (stride ? 3'd2 : 3'd1);
   assign beats_next   = advance ? table_next[p_desc.first] : beat_table[pointer_next];
 
   swa_clock_gate u_issue_gate (
@@ -843,7 +855,7 @@ module swa_window
     end else begin
       last_window    <= (pointer_next == pointer_last);
       pointer        <= pointer_next;
-      pointer_select <= cfg_stride ? (pointer_select << 2) : (pointer_select << 1);
+      pointer_select <= stride ? (pointer_select << 2) : (pointer_select << 1);
       beats          <= beats_next;
       beats_select   <= 5'b00001 << (beats_next - 3'd1);
     end
