@@ -1,0 +1,26 @@
+# ---------------------------------------------------------------------------
+# swa_top_capture.sdc  Top constraints in scan capture
+# ---------------------------------------------------------------------------
+
+# ------------------------------- Clocks ------------------------------------
+
+# Every group gate is open while scan_en is low, so all groups capture on
+# the same clk edge.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 300 [get_clocks clk]
+set_clock_uncertainty -hold   10 [get_clocks clk]
+set host_clock clk
+
+# ------------------------------- Case analysis -----------------------------
+
+# test_mode is held at the port. High, it leaves each group gate's enable
+# to scan_en and the counter, and selects group 0 into the hclk domain.
+set_case_analysis 1 [get_ports test_mode]
+set scan_enable_value 0
+
+source sdc/swa_top_common.sdc
+
+# The synchroniser is bypassed in capture, so rst_n is an ordinary input
+# against clk.
+set_input_delay {*}$core_outside -max 500 [get_ports rst_n]
+set_input_delay {*}$core_outside -min   0 [get_ports rst_n]

@@ -1,0 +1,57 @@
+# ---------------------------------------------------------------------------
+# swa_top_func.sdc  Top constraints in functional mode
+# ---------------------------------------------------------------------------
+
+# ------------------------------- Clocks ------------------------------------
+
+create_clock -name clk  -period 1000 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold  10 [get_clocks {clk hclk}]
+set host_clock hclk
+
+# ------------------------------- Case analysis -----------------------------
+
+# Hold test_mode low at the selects of the hclk multiplexer and of the reset
+# synchroniser's bypass only. Held at the port it would tie the enables of
+# the four group gates to 1, and clk would then reach no register behind
+# them. The selects are the loads of test_mode, through buffers, inside the
+# two wrappers.
+set test_selects {}
+set test_nets    [get_nets test_mode]
+while {[llength $test_nets]} {
+  set net       [lindex $test_nets 0]
+  set test_nets [lrange $test_nets 1 end]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+      lappend test_nets [get_nets -of_objects [get_pins $name/Y]]
+    } elseif {[string match u_hclk_mux/* $name] || [string match u_core_reset/* $name]} {
+      lappend test_selects $pin
+    }
+  }
+}
+set_case_analysis 0 $test_selects
+set scan_enable_value 0
+
+# ------------------------------- Asynchronous inputs -----------------------
+
+# rst_n is asserted asynchronously and reaches only the reset synchroniser
+# in functional mode. Bound it to one clk period and drop its hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ------------------------------- Crossings ---------------------------------
+
+# The configuration and status words cross between clk and hclk under toggle
+# handshakes. Bound every crossing path to one clk period, so that a held
+# word has settled before its request passes the two-flop synchroniser, and
+# drop the hold checks, which mean nothing between asynchronous clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+source sdc/swa_top_common.sdc
