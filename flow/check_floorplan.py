@@ -288,18 +288,23 @@ if plain_flops:
 if not scan_flops:
     fail("scan: no scan flops")
 
-# Buffers on the enable net are followed back to the port.
-def driver_net(net, depth=0):
-    if net is None or depth > 32:
-        return net
+# Nets reached from scan_en through buffers count as the enable.
+enable_nets = set()
+pending = [scan_enable] if scan_enable is not None else []
+while pending:
+    net = pending.pop()
+    if net.getId() in enable_nets:
+        continue
+    enable_nets.add(net.getId())
     for iterm in net.getITerms():
-        if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "HB")):
-            return driver_net(iterm.getInst().findITerm("A").getNet(), depth + 1)
-    return net
-
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
+            output = inst.getFirstOutput()
+            if output is not None:
+                pending.append(output.getNet())
 
 bad_enable = [inst.getName() for inst in scan_flops
-              if driver_net(inst.findITerm("SE").getNet()) != scan_enable]
+              if inst.findITerm("SE").getNet() is None or inst.findITerm("SE").getNet().getId() not in enable_nets]
 if bad_enable:
     fail(f"scan: {len(bad_enable)} scan flops whose SE is not on scan_en, first {bad_enable[0]}")
 

@@ -22,6 +22,16 @@ proc load_constraints {} {
   set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
 
+# Holds the scan select pins of flops and clock gates at 0, as in the
+# functional mode. Scan enable itself is a shift-mode signal at 10 ns.
+proc functional_view {} {
+  set scan_cells [get_cells -quiet -hierarchical -filter "ref_name =~ SDF* || ref_name =~ ICG*"]
+  set scan_selects [get_pins -quiet -of_objects $scan_cells -filter "lib_pin_name == SE"]
+  if {[llength $scan_selects]} {
+    set_case_analysis 0 $scan_selects
+  }
+}
+
 proc save_stage {name} {
   write_db $::out_dir/$name.odb
 }

@@ -65,6 +65,17 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cell_area = sum(area_um2(inst.getMaster()) for inst in block.getInsts() if not inst.getMaster().isBlock())
 macro_area = sum(area_um2(inst.getMaster()) for inst in macros)
 
+# The scan swap is known exactly from the flops, so it is added here and the
+# growth allowance covers only the tree, repair and hold buffers.
+scan_area = 0.0
+flop_pattern = re.compile(r"DFFHQNx(\d)_ASAP7_75t_(R|L|SL)")
+for inst in block.getInsts():
+    match = flop_pattern.fullmatch(inst.getMaster().getName())
+    if match and not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in words("SCAN_EXCLUDE")):
+        scan_master = design.getDb().findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
+        scan_area += area_um2(scan_master) - area_um2(inst.getMaster())
+cell_area += scan_area
+
 # ------------------------------- Outline -----------------------------------
 
 margin = number("CORE_MARGIN_UM")
@@ -268,6 +279,7 @@ with open(f"{out_dir}/2_1_floorplan.rpt", "w") as report:
         ("die_um", f"{die_x1:.3f} x {die_y1:.3f}"),
         ("core_um", f"{core_width:.3f} x {core_height:.3f}"),
         ("cell_area_um2", f"{cell_area:.1f}"),
+        ("scan_area_um2", f"{scan_area:.1f}"),
         ("macro_area_um2", f"{macro_area:.1f}"),
         ("utilization_now", f"{(cell_area + macro_area) / core_um2:.3f}"),
         ("utilization_routed", f"{(cell_area * (1 + number('GROWTH')) + macro_area) / core_um2:.3f}"),

@@ -6,7 +6,7 @@ LEVEL       ?= swa_part
 THREADS     ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
-OUT         := build/$(LEVEL)
+OUT         ?= build/$(LEVEL)
 KIT         := build/flow/kit
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -20,9 +20,8 @@ SDC_FILE    ?= sdc/$(LEVEL)_flow.sdc
 
 # ------------------------------- Kit views ---------------------------------
 
-LIB_GROUPS   = AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 SEQ_%_SS_nldm_220123 SIMPLE_%_SS_nldm_211120
-VT_TAG       = $(patsubst %VT,%,$(1))
-KIT_LIBS     = $(foreach vt,$(1),$(foreach group,$(LIB_GROUPS),$(KIT)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+LIB_GROUPS   = AO_%_C_nldm_211120 INVBUF_%_C_nldm_220122 OA_%_C_nldm_211120 SEQ_%_C_nldm_220123 SIMPLE_%_C_nldm_211120
+KIT_LIBS     = $(foreach vt,$(1),$(foreach group,$(LIB_GROUPS),$(KIT)/asap7sc7p5t_$(subst _C_,_$(or $(2),SS)_,$(subst %,$(vt),$(group))).lib))
 MACRO_NAMES  = fakeram7_128x64 fakeram_256x64
 MACRO_LIBS   = $(foreach macro,$(MACRO_NAMES),$(PLATFORM)/lib/NLDM/$(macro).lib)
 MACRO_LEFS   = $(foreach macro,$(MACRO_NAMES),$(PLATFORM)/lef/$(macro).lef)
@@ -85,7 +84,7 @@ synth: $(OUT)/1_synth.v
 
 FLOORPLAN_SETTINGS = UTILIZATION GROWTH ASPECT CORE_MARGIN_UM MACRO_HALO_UM MACROS_WEST MACROS_EAST \
                      MACRO_CELL PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST PIN_MIDDLE PIN_LAYER_NS \
-                     PIN_LAYER_EW PARTITION_CHANNEL_UM PARTITION_ROW NORTH_STRIP_UM SOUTH_STRIP_UM
+                     PIN_LAYER_EW PARTITION_CHANNEL_UM PARTITION_ROW NORTH_STRIP_UM SOUTH_STRIP_UM SCAN_EXCLUDE
 export $(FLOORPLAN_SETTINGS)
 
 $(OUT)/2_1_floorplan.hash: $(OUT)/1_synth.v FORCE
@@ -112,7 +111,6 @@ grid: $(OUT)/2_2_grid.odb
 # ------------------------------- 2 Scan flops ------------------------------
 
 SCAN_SETTINGS = SCAN_EXCLUDE
-export $(SCAN_SETTINGS)
 
 $(OUT)/2_3_scan.hash: $(OUT)/2_2_grid.odb FORCE
 	$(call stamp,$(OUT)/2_2_grid.odb flow/scan_replace.py,$(call VALUES,$(SCAN_SETTINGS)))
@@ -145,6 +143,22 @@ $(OUT)/3_3_dplace.hash: $(OUT)/3_2_resize.odb FORCE
 $(OUT)/3_3_dplace.odb: $(OUT)/3_3_dplace.hash
 	$(OPENROAD) -log $(OUT)/logs/3_3_dplace.log flow/detail_place.tcl
 
+# ------------------------------- Views -------------------------------------
+
+CORNER_slow    = SS
+CORNER_fast    = FF
+CORNER_typical = TT
+VIEW_CORNERS   = slow fast typical
+
+$(OUT)/views.hash: $(OUT)/3_3_dplace.odb FORCE
+	$(call stamp,$(OUT)/3_3_dplace.odb $(SDC_FILE) flow/views.tcl flow/common.tcl,)
+
+$(OUT)/views/$(LEVEL)_%.lib: $(OUT)/views.hash $(call KIT_LIBS,RVT LVT SLVT,SS) $(call KIT_LIBS,RVT LVT SLVT,FF) $(call KIT_LIBS,RVT LVT SLVT,TT)
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(call KIT_LIBS,RVT LVT SLVT,$(CORNER_$*))" \
+	  $(OPENROAD) -log $(OUT)/logs/views_$*.log flow/views.tcl
+
+views: $(addprefix $(OUT)/views/$(LEVEL)_,$(addsuffix .lib,$(VIEW_CORNERS)))
+
 gplace: $(OUT)/3_1_gplace.odb
 resize: $(OUT)/3_2_resize.odb
 dplace: $(OUT)/3_3_dplace.odb
@@ -158,6 +172,23 @@ $(OUT)/3_timing.rpt: $(OUT)/3_timing.hash
 	$(OPENROAD) -log $(OUT)/logs/3_timing.log flow/timing.tcl
 
 timing: $(OUT)/3_timing.rpt
+
+# ------------------------------- Picture -----------------------------------
+
+IMAGE = doc/images/$(LEVEL)_placed.png
+
+$(OUT)/image.hash: $(OUT)/3_3_dplace.odb FORCE
+	$(call stamp,$(OUT)/3_3_dplace.odb flow/image.py,$(call VALUES,IMAGE_SIZE))
+
+$(IMAGE): $(OUT)/image.hash
+	@mkdir -p doc/images
+	echo "read_db $(OUT)/3_3_dplace.odb; write_def $(OUT)/3_3_dplace.def" > $(OUT)/write_def.tcl
+	$(OPENROAD) -log $(OUT)/logs/image.log $(OUT)/write_def.tcl
+	klayout -zz -rd def_path=$(OUT)/3_3_dplace.def -rd png_path=$@ \
+	  -rd width=$(word 1,$(IMAGE_SIZE)) -rd height=$(word 2,$(IMAGE_SIZE)) -r flow/image.py
+	@ls -l $@
+
+image: $(IMAGE)
 
 # ------------------------------- CI checks ---------------------------------
 

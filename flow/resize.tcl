@@ -11,10 +11,11 @@ estimate_parasitics -placement
 repair_design
 report_design_area
 
-# Placed slack is judged after the usual setup repair, because long buffer
-# chains on the reset and scan enable nets hide the logic paths otherwise.
+# Setup is repaired in the functional view. With scan enable free at 1 GHz
+# the repair spends itself on the enable tree, which shift times at 10 ns.
 if {$::env(PLACE_REPAIR_TIMING)} {
-  repair_timing -setup -skip_last_gasp -repair_tns 0
+  functional_view
+  repair_timing -setup -skip_last_gasp
   report_design_area
 }
 

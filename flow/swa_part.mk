@@ -22,6 +22,7 @@ SYNTH_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ------------------------------- Floorplan ---------------------------------
 
 UTILIZATION       = 0.53
+# Growth after the scan swap, for the tree, repair and hold buffers.
 GROWTH            = 0.17
 ASPECT            = 2.0
 CORE_MARGIN_UM    = 2.16
@@ -54,3 +55,7 @@ ROUTING_LAYERS    = M2-M6
 CLOCK_LAYERS      = M4-M6
 PLACE_DENSITY     = 0.60
 PLACE_REPAIR_TIMING = 1
+
+# ------------------------------- Picture -----------------------------------
+
+IMAGE_SIZE        = 300 600

@@ -40,6 +40,9 @@ puts [format "%-22s %12s" level $level]
 puts [format "%-22s %12.1f" wns_ps [sta::worst_slack -max]]
 puts [format "%-22s %12.1f" tns_ps [sta::total_negative_slack -max]]
 puts [format "%-22s %12.1f" hold_wns_ps [sta::worst_slack -min]]
+functional_view
+puts [format "%-22s %12.1f" func_wns_ps [sta::worst_slack -max]]
+puts [format "%-22s %12.1f" func_tns_ps [sta::total_negative_slack -max]]
 puts [format "%-22s %12d" core_cells $cells]
 puts [format "%-22s %12.1f" slvt_pct [expr {100.0 * [dict get $counts SL] / $cells}]]
 puts [format "%-22s %12.1f" lvt_pct [expr {100.0 * [dict get $counts L] / $cells}]]
@@ -51,10 +54,10 @@ report_tns
 report_wns
 report_check_types -max_slew -max_capacitance -max_fanout
 puts ""
-puts "Worst endpoints"
+puts "Worst endpoints, scan selects held at 0"
 report_checks -path_delay max -group_path_count 20 -format end
 puts ""
-puts "Worst paths"
+puts "Worst paths, scan selects held at 0"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 utl::redirectFileEnd
 

@@ -1,0 +1,28 @@
+# ---------------------------------------------------------------------------
+# views.tcl  Abstract and timing model of a placed partition
+# ---------------------------------------------------------------------------
+
+source flow/common.tcl
+
+# One corner per session, because with several corners loaded every view
+# takes the slow corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+set ::env(STA_LIB_FILES) $::env(VIEW_LIB_FILES)
+load_stage $out_dir/3_3_dplace.odb
+read_sdc $::env(SDC_FILE)
+
+# The top derates the model's arcs itself.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# The top's own drivers reach these pins, so the driving cell of the SDC
+# is replaced by an ideal edge, else its delay enters every arc.
+set_input_transition 0 [all_inputs]
+estimate_parasitics -placement
+
+file mkdir $out_dir/views
+write_timing_model -library_name ${level}_$corner $out_dir/views/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/views/$level.lef
+}
