@@ -10,8 +10,8 @@ set_clock_uncertainty -hold  10 [get_clocks clk]
 
 # ------------------------------- Case analysis -----------------------------
 
-# Functional mode: test_mode is low and the scan flops take their D input.
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode: the scan flops take their D input. The partition reads no
+# test_mode, so that port needs no case value.
 set scan_enable_value 0
 
 source sdc/swa_part_common.sdc

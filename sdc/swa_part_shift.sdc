@@ -12,8 +12,8 @@ set_clock_uncertainty -hold   10 [get_clocks clk]
 
 # ------------------------------- Case analysis -----------------------------
 
-# Scan shift: test_mode is high and the scan flops take their SI input.
-set_case_analysis 1 [get_ports test_mode]
+# Scan shift: the scan flops take their SI input. The partition reads no
+# test_mode, so that port needs no case value.
 set scan_enable_value 1
 
 source sdc/swa_part_common.sdc

@@ -4,7 +4,10 @@
 
 # test_mode and scan_en stay free here. A held value would stop the clock at
 # the group gates or at every other gate, and the flow would then repair
-# neither setup nor hold behind them. The sign-off modes hold them.
+# neither setup nor hold behind them. The sign-off modes hold them. With the
+# hclk multiplexer free, the hclk domain is timed on clk as well, so that the
+# paths between the two domains, which are synchronous in shift, get hold
+# repair.
 
 # ------------------------------- Clocks ------------------------------------
 
@@ -31,5 +34,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# hresetn enters the clk domain only at the synchroniser that reports the
+# fabric's reset to the core. Bound that path to one hclk period, which holds
+# the port's own 1.1 ns budget, in place of the clk period above.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 source sdc/swa_top_common.sdc
