@@ -29,9 +29,9 @@ set host_clock clk
 set_case_analysis 1 [get_ports test_mode]
 set scan_enable_value 1
 
-# The tester holds rst_n in shift, where the synchroniser is bypassed, so it
-# is an ordinary input against clk.
 source sdc/swa_top_common.sdc
 
+# The synchroniser is bypassed in shift, so rst_n is an ordinary input
+# against clk.
 set_input_delay {*}$core_outside -max 500 [get_ports rst_n]
 set_input_delay {*}$core_outside -min   0 [get_ports rst_n]
