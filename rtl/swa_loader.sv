@@ -176,12 +176,10 @@ module swa_loader
 
   // The write of a column's bitmap word is granted in the cycle after its
   // last row, before the next column's first row replaces byte 0.
-  logic [7:0][7:0] column_bitmap;
+  logic [TILE_ROWS-1:0][7:0] column_bitmap;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      column_bitmap <= '0;
-    end else if (pop) begin
+    if (pop) begin
       column_bitmap[head_row] <= head[7:0];
     end
   end
@@ -198,7 +196,7 @@ module swa_loader
     bitmap_addr <= {1'b0, fill_buffer, head_col};
   end
 
-  assign bitmap_wdata = column_bitmap;
+  assign bitmap_wdata = 64'(column_bitmap);
 
   // =========================================================================
   // Tile buffers
@@ -226,14 +224,9 @@ module swa_loader
     end
   end
 
-  // Tile descriptor
+  // Tile descriptor, read only while its buffer is full
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_tile      <= '0;
-      buffer_first_row <= '0;
-      buffer_last_row  <= '0;
-      buffer_last_tile <= '0;
-    end else if (pop && head_tile_start) begin
+    if (pop && head_tile_start) begin
       buffer_tile[3*fill_buffer +: 3]   <= head_tile;
       buffer_first_row[fill_buffer]     <= head_first_row;
       buffer_last_row[fill_buffer]      <= head_last_row;

@@ -134,6 +134,8 @@ module swa_window
   logic [2:0]                queue_count;
   logic [2:0]                queue_write;
   logic                      word_parity;
+  logic                      word_due;
+  logic                      halo_defer;
 
   // =========================================================================
   // Column stream
@@ -155,8 +157,9 @@ module swa_window
   logic         final_step;
   logic         zero_step;
   logic         step;
-  logic         step_halo_read;
   logic         step_word_read;
+  logic         word_prefetch;
+  logic [5:0]   prefetch_group;
   logic         column_end;
   logic         final_end;
   logic         parity_next;
@@ -170,18 +173,23 @@ module swa_window
   assign column_end  = (stream_column[4:0] == 5'(LAST_COL));
   assign final_end   = column_end && (stream_column[7:5] == stream_tile);
 
-  // A tile column starts only when every earlier column has left the queue
-  // and the prefetch register, so its reads land in a free register.
-  assign tile_step  = (stream_state == STREAM_TILE) && !p_valid && (queue_count == 3'd0)
-                   && (stream_first_row || !word_needed || !word_valid);
-  assign final_step = (stream_state == STREAM_FINAL) && queue_space && !writeback
-                   && (!word_needed || !word_valid);
+  // A tile column goes straight into the prefetch register once the queue
+  // is empty and the register frees. It may start in the cycle of the
+  // advance, because its first read lands two edges later.
+  assign tile_step  = (stream_state == STREAM_TILE) && (!p_valid || advance) && (queue_count == 3'd0);
+  assign final_step = (stream_state == STREAM_FINAL) && queue_space && !writeback && !halo_defer
+                   && (!word_needed || (!word_valid && !word_due));
   assign zero_step  = ((stream_state == STREAM_ZERO_ROW) || (stream_state == STREAM_ZERO_FINAL))
                    && queue_space;
-  assign step       = tile_step || final_step || zero_step;
+  assign step       = final_step || zero_step;
 
-  assign step_halo_read = (tile_step && !stream_first_row) || final_step;
-  assign step_word_read = step_halo_read && word_needed;
+  // Halo bitmap words of a tile row are read one group ahead, from the
+  // second column of the group before. Column 0 asks for its own word.
+  assign step_word_read = final_step && word_needed;
+  assign word_prefetch  = tile_step && !stream_first_row
+                       && ((stream_column == 8'd0)
+                           || ((stream_column[1:0] == 2'd1) && !(stream_last_tile && (stream_column[4:2] == 3'd7))));
+  assign prefetch_group = (stream_column == 8'd0) ? 6'd0 : stream_column[7:2] + 6'd1;
 
   // Anchor rows of a tile row
   assign tile_first = stride ? {2'd0, !row_parity} : {2'd0, stream_first_row};
@@ -226,64 +234,40 @@ module swa_window
   // Stream sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stream_state     <= STREAM_WAIT;
-      process_buffer   <= 1'b0;
-      stream_tile      <= '0;
-      stream_first_row <= 1'b0;
-      stream_last_row  <= 1'b0;
-      stream_last_tile <= 1'b0;
-      stream_column    <= '0;
-      row_parity       <= 1'b0;
-      in_image         <= 1'b0;
+      stream_state   <= STREAM_WAIT;
+      process_buffer <= 1'b0;
+      in_image       <= 1'b0;
     end else begin
       case (stream_state)
         STREAM_WAIT: begin
           if (buffer_full[process_buffer]) begin
-            stream_state     <= STREAM_TILE;
-            stream_tile      <= buffer_tile[3*process_buffer +: 3];
-            stream_column    <= {buffer_tile[3*process_buffer +: 3], 5'd0};
-            stream_first_row <= buffer_first_row[process_buffer];
-            stream_last_row  <= buffer_last_row[process_buffer];
-            stream_last_tile <= buffer_last_tile[process_buffer];
-            in_image         <= 1'b1;
-            if (buffer_first_row[process_buffer]) begin
-              row_parity <= 1'b0;
-            end
+            stream_state <= STREAM_TILE;
+            in_image     <= 1'b1;
           end
         end
         STREAM_TILE: begin
-          if (tile_step) begin
-            stream_column <= stream_column + 8'd1;
-            if (column_end) begin
-              process_buffer <= !process_buffer;
-              if (!stream_last_tile) begin
-                stream_state <= STREAM_WAIT;
-              end else if (!stride) begin
-                stream_state <= STREAM_ZERO_ROW;
-              end else begin
-                row_parity    <= parity_next;
-                stream_column <= 8'd0;
-                stream_state  <= final_follows ? STREAM_FINAL : STREAM_WAIT;
-                in_image      <= !stream_last_row || final_follows;
-              end
+          if (tile_step && column_end) begin
+            process_buffer <= !process_buffer;
+            if (!stream_last_tile) begin
+              stream_state <= STREAM_WAIT;
+            end else if (!stride) begin
+              stream_state <= STREAM_ZERO_ROW;
+            end else begin
+              stream_state <= final_follows ? STREAM_FINAL : STREAM_WAIT;
+              in_image     <= !stream_last_row || final_follows;
             end
           end
         end
         STREAM_ZERO_ROW: begin
           if (zero_step) begin
-            row_parity    <= parity_next;
-            stream_column <= 8'd0;
-            stream_state  <= final_follows ? STREAM_FINAL : STREAM_WAIT;
-            in_image      <= !stream_last_row || final_follows;
+            stream_state <= final_follows ? STREAM_FINAL : STREAM_WAIT;
+            in_image     <= !stream_last_row || final_follows;
           end
         end
         STREAM_FINAL: begin
-          if (final_step) begin
-            stream_column <= stream_column + 8'd1;
-            if (final_end) begin
-              stream_state <= stride ? STREAM_WAIT : STREAM_ZERO_FINAL;
-              in_image     <= !stride;
-            end
+          if (final_step && final_end) begin
+            stream_state <= stride ? STREAM_WAIT : STREAM_ZERO_FINAL;
+            in_image     <= !stride;
           end
         end
         default: begin
@@ -294,6 +278,46 @@ module swa_window
         end
       endcase
     end
+  end
+
+  // Stream position
+  always_ff @(posedge clk) begin
+    case (stream_state)
+      STREAM_WAIT: begin
+        if (buffer_full[process_buffer]) begin
+          stream_tile      <= buffer_tile[3*process_buffer +: 3];
+          stream_column    <= {buffer_tile[3*process_buffer +: 3], 5'd0};
+          stream_first_row <= buffer_first_row[process_buffer];
+          stream_last_row  <= buffer_last_row[process_buffer];
+          stream_last_tile <= buffer_last_tile[process_buffer];
+          if (buffer_first_row[process_buffer]) begin
+            row_parity <= 1'b0;
+          end
+        end
+      end
+      STREAM_TILE: begin
+        if (tile_step) begin
+          stream_column <= stream_column + 8'd1;
+          if (column_end && stream_last_tile && stride) begin
+            row_parity    <= parity_next;
+            stream_column <= 8'd0;
+          end
+        end
+      end
+      STREAM_ZERO_ROW: begin
+        if (zero_step) begin
+          row_parity    <= parity_next;
+          stream_column <= 8'd0;
+        end
+      end
+      STREAM_FINAL: begin
+        if (final_step) begin
+          stream_column <= stream_column + 8'd1;
+        end
+      end
+      default: begin
+      end
+    endcase
   end
 
   // =========================================================================
@@ -320,25 +344,25 @@ module swa_window
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_valid[bank]      <= 1'b0;
-        bank_half[bank]       <= 1'b0;
-        bank_second[bank]     <= 1'b0;
         bank_read_valid[bank] <= 1'b0;
-        bank_read_half[bank]  <= 1'b0;
       end else begin
         bank_read_valid[bank] <= bank_grant[bank];
-        bank_read_half[bank]  <= bank_half[bank];
         if (tile_step) begin
-          bank_valid[bank]  <= (bank < ROWS);
-          bank_half[bank]   <= 1'b0;
-          bank_second[bank] <= (bank + 4 < ROWS);
-        end else if (bank_grant[bank]) begin
-          if (bank_second[bank]) begin
-            bank_half[bank]   <= 1'b1;
-            bank_second[bank] <= 1'b0;
-          end else begin
-            bank_valid[bank] <= 1'b0;
-          end
+          bank_valid[bank] <= (bank < ROWS);
+        end else if (bank_grant[bank] && !bank_second[bank]) begin
+          bank_valid[bank] <= 1'b0;
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_read_half[bank] <= bank_half[bank];
+      if (tile_step) begin
+        bank_half[bank]   <= 1'b0;
+        bank_second[bank] <= (bank + 4 < ROWS);
+      end else if (bank_grant[bank] && bank_second[bank]) begin
+        bank_half[bank]   <= 1'b1;
+        bank_second[bank] <= 1'b0;
       end
     end
 
@@ -361,50 +385,77 @@ module swa_window
   // Halo and bitmap requests
   // =========================================================================
 
-  logic [2:0] halo_tag;
-  logic       halo_read_valid;
-  logic [2:0] halo_read_tag;
-  logic       bitmap_read_valid;
-  logic       bitmap_read_word;
-  logic       bitmap_read_parity;
+  logic [2:0]  halo_tag;
+  logic        halo_direct;
+  logic        halo_read_valid;
+  logic        halo_read_direct;
+  logic [2:0]  halo_read_tag;
+  logic        bitmap_read_valid;
+  logic        bitmap_read_word;
+  logic        bitmap_read_parity;
+  logic [5:0]  word_due_group;
   logic [63:0] gather;
 
-  // Write-back of the prefetched column goes ahead of the stream's reads.
-  // The halo banks serve nobody else, so a request is always taken.
+  // A tile column's halo read follows its step by one cycle, so it never
+  // meets the write-back of the column before. Final pass reads wait for
+  // both. The halo banks serve nobody else, so a request is always taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      halo_defer <= 1'b0;
       halo_valid <= 1'b0;
       halo_write <= 1'b0;
     end else begin
-      halo_valid <= writeback || step_halo_read;
+      halo_defer <= tile_step && !stream_first_row;
+      halo_valid <= writeback || halo_defer || final_step;
       halo_write <= writeback;
     end
   end
 
   always_ff @(posedge clk) begin
-    halo_addr <= writeback ? p_desc.column : stream_column;
-    halo_tag  <= queue_write;
+    halo_addr   <= (writeback || halo_defer) ? p_desc.column : stream_column;
+    halo_tag    <= queue_write;
+    halo_direct <= halo_defer;
   end
 
-  // Halo bitmap word, read at the first column of a group of four and
-  // written after the group's last column
+  // Halo bitmap word requests take the group write first, then a final
+  // pass read, then the pending read one group ahead. The pending read
+  // also waits for the column bitmap read, which is on the column's path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_valid  <= 1'b0;
-      word_write  <= 1'b0;
-      word_addr   <= '0;
-      word_parity <= 1'b0;
-    end else if (writeback && (p_desc.column[1:0] == 2'd3)) begin
-      word_valid <= 1'b1;
+      word_valid <= 1'b0;
+      word_due   <= 1'b0;
+    end else begin
+      if (writeback && (p_desc.column[1:0] == 2'd3)) begin
+        word_valid <= 1'b1;
+      end else if (step_word_read) begin
+        word_valid <= 1'b1;
+      end else if (word_grant) begin
+        word_valid <= 1'b0;
+      end else if (word_due && !word_valid && !column_valid) begin
+        word_valid <= 1'b1;
+        word_due   <= 1'b0;
+      end
+      if (word_prefetch) begin
+        word_due <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback && (p_desc.column[1:0] == 2'd3)) begin
       word_write <= 1'b1;
       word_addr  <= {1'b1, p_desc.column[7:2]};
     end else if (step_word_read) begin
-      word_valid  <= 1'b1;
       word_write  <= 1'b0;
       word_addr   <= {1'b1, stream_column[7:2]};
       word_parity <= stream_column[2];
-    end else if (word_grant) begin
-      word_valid <= 1'b0;
+    end else if (!word_valid) begin
+      word_write  <= 1'b0;
+      word_addr   <= {1'b1, word_due_group};
+      word_parity <= word_due_group[0];
+    end
+    if (word_prefetch) begin
+      word_due_group <= prefetch_group;
     end
   end
 
@@ -423,6 +474,7 @@ module swa_window
 
   always_ff @(posedge clk) begin
     halo_read_tag      <= halo_tag;
+    halo_read_direct   <= halo_direct;
     bitmap_read_word   <= word_grant;
     bitmap_read_parity <= word_parity;
   end
@@ -476,6 +528,8 @@ module swa_window
         word_fresh[parity] <= word_capture[parity];
         if (step_word_read && (stream_column[2] == 1'(parity))) begin
           word_ready[parity] <= 1'b0;
+        end else if (word_prefetch && (prefetch_group[0] == 1'(parity))) begin
+          word_ready[parity] <= 1'b0;
         end else if (word_fresh[parity]) begin
           word_ready[parity] <= 1'b1;
         end
@@ -490,7 +544,8 @@ module swa_window
   // Final pass columns need one halo read a cycle. Reads are only issued
   // against a reserved entry, so a hold never leaves read data without a
   // register. Five entries cover the read latency and the count of a new
-  // halo bitmap word.
+  // halo bitmap word. Zero columns pass through the queue for order, and
+  // tile columns never use it.
   column_desc_t [DEPTH-1:0]         queue_desc;
   logic [DEPTH-1:0]                 queue_captured;
   logic [DEPTH-1:0][2*64-1:0]       queue_value;
@@ -504,7 +559,7 @@ module swa_window
 
     swa_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (halo_read_valid && (halo_read_tag == 3'(entry))),
+      .enable      (halo_read_valid && !halo_read_direct && (halo_read_tag == 3'(entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -520,7 +575,7 @@ module swa_window
         queue_captured[entry] <= 1'b0;
       end else if (step && (queue_write == 3'(entry))) begin
         queue_captured[entry] <= 1'b0;
-      end else if (halo_read_valid && (halo_read_tag == 3'(entry))) begin
+      end else if (halo_read_valid && !halo_read_direct && (halo_read_tag == 3'(entry))) begin
         queue_captured[entry] <= 1'b1;
       end
     end
@@ -564,12 +619,23 @@ module swa_window
   logic [ROWS-1:0][4:0]  p_sum;
   logic [ROWS-1:0]       row_captured;
   logic                  bitmap_captured;
+  logic                  halo_captured;
+  logic                  counted;
+  logic                  written;
   logic                  tile_done;
+  logic                  tile_ready;
   logic                  bitmap_capture;
-  logic [EXT_ROWS-1:0][3:0] row_count;
+  logic                  halo_capture;
+  logic                  count;
+  logic [2:0]            halo_column;
+  logic [4:0]            halo_top;
+  logic [3:0]            halo_low;
+  logic [ROWS-1:0][3:0]  row_count;
   logic [ROWS-1:0][4:0]  tile_sum;
   logic [ROWS-1:0][4:0]  final_sum;
-  logic                  claim_clk;
+  logic                  desc_clk;
+  logic                  halo_value_clk;
+  logic                  halo_bitmap_clk;
   logic                  bitmap_clk;
 
   assign claim = head_ready && (!p_valid || advance);
@@ -620,13 +686,33 @@ module swa_window
     p_bitmap <= bitmap_rdata[8*ROWS-1:0];
   end
 
+  // Progress of the tile column in the register
+  assign halo_capture = halo_read_valid && halo_read_direct;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bitmap_captured <= 1'b0;
+      halo_captured   <= 1'b0;
+      counted         <= 1'b0;
+      written         <= 1'b0;
     end else if (tile_step) begin
       bitmap_captured <= 1'b0;
-    end else if (bitmap_capture) begin
-      bitmap_captured <= 1'b1;
+      halo_captured   <= 1'b0;
+      counted         <= 1'b0;
+      written         <= 1'b0;
+    end else begin
+      if (bitmap_capture) begin
+        bitmap_captured <= 1'b1;
+      end
+      if (halo_capture) begin
+        halo_captured <= 1'b1;
+      end
+      if (count) begin
+        counted <= 1'b1;
+      end
+      if (writeback) begin
+        written <= 1'b1;
+      end
     end
   end
 
@@ -643,78 +729,102 @@ module swa_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tile_step) begin
-      release_buffer <= process_buffer;
-    end
-  end
+  assign release_buffer = tile_buffer;
+  assign release_valid  = release_armed && tile_done;
 
-  assign release_valid = release_armed && tile_done;
-
-  // Halo rows and descriptor, taken from the head of the queue
-  swa_clock_gate u_claim_gate (
+  // Descriptor, from the stream for a tile column or from the queue head
+  swa_clock_gate u_desc_gate (
     .clk         (clk),
-    .enable      (claim),
+    .enable      (claim || tile_step),
     .test_enable (scan_en),
-    .gated_clk   (claim_clk)
+    .gated_clk   (desc_clk)
   );
 
-  always_ff @(posedge claim_clk) begin
-    p_desc           <= head_desc;
-    p_halo_value     <= queue_value[queue_read];
-    p_halo_bitmap[0] <= halo_word[head_desc.column[2]][16*head_desc.column[1:0] +: 8];
-    p_halo_bitmap[1] <= halo_word[head_desc.column[2]][16*head_desc.column[1:0] + 8 +: 8];
+  always_ff @(posedge desc_clk) begin
+    p_desc <= tile_step ? step_desc : head_desc;
   end
 
-  // Entry counts of three rows from each anchor row
+  // Halo rows, from the queue head or straight from the halo banks
+  swa_clock_gate u_halo_value_gate (
+    .clk         (clk),
+    .enable      (claim || halo_capture),
+    .test_enable (scan_en),
+    .gated_clk   (halo_value_clk)
+  );
+
+  always_ff @(posedge halo_value_clk) begin
+    p_halo_value <= claim ? queue_value[queue_read] : halo_rdata;
+  end
+
+  // Halo bitmaps, at the claim or when a tile column is counted
+  assign halo_column = claim ? head_desc.column[2:0] : p_desc.column[2:0];
+
+  swa_clock_gate u_halo_bitmap_gate (
+    .clk         (clk),
+    .enable      (claim || count),
+    .test_enable (scan_en),
+    .gated_clk   (halo_bitmap_clk)
+  );
+
+  always_ff @(posedge halo_bitmap_clk) begin
+    p_halo_bitmap[0] <= halo_word[halo_column[2]][16*halo_column[1:0] +: 8];
+    p_halo_bitmap[1] <= halo_word[halo_column[2]][16*halo_column[1:0] + 8 +: 8];
+  end
+
+  // Entry counts of three rows from each anchor row. The halo rows' share
+  // comes from the counts kept per halo bitmap word.
+  assign count = p_valid && p_desc.is_tile && !counted && bitmap_captured
+              && (!p_desc.need_halo || word_ready[p_desc.column[2]]);
+
+  assign halo_top = p_desc.need_halo ? word_sum_top[p_desc.column[2]][p_desc.column[1:0]] : 5'd0;
+  assign halo_low = p_desc.need_halo ? word_sum_low[p_desc.column[2]][p_desc.column[1:0]] : 4'd0;
+
   always_comb begin
-    for (int row = 0; row < EXT_ROWS; row++) begin
-      if (row < 2) begin
-        row_count[row] = p_desc.need_halo ? popcount(p_halo_bitmap[row]) : 4'd0;
-      end else begin
-        row_count[row] = popcount(p_bitmap[row-2]);
-      end
-    end
     for (int row = 0; row < ROWS; row++) begin
-      tile_sum[row]  = 5'(row_count[row]) + 5'(row_count[row+1]) + 5'(row_count[row+2]);
-      final_sum[row] = '0;
+      row_count[row] = popcount(p_bitmap[row]);
     end
+    tile_sum[0] = halo_top + 5'(row_count[0]);
+    tile_sum[1] = 5'(halo_low) + 5'(row_count[0]) + 5'(row_count[1]);
+    for (int row = 2; row < ROWS; row++) begin
+      tile_sum[row] = 5'(row_count[row-2]) + 5'(row_count[row-1]) + 5'(row_count[row]);
+    end
+    final_sum    = '0;
     final_sum[0] = word_sum_top[head_desc.column[2]][head_desc.column[1:0]];
     final_sum[1] = 5'(word_sum_low[head_desc.column[2]][head_desc.column[1:0]]);
-  end
-
-  // A tile column is complete one cycle after its last read, when its
-  // counts are made and its bottom two rows go to the halo banks.
-  assign writeback = p_valid && p_desc.is_tile && !p_ready && tile_done && !word_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-      p_ready <= 1'b0;
-    end else if (claim) begin
-      p_valid <= 1'b1;
-      p_ready <= !head_desc.is_tile;
-    end else if (advance) begin
-      p_valid <= 1'b0;
-      p_ready <= 1'b0;
-    end else if (writeback) begin
-      p_ready <= 1'b1;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (claim) begin
       p_sum <= head_desc.is_final ? final_sum : '0;
-    end else if (writeback) begin
+    end else if (count) begin
       p_sum <= tile_sum;
+    end
+  end
+
+  // Bottom rows to the halo banks once all reads are in. A group's last
+  // column also writes the gathered halo bitmap word, so it waits for the
+  // word request to be free.
+  assign writeback = p_valid && p_desc.is_tile && tile_done && !written
+                  && !((p_desc.column[1:0] == 2'd3) && word_valid);
+
+  assign tile_ready = counted && tile_done && (halo_captured || !p_desc.need_halo)
+                   && (written || writeback);
+
+  assign p_ready = p_valid && (!p_desc.is_tile || tile_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+    end else if (claim || tile_step) begin
+      p_valid <= 1'b1;
+    end else if (advance) begin
+      p_valid <= 1'b0;
     end
   end
 
   // Halo bitmaps of four columns make one word
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gather <= '0;
-    end else if (writeback) begin
+    if (writeback) begin
       gather[16*p_desc.column[1:0] +: 16] <= {p_bitmap[ROWS-1], p_bitmap[ROWS-2]};
     end
   end
@@ -821,7 +931,7 @@ module swa_window
   // The hold is the inverse of issue. It reaches the issuing columns, the
   // pointer and the compactor input through their clock gates.
   assign issue   = pending && compactor_ready && ((beats_select & enough) != 5'd0);
-  assign advance = p_valid && p_ready && (!pending || (issue && last_window));
+  assign advance = p_ready && (!pending || (issue && last_window));
 
   assign pointer_next = pointer + (stride ? 3'd2 : 3'd1);
   assign beats_next   = advance ? table_next[p_desc.first] : beat_table[pointer_next];
@@ -835,25 +945,26 @@ module swa_window
 
   always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
-      pending        <= 1'b0;
-      last_window    <= 1'b0;
-      pointer        <= '0;
-      pointer_select <= '0;
-      pointer_last   <= '0;
-      beats          <= 3'd1;
-      beats_select   <= 5'b00001;
+      pending     <= 1'b0;
+      last_window <= 1'b0;
     end else if (advance) begin
-      pending        <= p_desc.active;
-      last_window    <= (p_desc.first == p_desc.last);
+      pending     <= p_desc.active;
+      last_window <= (p_desc.first == p_desc.last);
+    end else if (last_window) begin
+      pending     <= 1'b0;
+    end else begin
+      last_window <= (pointer_next == pointer_last);
+    end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    if (advance) begin
       pointer        <= p_desc.first;
       pointer_select <= ROWS'(1) << p_desc.first;
       pointer_last   <= p_desc.last;
       beats          <= beats_next;
       beats_select   <= 5'b00001 << (beats_next - 3'd1);
-    end else if (last_window) begin
-      pending        <= 1'b0;
-    end else begin
-      last_window    <= (pointer_next == pointer_last);
+    end else if (!last_window) begin
       pointer        <= pointer_next;
       pointer_select <= stride ? (pointer_select << 2) : (pointer_select << 1);
       beats          <= beats_next;
