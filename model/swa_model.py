@@ -14,7 +14,7 @@ from dataclasses import dataclass
 # Parameters
 # -----------------------------------------------------------------------------
 
-TILE_ROWS        = 8
+TILE_ROWS        = 6
 TILE_COLS        = 32
 MAX_WIDTH_TILES  = 8
 MAX_HEIGHT_TILES = 255

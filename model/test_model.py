@@ -10,7 +10,12 @@ import tempfile
 import traceback
 
 import swa_model
-from swa_model import Geometry, encode_entry
+from swa_model import encode_entry
+
+
+# Eight-row figures
+def Geometry(width_tiles, height_tiles, stride, tile_rows=8):
+    return swa_model.Geometry(width_tiles, height_tiles, stride, tile_rows)
 
 # -----------------------------------------------------------------------------
 # Helpers
@@ -205,15 +210,15 @@ def test_random_values():
 
 
 def test_ideal_cycles():
-    assert swa_model.dense_tile_cycles() == 1280
-    assert swa_model.sparse_tile_cycles() == 256
+    assert swa_model.dense_tile_cycles(8) == 1280
+    assert swa_model.sparse_tile_cycles(8) == 256
     assert swa_model.dense_tile_cycles(7) == 1120
     assert swa_model.sparse_tile_cycles(6) == 192
     assert [swa_model.beats_per_window(n) for n in (0, 1, 16, 17, 32, 33, 72)] == [1, 1, 1, 2, 2, 3, 5]
 
 
 def test_case_files():
-    geometry = swa_model.case_geometry("w1h1_s1")
+    geometry = swa_model.case_geometry("w1h1_s1", 8)
     with tempfile.TemporaryDirectory() as folder:
         swa_model.write_case("w1h1_s1", geometry, folder, "test")
         lines = {}

@@ -5,7 +5,7 @@
 package swa_pkg;
 
   // Tile and image
-  localparam int TILE_ROWS       = 8;
+  localparam int TILE_ROWS       = 6;
   localparam int TILE_COLS       = 32;
   localparam int MAX_WIDTH_TILES = 8;
   localparam int MAX_WIDTH       = MAX_WIDTH_TILES * TILE_COLS;
