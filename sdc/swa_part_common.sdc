@@ -11,7 +11,7 @@
 # the port, it would tie every clock gate's SE to 1 in shift, and OpenSTA
 # then passes no rising edge, so the gated registers would drop out of the
 # shift checks. Before scan insertion there are no scan flops to hold.
-set scan_selects [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "port_name == SE"]
+set scan_selects [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 if {[info exists scan_enable_value] && [llength $scan_selects]} {
   set_case_analysis $scan_enable_value $scan_selects
 }

@@ -14,4 +14,9 @@ set_clock_uncertainty -hold  10 [get_clocks clk]
 # test_mode, so that port needs no case value.
 set scan_enable_value 0
 
+# scan_en is also held low at the port. A low SE never stops a clock gate,
+# and the held port keeps the macro chip enables and the gates' test enables
+# out of the functional paths, where scan_en is static.
+set_case_analysis 0 [get_ports scan_en]
+
 source sdc/swa_part_common.sdc

@@ -12,7 +12,7 @@
 # at the port it would tie every group gate's enable to 1, and held high it
 # would tie every other gate's SE to 1. OpenSTA passes no rising edge
 # through such a gate. Before scan insertion there are no scan flops.
-set scan_selects [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "port_name == SE"]
+set scan_selects [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 if {[info exists scan_enable_value] && [llength $scan_selects]} {
   set_case_analysis $scan_enable_value $scan_selects
 }
