@@ -27,6 +27,8 @@ proc load_constraints {} {
 proc functional_view {} {
   set scan_cells [get_cells -quiet -hierarchical -filter "ref_name =~ SDF* || ref_name =~ ICG*"]
   set scan_selects [get_pins -quiet -of_objects $scan_cells -filter "lib_pin_name == SE"]
+  set block_selects [get_pins -quiet -of_objects [get_cells -quiet -filter "is_macro"] -filter "lib_pin_name == scan_en"]
+  set scan_selects [concat $scan_selects $block_selects]
   if {[llength $scan_selects]} {
     set_case_analysis 0 $scan_selects
   }

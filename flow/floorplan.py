@@ -193,8 +193,10 @@ def pattern_rank(name, edge):
     return len(edges[edge])
 
 
-def lane_of(name):
+def lane_of(name, edge):
     base, bit = split_bit(name)
+    if edge not in ("north", "south"):
+        return None
     width = bus_width[base]
     if lanes > 1 and width >= lanes and width % lanes == 0:
         return bit // (width // lanes)
@@ -202,7 +204,7 @@ def lane_of(name):
 
 
 def segment_of_lane(lane, edge):
-    if partitions:
+    if partitions and edge in ("north", "south"):
         box = block.findInst(partitions[lane]).getBBox()
         return box.xMin() / dbu, box.xMax() / dbu
     if edge in ("north", "south"):
@@ -239,10 +241,10 @@ for edge, names in by_edge.items():
     layer = settings["PIN_LAYER_NS"] if vertical else settings["PIN_LAYER_EW"]
     groups = {}
     for name in names:
-        groups.setdefault(lane_of(name), []).append(name)
+        groups.setdefault(lane_of(name, edge), []).append(name)
     for lane, group in groups.items():
         group.sort(key=lambda name: (pattern_rank(name, edge), split_bit(name)))
-        if lane is None and lanes > 1:
+        if lane is None and lanes > 1 and vertical:
             # Shared pins sit between the two middle partitions.
             left = block.findInst(partitions[lanes // 2 - 1]).getBBox().xMax() / dbu
             right = block.findInst(partitions[lanes // 2]).getBBox().xMin() / dbu

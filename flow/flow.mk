@@ -72,7 +72,7 @@ export SYNTH_HIERARCHY SYNTH_KEEP_MIN_COST SYNTH_ARGS SYNTH_ADDER_MAP SYNTH_ABC_
 export SYNTH_BLACKBOXES SYNTH_DONT_USE CLOCK_PERIOD_PS
 
 $(OUT)/1_synth.hash: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(call VALUES,$(SYNTH_SETTINGS)))
+	$(call stamp,$(RTL_FILES) $(EXTRA_LIBS) flow/synth.tcl,$(call VALUES,$(SYNTH_SETTINGS)))
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.hash $(STA_LIB_FILES)
 	$(YOSYS) -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
@@ -126,7 +126,7 @@ PLACE_SETTINGS = ROUTING_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_REPAIR_TIMING S
 export $(PLACE_SETTINGS)
 
 $(OUT)/3_1_gplace.hash: $(OUT)/2_3_scan.odb FORCE
-	$(call stamp,$(OUT)/2_3_scan.odb $(SDC_FILE) flow/global_place.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS)))
+	$(call stamp,$(OUT)/2_3_scan.odb $(SDC_FILE) $(EXTRA_LIBS) flow/global_place.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS)))
 
 $(OUT)/3_1_gplace.odb: $(OUT)/3_1_gplace.hash $(STA_LIB_FILES)
 	$(OPENROAD) -log $(OUT)/logs/3_1_gplace.log flow/global_place.tcl

@@ -9,11 +9,12 @@ read_db $out_dir/2_1_floorplan.odb
 
 # Rows are cut around each macro by its keep-out, so no cell sits in the
 # channel where the macro pins are reached.
-cut_rows -halo_width_x $::env(MACRO_HALO_UM) -halo_width_y $::env(MACRO_HALO_UM)
 tapcell \
   -distance        $::env(TAP_DISTANCE_UM) \
   -tapcell_master  TAPCELL_ASAP7_75t_R \
-  -endcap_master   TAPCELL_ASAP7_75t_R
+  -endcap_master   TAPCELL_ASAP7_75t_R \
+  -halo_width_x    $::env(MACRO_HALO_UM) \
+  -halo_width_y    $::env(MACRO_HALO_UM)
 
 # ------------------------------- Grid --------------------------------------
 

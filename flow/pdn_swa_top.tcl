@@ -1,0 +1,36 @@
+# ---------------------------------------------------------------------------
+# pdn_swa_top.tcl  Top grid, M7 straps and the M8 and M9 mesh
+# ---------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------- Top cells and mesh ------------------------
+
+# VDD and VSS alternate every 25 um on M8 and M9, under bumps at 50 um pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 2.160
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.700
+add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 23.40 -pitch 50.00 -offset 10.00
+add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 23.40 -pitch 50.00 -offset 10.00
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the V6 and V8 spacing rules of the deck.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------- Partitions --------------------------------
+
+# Each partition brings its own grid up to M6. The M7 straps cross it and
+# join its M6 straps.
+define_pdn_grid -name partitions -macro -cells swa_part -voltage_domains CORE \
+  -halo "$::env(MACRO_HALO_UM) $::env(MACRO_HALO_UM) $::env(MACRO_HALO_UM) $::env(MACRO_HALO_UM)"
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,63 @@
+# ---------------------------------------------------------------------------
+# swa_top.mk  Top-level flow settings by stage
+# ---------------------------------------------------------------------------
+
+CLOCK_PORT        = clk
+CLOCK_PERIOD_PS   = 1000
+
+# ------------------------------- Partition views ---------------------------
+
+EXTRA_LEFS        = build/swa_part/views/swa_part.lef
+EXTRA_LIBS        = build/swa_part/views/swa_part_slow.lib
+
+# ------------------------------- Synthesis ---------------------------------
+
+SYNTH_VT          = RVT LVT
+SYNTH_HIERARCHY   = 1
+SYNTH_KEEP_MIN_COST = 0
+SYNTH_ARGS        =
+SYNTH_ADDER_MAP   =
+SYNTH_ABC_SCRIPT  = $(FLOW_HOME)/scripts/abc_speed.script
+SYNTH_BLACKBOXES  = swa_part fakeram7_128x64 fakeram_256x64 ICGx1_ASAP7_75t_R
+SYNTH_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ------------------------------- Floorplan ---------------------------------
+
+PARTITION_ROW     = u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
+PARTITION_CHANNEL_UM = 12.0
+NORTH_STRIP_UM    = 10.0
+SOUTH_STRIP_UM    = 8.0
+CORE_MARGIN_UM    = 2.16
+MACRO_HALO_UM     = 1.08
+GROWTH            = 0.17
+
+PINS_NORTH        = in_* clk rst_n test_mode scan_en
+PINS_SOUTH        = out_*
+PINS_EAST         = scan_in*
+PINS_WEST         = h* scan_out*
+PIN_MIDDLE        = in_valid in_ready clk rst_n test_mode scan_en
+PIN_LAYER_NS      = M5
+PIN_LAYER_EW      = M4
+
+# ------------------------------- Power grid --------------------------------
+
+PDN_SCRIPT        = flow/pdn_swa_top.tcl
+PDN_PIN_LAYER     = M9
+TAP_DISTANCE_UM   = 25
+
+# ------------------------------- Scan --------------------------------------
+
+# The stagger counter makes the shift clocks and the reset synchroniser
+# makes the core reset, so neither is scanned.
+SCAN_EXCLUDE      = u_stagger/* u_core_reset/*
+
+# ------------------------------- Placement ---------------------------------
+
+ROUTING_LAYERS    = M2-M7
+CLOCK_LAYERS      = M4-M7
+PLACE_DENSITY     = 0.60
+PLACE_REPAIR_TIMING = 1
+
+# ------------------------------- Picture -----------------------------------
+
+IMAGE_SIZE        = 1000 250
