@@ -22,7 +22,7 @@ module swa_config_sync
   // clk side
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   image_open,
+  input  logic                   core_idle,
   output logic                   core_enable,
   output logic                   core_stride,
   output logic [WIDTH_BITS-1:0]  core_width_tiles,
@@ -65,38 +65,47 @@ module swa_config_sync
     .q     (ack_sync)
   );
 
+  // hresetn marks a transfer as unsent, so STATUS.pending reads 1 after it
+  // until status newer than the reset has come back.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      unsent <= 1'b1;
+    end else begin
+      unsent <= control_write | (unsent & outstanding);
+    end
+  end
+
   // The epoch advances only with a word that carries a new control write, so
   // it counts transfers rather than writes and cannot wrap within one round
   // trip of the status.
   always_ff @(posedge hclk) begin
     if (source_reset) begin
-      request           <= 1'b0;
-      unsent            <= 1'b0;
-      bist_toggle       <= 1'b0;
-      epoch             <= 2'd0;
-      hold_valid        <= 1'b0;
-      hold_enable       <= 1'b0;
-      hold_stride       <= 1'b0;
-      hold_width_tiles  <= WIDTH_BITS'(1);
-      hold_height_tiles <= HEIGHT_BITS'(1);
-      hold_bist         <= 1'b0;
+      request     <= 1'b0;
+      bist_toggle <= 1'b0;
+      epoch       <= 2'd0;
+      hold_valid  <= 1'b0;
+      hold_bist   <= 1'b0;
     end else begin
-      unsent <= control_write | (unsent & outstanding);
-
       if (bist_start) begin
         bist_toggle <= ~bist_toggle;
       end
 
       if (!outstanding) begin
-        request           <= ~request;
-        epoch             <= epoch + {1'b0, unsent};
-        hold_valid        <= cfg_valid;
-        hold_enable       <= cfg_enable;
-        hold_stride       <= cfg_stride;
-        hold_width_tiles  <= cfg_width_tiles;
-        hold_height_tiles <= cfg_height_tiles;
-        hold_bist         <= bist_toggle;
+        request    <= ~request;
+        epoch      <= epoch + {1'b0, unsent};
+        hold_valid <= cfg_valid;
+        hold_bist  <= bist_toggle;
       end
+    end
+  end
+
+  // Held configuration
+  always_ff @(posedge hclk) begin
+    if (!outstanding) begin
+      hold_enable       <= cfg_enable;
+      hold_stride       <= cfg_stride;
+      hold_width_tiles  <= cfg_width_tiles;
+      hold_height_tiles <= cfg_height_tiles;
     end
   end
 
@@ -108,7 +117,7 @@ module swa_config_sync
   logic       transfer;
   logic       bist_copy;
   logic [1:0] epoch_loaded;
-  logic       geometry_load;
+  logic       core_free;
 
   swa_sync u_request_sync (
     .clk   (clk),
@@ -117,11 +126,12 @@ module swa_config_sync
     .q     (request_sync)
   );
 
-  assign transfer      = request_sync ^ ack;
-  assign geometry_load = ~core_enable & ~image_open;
+  assign transfer  = request_sync ^ ack;
+  assign core_free = ~core_enable & core_idle;
 
   // The first transfer after rst_n only copies the BIST toggle, so a start
-  // written before the reset does not run again.
+  // written before the reset does not run again. A start that finds the core
+  // enabled or busy is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack               <= 1'b0;
@@ -137,7 +147,7 @@ module swa_config_sync
       core_bist_start   <= 1'b0;
     end else begin
       epoch_echo      <= epoch_loaded;
-      core_bist_start <= transfer & linked & (hold_bist != bist_copy);
+      core_bist_start <= transfer & linked & core_free & (hold_bist != bist_copy);
 
       if (transfer) begin
         ack          <= request_sync;
@@ -150,8 +160,8 @@ module swa_config_sync
           core_enable <= hold_enable;
         end
 
-        // Geometry and stride change only between images while disabled
-        if (hold_valid && geometry_load) begin
+        // Geometry and stride change only while disabled and idle
+        if (hold_valid && core_free) begin
           core_stride       <= hold_stride;
           core_width_tiles  <= hold_width_tiles;
           core_height_tiles <= hold_height_tiles;

@@ -7,6 +7,7 @@ module swa_fanout
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       ready_rst_n,
 
   // North ports
   input  logic                       in_valid,
@@ -35,17 +36,19 @@ module swa_fanout
   // Lane registers
   // ===========================================================================
 
-  // Data and tag load every cycle, and lane_valid marks the accepted beats.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
-      lane_data  <= '0;
-      lane_tag   <= '0;
     end else begin
       lane_valid <= {LANES{accept}};
-      lane_data  <= in_data;
-      lane_tag   <= {LANES{tag}};
     end
+  end
+
+  // Data and tag load every cycle without a reset, because the partitions
+  // use them only with lane_valid.
+  always_ff @(posedge clk) begin
+    lane_data <= in_data;
+    lane_tag  <= {LANES{tag}};
   end
 
   // ===========================================================================
@@ -54,10 +57,18 @@ module swa_fanout
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      space_q  <= '0;
+      space_q <= '0;
+    end else begin
+      space_q <= lane_space;
+    end
+  end
+
+  // in_ready takes the synchroniser's reset, one edge ahead of the lane
+  // registers, so no beat is accepted at an edge at which they are reset.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      space_q  <= lane_space;
       in_ready <= configured & input_open & ~bist_running & (&space_q);
     end
   end

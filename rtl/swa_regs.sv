@@ -98,6 +98,8 @@ module swa_regs
   logic       data_write;
   logic [3:0] data_index;
   logic       data_decode_error;
+  logic       write_wait;
+  logic       write_held;
   logic       error_first;
   logic       error_second;
 
@@ -124,6 +126,33 @@ module swa_regs
   end
 
   // ===========================================================================
+  // Write data
+  // ===========================================================================
+
+  // Every legal write is a control write and takes one wait state, in which
+  // hwdata is registered. The write is decided from that register in the
+  // next cycle, so no path runs from hwdata to hresp or hreadyout.
+  logic [3:0]             write_low;
+  logic [HEIGHT_BITS-1:0] write_high;
+
+  assign write_wait = data_active & data_write & ~data_decode_error & ~write_held;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      write_held <= 1'b0;
+    end else begin
+      write_held <= write_wait;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (write_wait) begin
+      write_low  <= hwdata[3:0];
+      write_high <= hwdata[15:8];
+    end
+  end
+
+  // ===========================================================================
   // Write rule
   // ===========================================================================
 
@@ -136,28 +165,30 @@ module swa_regs
   logic write_refused;
   logic write_accept;
 
-  assign pending      = config_unsent | ~status_linked | (status_epoch_echo != config_epoch);
+  assign pending      = core_reset | config_unsent | ~status_linked | (status_epoch_echo != config_epoch);
   assign busy_view    = status_busy | bist_override;
   assign control_free = ~core_reset & ~pending & ~busy_view & ~cfg_enable & ~status_core_enable;
 
-  // These terms depend on hwdata in the data phase and drive hresp in the
-  // same cycle, because an OKAY write has no wait state.
-  assign ctrl_disable   = ~core_reset & ~hwdata[0] & (hwdata[1] == cfg_stride);
-  assign geometry_legal = (hwdata[3:0] != 4'd0) & (hwdata[3:0] <= 4'(MAX_WIDTH_TILES)) & (hwdata[15:8] != 8'd0);
+  assign ctrl_disable   = ~core_reset & ~write_low[0] & (write_low[1] == cfg_stride);
+  assign geometry_legal = (write_low != 4'd0) & (write_low <= 4'(MAX_WIDTH_TILES)) &
+                          (write_high != 8'd0);
 
   always_comb begin
     unique case (data_index)
-      INDEX_CTRL:     write_refused = ~control_free & ~ctrl_disable;
-      INDEX_GEOMETRY: write_refused = ~control_free | ~geometry_legal;
-      default:        write_refused = ~control_free;
+      INDEX_CTRL:      write_refused = ~control_free & ~ctrl_disable;
+      INDEX_GEOMETRY:  write_refused = ~control_free | ~geometry_legal;
+      INDEX_BIST_CTRL: write_refused = ~control_free | ~status_configured;
+      default:         write_refused = 1'b1;
     endcase
   end
 
-  assign error_first  = data_active & (data_decode_error | (data_write & write_refused));
-  assign write_accept = data_active & data_write & ~data_decode_error & ~write_refused;
+  assign error_first  = data_active & (data_decode_error | (write_held & write_refused));
+  assign write_accept = write_held & ~write_refused;
 
-  assign control_write = write_accept;
-  assign bist_start    = write_accept & (data_index == INDEX_BIST_CTRL) & hwdata[0];
+  // An accepted BIST_CTRL write of 0 changes nothing, so it sends no transfer
+  // and leaves STATUS.pending low.
+  assign bist_start    = write_accept & (data_index == INDEX_BIST_CTRL) & write_low[0];
+  assign control_write = write_accept & ((data_index != INDEX_BIST_CTRL) | write_low[0]);
 
   // ===========================================================================
   // Response
@@ -171,7 +202,7 @@ module swa_regs
     end
   end
 
-  assign hreadyout = ~error_first;
+  assign hreadyout = ~write_wait & ~error_first;
   assign hresp     = error_first | error_second;
 
   // ===========================================================================
@@ -185,17 +216,17 @@ module swa_regs
       cfg_stride       <= 1'b0;
       cfg_width_tiles  <= WIDTH_BITS'(1);
       cfg_height_tiles <= HEIGHT_BITS'(1);
-    end else if (write_accept) begin
+    end else if (control_write) begin
+      cfg_valid <= 1'b1;
+
       if (data_index == INDEX_CTRL) begin
-        cfg_valid  <= 1'b1;
-        cfg_enable <= hwdata[0];
-        cfg_stride <= hwdata[1];
+        cfg_enable <= write_low[0];
+        cfg_stride <= write_low[1];
       end
 
       if (data_index == INDEX_GEOMETRY) begin
-        cfg_valid        <= 1'b1;
-        cfg_width_tiles  <= hwdata[3:0];
-        cfg_height_tiles <= hwdata[15:8];
+        cfg_width_tiles  <= write_low;
+        cfg_height_tiles <= write_high;
       end
     end
   end

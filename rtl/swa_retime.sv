@@ -34,17 +34,18 @@ module swa_retime
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid       <= '0;
-      out_last        <= '0;
-      out_count       <= '0;
-      out_entry       <= '0;
       part_out_credit <= '0;
     end else begin
       out_valid       <= part_out_valid;
-      out_last        <= part_out_last;
-      out_count       <= part_out_count;
-      out_entry       <= part_out_entry;
       part_out_credit <= out_credit;
     end
+  end
+
+  // The beat fields have no reset, because they count only with out_valid.
+  always_ff @(posedge clk) begin
+    out_last  <= part_out_last;
+    out_count <= part_out_count;
+    out_entry <= part_out_entry;
   end
 
   // ===========================================================================

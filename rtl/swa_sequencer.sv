@@ -15,7 +15,6 @@ module swa_sequencer
   input  logic [HEIGHT_BITS-1:0] height_tiles,
 
   output logic [TAG_BITS-1:0]    tag,
-  output logic                   image_open,
   output logic                   input_open,
   output logic                   busy,
   output logic [31:0]            input_count
@@ -102,6 +101,7 @@ module swa_sequencer
 
   // Input stays open while enabled, and after a disable until the image in
   // progress has its last beat.
+  logic image_open;
   logic image_open_next;
 
   assign image_open_next = accept ? ~image_last : image_open;

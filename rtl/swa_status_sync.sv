@@ -77,10 +77,16 @@ module swa_status_sync
 
   always_ff @(posedge clk) begin
     if (source_reset) begin
-      request   <= 1'b0;
-      hold_word <= '0;
+      request <= 1'b0;
     end else if (!outstanding) begin
-      request   <= ~request;
+      request <= ~request;
+    end
+  end
+
+  // The held word is loaded in the cycle that the request toggles, before
+  // the hclk side can take it, so it needs no reset.
+  always_ff @(posedge clk) begin
+    if (!outstanding) begin
       hold_word <= status_word;
     end
   end

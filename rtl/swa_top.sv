@@ -125,7 +125,6 @@ module swa_top
   logic [31:0]             status_input_count;
   logic [31:0]             status_window_count;
 
-  logic                    core_busy;
   logic [LANES-1:0]        bist_running;
   logic [LANES-1:0]        bist_done;
   logic [LANES-1:0]        bist_fail;
@@ -170,7 +169,7 @@ module swa_top
     .status_window_count  (status_window_count)
   );
 
-  logic image_open;
+  logic core_busy;
 
   swa_config_sync u_config_sync (
     .hclk              (host_clk),
@@ -187,7 +186,7 @@ module swa_top
     .epoch             (config_epoch),
     .clk               (core_clk),
     .rst_n             (core_rst_n),
-    .image_open        (image_open),
+    .core_idle         (~core_busy),
     .core_enable       (core_enable),
     .core_stride       (core_stride),
     .core_width_tiles  (core_width_tiles),
@@ -250,7 +249,6 @@ module swa_top
     .width_tiles  (core_width_tiles),
     .height_tiles (core_height_tiles),
     .tag          (tag),
-    .image_open   (image_open),
     .input_open   (input_open),
     .busy         (sequencer_busy),
     .input_count  (input_count)
@@ -259,6 +257,7 @@ module swa_top
   swa_fanout u_fanout (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .ready_rst_n  (sync_rst_n),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_data      (in_data),
