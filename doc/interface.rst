@@ -105,9 +105,11 @@ order of section 2.2 of the specification, and one image follows another
 with the same configuration until software changes it.
 
 in_ready is high when the core is configured and running, no BIST runs,
-and every partition had in_space high in the cycle before. A beat accepted
-at edge j reaches the partitions at edge j+1 with its tag. The tag fields
-are given in section 5.3 of the specification.
+and every partition had in_space high in the cycle before. The core runs
+while its copy of CTRL.enable is 1 or an image is open, so a disable that
+arrives in the middle of an image takes effect after its last beat. A beat
+accepted at edge j reaches the partitions at edge j+1 with its tag. The tag
+fields are given in section 5.3 of the specification.
 
 The partition's in_space falls while fewer than four loader FIFO entries
 will be free after the current edge, because up to three more beats can
@@ -125,7 +127,9 @@ no ready signal, because the block sends only against credits. Entry k of
 a beat sits in out_entry[15k+14:15k] as {tap[3:0], channel[2:0],
 value[7:0]}. out_count gives the number of entries, from 0 to 16, and the
 entries at or above it are zero. out_last marks the last beat of a window.
-An empty window gives a single beat with out_count 0 and out_last 1. The
+An empty window gives a single beat with out_count 0 and out_last 1.
+out_last, out_count and out_entry are defined only while out_valid is high.
+They have no reset and can be unknown after rst_n until the first beat. The
 entries, beats and windows come in the order of sections 2.5 and 2.6 of
 the specification, so the array can count windows and beats without
 coordinates.
@@ -195,10 +199,13 @@ Offset  Name          Access  Reset         Content
                                             wrapping
 ======  ============  ======  ============  ===============================================
 
-The reset values are those of hresetn. STATUS.core_reset follows rst_n and
-is shown as 0 above. STATUS, BIST_STATUS, BIST_FAIL0, BIST_FAIL1 and the
-two counters are copies of clk-domain state, which the status crossing
-refreshes every few hclk cycles. rst_n clears their clk-domain sources.
+The reset values are those read after both resets. STATUS.core_reset
+follows rst_n and is shown as 0 above. STATUS, BIST_STATUS, BIST_FAIL0,
+BIST_FAIL1 and the two counters are copies of clk-domain state, which the
+status crossing refreshes every few hclk cycles. rst_n clears their
+clk-domain sources. hresetn alone resets CTRL and GEOMETRY, and sets
+STATUS.pending, but the status copies keep showing the core (section
+10.2).
 
 7.2 Fields
 ----------
@@ -243,17 +250,42 @@ Bits 0 to 3 are u_bank0 to u_bank3, bit 4 u_bitmap, bit 5 u_halo0 and bit
 A transfer is taken in its address phase when hsel, hready and htrans[1]
 are high. IDLE and BUSY transfers, and cycles with hsel low, complete OKAY
 with no wait state and have no effect. A read returns its data in the data
-phase with no wait state. A write takes hwdata in its data phase and acts
-at the edge that ends it, also with no wait state. Every read of a mapped
-register completes OKAY, also while rst_n is asserted, and a read of
-BIST_CTRL returns 0.
+phase with no wait state. Every read of a mapped register completes OKAY,
+also while rst_n is asserted, and a read of BIST_CTRL returns 0.
+
+A write to CTRL, GEOMETRY or BIST_CTRL is a control write and takes one
+wait state. hwdata is registered at the end of the first data-phase cycle,
+in which hreadyout is 0 and hresp 0. The write is decided from that
+register in the second cycle, which completes OKAY or starts the ERROR
+response of section 8.2. An accepted write acts at the edge that ends its
+OKAY cycle. hwdata needs to be valid in the first data-phase cycle only.
+No output depends on an input within the same cycle.
+
+The data phase of each kind of transfer takes the cycles below, each given
+as hreadyout and hresp.
+
+=================================  ========  ========  ========
+Transfer                           Cycle 1   Cycle 2   Cycle 3
+=================================  ========  ========  ========
+read of a mapped register          1, 0
+any transfer refused by decoding   0, 1      1, 1
+control write accepted             0, 0      1, 0
+control write refused              0, 0      0, 1      1, 1
+=================================  ========  ========  ========
+
+The address phase of the next transfer is held while hreadyout is 0, as
+AHB-Lite requires, so a read that follows a control write at once sees
+STATUS.pending already set by it.
 
 8.2 ERROR response
 ------------------
 
 An ERROR response takes two cycles. In the first, hreadyout is 0 and
 hresp 1, and in the second hreadyout is 1 and hresp 1. A transfer that
-ends with ERROR has no effect. ERROR is given for the transfers below.
+ends with ERROR has no effect. ERROR is given for the transfers below. The
+first four reasons are found by decoding the address phase and need no
+wait state. The last two depend on hwdata or on the state, and follow the
+wait state of a control write.
 
 ==================  ==================================================================
 Reason              Transfer
@@ -268,16 +300,13 @@ illegal value       a write to GEOMETRY with width_tiles 0 or above 8, or
                     height_tiles 0
 ==================  ==================================================================
 
-The decision for a control write depends on hwdata, so hreadyout and hresp
-in its first data-phase cycle follow hwdata within that cycle.
-
 8.3 Write rule
 --------------
 
-Writes to CTRL, GEOMETRY and BIST_CTRL are control writes. The enable-clear
-write is a CTRL write with enable 0 and a stride equal to CTRL.stride. A
-control write is accepted only under the conditions below, which use the
-STATUS and CTRL values as they read in the write's data phase.
+The enable-clear write is a CTRL write with enable 0 and a stride equal to
+CTRL.stride. A control write is accepted only under the conditions below,
+which use the STATUS and CTRL values as they read in the second data-phase
+cycle of the write.
 
 =======================  ==========================================================
 Write                    Accepted when
@@ -288,22 +317,24 @@ GEOMETRY                 as for other CTRL writes, and the value is legal
 BIST_CTRL                as for other CTRL writes, and configured is 1
 =======================  ==========================================================
 
-An accepted control write sends the register file's configuration to the
-core. While the core is enabled or busy it takes only the enable, so a
-disable stops the input at the end of the current image. Stride and
-geometry are taken only while the core is disabled and idle. An accepted
-BIST_CTRL write with start 0 changes nothing.
+An accepted control write sends the whole configuration of the register
+file (enable, stride and geometry) to the core. While the core is enabled
+or busy it takes only the enable, so a disable stops the input at the end
+of the current image. Stride and geometry are taken only while the core is
+disabled and idle. An accepted BIST_CTRL write with start 0 changes
+nothing, sends nothing and leaves STATUS.pending at 0.
 
 8.4 Pending status
 ------------------
 
 STATUS.pending reads 1 from an accepted control write until status that
-the core produced after taking that write has come back. It also reads 1
-from hresetn, and while STATUS.core_reset reads 1, until the first status
-produced after that reset has come back. An enable-clear write accepted
-while pending already reads 1 is carried by the same transfer as the write
-before it, and does not extend the pending time. Software sees it taken
-when STATUS.core_enable reads 0.
+the core produced after taking that write has come back. It is set in the
+cycle after the write's OKAY cycle. It also reads 1 from hresetn, and while
+STATUS.core_reset reads 1, until the first status produced after that
+reset has come back. An enable-clear write accepted while pending already
+reads 1 extends the pending time to the status that shows it. STATUS.pending
+0 therefore means that the core has taken every accepted control write, and
+the other STATUS fields show the result.
 
 When a BIST start is accepted, BIST_STATUS reads running 0xFF, done 0 and
 fail 0, and BIST_FAIL0 and BIST_FAIL1 read 0, until pending falls. From
@@ -351,12 +382,16 @@ fixed as below, or the order is free and either order is correct.
      - Order free. The start is lost at the first load after release, and
        BIST_STATUS reads running 0 and done 0 once pending falls.
    * - BIST_CTRL write during traffic
-     - ERROR, because busy or enable is 1. A start that reaches an enabled or
-       busy core is dropped and reported as above.
+     - ERROR, because busy or enable is 1. A start that still reaches an
+       enabled or busy core is dropped, and BIST_STATUS shows the engines
+       unchanged once pending falls.
    * - rst_n during a BIST run
      - The run stops with done 0. The macro contents are undefined.
    * - hresetn during a BIST run
-     - The run goes on, and its result shows once pending falls.
+     - The run goes on. BIST_STATUS shows the engines again from hresetn,
+       and the result once the run ends.
+   * - hresetn during the wait state of a control write
+     - The write has no effect.
    * - Status arrives as STATUS or a counter is read
      - Order free. The read returns the whole older or the whole newer status
        word.
@@ -374,12 +409,14 @@ fixed as below, or the order is free and either order is correct.
 ----------------
 
 rst_n may be asserted at any time, also in mid-traffic. It must stay
-asserted for at least 10 clk cycles with clk running. From the first edge
-after its assertion, in_ready and every out_valid are low, and the beats
-and windows in the block are lost. out_credit is ignored, credits return
-to 24, and the counters clear. After release STATUS.configured reads 0
-until the configuration has been loaded again. AHB reads are served, STATUS.core_reset reads 1 after the
-synchronizer, and control writes get ERROR.
+asserted for at least 10 clk cycles with clk running. in_ready is low from
+the first rising edge of clk after the assertion, and every out_valid from
+the second. A beat accepted at the first edge is lost with the beats and
+windows in the block. out_credit is ignored, credits return to 24, and the
+counters clear. After release STATUS.configured reads 0 until the
+configuration has been loaded again. AHB reads are served, STATUS.core_reset
+and STATUS.pending read 1 after the synchronizer, and control writes get
+ERROR.
 
 After release, in_ready stays low until the core has loaded its
 configuration again, which takes about 15 clk cycles when a control write
@@ -388,8 +425,9 @@ after release is not taken before then. The first beat taken is position
 (0, 0) of a new image, so the source restarts the image that was cut. If
 CTRL.enable is 1 the core runs again without a register write. An AHB
 access in the first hclk cycle after release is served normally. A read
-may still show core_reset 1 for up to three hclk cycles, and control
-writes get ERROR while core_reset or pending reads 1.
+may still show core_reset 1 for up to three hclk cycles. Control writes
+get ERROR while core_reset reads 1, and all but the enable-clear write
+also while pending reads 1.
 
 10.2 hresetn alone
 ------------------
@@ -397,11 +435,17 @@ writes get ERROR while core_reset or pending reads 1.
 While hresetn is asserted, no AHB transfer is taken. hreadyout is 1,
 hresp is 0, and the transfers have no effect. The core keeps its
 configuration and goes on with its images, and the stream ports do not
-change. The register file returns to its reset values and no longer shows
-the core's configuration.
+change. CTRL and GEOMETRY return to their reset values and no longer show
+the core's configuration. STATUS, BIST_STATUS, BIST_FAIL0, BIST_FAIL1 and
+the counters keep showing the core, because the status crossing keeps its
+state through hresetn alone.
 
 An AHB transfer in the first hclk cycle after hresetn rises is served
 normally. Reads complete OKAY, and STATUS.pending reads 1 until status has
 come back. Control writes get ERROR in that time, except the enable-clear
 write. Software then disables the core, waits for STATUS.core_enable,
-STATUS.busy and STATUS.pending to read 0, and programs it again.
+STATUS.busy and STATUS.pending to read 0, and programs it again. The
+enable-clear write after hresetn has stride 0, because CTRL.stride reads
+0, and it also sends the reset geometry. Once idle, the core therefore
+takes stride 1 and an image of one tile by one tile row, until software
+programs it again.

@@ -377,16 +377,18 @@ u_core_reset    swa_reset_sync   rst_n synchronizer
 ---------------------------
 
 A beat is accepted at a rising edge of clk when in_valid and in_ready are
-both high. in_data is registered above each partition without an enable,
-and the partition's in_valid is the registered accept, so a beat accepted
-at edge j reaches the loader FIFO at edge j+1. in_ready is a register, set
-when the core is configured, running, not in BIST, and all eight in_space
-registers of the cycle before are high.
+both high. in_data and the tag are registered above each partition
+without an enable and without a reset, and the partition's in_valid is the
+registered accept, so a beat accepted at edge j reaches the loader FIFO at
+edge j+1. in_ready is a register, set when the core is configured, running,
+not in BIST, and all eight in_space registers of the cycle before are high.
+It is reset by the output of u_core_reset, one edge ahead of the lane
+registers, so no beat is accepted at an edge at which they are reset.
 
-The run flag follows the core's copy of CTRL.enable, except that a disable
-takes effect at an image boundary. After a disable has been loaded in the
-middle of an image, in_ready keeps following in_space until the last beat
-of that image has been accepted, and is low from the next edge on.
+The core runs while its copy of CTRL.enable is 1 or an image is open, so a
+disable takes effect at an image boundary. After a disable has been loaded
+in the middle of an image, in_ready keeps following in_space until the last
+beat of that image has been accepted, and is low from the next edge on.
 
 in_valid enters at the middle of the north edge and must reach the accept
 registers above every partition, up to about 390 um away, within the 0.5 ns left
@@ -419,22 +421,28 @@ of an image the sequencer starts the next image at position (0, 0).
 
 u_retime holds one register stage for all out_* outputs of each lane,
 placed in the south strip under its partition, and one register for each
-out_credit input. Neither has an enable.
+out_credit input. Neither has an enable. Only out_valid and the credit
+registers are reset. out_last, out_count and out_entry are used only with
+out_valid, so they have no reset and can be unknown after rst_n.
 
 5.5 Registers and crossings
 ---------------------------
 
-The register file runs on hclk. A free-running toggle handshake in
-u_config_sync carries the word {valid, epoch, enable, stride, width_tiles,
-height_tiles, bist_toggle} to the clk domain. valid is set by any accepted
-control write (CTRL, GEOMETRY or BIST_CTRL) and cleared by hresetn. The clk
-side loads enable from every transfer that has valid set. It loads stride
-and geometry only while it is disabled and idle, so a configuration can
-never change in the middle of an image. It starts BIST when bist_toggle
+The register file runs on hclk. Control writes take one wait state, in
+which hwdata is registered, and are decided from that register in the next
+cycle. A free-running toggle handshake in u_config_sync carries the word
+{valid, epoch, enable, stride, width_tiles, height_tiles, bist_toggle} to
+the clk domain. valid is set by any accepted control write (CTRL, GEOMETRY
+or BIST_CTRL) and cleared by hresetn. A BIST_CTRL write of 0 is not sent.
+The clk side echoes the epoch and copies bist_toggle at every transfer,
+with valid set or not. It loads enable and sets the configured flag at
+every transfer that has valid set. It loads stride and geometry only while
+it is disabled and idle, so a configuration can never change while an
+image or its windows are in the core. It starts BIST when bist_toggle
 differs from its copy and it is disabled and idle. A start that finds the
-core enabled or busy is dropped, and its toggle is copied. The first load
-after rst_n only copies bist_toggle, sets the configured flag, and starts
-nothing.
+core enabled or busy is dropped, and its toggle is copied. The first
+transfer after rst_n only copies bist_toggle and starts nothing, so a start
+written before the reset does not run again.
 
 u_status_sync carries the status word back to hclk the same way. It holds
 the echo of the epoch of the last transfer received, busy, configured, the
@@ -442,12 +450,23 @@ core's enable, the BIST running, done and fail bits and fail maps, and the
 two counters. The status word that first echoes a new epoch already shows
 the result of that transfer, such as a BIST run in progress.
 
-The epoch toggles at each control write accepted while STATUS.pending reads
-0, so at most one epoch is outstanding. STATUS.pending reads 1 until the
-hclk side holds a status word that the core produced after each of these
-events: the last control write that toggled the epoch, the end of hresetn,
-and the end of core reset as seen in the hclk domain. STATUS.core_reset is
-rst_n through a two-flop synchronizer on hclk.
+The epoch is a two-bit count of the transfers that carry a newly accepted
+control write. A write is unsent until the next transfer starts, and that
+transfer advances the epoch. A one-bit epoch is not enough, because an
+enable write followed by an accepted enable-clear write would return it to
+the value that the old status still echoes. Two bits cannot wrap within
+one round trip of the status. STATUS.pending reads 1 while any of these
+holds: a control write is unsent, the echo differs from the epoch, the
+core has received no transfer since rst_n, or STATUS.core_reset reads 1.
+hresetn marks a transfer as unsent, so pending also reads 1 after hresetn
+until the core has echoed an epoch newer than the reset. STATUS.core_reset
+is rst_n through a two-flop synchronizer on hclk.
+
+The sending side of each crossing is reset only while both resets are
+asserted, and so is the hclk side of u_status_sync. A reset of one domain
+alone therefore never changes a held word under a transfer that the other
+side may be sampling, and after hresetn alone the status registers still
+show the core. The clk side of u_config_sync is reset by rst_n.
 
 Control writes are accepted only when the state allows them, as the
 interface document gives. When a BIST start is accepted, the hclk side
@@ -466,22 +485,25 @@ flop. The effect of each reset is listed below.
 =========  ========================  ==============================  ================================
 Reset      Clears                    While asserted                  After release
 =========  ========================  ==============================  ================================
-rst_n      all clk-domain state of   in_ready and out_valid low,     in_ready low until the
-           top and partitions,       out_credit ignored, AHB reads   configuration has been loaded
+rst_n      clk-domain control state  in_ready and out_valid low,     in_ready low until the
+           of top and partitions,    out_credit ignored, AHB reads   configuration has been loaded
            credits to CREDIT_DEPTH,  served, control writes get      again, images restart at
            configured flag           ERROR                           position (0, 0)
-hresetn    register file, hclk side  no AHB transfer accepted        core keeps its configuration
-           of both crossings                                         and traffic, STATUS.pending 1
+hresetn    register file, and sets   no AHB transfer accepted        core keeps its configuration
+           STATUS.pending                                            and traffic, STATUS.pending 1
                                                                      until status arrives
 =========  ========================  ==============================  ================================
 
-rst_n is asserted asynchronously and released through u_core_reset. Each
-partition receives it through one more register. rst_n must stay asserted
-for at least 10 clk cycles with clk running, so that every synchronous
-reset acts and the hclk domain, at 2.5 clk cycles a period, sees it. The
-array must empty its beat buffer and cancel its pending credits while rst_n
-is asserted, because the credit count returns to CREDIT_DEPTH and a credit
-for an older beat would let the block overfill the array.
+rst_n is asserted asynchronously and released through u_core_reset.
+in_ready is reset from the output of u_core_reset, and the rest of the top
+and each partition through one more register, so in_ready is low from the
+first edge after the assertion and out_valid from the second. rst_n must
+stay asserted for at least 10 clk cycles with clk running, so that every
+synchronous reset acts and the hclk domain, at 2.5 clk cycles a period,
+sees it. The array must empty its beat buffer and cancel its pending
+credits while rst_n is asserted, because the credit count returns to
+CREDIT_DEPTH and a credit for an older beat would let the block overfill
+the array.
 
 After rst_n the configuration comes back from the register file within
 about 15 clk cycles, if a control write has been accepted since hresetn. An
@@ -491,9 +513,9 @@ must restart the image that was cut.
 hresetn is synchronous to hclk. The clk domain keeps its configuration and
 goes on with its images. The register file returns to its reset values and
 no longer matches the core, so software disables the core and programs it
-again. A disable that arrives in the middle of an image takes effect at its
-end, and the register file's stride and geometry are loaded only when the
-core is idle.
+again. The crossings keep their state, as section 5.5 gives. A disable that
+arrives in the middle of an image takes effect at its end, and the register
+file's stride and geometry are loaded only when the core is idle.
 
 
 7 Clocks and Modes
@@ -572,9 +594,10 @@ out_*              south       0.4 ns        0.57 ns from the retiming registers
 h*                 west        1.1 ns        1.33 ns to and from hclk registers
 =================  ==========  ============  ===========================================
 
-A write's ERROR response depends on hwdata (interface, section 8.2), so
-the path from hwdata to hreadyout and hresp crosses the block in one cycle.
-It has 2.5 - 1.1 - 1.1 - 0.075 = 0.225 ns, enough for a few gates.
+No path crosses the block from an h* input to an h* output in one cycle.
+Such a path would have only 2.5 - 1.1 - 1.1 - 0.075 = 0.225 ns, so control
+writes take one wait state in which hwdata is registered, and hreadyout and
+hresp come from registers through a few gates.
 
 Each registered partition port, the configuration and test ports aside,
 has its register within 20 um of the pin and a budget of 0.6 ns outside
