@@ -73,8 +73,6 @@ in_data           in    72     N      lane data
 in_tag            in    14     N      position tag of the beat
 in_space          out   1      N      the loader can take four more beats
 cfg_stride        in    1      N      0 for stride 1, 1 for stride 2, static while enabled
-cfg_width_tiles   in    4      N      1 to 8, static while enabled
-cfg_height_tiles  in    8      N      1 to 255, static while enabled
 busy              out   1      N      a beat, tile, window or output beat is held
 bist_start        in    1      N      one-cycle pulse that starts March C-
 bist_busy         out   1      N      BIST running

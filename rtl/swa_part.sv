@@ -12,8 +12,6 @@ module swa_part
   input  logic [TAG_BITS-1:0]    in_tag,
   output logic                   in_space,
   input  logic                   cfg_stride,
-  input  logic [WIDTH_BITS-1:0]  cfg_width_tiles,
-  input  logic [HEIGHT_BITS-1:0] cfg_height_tiles,
   output logic                   busy,
   input  logic                   bist_start,
   output logic                   bist_busy,
