@@ -22,7 +22,21 @@ set_input_transition 0 [all_inputs]
 estimate_parasitics -placement
 
 file mkdir $out_dir/views
-write_timing_model -library_name ${level}_$corner $out_dir/views/${level}_$corner.lib
+set model $out_dir/views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $model
+
+# Before the clock tree the clock net is one unbuffered net to every flop,
+# and the model would carry its 1.5 to 4.7 ns as tree latency. The top is
+# timed with ideal clocks until both trees exist, so the latency is zeroed.
+set channel [open $model]
+set text [read $channel]
+close $channel
+set tree {(timing_type : m(?:in|ax)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*}
+set zeroed [regsub -all $tree $text {\10.0\20.0} text]
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+puts "clock tree latency groups set to zero: $zeroed"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/views/$level.lef
 }
