@@ -6,6 +6,30 @@
 # clock of the AHB-Lite ports (host_clock) before sourcing this file. Times
 # are in ps and loads in fF.
 
+# ------------------------------- Test mode selects -------------------------
+
+# The selects are the loads of test_mode, through buffers, inside the hclk
+# multiplexer and the reset synchroniser. The group gates' enables, the other
+# loads, stay free.
+if {[info exists test_select_value]} {
+  set test_selects {}
+  set test_nets    [get_nets test_mode]
+  while {[llength $test_nets]} {
+    set net       [lindex $test_nets 0]
+    set test_nets [lrange $test_nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+        lappend test_nets [get_nets -of_objects [get_pins $name/Y]]
+      } elseif {[string match u_hclk_mux/* $name] || [string match u_core_reset/* $name]} {
+        lappend test_selects $pin
+      }
+    }
+  }
+  set_case_analysis $test_select_value $test_selects
+}
+
 # ------------------------------- Scan enable -------------------------------
 
 # Hold scan_en at the scan flops' select pins, never at the port. Held low

@@ -2,12 +2,11 @@
 # swa_top_flow.sdc  Top constraints for synthesis and layout
 # ---------------------------------------------------------------------------
 
-# test_mode and scan_en stay free here. A held value would stop the clock at
-# the group gates or at every other gate, and the flow would then repair
-# neither setup nor hold behind them. The sign-off modes hold them. With the
-# hclk multiplexer free, the hclk domain is timed on clk as well, so that the
-# paths between the two domains, which are synchronous in shift, get hold
-# repair.
+# test_mode and scan_en stay free at the ports here. A held port would stop
+# the clock at the group gates or at every other gate, and the flow would
+# then repair neither setup nor hold behind them. Only the selects of the
+# hclk multiplexer and of the reset bypass are held low, so that the hclk
+# domain is timed on hclk alone; the shift mode times it on group 0.
 
 # ------------------------------- Clocks ------------------------------------
 
@@ -17,6 +16,7 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold  10 [get_clocks {clk hclk}]
 set host_clock hclk
+set test_select_value 0
 
 # ------------------------------- Asynchronous inputs -----------------------
 
@@ -39,5 +39,15 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # fabric's reset to the core. Bound that path to one hclk period, which holds
 # the port's own 1.1 ns budget, in place of the clk period above.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+
+# ------------------------------- Test inputs -------------------------------
+
+# test_mode is static in every mode, and scan_en switches only between shift
+# and capture with at least one shift period (10 ns) around each switch. Their
+# paths are bounded to half a shift period rather than one core cycle, and
+# their hold checks are dropped because the values are static while the
+# clocks run.
+set_max_delay 5000 -from [get_ports {test_mode scan_en}]
+set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 source sdc/swa_top_common.sdc

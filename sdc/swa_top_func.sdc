@@ -14,26 +14,10 @@ set host_clock hclk
 # ------------------------------- Case analysis -----------------------------
 
 # Hold test_mode low at the selects of the hclk multiplexer and of the reset
-# synchroniser's bypass only. Held at the port it would tie the enables of
-# the four group gates to 1, and clk would then reach no register behind
-# them. The selects are the loads of test_mode, through buffers, inside the
-# two wrappers.
-set test_selects {}
-set test_nets    [get_nets test_mode]
-while {[llength $test_nets]} {
-  set net       [lindex $test_nets 0]
-  set test_nets [lrange $test_nets 1 end]
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
-      lappend test_nets [get_nets -of_objects [get_pins $name/Y]]
-    } elseif {[string match u_hclk_mux/* $name] || [string match u_core_reset/* $name]} {
-      lappend test_selects $pin
-    }
-  }
-}
-set_case_analysis 0 $test_selects
+# synchroniser's bypass only (sdc/swa_top_common.sdc). Held at the port it
+# would tie the enables of the four group gates to 1, and clk would then
+# reach no register behind them.
+set test_select_value 0
 set scan_enable_value 0
 
 # ------------------------------- Asynchronous inputs -----------------------
