@@ -7,7 +7,7 @@ LEVELS   = swa_part swa_top
 STAGES   = synth floorplan grid scan gplace resize dplace timing views image
 FLOW     = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS)
 
-.PHONY: all ci-flow check-floorplan-bad clean $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES)))
+.PHONY: all ci ci-flow check-floorplan-bad clean $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES)))
 
 all: swa_part swa_top
 
@@ -21,6 +21,12 @@ swa_part: swa_part-timing swa_part-views swa_part-image
 swa_top: swa_part-views swa_top-timing swa_top-image
 
 # ------------------------------- CI ----------------------------------------
+
+# The test command: function checks, partition flow to global placement,
+# constraint checks of both levels.
+ci:
+	bash tests/ci.sh
+
 
 ci-flow:
 	$(FLOW) LEVEL=swa_part ci

@@ -4,7 +4,7 @@ include = "signoff/swa_part.limits.toml"
 design  = "designs/swa_part.json"
 
 [files]
-synth = "build/swa_part/synth.v"
+synth = "build/swa_part/1_synth.v"
 odb   = "build/swa_part/final.odb"
 gds   = "build/swa_part/final.gds"
 

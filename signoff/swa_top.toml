@@ -4,7 +4,7 @@ include = "signoff/swa_top.limits.toml"
 design  = "designs/swa_top.json"
 
 [files]
-synth = "build/swa_top/synth.v"
+synth = "build/swa_top/1_synth.v"
 odb   = "build/swa_top/final.odb"
 gds   = "build/swa_top/final.gds"
 
