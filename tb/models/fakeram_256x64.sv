@@ -1,0 +1,74 @@
+// ---------------------------------------------------------------------------
+// fakeram_256x64.sv  Overwrite model of the 256 x 64 macro
+// ---------------------------------------------------------------------------
+
+module fakeram_256x64 (
+  output reg  [63:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  localparam int WORDS       = 256;
+  localparam int FAULT_WORD  = 7;
+  localparam int FAULT_BIT   = 5;
+
+  reg [63:0] memory [0:WORDS-1];
+  bit        faulty;
+
+  // ---------------------------------------------------------------------------
+  // Fault selection
+  // ---------------------------------------------------------------------------
+
+  // The plusarg names the wrapper (u_part5.u_halo1). Netlists write the
+  // hierarchy with slashes and escapes, so both forms are reduced to dots.
+  function automatic string dotted(input string name);
+    string result;
+    result = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] == "/")
+        result = {result, "."};
+      else if (name[i] != "\\" && name[i] != " ")
+        result = {result, string'(name[i])};
+    end
+    return result;
+  endfunction
+
+  function automatic bit contains(input string text, input string part);
+    if (part.len() == 0 || part.len() > text.len())
+      return 0;
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  initial begin
+    string target;
+    faulty = 0;
+    if ($value$plusargs("fault=%s", target))
+      faulty = contains(dotted($sformatf("%m")), {dotted(target), ".u_macro"});
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access
+  // ---------------------------------------------------------------------------
+
+  // A read in the cycle of a write to the same word returns the old word.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+      if (faulty && addr_in == 8'(FAULT_WORD))
+        rd_out[FAULT_BIT] <= 1'b1;
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
