@@ -141,7 +141,7 @@ module swa_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
-  // hclk starts 0.37 ns late, so its edges drift against clk at any clk period.
+  // hclk starts 0.37 ns late, so no hclk edge meets a clk edge at 1 ns.
   initial begin
     real period_ns;
     period_ns = 1.0;
@@ -604,6 +604,7 @@ module swa_tb;
   image_model image = new();
   int         windows_seen        [LANES];
   int         beats_seen          [LANES];
+  int         max_occupancy       [LANES];
   longint     windows_since_reset [LANES];
 
   task automatic set_geometry(input int width, input int height, input int stride_value);
@@ -619,8 +620,9 @@ module swa_tb;
   function automatic void clear_expected();
     image.clear();
     for (int lane = 0; lane < LANES; lane++) begin
-      windows_seen[lane] = 0;
-      beats_seen[lane]   = 0;
+      windows_seen[lane]  = 0;
+      beats_seen[lane]    = 0;
+      max_occupancy[lane] = 0;
     end
   endfunction
 
@@ -689,7 +691,6 @@ module swa_tb;
 
   int     throttle_percent;
   bit     input_abort;
-  longint beats_accepted;
   longint beats_accepted_since_reset;
   longint first_accept_edge;
 
@@ -707,7 +708,6 @@ module swa_tb;
         break;
       if (taken) begin
         index++;
-        beats_accepted++;
         beats_accepted_since_reset++;
       end
       if (index < image.image_beats && $urandom_range(0, 99) >= throttle_percent) begin
@@ -749,11 +749,8 @@ module swa_tb;
   longint credit_due       [LANES][$];
   longint last_scheduled   [LANES];
   int     manual_credits   [LANES];
-  longint given_credits    [LANES];
   longint last_credit_edge [LANES];
-  longint last_beat_edge   [LANES];
   longint beats_arrived    [LANES];
-  int     max_occupancy    [LANES];
   longint reset_assert_edge;
   longint reset_release_edge;
 
@@ -847,7 +844,6 @@ module swa_tb;
           if (occupancy[lane] == 0)
             fail($sformatf("lane %0d: bench returns a credit it does not hold", lane));
           occupancy[lane]--;
-          given_credits[lane]++;
           last_credit_edge[lane] = edge_index;
         end
 
@@ -856,7 +852,6 @@ module swa_tb;
           check_beat(lane, edge_index);
           occupancy[lane]++;
           beats_arrived[lane]++;
-          last_beat_edge[lane] = edge_index;
           if (occupancy[lane] > max_occupancy[lane])
             max_occupancy[lane] = occupancy[lane];
           if (occupancy[lane] > CREDIT_DEPTH)
@@ -1388,6 +1383,8 @@ module swa_tb;
   // release with in_valid held high.
   task automatic core_reset_round(input int density, input int reset_after_beats, input bit hold,
                                  input string context_text);
+    longint start;
+    start = beats_arrived[0];
     image.make_image(density);
     expect_image();
     input_abort = 1'b0;
@@ -1396,10 +1393,11 @@ module swa_tb;
     fork
       send_image();
       begin
-        while (beats_arrived[0] < reset_after_beats)
+        while (beats_arrived[0] - start < reset_after_beats)
           @(negedge clk);
         if (hold)
           wait_cycles(100);
+        $display("%s: rst_n asserted with %0d beats held by the lane 0 array", context_text, occupancy[0]);
         assert_core_reset();
       end
     join
@@ -1407,14 +1405,18 @@ module swa_tb;
     for (int lane = 0; lane < LANES; lane++)
       credit_hold[lane] = 1'b0;
     core_reset_checks();
-    wait_cycles(10);
-    release_core_reset();
 
+    // The cut image is offered again from its first beat, with in_valid
+    // high through the release.
     input_abort       = 1'b0;
     throttle_percent  = 0;
     first_accept_edge = -1;
     clear_expected();
     expect_image();
+    in_valid = 1'b1;
+    in_data  = image.stream_word(0);
+    wait_cycles(10);
+    release_core_reset();
     send_image();
     wait_drained(40000, context_text);
     $display("%s: first beat taken %0d cycles after rst_n release", context_text,
@@ -1765,7 +1767,6 @@ module swa_tb;
     monitor_on  = 1'b0;
     input_abort = 1'b0;
     throttle_percent  = 0;
-    beats_accepted    = 0;
     beats_accepted_since_reset = 0;
     first_accept_edge = -1;
     credit_mode       = CREDIT_AUTO;
@@ -1776,11 +1777,9 @@ module swa_tb;
     reset_release_edge = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       credit_hold[lane]         = 1'b0;
-      given_credits[lane]       = 0;
       beats_arrived[lane]       = 0;
       max_occupancy[lane]       = 0;
       last_credit_edge[lane]    = -1;
-      last_beat_edge[lane]      = -1;
       windows_since_reset[lane] = 0;
     end
     reset_array();
