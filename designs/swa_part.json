@@ -30,6 +30,9 @@
   "bench": {
     "top": "swa_tb",
     "files": [
+      "rtl/swa_pkg.sv",
+      "rtl/swa_sync.sv",
+      "rtl/swa_clock_gate.sv",
       "rtl/swa_reset_sync.sv",
       "rtl/swa_clock_mux.sv",
       "rtl/swa_regs.sv",

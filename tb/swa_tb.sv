@@ -893,7 +893,8 @@ module swa_tb;
       if (cycles > limit_cycles) begin
         for (int lane = 0; lane < LANES; lane++)
           $display("lane %0d: %0d of %0d windows seen, %0d beats still expected, %0d held by the array", lane,
-                   windows_seen[lane], image.windows_expected[lane], image.expected_beats[lane].size(), occupancy[lane]);
+                   windows_seen[lane], image.windows_expected[lane], image.expected_beats[lane].size(),
+                   occupancy[lane]);
         fail($sformatf("%s: beats missing after %0d cycles", context_text, limit_cycles));
       end
       @(negedge clk);
@@ -939,8 +940,7 @@ module swa_tb;
              context_text, image.width_tiles, image.height_tiles, image.stride, windows, max_held);
   endfunction
 
-  // Cycles from the first beat of one window group to the first beat of
-  // another on lane 0.
+  // First and last beat edges of a window group on one lane
   function automatic longint group_start(input int lane, input int group);
     for (int window = 0; window < image.window_group[lane].size(); window++) begin
       if (image.window_group[lane][window] == group)
@@ -959,12 +959,18 @@ module swa_tb;
     return result;
   endfunction
 
+  // Cycles from the first beat of a tile to the first beat of the next, the
+  // worst over the lanes
   function automatic longint tile_cycles(input int tile_row, input int tile);
     longint worst;
     worst = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       longint cycles;
-      cycles = group_start(lane, image.tile_group(tile_row, tile + 1)) - group_start(lane, image.tile_group(tile_row, tile));
+      if (group_start(lane, image.tile_group(tile_row, tile)) < 0 ||
+          group_start(lane, image.tile_group(tile_row, tile + 1)) < 0)
+        fail($sformatf("lane %0d: tile %0d of tile row %0d has no beats to measure", lane, tile, tile_row));
+      cycles = group_start(lane, image.tile_group(tile_row, tile + 1)) -
+               group_start(lane, image.tile_group(tile_row, tile));
       if (cycles > worst)
         worst = cycles;
     end
@@ -1061,19 +1067,19 @@ module swa_tb;
     turnaround_min = 0;
     fork
       run_image(SPARSE, 40000, "sparse with credit stalls");
-      stall_credits(image.image_beats - image.image_width / 2, 2000000);
+      stall_credits(image.image_beats - image.image_width - 16);
     join
     report_image("sparse, credit stalls in the final pass");
   endtask
 
   // Hold every lane's credits for random stretches, starting after a given
   // number of beats on lane 0.
-  task automatic stall_credits(input longint after_beats, input longint until_edge);
+  task automatic stall_credits(input longint after_beats);
     longint start;
     start = beats_arrived[0];
     while (beats_arrived[0] - start < after_beats)
       @(negedge clk);
-    while (edge_count < until_edge && image.expected_beats[0].size() != 0) begin
+    while (image.expected_beats[0].size() != 0) begin
       for (int lane = 0; lane < LANES; lane++)
         credit_hold[lane] = ($urandom_range(0, 2) == 0);
       wait_cycles($urandom_range(1, 24));
@@ -1103,16 +1109,16 @@ module swa_tb;
                      beats_arrived[lane] - arrived, lane_credits(lane)));
   endtask
 
-  // Measure one window that waits only for credits: all but one of its
-  // credits, a quiet stretch, then the last credit at port edge e.
   longint latency_value;
   int     latency_windows;
   int     lanes_done;
 
-  task automatic measure_lane(input int lane, input int window_limit);
+  // Measure each window that waits only for credits: all but one of its
+  // credits, a quiet stretch, then the last credit at port edge e.
+  task automatic measure_lane(input int lane);
     int window;
     window = windows_seen[lane];
-    while (window < image.windows_expected[lane] && window < window_limit) begin
+    while (window < image.windows_expected[lane]) begin
       int     beats;
       int     missing;
       longint credit_edge;
@@ -1155,7 +1161,7 @@ module swa_tb;
     end
   endtask
 
-  task automatic measure_image(input int density, input int window_limit);
+  task automatic measure_image(input int density);
     image.make_image(density);
     expect_image();
 
@@ -1168,7 +1174,7 @@ module swa_tb;
       fork
         automatic int lane_index = lane;
         begin
-          measure_lane(lane_index, window_limit);
+          measure_lane(lane_index);
           lanes_done++;
         end
       join_none
@@ -1182,15 +1188,17 @@ module swa_tb;
     latency_value   = -1;
     latency_windows = 0;
     configure(1, 2, 1);
-    measure_image(MIXED, 1 << 30);
+    measure_image(MIXED);
     wait_drained(1000, "latency, stride 1");
 
     // Credits stay held, so every stride 2 window waits for them
     disable_core();
     wait_idle_disabled("latency, stride change");
     configure(1, 1, 2);
-    measure_image(MIXED, 1 << 30);
+    measure_image(MIXED);
     wait_drained(1000, "latency, stride 2");
+    if (latency_windows == 0)
+      fail("no window waited for credits alone");
     $display("latency: %0d windows measured over 8 lanes", latency_windows);
     figure("window_latency", latency_value);
   endtask
@@ -1347,7 +1355,7 @@ module swa_tb;
     expect_image();
     fork
       send_image();
-      stall_credits(0, 1 << 30);
+      stall_credits(0);
     join
     wait_drained(40000, "stalls, dense");
     report_image("stalls, dense, 40% throttle");
@@ -1358,7 +1366,7 @@ module swa_tb;
     expect_image();
     fork
       send_image();
-      stall_credits(0, 1 << 30);
+      stall_credits(0);
     join
     wait_drained(40000, "stalls, mixed");
     report_image("stalls, mixed, 70% throttle");
