@@ -31,6 +31,9 @@ CELL_LEFS    = $(foreach tag,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220
 export LEVEL THREADS FLOW_HOME PLATFORM RTL_FILES SDC_FILE
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS EXTRA_LEFS EXTRA_LIBS
 export STA_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT)
+export SLOW_LIB_FILES    = $(call KIT_LIBS,RVT LVT SLVT,SS)
+export FAST_LIB_FILES    = $(call KIT_LIBS,RVT LVT SLVT,FF)
+export TYPICAL_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT,TT)
 
 $(KIT)/%.lib:
 	@mkdir -p $(KIT)
@@ -172,6 +175,36 @@ $(OUT)/3_timing.rpt: $(OUT)/3_timing.hash
 	$(OPENROAD) -log $(OUT)/logs/3_timing.log flow/timing.tcl
 
 timing: $(OUT)/3_timing.rpt
+
+# ------------------------------- 3 Scan chains -----------------------------
+
+STITCH_SETTINGS = SCAN_CHAINS SCAN_COLUMN_UM SCAN_NOT_LAST
+export $(STITCH_SETTINGS)
+
+$(OUT)/3_4_stitch.hash: $(OUT)/3_3_dplace.odb FORCE
+	$(call stamp,$(OUT)/3_3_dplace.odb flow/scan_stitch.py,$(call VALUES,$(STITCH_SETTINGS)))
+
+$(OUT)/3_4_stitch.odb: $(OUT)/3_4_stitch.hash
+	$(PYROAD) flow/scan_stitch.py 2>&1 | tee $(OUT)/logs/3_4_stitch.log
+
+# ------------------------------- 4 Clock tree ------------------------------
+
+SDC_SOURCES  = $(SDC_FILE) $(wildcard sdc/$(LEVEL)_common.sdc)
+CTS_SETTINGS = CORNERS CLOCK_PORT CLOCK_WIRE_LAYER MACRO_CLOCK_PIN MACRO_CLOCK_LEAD_PS MACRO_CLOCK_BUFFER \
+               MACRO_TAP_DELAY_PS MACRO_TAP_REACH_UM MACRO_TAP_TOLERANCE_PS \
+               CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM \
+               SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT SYNTH_DONT_USE
+export $(CTS_SETTINGS)
+
+$(OUT)/4_1_cts.hash: $(OUT)/3_4_stitch.odb FORCE
+	$(call stamp,$(OUT)/3_4_stitch.odb $(SDC_SOURCES) flow/cts.tcl flow/corners.tcl flow/common.tcl,$(call VALUES,$(CTS_SETTINGS) ROUTING_LAYERS CLOCK_LAYERS))
+
+$(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.hash $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+	$(OPENROAD) -log $(OUT)/logs/4_1_cts.log flow/cts.tcl
+
+.PHONY: stitch cts
+stitch: $(OUT)/3_4_stitch.odb
+cts: $(OUT)/4_1_cts.odb
 
 # ------------------------------- Picture -----------------------------------
 
