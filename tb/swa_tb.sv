@@ -1665,8 +1665,9 @@ module swa_tb;
     while (status[15:8] != 8'hFF) begin
       if (in_ready !== 1'b0)
         fail("in_ready high while BIST runs");
-      if (status[15:8] != 8'h00 && status[15:8] != 8'hFF)
-        $display("%s: partitions done 0x%02h", context_text, status[15:8]);
+      if ((status[7:0] | status[15:8]) != 8'hFF)
+        fail($sformatf("%s: BIST_STATUS 0x%08h shows a partition neither running nor done", context_text,
+                       status));
       polls++;
       if (polls > 3000)
         fail($sformatf("%s: BIST_STATUS stays 0x%08h", context_text, status));
@@ -1716,6 +1717,11 @@ module swa_tb;
     wait_drained(20000, "traffic before BIST");
     report_image("traffic before BIST");
     wait_idle_disabled("before BIST");
+
+    // A write of start 0 sends nothing
+    write_expect(ADDR_BIST_CTRL, 32'h0, 1'b0, "BIST_CTRL start 0");
+    read_expect(ADDR_STATUS, 32'h1 << STATUS_PENDING, 32'h0, "STATUS right after BIST_CTRL start 0");
+    read_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after BIST_CTRL start 0");
 
     // Two passes
     bist_run(8'h00, 32'h0, 32'h0, "BIST run 1");
