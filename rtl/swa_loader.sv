@@ -224,13 +224,17 @@ module swa_loader
     end
   end
 
-  // Tile descriptor, read only while its buffer is full
-  always_ff @(posedge clk) begin
-    if (pop && head_tile_start) begin
-      buffer_tile[3*fill_buffer +: 3]   <= head_tile;
-      buffer_first_row[fill_buffer]     <= head_first_row;
-      buffer_last_row[fill_buffer]      <= head_last_row;
-      buffer_last_tile[fill_buffer]     <= head_last_tile;
+  // Tile descriptor, read only while its buffer is full. Each buffer has its
+  // own write, because Verilator misreads the shifted select that Yosys
+  // writes back for a part-select at a variable offset.
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_descriptor
+    always_ff @(posedge clk) begin
+      if (pop && head_tile_start && (fill_buffer == 1'(buffer))) begin
+        buffer_tile[3*buffer +: 3] <= head_tile;
+        buffer_first_row[buffer]   <= head_first_row;
+        buffer_last_row[buffer]    <= head_last_row;
+        buffer_last_tile[buffer]   <= head_last_tile;
+      end
     end
   end
 

@@ -822,10 +822,13 @@ module swa_window
     end
   end
 
-  // Halo bitmaps of four columns make one word
-  always_ff @(posedge clk) begin
-    if (writeback) begin
-      gather[16*p_desc.column[1:0] +: 16] <= {p_bitmap[ROWS-1], p_bitmap[ROWS-2]};
+  // Halo bitmaps of four columns make one word, written per quarter for
+  // the same reason as the loader's tile descriptor
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_gather
+    always_ff @(posedge clk) begin
+      if (writeback && (p_desc.column[1:0] == 2'(quarter))) begin
+        gather[16*quarter +: 16] <= {p_bitmap[ROWS-1], p_bitmap[ROWS-2]};
+      end
     end
   end
 
