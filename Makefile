@@ -4,7 +4,7 @@
 
 THREADS ?= 8
 LEVELS   = swa_part swa_top
-STAGES   = synth floorplan grid scan gplace resize dplace timing views image stitch cts
+STAGES   = synth floorplan grid scan gplace resize dplace timing views image stitch cts groute route
 FLOW     = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS)
 
 .PHONY: all ci ci-flow check-floorplan-bad clean $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES)))

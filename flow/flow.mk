@@ -206,6 +206,23 @@ $(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.hash $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 stitch: $(OUT)/3_4_stitch.odb
 cts: $(OUT)/4_1_cts.odb
 
+# ------------------------------- 5 Routing ---------------------------------
+
+ROUTE_SETTINGS = CORNERS ROUTING_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT SYNTH_DONT_USE
+export $(ROUTE_SETTINGS) DETAIL_ROUTE_ITERATIONS FILL_CELLS
+
+$(OUT)/5_1_grt.hash: $(OUT)/4_1_cts.odb FORCE
+	$(call stamp,$(OUT)/4_1_cts.odb $(SDC_SOURCES) flow/global_route.tcl flow/corners.tcl flow/common.tcl,$(call VALUES,$(ROUTE_SETTINGS) ROUTING_LAYERS CLOCK_LAYERS CLOCK_PORT))
+
+$(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.hash
+	$(OPENROAD) -log $(OUT)/logs/5_1_grt.log flow/global_route.tcl
+
+$(OUT)/5_2_route.hash: $(OUT)/5_1_grt.odb FORCE
+	$(call stamp,$(OUT)/5_1_grt.odb flow/detail_route.tcl,$(call VALUES,DETAIL_ROUTE_ITERATIONS ROUTING_LAYERS CLOCK_LAYERS))
+
+$(OUT)/5_2_route.odb: $(OUT)/5_2_route.hash
+	$(OPENROAD) -log $(OUT)/logs/5_2_route.log flow/detail_route.tcl
+
 # ------------------------------- Picture -----------------------------------
 
 IMAGE = doc/images/$(LEVEL)_placed.png

@@ -84,6 +84,13 @@ SETUP_MARGIN_PS   = 0
 HOLD_MARGIN_PS    = 10
 HOLD_BUFFER_PERCENT = 20
 
+# ------------------------------- Routing -----------------------------------
+
+ROUTING_ADJUSTMENT = 0.25
+DETAIL_ROUTE_ITERATIONS = 64
+FILL_CELLS        = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+GDS_ALLOW_EMPTY   = fakeram.*
+
 # ------------------------------- Picture -----------------------------------
 
 IMAGE_SIZE        = 300 600
