@@ -37,6 +37,11 @@ setattr -unset init
 
 hierarchy -check -top $top
 
+# Registers on wires marked keep stay one per wire. The attribute has to sit
+# on the cell, or opt_merge folds equal per-lane registers into one.
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
+
 # ------------------------------- Generic synthesis -------------------------
 
 if {$::env(SYNTH_HIERARCHY)} {

@@ -10,7 +10,7 @@ module swa_bist_ctrl
   input  logic                    start,
 
   // Partition side
-  output logic                    part_start,
+  output logic [LANES-1:0]        part_start,
   input  logic [LANES-1:0]        part_busy,
   input  logic [LANES-1:0]        part_done,
   input  logic [LANES-1:0]        part_fail,
@@ -35,12 +35,9 @@ module swa_bist_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_start <= 1'b0;
-      running    <= '0;
-      seen_busy  <= '0;
+      running   <= '0;
+      seen_busy <= '0;
     end else begin
-      part_start <= start;
-
       if (start) begin
         running   <= '1;
         seen_busy <= '0;
@@ -61,6 +58,26 @@ module swa_bist_ctrl
 
   for (genvar g = 0; g < LANES; g++) begin : g_lane
     assign fail_map[MACROS*g +: MACROS] = part_fail_map[MACROS*g +: MACROS] & {MACROS{done[g]}};
+  end
+
+  // ===========================================================================
+  // Start pulses
+  // ===========================================================================
+
+  // Synthesis would merge the eight equal start registers into one that
+  // drives the whole row. keep holds one above each partition.
+  for (genvar g = 0; g < LANES; g++) begin : g_start
+    (* keep *) logic start_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_q <= 1'b0;
+      end else begin
+        start_q <= start;
+      end
+    end
+
+    assign part_start[g] = start_q;
   end
 
 endmodule

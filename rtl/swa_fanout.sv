@@ -16,7 +16,8 @@ module swa_fanout
 
   // Flow control
   input  logic                       configured,
-  input  logic                       input_open,
+  input  logic                       open_after_accept,
+  input  logic                       open_without_accept,
   input  logic                       bist_running,
   output logic                       accept,
 
@@ -29,26 +30,41 @@ module swa_fanout
 );
 
   logic [LANES-1:0] space_q;
+  logic             input_open;
 
-  assign accept = in_valid & in_ready;
+  assign accept     = in_valid & in_ready;
+  assign input_open = accept ? open_after_accept : open_without_accept;
 
   // ===========================================================================
   // Lane registers
   // ===========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_valid <= '0;
-    end else begin
-      lane_valid <= {LANES{accept}};
-    end
-  end
-
   // Data and tag load every cycle without a reset, because the partitions
   // use them only with lane_valid.
   always_ff @(posedge clk) begin
     lane_data <= in_data;
-    lane_tag  <= {LANES{tag}};
+  end
+
+  // Synthesis would merge the eight equal valid and tag registers into one
+  // that drives the whole row. keep holds one set above each partition.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    (* keep *) logic                valid_q;
+    (* keep *) logic [TAG_BITS-1:0] tag_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= accept;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tag_q <= tag;
+    end
+
+    assign lane_valid[lane]                    = valid_q;
+    assign lane_tag[lane*TAG_BITS +: TAG_BITS] = tag_q;
   end
 
   // ===========================================================================

@@ -7,6 +7,7 @@ module swa_retime
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic [LANES-1:0]            lane_rst_n,
 
   // Partition side
   input  logic [LANES-1:0]            part_out_valid,
@@ -23,7 +24,6 @@ module swa_retime
   input  logic [LANES-1:0]            out_credit,
 
   // Status
-  output logic                        busy,
   output logic [31:0]                 window_count
 );
 
@@ -31,14 +31,10 @@ module swa_retime
   // Output and credit registers
   // ===========================================================================
 
+  // Each lane clears on the reset register under it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid       <= '0;
-      part_out_credit <= '0;
-    end else begin
-      out_valid       <= part_out_valid;
-      part_out_credit <= out_credit;
-    end
+    out_valid       <= part_out_valid & lane_rst_n;
+    part_out_credit <= out_credit & lane_rst_n;
   end
 
   // The beat fields have no reset, because they count only with out_valid.
@@ -52,14 +48,20 @@ module swa_retime
   // Window counter
   // ===========================================================================
 
+  // Lane 0's last beats are registered before they are counted, so the long
+  // way from its output registers to the counter ends at a single flop.
+  logic window_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      window_last  <= 1'b0;
       window_count <= '0;
-    end else if (out_valid[0] && out_last[0]) begin
-      window_count <= window_count + 32'd1;
+    end else begin
+      window_last <= out_valid[0] & out_last[0];
+      if (window_last) begin
+        window_count <= window_count + 32'd1;
+      end
     end
   end
-
-  assign busy = |out_valid;
 
 endmodule

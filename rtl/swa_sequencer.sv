@@ -15,7 +15,8 @@ module swa_sequencer
   input  logic [HEIGHT_BITS-1:0] height_tiles,
 
   output logic [TAG_BITS-1:0]    tag,
-  output logic                   input_open,
+  output logic                   open_after_accept,
+  output logic                   open_without_accept,
   output logic                   busy,
   output logic [31:0]            input_count
 );
@@ -26,9 +27,9 @@ module swa_sequencer
   localparam int SETTLE_BITS = 3;
 
   // Beats stay in the fan-out and partition input registers for a few cycles
-  // before the partition's busy rises, so busy is held this long after each
-  // accept.
-  localparam int SETTLE_CYCLES = 4;
+  // before the partition's busy reaches the top's lane busy register, so busy
+  // is held this long after each accept.
+  localparam int SETTLE_CYCLES = 5;
 
   // ===========================================================================
   // Position
@@ -100,18 +101,18 @@ module swa_sequencer
   // ===========================================================================
 
   // Input stays open while enabled, and after a disable until the image in
-  // progress has its last beat.
+  // progress has its last beat. accept comes late from the in_valid port, so
+  // both outcomes are formed here and the fan-out selects one with it.
   logic image_open;
-  logic image_open_next;
 
-  assign image_open_next = accept ? ~image_last : image_open;
-  assign input_open      = core_enable | image_open_next;
+  assign open_after_accept   = core_enable | ~image_last;
+  assign open_without_accept = core_enable | image_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       image_open <= 1'b0;
-    end else begin
-      image_open <= image_open_next;
+    end else if (accept) begin
+      image_open <= ~image_last;
     end
   end
 
@@ -120,16 +121,29 @@ module swa_sequencer
   // ===========================================================================
 
   logic [SETTLE_BITS-1:0] settle;
+  logic                   counted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle      <= '0;
-      input_count <= '0;
+      settle <= '0;
     end else if (accept) begin
-      settle      <= SETTLE_BITS'(SETTLE_CYCLES);
-      input_count <= input_count + 32'd1;
+      settle <= SETTLE_BITS'(SETTLE_CYCLES);
     end else if (settle != '0) begin
       settle <= settle - SETTLE_BITS'(1);
+    end
+  end
+
+  // The counter takes each accept a cycle late, because accept arrives late
+  // from the in_valid port and would enable all 32 bits in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted     <= 1'b0;
+      input_count <= '0;
+    end else begin
+      counted <= accept;
+      if (counted) begin
+        input_count <= input_count + 32'd1;
+      end
     end
   end
 

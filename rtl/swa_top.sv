@@ -72,8 +72,13 @@ module swa_top
   // ===========================================================================
 
   logic             sync_rst_n;
-  logic             core_rst_n;
   logic [LANES-1:0] part_rst_n;
+  logic [LANES-1:0] retime_rst_n;
+
+  // Synthesis would merge these equal registers into one. keep holds one for
+  // the top, one per partition and one per lane of the retiming registers,
+  // so each reset starts next to the registers it clears.
+  (* keep *) logic  core_rst_n;
 
   swa_reset_sync u_core_reset (
     .clk        (clk),
@@ -82,11 +87,28 @@ module swa_top
     .sync_rst_n (sync_rst_n)
   );
 
-  // One register for the top and one per partition, so each partition's
-  // reset starts next to it.
   always_ff @(posedge core_clk) begin
     core_rst_n <= sync_rst_n;
-    part_rst_n <= {LANES{sync_rst_n}};
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_part_reset
+    (* keep *) logic rst_n_q;
+
+    always_ff @(posedge core_clk) begin
+      rst_n_q <= sync_rst_n;
+    end
+
+    assign part_rst_n[lane] = rst_n_q;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_retime_reset
+    (* keep *) logic rst_n_q;
+
+    always_ff @(posedge core_clk) begin
+      rst_n_q <= sync_rst_n;
+    end
+
+    assign retime_rst_n[lane] = rst_n_q;
   end
 
   // ===========================================================================
@@ -232,7 +254,8 @@ module swa_top
   // ===========================================================================
 
   logic                       accept;
-  logic                       input_open;
+  logic                       open_after_accept;
+  logic                       open_without_accept;
   logic                       sequencer_busy;
   logic                       bist_any_running;
   logic [TAG_BITS-1:0]        tag;
@@ -242,34 +265,36 @@ module swa_top
   logic [LANES*TAG_BITS-1:0]  lane_tag;
 
   swa_sequencer u_sequencer (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .accept       (accept),
-    .core_enable  (core_enable),
-    .width_tiles  (core_width_tiles),
-    .height_tiles (core_height_tiles),
-    .tag          (tag),
-    .input_open   (input_open),
-    .busy         (sequencer_busy),
-    .input_count  (input_count)
+    .clk                 (core_clk),
+    .rst_n               (core_rst_n),
+    .accept              (accept),
+    .core_enable         (core_enable),
+    .width_tiles         (core_width_tiles),
+    .height_tiles        (core_height_tiles),
+    .tag                 (tag),
+    .open_after_accept   (open_after_accept),
+    .open_without_accept (open_without_accept),
+    .busy                (sequencer_busy),
+    .input_count         (input_count)
   );
 
   swa_fanout u_fanout (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .ready_rst_n  (sync_rst_n),
-    .in_valid     (in_valid),
-    .in_ready     (in_ready),
-    .in_data      (in_data),
-    .configured   (configured),
-    .input_open   (input_open),
-    .bist_running (bist_any_running),
-    .accept       (accept),
-    .tag          (tag),
-    .lane_space   (lane_space),
-    .lane_valid   (lane_valid),
-    .lane_data    (lane_data),
-    .lane_tag     (lane_tag)
+    .clk                 (core_clk),
+    .rst_n               (core_rst_n),
+    .ready_rst_n         (sync_rst_n),
+    .in_valid            (in_valid),
+    .in_ready            (in_ready),
+    .in_data             (in_data),
+    .configured          (configured),
+    .open_after_accept   (open_after_accept),
+    .open_without_accept (open_without_accept),
+    .bist_running        (bist_any_running),
+    .accept              (accept),
+    .tag                 (tag),
+    .lane_space          (lane_space),
+    .lane_valid          (lane_valid),
+    .lane_data           (lane_data),
+    .lane_tag            (lane_tag)
   );
 
   // ===========================================================================
@@ -281,11 +306,11 @@ module swa_top
   logic [LANES*COUNT_BITS-1:0] part_out_count;
   logic [LANES*BEAT_BITS-1:0]  part_out_entry;
   logic [LANES-1:0]            part_out_credit;
-  logic                        retime_busy;
 
   swa_retime u_retime (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .lane_rst_n      (retime_rst_n),
     .part_out_valid  (part_out_valid),
     .part_out_last   (part_out_last),
     .part_out_count  (part_out_count),
@@ -296,7 +321,6 @@ module swa_top
     .out_count       (out_count),
     .out_entry       (out_entry),
     .out_credit      (out_credit),
-    .busy            (retime_busy),
     .window_count    (window_count)
   );
 
@@ -304,7 +328,7 @@ module swa_top
   // BIST control
   // ===========================================================================
 
-  logic                    part_bist_start;
+  logic [LANES-1:0]        part_bist_start;
   logic [LANES-1:0]        part_bist_busy;
   logic [LANES-1:0]        part_bist_done;
   logic [LANES-1:0]        part_bist_fail;
@@ -331,13 +355,42 @@ module swa_top
   // ===========================================================================
 
   logic [LANES-1:0]   part_busy;
+  logic [LANES-1:0]   part_stride;
+
+  // The stride is static while the core is enabled and is loaded with the
+  // enable, long before the first window, so it reaches each partition
+  // through a register above it. keep stops synthesis from merging the eight.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_part_config
+    (* keep *) logic stride_q;
+
+    always_ff @(posedge core_clk) begin
+      stride_q <= core_stride;
+    end
+
+    assign part_stride[lane] = stride_q;
+  end
 
   // Scan insertion connects the chains through these ports.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES*8-1:0] part_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign core_busy = sequencer_busy | (|lane_valid) | (|part_busy) | retime_busy | bist_any_running;
+  // The busy sources lie across the whole row. Each lane's are joined in a
+  // register above its partition and the lanes in a register in the middle,
+  // so busy follows a beat two cycles later. Loads and BIST starts wait for
+  // a disabled and idle core, and the handshake spaces transfers by more than
+  // that, so no load meets a beat in flight.
+  logic [LANES-1:0] lane_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      lane_busy <= '0;
+      core_busy <= 1'b0;
+    end else begin
+      lane_busy <= lane_valid | part_busy | out_valid;
+      core_busy <= sequencer_busy | (|lane_busy) | bist_any_running;
+    end
+  end
 
   swa_part u_part0 (
     .clk              (group_clk[0]),
@@ -346,9 +399,9 @@ module swa_top
     .in_data          (lane_data[0*LANE_BITS +: LANE_BITS]),
     .in_tag           (lane_tag[0*TAG_BITS +: TAG_BITS]),
     .in_space         (lane_space[0]),
-    .cfg_stride       (core_stride),
+    .cfg_stride       (part_stride[0]),
     .busy             (part_busy[0]),
-    .bist_start       (part_bist_start),
+    .bist_start       (part_bist_start[0]),
     .bist_busy        (part_bist_busy[0]),
     .bist_done        (part_bist_done[0]),
     .bist_fail        (part_bist_fail[0]),
@@ -371,9 +424,9 @@ module swa_top
     .in_data          (lane_data[1*LANE_BITS +: LANE_BITS]),
     .in_tag           (lane_tag[1*TAG_BITS +: TAG_BITS]),
     .in_space         (lane_space[1]),
-    .cfg_stride       (core_stride),
+    .cfg_stride       (part_stride[1]),
     .busy             (part_busy[1]),
-    .bist_start       (part_bist_start),
+    .bist_start       (part_bist_start[1]),
     .bist_busy        (part_bist_busy[1]),
     .bist_done        (part_bist_done[1]),
     .bist_fail        (part_bist_fail[1]),
@@ -396,9 +449,9 @@ module swa_top
     .in_data          (lane_data[2*LANE_BITS +: LANE_BITS]),
     .in_tag           (lane_tag[2*TAG_BITS +: TAG_BITS]),
     .in_space         (lane_space[2]),
-    .cfg_stride       (core_stride),
+    .cfg_stride       (part_stride[2]),
     .busy             (part_busy[2]),
-    .bist_start       (part_bist_start),
+    .bist_start       (part_bist_start[2]),
     .bist_busy        (part_bist_busy[2]),
     .bist_done        (part_bist_done[2]),
     .bist_fail        (part_bist_fail[2]),
@@ -421,9 +474,9 @@ module swa_top
     .in_data          (lane_data[3*LANE_BITS +: LANE_BITS]),
     .in_tag           (lane_tag[3*TAG_BITS +: TAG_BITS]),
     .in_space         (lane_space[3]),
-    .cfg_stride       (core_stride),
+    .cfg_stride       (part_stride[3]),
     .busy             (part_busy[3]),
-    .bist_start       (part_bist_start),
+    .bist_start       (part_bist_start[3]),
     .bist_busy        (part_bist_busy[3]),
     .bist_done        (part_bist_done[3]),
     .bist_fail        (part_bist_fail[3]),
@@ -446,9 +499,9 @@ module swa_top
     .in_data          (lane_data[4*LANE_BITS +: LANE_BITS]),
     .in_tag           (lane_tag[4*TAG_BITS +: TAG_BITS]),
     .in_space         (lane_space[4]),
-    .cfg_stride       (core_stride),
+    .cfg_stride       (part_stride[4]),
     .busy             (part_busy[4]),
-    .bist_start       (part_bist_start),
+    .bist_start       (part_bist_start[4]),
     .bist_busy        (part_bist_busy[4]),
     .bist_done        (part_bist_done[4]),
     .bist_fail        (part_bist_fail[4]),
@@ -471,9 +524,9 @@ module swa_top
     .in_data          (lane_data[5*LANE_BITS +: LANE_BITS]),
     .in_tag           (lane_tag[5*TAG_BITS +: TAG_BITS]),
     .in_space         (lane_space[5]),
-    .cfg_stride       (core_stride),
+    .cfg_stride       (part_stride[5]),
     .busy             (part_busy[5]),
-    .bist_start       (part_bist_start),
+    .bist_start       (part_bist_start[5]),
     .bist_busy        (part_bist_busy[5]),
     .bist_done        (part_bist_done[5]),
     .bist_fail        (part_bist_fail[5]),
@@ -496,9 +549,9 @@ module swa_top
     .in_data          (lane_data[6*LANE_BITS +: LANE_BITS]),
     .in_tag           (lane_tag[6*TAG_BITS +: TAG_BITS]),
     .in_space         (lane_space[6]),
-    .cfg_stride       (core_stride),
+    .cfg_stride       (part_stride[6]),
     .busy             (part_busy[6]),
-    .bist_start       (part_bist_start),
+    .bist_start       (part_bist_start[6]),
     .bist_busy        (part_bist_busy[6]),
     .bist_done        (part_bist_done[6]),
     .bist_fail        (part_bist_fail[6]),
@@ -521,9 +574,9 @@ module swa_top
     .in_data          (lane_data[7*LANE_BITS +: LANE_BITS]),
     .in_tag           (lane_tag[7*TAG_BITS +: TAG_BITS]),
     .in_space         (lane_space[7]),
-    .cfg_stride       (core_stride),
+    .cfg_stride       (part_stride[7]),
     .busy             (part_busy[7]),
-    .bist_start       (part_bist_start),
+    .bist_start       (part_bist_start[7]),
     .bist_busy        (part_bist_busy[7]),
     .bist_done        (part_bist_done[7]),
     .bist_fail        (part_bist_fail[7]),
