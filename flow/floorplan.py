@@ -209,6 +209,10 @@ def segment_of_lane(lane, edge):
         return box.xMin() / dbu, box.xMax() / dbu
     if edge in ("north", "south"):
         return core_x0, core_x1
+    if partitions:
+        # Side ports of the top face the north strip, since the partitions
+        # fill the row from edge to edge.
+        return block.findInst(partitions[0]).getBBox().yMax() / dbu + halo, core_y1
     return core_y0, core_y1
 
 
@@ -272,6 +276,168 @@ for name, edge, layer, position in placements:
         f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{location[0]:.3f} {location[1]:.3f}}}"
         f" -pin_size {{{size[0]:.3f} {size[1]:.3f}}} -force_to_die_boundary")
 
+# ------------------------------- Fences ------------------------------------
+
+SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL|ICG)")
+fence_rows = []
+
+
+def clean_name(inst):
+    return inst.getName().replace("\\", "")
+
+
+def is_sequential(inst):
+    return SEQUENTIAL.match(inst.getMaster().getName()) is not None
+
+
+def bus_index(name, bases):
+    for base in bases:
+        match = re.match(re.escape(base) + r"\[(\d+)\]", name)
+        if match:
+            return base, int(match.group(1))
+    return None
+
+
+def single_input_loads(inst):
+    loads = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if not iterm.isOutputSignal() or net is None:
+            continue
+        for load in net.getITerms():
+            other = load.getInst()
+            inputs = [term for term in other.getITerms() if term.isInputSignal()]
+            if other != inst and len(inputs) == 1 and not is_sequential(other):
+                loads.append(other)
+    return loads
+
+
+def driver_of(iterm):
+    net = iterm.getNet()
+    if net is None:
+        return None
+    for other in net.getITerms():
+        if other.isOutputSignal():
+            return other.getInst()
+    return None
+
+
+def add_input_cones(fences, assigned):
+    for _, group in fences.values():
+        members = {inst.getName() for inst in group}
+        pending = [inst for inst in group if is_sequential(inst)]
+        while pending:
+            inst = pending.pop()
+            for iterm in inst.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                driver = driver_of(iterm)
+                if driver is None or driver.getName() in assigned or driver.getMaster().isBlock():
+                    continue
+                if is_sequential(driver):
+                    continue
+                loads = [load.getInst().getName() for output in driver.getITerms() if output.isOutputSignal()
+                         for load in output.getNet().getITerms() if load.getInst() != driver]
+                if all(name in members for name in loads):
+                    group.append(driver)
+                    members.add(driver.getName())
+                    assigned.add(driver.getName())
+                    pending.append(driver)
+
+
+def add_output_inverters(fences, assigned):
+    for _, group in fences.values():
+        for inst in [inst for inst in group if is_sequential(inst)]:
+            for load in single_input_loads(inst):
+                if load.getName() not in assigned:
+                    group.append(load)
+                    assigned.add(load.getName())
+
+
+def make_fence(name, boxes, members):
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("EXCLUSIVE")
+    for x0, y0, x1, y1 in boxes:
+        odb.dbBox_create(region, to_dbu(x0), to_dbu(y0), to_dbu(x1), to_dbu(y1))
+    group = odb.dbGroup_create(region, name)
+    for inst in members:
+        group.addInst(inst)
+    box_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
+    member_area = sum(area_um2(inst.getMaster()) for inst in members)
+    fence_rows.append((name, len(members), member_area, box_area))
+
+
+if partitions:
+    part_boxes = []
+    for name in partitions:
+        box = block.findInst(name).getBBox()
+        part_boxes.append((box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu))
+    north_y0 = part_boxes[0][3] + halo
+    north_y1 = north_y0 + number("NORTH_LANE_BAND_UM")
+    south_y1 = core_y0 + number("SOUTH_LANE_BAND_UM")
+
+    # Lane registers by the index of their bus bit or generate scope
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    lane_sides = {"north": words("NORTH_LANE_REGISTERS"), "south": words("SOUTH_LANE_REGISTERS")}
+    widths = {}
+    for inst in cells:
+        for bases in lane_sides.values():
+            found = bus_index(clean_name(inst), bases)
+            if found:
+                widths[found[0]] = max(widths.get(found[0], 0), found[1] + 1)
+
+    fences = {}
+    members = {}
+    for inst in cells:
+        if not is_sequential(inst):
+            continue
+        for side, bases in lane_sides.items():
+            found = bus_index(clean_name(inst), bases)
+            if found:
+                base, index = found
+                members.setdefault((side, index // (widths[base] // lanes)), []).append(inst)
+
+    for (side, lane), group in sorted(members.items()):
+        x0, _, x1, _ = part_boxes[lane]
+        box = (x0, north_y0, x1, north_y1) if side == "north" else (x0, core_y0, x1, south_y1)
+        fences[f"{side}_lane{lane}"] = (box, group)
+    # A flop's output inverter and the logic that feeds only its fence join it
+    assigned = {inst.getName() for _, group in fences.values() for inst in group}
+    add_output_inverters(fences, assigned)
+    add_input_cones(fences, assigned)
+
+    # Shared logic above the lane registers, past a free band for buffers
+    upper_y0 = north_y1 + number("NORTH_FREE_BAND_UM")
+    middle = (part_boxes[lanes // 2 - 1][2] + part_boxes[lanes // 2][0]) / 2
+    half_width = number("MIDDLE_WIDTH_UM") / 2
+    shared = {
+        "north_middle": (words("MIDDLE_CELLS"), (snap_down(middle - half_width, SITE_X, core_x0), upper_y0,
+                                                 snap_up(middle + half_width, SITE_X, core_x0), core_y1)),
+        "north_west": (words("WEST_CELLS"), (core_x0, upper_y0, part_boxes[0][2], core_y1)),
+    }
+    for name, (patterns, box) in shared.items():
+        group = []
+        for inst in cells:
+            if inst.getName() in assigned:
+                continue
+            if any(fnmatch.fnmatchcase(clean_name(inst), pattern) for pattern in patterns):
+                group.append(inst)
+                assigned.add(inst.getName())
+        fences[name] = (box, group)
+
+    add_output_inverters(fences, assigned)
+    add_input_cones(fences, assigned)
+
+    for name, (box, group) in fences.items():
+        make_fence(name, [box], group)
+
+    # The channels are for wires. Soft blockages keep global placement out of
+    # them, while repair buffers and the ties of the partitions' side pins
+    # may still be legalized there.
+    for left, right in zip(part_boxes, part_boxes[1:]):
+        blockage = odb.dbBlockage_create(block, to_dbu(left[2]), to_dbu(left[1]), to_dbu(right[0]), to_dbu(left[3]))
+        blockage.setSoft()
+
 # ------------------------------- Report and save ---------------------------
 
 core = block.getCoreArea()
@@ -290,5 +456,9 @@ with open(f"{out_dir}/2_1_floorplan.rpt", "w") as report:
     for key, value in rows:
         report.write(f"{key:<20} {value}\n")
         print(f"{key:<20} {value}")
+    for name, count, member_area, box_area in fence_rows:
+        line = f"fence {name:<14} {count:6d} cells {member_area:8.1f} um2 in {box_area:8.1f} um2"
+        report.write(line + "\n")
+        print(line)
 
 design.writeDb(f"{out_dir}/2_1_floorplan.odb")

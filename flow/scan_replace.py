@@ -37,10 +37,13 @@ for inst in list(block.getInsts()):
 
     scan_master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
     nets = {pin: inst.findITerm(pin).getNet() for pin in ("D", "CLK", "QN")}
+    group = inst.getGroup()
 
     scan_flop = odb.dbInst_create(block, scan_master, f"{name}__scan")
     odb.dbInst_destroy(inst)
     scan_flop.rename(name)
+    if group is not None:
+        group.addInst(scan_flop)
     for pin, net in nets.items():
         if net is not None:
             scan_flop.findITerm(pin).connect(net)

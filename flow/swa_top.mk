@@ -27,6 +27,23 @@ PARTITION_ROW     = u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_pa
 PARTITION_CHANNEL_UM = 12.0
 NORTH_STRIP_UM    = 10.0
 SOUTH_STRIP_UM    = 8.0
+
+# Fences. Each lane's registers sit in a band along its partition's pins,
+# found by the lane index of their bus bit or generate scope. The shared
+# logic takes the upper band of the north strip, the sequencer, crossings
+# and controls in the middle next to in_valid and in_ready, the register
+# file at the west end next to the AHB-Lite ports.
+NORTH_LANE_REGISTERS = u_fanout/lane_data u_fanout/space_q u_fanout/g_lane u_bist_ctrl/g_start \
+                       g_part_reset g_part_config lane_busy
+SOUTH_LANE_REGISTERS = u_retime/out_valid u_retime/out_last u_retime/out_count \
+                       u_retime/out_entry u_retime/part_out_credit g_retime_reset
+NORTH_LANE_BAND_UM = 3.24
+NORTH_FREE_BAND_UM = 2.16
+SOUTH_LANE_BAND_UM = 5.40
+MIDDLE_CELLS      = u_sequencer/* u_stagger/* u_config_sync/* u_status_sync/* u_bist_ctrl/* \
+                    u_core_reset/* u_hclk_mux/* u_fanout/* u_retime/window_* core_rst_n* core_busy*
+MIDDLE_WIDTH_UM   = 200
+WEST_CELLS        = u_regs/*
 CORE_MARGIN_UM    = 2.16
 MACRO_HALO_UM     = 1.08
 GROWTH            = 0.17
