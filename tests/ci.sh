@@ -71,7 +71,9 @@ record swa_part-early $?
 
 # ------------------------------- Top constraints ---------------------------
 
-make swa_top-synth THREADS=4 >"$out/swa_top-synth.log" 2>&1
+# The partition is a black box from its RTL ports here, so the top's
+# synthesis needs none of the partition's views.
+make swa_top-synth THREADS=4 EXTRA_LIBS= EXTRA_LEFS= >"$out/swa_top-synth.log" 2>&1
 record swa_top-synth $?
 
 run_signoff swa_top-early "PARTIAL" signoff/swa_top.toml --early build/swa_top/1_synth.v --out "$out/swa_top-early"

@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is
+at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the clock
+uncertainties, with ideal clocks before the tree. Hold is at the slow
+corner before the tree. Overflow and DRC columns are empty until a run
+reaches global and detailed routing.
+
+=====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
+Run    Level     Commit       Stage reached      WNS ps   TNS ns      Hold ps   Overflow  DRC    Area um2
+=====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
+R01    swa_part  515aa2a      synthesis          --       --          --        --        --     4,830
+R02a   swa_part  fd86ce3      detailed place     -2,000   -7,586      --        --        --     6,190
+R02b   swa_part  b65c6d5      detailed place     +2.1     0           -6.8      --        --     5,757
+=====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
+
+Area is the standard-cell area; the partition's seven macros add
+3,210 um2.
