@@ -184,7 +184,7 @@ field does not name read 0 and are ignored on writes.
 ======  ============  ======  ============  ===============================================
 Offset  Name          Access  Reset         Content
 ======  ============  ======  ============  ===============================================
-0x00    ID            RO      0x5357_0108   block identifier, shown for TILE_ROWS = 8
+0x00    ID            RO      0x5357_0106   block identifier, with TILE_ROWS = 6
 0x04    CTRL          RW      0x0000_0000   enable and stride
 0x08    GEOMETRY      RW      0x0000_0101   image size in tiles
 0x0C    STATUS        RO      0x0000_0010   core and crossing state
@@ -201,9 +201,11 @@ The reset values are those read after both resets. STATUS.core_reset
 follows rst_n and is shown as 0 above. STATUS, BIST_STATUS, BIST_FAIL0,
 BIST_FAIL1 and the two counters are copies of clk-domain state, which the
 status crossing refreshes every few hclk cycles. rst_n clears their
-clk-domain sources. hresetn alone resets CTRL and GEOMETRY, and sets
-STATUS.pending, but the status copies keep showing the core (section
-10.2).
+clk-domain sources. The clk-domain busy flag and both counters are
+registered from events across the row, so they follow those events one or
+two clk cycles later than the other fields (specification, section 5.6).
+hresetn alone resets CTRL and GEOMETRY, and sets STATUS.pending, but the
+status copies keep showing the core (section 10.2).
 
 7.2 Fields
 ----------
@@ -332,7 +334,9 @@ STATUS.core_reset reads 1, until the first status produced after that
 reset has come back. An enable-clear write accepted while pending already
 reads 1 extends the pending time to the status that shows it. STATUS.pending
 0 therefore means that the core has taken every accepted control write, and
-the other STATUS fields show the result.
+STATUS.configured, STATUS.core_enable and BIST_STATUS show the result.
+STATUS.busy can follow one status word later, so in the first status word
+after a BIST start it can read 0 while BIST_STATUS shows the run.
 
 When a BIST start is accepted, BIST_STATUS reads running 0xFF, done 0 and
 fail 0, and BIST_FAIL0 and BIST_FAIL1 read 0, until pending falls. From
@@ -370,7 +374,7 @@ fixed as below, or the order is free and either order is correct.
    * - Enable-clear write while busy
      - Accepted. The core takes the rest of the current image, and in_ready
        falls after its last beat. Its windows complete, and STATUS.busy falls
-       when the last beat has left.
+       after the last beat has left.
    * - Enable-clear write loaded as a new image starts
      - Order free. If the first beat of the image is accepted before the
        disable is loaded, the whole image is taken, otherwise none of it.

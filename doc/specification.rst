@@ -22,15 +22,16 @@ with nonzero bitmaps and double-buffered tiles.
 The block is built in ASAP7 at 1.0 GHz from one hardened partition, placed
 eight times, and a top level. Each partition owns one group of eight
 channels. The levels below are also the names of the sign-off
-configurations.
+configurations. Logic cells are the cells of the synthesized netlist
+without buffers and ties, counted at the RTL of run R10.
 
-============  ==========  =====================  =================  ==============================
-Level         Module      Instances              Cells (estimate)   Macros
-============  ==========  =====================  =================  ==============================
-top           swa_top     1                      16,000 of its own  none
-partition     swa_part    u_part0 to u_part7     26,000 each        5 fakeram7_128x64,
-                          (west to east)                            2 fakeram_256x64
-============  ==========  =====================  =================  ==============================
+============  ==========  ==================  =================  ========  ==============================
+Level         Module      Instances           Logic cells        Estimate  Macros
+============  ==========  ==================  =================  ========  ==============================
+top           swa_top     1                   7,932 of its own   16,000    none
+partition     swa_part    u_part0 to u_part7  31,209 each        26,000    5 fakeram7_128x64,
+                          (west to east)                                   2 fakeram_256x64
+============  ==========  ==================  =================  ========  ==============================
 
 The parameters are held in the package swa_pkg and are never overridden by
 an instance. They are listed below.
@@ -38,7 +39,7 @@ an instance. They are listed below.
 =================  =====  ===============================================
 Parameter          Value  Meaning
 =================  =====  ===============================================
-TILE_ROWS          8      rows per tile, the sizing parameter
+TILE_ROWS          6      rows per tile, the sizing parameter
 TILE_COLS          32     columns per tile
 MAX_WIDTH_TILES    8      widest image in tiles (256 positions)
 CREDIT_DEPTH       24     credits per lane after rst_n
@@ -50,12 +51,28 @@ TAG_BITS           14     bits of the position tag
 =================  =====  ===============================================
 
 TILE_ROWS moves the size of the partition more than any other choice. Eight
-rows are planned, and any value from 6 to 8 is accepted, because the
-throughput per window does not depend on it.
+rows were planned, and any value from 6 to 8 is accepted, because the
+throughput per window does not depend on it. The first synthesis of the
+partition (run R01, commit 515aa2a) counted the logic cells below.
 
-**Provisional:** the value of TILE_ROWS chosen after the first synthesis,
-and the logic cell counts of both levels from that synthesis, are entered
-in this paragraph when the synthesis has run.
+=========  ===========
+TILE_ROWS  Logic cells
+=========  ===========
+8          33,257
+7          32,655
+6          31,239
+=========  ===========
+
+Six rows come nearest the estimate of 26,000 cells and were chosen. The
+partition is still 20% above the estimate. The compactor holds about
+14,400 of its logic cells and the window engine about 12,200. Their size
+follows from the 72-entry list, the 16-entry beat and the column
+registers, and nothing was added or removed to approach the estimate. At
+the RTL of run R10 the partition has 31,209 logic cells.
+
+The top has 7,932 logic cells of its own against an estimate of 16,000. It
+is smaller mainly because most of its registers are per-lane data
+registers without a reset.
 
 
 2 Data Format
@@ -130,7 +147,7 @@ each tile row, from top to bottom. The anchors in row H issue from a final
 pass over the halo banks after the last tile row, for c from 1 to W,
 (H, W) included. At stride 2 the zero column issues nothing, because W is
 even, and the final pass issues only when H is odd, which needs an odd
-TILE_ROWS.
+TILE_ROWS. With six rows the final pass therefore never issues at stride 2.
 
 2.6 Output beats
 ----------------
@@ -165,12 +182,17 @@ differ.
 A window with 16 or fewer entries takes one cycle, and a window of b beats
 takes b cycles. The next window issues in the cycle after the last beat of
 the previous one. At stride 1, a tile outside tile row 0 and tile column 0
-holds 32 x TILE_ROWS anchors. At TILE_ROWS = 8 this is 256 windows, which
-take 1,280 cycles when dense and 256 cycles when every window has at most
-16 entries. Input arrives at one beat a cycle, so the sparse rate matches
-the input rate exactly. These rates hold with credits returned within the
-turnaround of section 4.7. The final pass also issues one sparse window a
-cycle (section 4.5).
+holds 32 x TILE_ROWS anchors. At TILE_ROWS = 6 this is 192 windows, which
+take 192 x 5 = 960 cycles when dense and 192 cycles when every window has
+at most 16 entries. Input arrives at one beat a cycle, so the sparse rate
+matches the input rate exactly. These rates hold with credits returned
+within the turnaround of section 4.7. The final pass also issues one
+sparse window a cycle (section 4.5).
+
+The throughput per window does not depend on TILE_ROWS. The block's
+targets of 1,280 cycles for a dense tile and 256 for a sparse one apply to
+tiles of eight rows. For six-row tiles they are upper bounds, which the
+testbench figures of section 12 meet.
 
 
 4 Partition
@@ -247,9 +269,10 @@ Each macro takes one access a cycle. The arbiter decides from registered
 requests and gives the loader priority, so a loader write is never delayed.
 A window engine read that loses is requested again in the next cycle. At
 stride 1 and one window a cycle, a column takes TILE_ROWS cycles. In those
-cycles each value bank sees two reads and two loader writes, each halo bank
-one read and one write, and u_bitmap about 2.5 accesses, so every macro has
-spare cycles.
+cycles each value bank sees at most two reads and two loader writes, each
+halo bank one read and one write, and u_bitmap about 2.5 accesses, so every
+macro has spare cycles. At six rows u_bank0 and u_bank1 hold two rows of a
+column and u_bank2 and u_bank3 one.
 
 4.5 Window engine
 -----------------
@@ -259,9 +282,9 @@ bits. Three columns feed the windows being issued, and the fourth takes the
 prefetch of the next column. Read data is captured on its own read-valid
 enables, so a hold on the issue side never drops it.
 
-Loading a column reads two words from each value bank, one word from each
-halo bank, and the column bitmap word. The halo bitmap word is read once
-every four columns. After the halo read, rows TILE_ROWS-2 and TILE_ROWS-1
+Loading a column reads its TILE_ROWS value words, at most two from each
+value bank, one word from each halo bank, and the column bitmap word. The
+halo bitmap word is read once every four columns. After the halo read, rows TILE_ROWS-2 and TILE_ROWS-1
 of the column are written to the same halo address, for the tile row below.
 The registers keep the previous tile's last two columns and their halo
 rows, so no word is read twice. In tile row 0 the halo rows are forced to
@@ -391,9 +414,10 @@ in the middle of an image, in_ready keeps following in_space until the last
 beat of that image has been accepted, and is low from the next edge on.
 
 in_valid enters at the middle of the north edge and must reach the accept
-registers above every partition, up to about 390 um away, within the 0.5 ns left
-after its input delay. The eight in_space registers are joined in the same
-way into in_ready.
+registers above every partition, up to about 445 um away (run R10), within
+the 0.5 ns left after its input delay. The eight in_space registers are
+joined in the same way into in_ready. The accept is the last signal into
+in_ready, which selects between two values formed ahead of it.
 
 5.3 Sequencer and tag
 ---------------------
@@ -448,7 +472,8 @@ u_status_sync carries the status word back to hclk the same way. It holds
 the echo of the epoch of the last transfer received, busy, configured, the
 core's enable, the BIST running, done and fail bits and fail maps, and the
 two counters. The status word that first echoes a new epoch already shows
-the result of that transfer, such as a BIST run in progress.
+the result of that transfer, such as a BIST run in progress in
+BIST_STATUS. STATUS.busy can follow one status word later (section 5.6).
 
 The epoch is a two-bit count of the transfers that carry a newly accepted
 control write. A write is unsent until the next transfer starts, and that
@@ -473,6 +498,25 @@ interface document gives. When a BIST start is accepted, the hclk side
 shows BIST_STATUS running for every partition and done and fail clear
 until STATUS.pending falls, so a read after the start never returns the
 previous run's result.
+
+5.6 Busy and event counters
+---------------------------
+
+The sources of the core's busy flag lie across the whole row, so they are
+joined in two registered steps. A register above each partition joins the
+lane's input register, the partition's busy and the lane's output
+register. A register in the middle joins the eight lanes with the
+sequencer and the BIST engines. The busy flag therefore follows a beat or
+a BIST start one or two cycles later. A beat takes a few cycles from the
+accept to the lane's busy register, so the sequencer holds its own busy
+for 5 cycles after each accepted beat. In the status word that first
+echoes a BIST start, STATUS.busy can still read 0 while BIST_STATUS shows
+the run.
+
+The two counters of the status word also take a registered event.
+INPUT_COUNT counts an accepted beat one cycle after the accept, and
+WINDOW_COUNT counts a last beat of lane 0 two cycles after it is on the
+out_* ports.
 
 
 6 Resets
@@ -673,32 +717,40 @@ is low. Results that rest on these models say so.
 
 The partition is 1:2 in width to height at 53% utilization, counting
 standard cells and macros over the core of the routed database. The
-outline is derived from the cell estimate as follows.
+floorplan script derives the outline from the synthesized netlist. The
+scan swap is known from the flops, so the growth allowance covers only the
+clock tree, repair and hold buffers added after it. The figures below are
+those of the RTL of run R10, which give the same outline as the first
+derivation (run R02).
 
-=======================================  ===========
+=======================================  ===================
 Quantity                                 Value
-=======================================  ===========
-standard cells, 26,000 x 0.15 um2        3,900 um2
-growth for scan, tree, repair and hold   17%
-standard cells after routing             4,563 um2
+=======================================  ===================
+standard cells after synthesis           4,831 um2
+scan swap, DFFHQN to SDFH                638 um2
+standard cells after the swap            5,469 um2
+growth for tree, repair and hold         17%
+standard cells after routing             6,399 um2
 5 x 16.72 x 21.6 um (128x64)             1,806 um2
 2 x 16.72 x 42.0 um (256x64)             1,404 um2
 macros                                   3,210 um2
-cells and macros                         7,773 um2
-core at 53%                              14,666 um2
-core at 1:2                              85.6 x 171.3 um
-=======================================  ===========
+cells and macros                         9,609 um2
+core at 53% and 1:2                      95.2 x 190.4 um
+core on the placement grids              96.336 x 192.240 um
+die, with 2.16 um margins                100.656 x 196.560 um
+utilization after routing, predicted     51.9%
+utilization after placement (run R10)    48.4%
+=======================================  ===================
 
-The west macro column is 4 x 21.6 + 42.0 = 106.8 um tall and must stay in
-the north two thirds of the core, above the compactor. This sets a floor of
-1.5 x 106.8 = 160 um on the height, which the area-based figure clears.
-Without the growth allowance the same area would give 48% on this outline,
-which is why the allowance is stated.
+The core height is rounded up to the 2.16 um macro grid and the width to
+the 0.432 um grid of the partition, which leaves the predicted routed
+utilization at 51.9%, under the 53% target. Without the growth allowance
+the cells after the swap and the macros fill 46.9% of the core.
 
-**Provisional:** the partition outline is about 86 x 172 um from the
-estimate above. It is derived again from the logic cells of the first
-synthesis, with the same growth allowance and the same height floor, and
-the figures of that synthesis replace these.
+The west macro column is 4 x 21.6 + 42.0 = 106.8 um tall and takes
+108.0 um on the macro grid. It must stay in the north of the core, above
+the compactor, and the script takes its height as a floor on the core
+height. In the 192.24 um core it sits in the north 56%.
 
 9.2 Partition placement and pins
 --------------------------------
@@ -707,48 +759,77 @@ The macros stand in two columns along the west and east core edges, from
 the north edge down, with their M4 pins facing the middle. The west column
 (mirrored, MY) holds u_halo0, u_bank0, u_bank1 and u_bitmap, 106.8 um tall.
 The east column holds u_halo1, u_bank2 and u_bank3, 85.2 um tall. This
-leaves 86 - 2 x 16.72 = 52.6 um between them for the column registers. The
-loader sits at the north end between the columns, and the compactor runs
+leaves 96.336 - 2 x 16.72 = 62.9 um between them for the column registers.
+The loader sits at the north end between the columns, and the compactor runs
 across the south of the partition. The pins are placed by edge as below.
 
 =====  ====  =====================================================================
 Edge   Pins  Signals
 =====  ====  =====================================================================
-north  117   clk (middle), rst_n, in_valid, in_data, in_tag, in_space, cfg_*,
+north  105   clk (middle), rst_n, in_valid, in_data, in_tag, in_space, cfg_*,
              busy, bist_*, test_mode, scan_en
 south  248   out_valid, out_last, out_count, out_entry, out_credit
 east   8     scan_in
 west   8     scan_out
 =====  ====  =====================================================================
 
-The south edge holds 248 pins on about 86 um, a pitch of 0.35 um. That is
-seven M5 tracks of 0.048 um for each pin, so the pins go on M3 and M5 in
-the order of the compactor's output bits and the top's retiming registers.
-The 117 north pins have a pitch of about 0.7 um.
+The north and south pins are on M5 and the east and west pins on M4. The
+south edge holds 248 pins spread over the 96.336 um core width, a pitch of
+0.39 um, or about eight M5 tracks of 0.048 um for each pin. They are
+placed in bus and bit order, the same order as the top's lane ports. The
+105 north pins have a pitch of about 0.92 um.
 
 9.3 Top outline
 ---------------
 
-The top places the eight partitions in one row from west to east, all R0,
-with channels of 12 um. The outline is derived below.
+The top places the eight partitions in one row from west to east, all R0.
+The channel between two partitions is at most 12 um, and the partition
+pitch is rounded down to the 0.432 um grid. The outline is derived below.
 
-=======================================  ===========
+=======================================  ====================
 Quantity                                 Value
-=======================================  ===========
-partitions, 8 x 86 um                    688 um
-channels, 7 x 12 um                      84 um
-width with end margins                   about 780 um
-north strip                              10 um
-partition height                         172 um
-south strip                              8 um
-height                                   190 um
-aspect                                   4.1 : 1
-=======================================  ===========
+=======================================  ====================
+partition                                100.656 x 196.560 um
+pitch, on the 0.432 um grid              112.320 um
+channel                                  11.664 um
+core width, 7 x 112.320 + 100.656        886.896 um
+south strip                              8.64 um
+partition height                         196.56 um
+north strip                              10.80 um
+core height, on the 2.16 um grid         216.000 um
+die, with 2.16 um margins                891.216 x 220.320 um
+aspect                                   4.05 : 1
+=======================================  ====================
 
-The north strip holds the input registers above each partition, the
-sequencer and stagger control in the middle, and the register file at the
-west end. The south strip holds the retiming registers under each
-partition. The top's ports are placed as follows.
+The strips are 8 and 10 um as planned, rounded up so that the partition
+row and the core edge fall on the 2.16 um grid.
+
+9.4 Top placement and ports
+---------------------------
+
+The top's cells are held in exclusive fences, so that each register sits
+next to the pins it serves. The fences are listed below.
+
+==============  =============================  ====================================================
+Fence           Place                          Contents
+==============  =============================  ====================================================
+north lane g    3.24 um band over u_part{g}    input data, valid and tag registers of lane g, its
+                                               in_space, reset, stride and BIST start registers,
+                                               and its busy join
+north middle    200 um centred between         sequencer, in_ready, crossings, stagger, BIST and
+                u_part3 and u_part4, upper     reset control, window counter, core busy
+                north strip
+north west      over u_part0, upper north      register file
+                strip
+south lane g    5.4 um band under u_part{g}    retiming, credit and reset registers of lane g
+==============  =============================  ====================================================
+
+A band of 2.16 um between the lane fences and the upper fences is left
+free for buffers. An output inverter of a fenced register, and logic that
+feeds only one fence, join that fence. Soft blockages over the channels
+keep global placement out of them. The only cells placed there are the
+ties of the partitions' scan_in pins and repeaters of north-south wires,
+75 cells in run R10. The top's ports are placed as follows.
 
 =====  =====  ==================================================================
 Edge   Ports  Signals
@@ -760,12 +841,28 @@ west   96     hclk, hresetn, AHB-Lite signals, scan_out
 east   8      scan_in
 =====  =====  ==================================================================
 
-The south ports of each lane sit under its partition at the same 0.35 um
-pitch as the partition pins, so the retiming strip connects straight down.
+The partitions fill the row from edge to edge, so the west and east ports
+face the north strip. The 248 south ports of each lane are spread under its
+partition at a pitch of about 0.41 um, close to the 0.39 um of the
+partition pins, so the retiming registers connect almost straight down.
 
-**Provisional:** the top outline of about 780 x 190 um follows from the
-partition estimate and is recomputed when the partition outline is
-derived from the first synthesis.
+9.5 Placement results
+---------------------
+
+Both levels have been placed. The figures below are at the slow corner
+with ideal clocks, 5% derates and the clock uncertainties (run R10). Hold
+is at the slow corner before the clock tree.
+
+==========  =======  ======  =======  ======  =====  =====  =============  ===========
+Level       WNS ps   TNS ps  Hold ps  Cells   LVT    SLVT   Cell area um2  Utilization
+==========  =======  ======  =======  ======  =====  =====  =============  ===========
+swa_part    +7.6     0       -6.8     34,906  15.0%  0.0%   5,758          48.4%
+swa_top     -1.1     -1.1    -5.0     9,974   14.8%  0.3%   2,266          83.8%
+==========  =======  ======  =======  ======  =====  =====  =============  ===========
+
+The top's utilization counts the partitions as macros. The top's worst
+path runs from in_valid through the accept to the valid register of lane 0,
+about 445 um away.
 
 
 10 Power Grid and Static IR
@@ -806,12 +903,13 @@ has a margin of a few ps, and its wire adds under 1 ps. Each partition has
 336 registered ports that face a top register (in_data, in_tag, in_valid,
 in_space, out_* and out_credit), 2,688 paths in all. Two hold buffers of
 0.058 um2 on each would take 313 um2 at the top, above the 8% cap of
-192 um2 on its 2,400 um2 of cells. Hold at the boundary is
-therefore closed by budget and clock arrival in three ways.
+181 um2 on the 2,266 um2 of cells placed at the top in run R10. Hold at the
+boundary is therefore closed by budget and clock arrival in three ways.
 
 First, the partition's SDC gives each registered port a minimum delay for
 the top's side, so the boundary's hold buffers sit inside the partition,
-where they are counted against its own 8% cap of 312 um2.
+where they are counted against its own 8% cap, 461 um2 on the 5,758 um2
+placed in run R10.
 
 Second, the top's south strip is clocked early and its north strip late,
 by about 20 ps and inside the sign-off's window for port registers. The
@@ -832,22 +930,32 @@ and 2% at the top.
 12 Budgets
 ==========
 
-Each target is planned and measured as the table gives.
+Each target is planned and measured as the table gives. The bench figures
+are from the runs on the RTL, and the others from run R10 unless the table
+names another run.
 
-===============================  ======================================  ==============================================
-Target                           Plan                                    Measured by
-===============================  ======================================  ==============================================
-issue to first beat <= 11        8 cycles, equal for every window        bench latency run on RTL and netlists,
-                                                                         FIGURE window_latency
-dense tile 1,280 cycles          256 windows x 5 beats, no bubble        bench workload run, FIGURE dense_tile_cycles
-sparse tile 256 cycles           one window a cycle                      bench sparse run, FIGURE sparse_tile_cycles
-clk 1.0 GHz at SS                setup met after routing                 sign-off timing, slow corner, all modes
-hold at FF, shift included       section 11, stagger offsets applied     sign-off timing, fast corner, all modes
-SLVT <= 32% per level            RVT and LVT first, SLVT by repair only  own script per level
-hold buffers < 8% of cell area   about 5% partition, 2% top              own script per level
-partition 1:2 at 53%             section 9.1                             floorplan check in CI, routed utilization
-top about 4:1, channels <= 12    section 9.3                             floorplan check in CI
-routing layers                   M1-M6 and M1-M7, power on M8-M9         sign-off routing check
-static IR <= 3% at 1.25x         2.0% top, 0.4% partition at power       sign-off IR, dense and shift workloads
-partition ports                  register within 20 um, 0.6 ns outside   partition SDC and sign-off port budgets
-===============================  ======================================  ==============================================
+==============================  =====================================  =====================================  =================================
+Target                          Plan                                   Measured by                            Result
+==============================  =====================================  =====================================  =================================
+issue to first beat <= 11       8 cycles, equal for every window       bench latency run on RTL and           8 for every measured window on
+                                                                       netlists, FIGURE window_latency        the RTL
+dense tile, at most 1,280       192 windows x 5 beats, 960 cycles      bench workload run,                    960 on the RTL, turnaround 8
+cycles                                                                 FIGURE dense_tile_cycles
+sparse tile, at most 256        192 windows, one a cycle               bench sparse run,                      192 on the RTL, and the final
+cycles                                                                 FIGURE sparse_tile_cycles              pass of 96 windows in 96 cycles
+clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      placed with ideal clocks:
+                                                                       modes                                  +7.6 ps partition, -1.1 ps top
+hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      not yet run
+                                                                       modes
+SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   placed: 0.0% partition, 0.3% top
+                                only
+hold buffers < 8% of cell area  about 5% partition, 2% top             own script per level                   not yet run
+partition 1:2 at 53%            section 9.1                            floorplan check in CI, routed          1:2, 51.9% predicted after
+                                                                       utilization                            routing, 48.4% placed
+top about 4:1, channels <= 12   section 9.3                            floorplan check in CI                  4.05:1, channels of 11.664 um
+routing layers                  M1-M6 and M1-M7, power on M8-M9        sign-off routing check                 not yet run
+static IR <= 3% at 1.25x        2.0% top, 0.4% partition at power      sign-off IR, dense and shift           not yet run
+                                                                       workloads
+partition ports                 register within 20 um, 0.6 ns outside  partition SDC and sign-off port        not yet run
+                                                                       budgets
+==============================  =====================================  =====================================  =================================
