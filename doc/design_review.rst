@@ -66,7 +66,7 @@ DR-9   serious   open      Boundary registers a few um apart have a few  Minimum
                            hold adds about five buffers to each of 513   tapped about 50 ps early.
                            inputs.
 DR-10  moderate  partly    26,000 cells of 0.15 um2 and 3,210 um2 of     The 17% growth allowance is stated, and   floorplan script and check in CI (runs
-                 covered   macros fill only 48% of 86 x 172 um, and a    the outline is derived again from the     R02 and R10: 51.9% predicted after
+                 covered   macros fill only 48% of 86 x 172 um, and a    the outline is derived again from the     R02 and R03: 51.9% predicted after
                            53% core of 82 x 164 um cannot hold the 107   first synthesis with the macro column as  routing, 48.4% placed); the routed
                            um west macro column in its north two         a height floor.                           utilization is not yet measured
                            thirds.

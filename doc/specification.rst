@@ -23,7 +23,7 @@ The block is built in ASAP7 at 1.0 GHz from one hardened partition, placed
 eight times, and a top level. Each partition owns one group of eight
 channels. The levels below are also the names of the sign-off
 configurations. Logic cells are the cells of the synthesized netlist
-without buffers and ties, counted at the RTL of run R10.
+without buffers and ties, counted at the RTL of run R03.
 
 ============  ==========  ==================  =================  ========  ==============================
 Level         Module      Instances           Logic cells        Estimate  Macros
@@ -68,7 +68,7 @@ partition is still 20% above the estimate. The compactor holds about
 14,400 of its logic cells and the window engine about 12,200. Their size
 follows from the 72-entry list, the 16-entry beat and the column
 registers, and nothing was added or removed to approach the estimate. At
-the RTL of run R10 the partition has 31,209 logic cells.
+the RTL of run R03 the partition has 31,209 logic cells.
 
 The top has 7,932 logic cells of its own against an estimate of 16,000. It
 is smaller mainly because most of its registers are per-lane data
@@ -414,7 +414,7 @@ in the middle of an image, in_ready keeps following in_space until the last
 beat of that image has been accepted, and is low from the next edge on.
 
 in_valid enters at the middle of the north edge and must reach the accept
-registers above every partition, up to about 445 um away (run R10), within
+registers above every partition, up to about 445 um away (run R03), within
 the 0.5 ns left after its input delay. The eight in_space registers are
 joined in the same way into in_ready. The accept is the last signal into
 in_ready, which selects between two values formed ahead of it.
@@ -506,12 +506,12 @@ The sources of the core's busy flag lie across the whole row, so they are
 joined in two registered steps. A register above each partition joins the
 lane's input register, the partition's busy and the lane's output
 register. A register in the middle joins the eight lanes with the
-sequencer and the BIST engines. The busy flag therefore follows a beat or
-a BIST start one or two cycles later. A beat takes a few cycles from the
-accept to the lane's busy register, so the sequencer holds its own busy
-for 5 cycles after each accepted beat. In the status word that first
-echoes a BIST start, STATUS.busy can still read 0 while BIST_STATUS shows
-the run.
+sequencer and the BIST engines. The busy flag therefore follows a beat
+one or two cycles later. A beat takes a few cycles from the accept to the
+lane's busy register, so the sequencer holds its own busy for 5 cycles
+after each accepted beat. A BIST start sets the busy flag in the cycle
+after it is loaded, together with the echo of its epoch, so the status
+word that first reports the start also reads busy.
 
 The two counters of the status word also take a registered event.
 INPUT_COUNT counts an accepted beat one cycle after the accept, and
@@ -720,7 +720,7 @@ standard cells and macros over the core of the routed database. The
 floorplan script derives the outline from the synthesized netlist. The
 scan swap is known from the flops, so the growth allowance covers only the
 clock tree, repair and hold buffers added after it. The figures below are
-those of the RTL of run R10, which give the same outline as the first
+those of the RTL of run R03, which give the same outline as the first
 derivation (run R02).
 
 =======================================  ===================
@@ -739,7 +739,7 @@ core at 53% and 1:2                      95.2 x 190.4 um
 core on the placement grids              96.336 x 192.240 um
 die, with 2.16 um margins                100.656 x 196.560 um
 utilization after routing, predicted     51.9%
-utilization after placement (run R10)    48.4%
+utilization after placement (run R03)    48.4%
 =======================================  ===================
 
 The core height is rounded up to the 2.16 um macro grid and the width to
@@ -829,7 +829,7 @@ free for buffers. An output inverter of a fenced register, and logic that
 feeds only one fence, join that fence. Soft blockages over the channels
 keep global placement out of them. The only cells placed there are the
 ties of the partitions' scan_in pins and repeaters of north-south wires,
-75 cells in run R10. The top's ports are placed as follows.
+75 cells in run R03. The top's ports are placed as follows.
 
 =====  =====  ==================================================================
 Edge   Ports  Signals
@@ -850,7 +850,7 @@ partition pins, so the retiming registers connect almost straight down.
 ---------------------
 
 Both levels have been placed. The figures below are at the slow corner
-with ideal clocks, 5% derates and the clock uncertainties (run R10). Hold
+with ideal clocks, 5% derates and the clock uncertainties (run R03). Hold
 is at the slow corner before the clock tree.
 
 ==========  =======  ======  =======  ======  =====  =====  =============  ===========
@@ -903,13 +903,13 @@ has a margin of a few ps, and its wire adds under 1 ps. Each partition has
 336 registered ports that face a top register (in_data, in_tag, in_valid,
 in_space, out_* and out_credit), 2,688 paths in all. Two hold buffers of
 0.058 um2 on each would take 313 um2 at the top, above the 8% cap of
-181 um2 on the 2,266 um2 of cells placed at the top in run R10. Hold at the
+181 um2 on the 2,266 um2 of cells placed at the top in run R03. Hold at the
 boundary is therefore closed by budget and clock arrival in three ways.
 
 First, the partition's SDC gives each registered port a minimum delay for
 the top's side, so the boundary's hold buffers sit inside the partition,
 where they are counted against its own 8% cap, 461 um2 on the 5,758 um2
-placed in run R10.
+placed in run R03.
 
 Second, the top's south strip is clocked early and its north strip late,
 by about 20 ps and inside the sign-off's window for port registers. The
@@ -931,7 +931,7 @@ and 2% at the top.
 ==========
 
 Each target is planned and measured as the table gives. The bench figures
-are from the runs on the RTL, and the others from run R10 unless the table
+are from the runs on the RTL, and the others from run R03 unless the table
 names another run.
 
 ==============================  =====================================  =====================================  =================================

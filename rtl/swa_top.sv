@@ -379,7 +379,9 @@ module swa_top
   // register above its partition and the lanes in a register in the middle,
   // so busy follows a beat two cycles later. Loads and BIST starts wait for
   // a disabled and idle core, and the handshake spaces transfers by more than
-  // that, so no load meets a beat in flight.
+  // that, so no load meets a beat in flight. A BIST start counts as busy at
+  // once, because the epoch echo that reports it leaves one cycle before the
+  // engines' running flags reach this register.
   logic [LANES-1:0] lane_busy;
 
   always_ff @(posedge core_clk) begin
@@ -388,7 +390,7 @@ module swa_top
       core_busy <= 1'b0;
     end else begin
       lane_busy <= lane_valid | part_busy | out_valid;
-      core_busy <= sequencer_busy | (|lane_busy) | bist_any_running;
+      core_busy <= sequencer_busy | (|lane_busy) | bist_any_running | core_bist_start;
     end
   end
 

@@ -14,6 +14,9 @@ Run    Level     Commit       Stage reached      WNS ps   TNS ns      Hold ps   
 R01    swa_part  515aa2a      synthesis          --       --          --        --        --     4,830
 R02a   swa_part  fd86ce3      detailed place     -2,000   -7,586      --        --        --     6,190
 R02b   swa_part  b65c6d5      detailed place     +2.1     0           -6.8      --        --     5,757
+R03a   swa_top   d2ef22f      detailed place     -284     -4.1        --        --        --     --
+R03b   swa_top   43dfaa2      detailed place     -1.1     -0.001      -5.0      --        --     --
+R03c   swa_part  e077c4b      detailed place     +7.6     0           -6.8      --        --     --
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
