@@ -62,7 +62,8 @@
       "+test=fabric_reset",
       "+test=registers",
       "+test=bist",
-      "+test=bist_fault +fault=u_part5.u_halo1"
+      "+test=bist_fault +fault=u_part5.u_halo1 +bridge=u_part3.u_bank2 +couple=u_halo0",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

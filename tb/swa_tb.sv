@@ -21,6 +21,8 @@ module swa_tb;
   localparam int MAX_WIDTH      = 256;
   localparam int MAX_ROWS       = 32;
   localparam int LATENCY_LIMIT  = 11;
+  localparam int BIST_CYCLES    = 5125;
+  localparam int BIST_MARGIN    = 100;
 
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CTRL         = 12'h004;
@@ -141,7 +143,6 @@ module swa_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
-  // hclk starts 0.37 ns late, so no hclk edge meets a clk edge at 1 ns.
   initial begin
     real period_ns;
     period_ns = 1.0;
@@ -151,10 +152,20 @@ module swa_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // In capture conditions the register file runs on the group 0 clock, so
+  // hclk stays low and the bus follows clk.
+  bit  bus_on_clk;
+  wire bus_clock = bus_on_clk ? clk : hclk;
+
+  // hclk starts 0.37 ns late, so no hclk edge meets a clk edge at 1 ns.
   initial begin
+    string name;
+    bus_on_clk = $value$plusargs("test=%s", name) && name == "test_mode";
     hclk = 1'b0;
-    #0.37;
-    forever #1.25 hclk = ~hclk;
+    if (!bus_on_clk) begin
+      #0.37;
+      forever #1.25 hclk = ~hclk;
+    end
   end
 
   initial edge_count = 0;
@@ -195,15 +206,16 @@ module swa_tb;
     okay_waits          = 0;
     allowed_waits       = (write && (haddr == ADDR_CTRL || haddr == ADDR_GEOMETRY || haddr == ADDR_BIST_CTRL) &&
                            hsize == 3'b010) ? 1 : 0;
-    @(negedge hclk);
+    @(negedge bus_clock);
     hsel   = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
     if (write)
       hwdata = write_data;
 
-    // The response may depend on hwdata, so it is sampled 0.6 ns later.
-    #0.6;
+    // The response may depend on hwdata, so it is sampled a quarter of a
+    // clk period or 0.6 ns of hclk later.
+    #(bus_on_clk ? clk_period / 4.0 : 0.6);
     while (hreadyout !== 1'b1) begin
       if (hresp !== 1'b1)
         okay_waits++;
@@ -214,8 +226,8 @@ module swa_tb;
       wait_states++;
       if (wait_states > 16)
         fail("AHB transfer never completes");
-      @(negedge hclk);
-      #0.6;
+      @(negedge bus_clock);
+      #(bus_on_clk ? clk_period / 4.0 : 0.6);
     end
     read_data = hrdata;
     error     = (hresp === 1'b1);
@@ -225,7 +237,7 @@ module swa_tb;
       fail($sformatf("OKAY response to address 0x%03h follows an ERROR cycle", haddr));
     if (okay_waits > allowed_waits)
       fail($sformatf("%s of 0x%03h has %0d wait states", write ? "write" : "read", haddr, okay_waits));
-    @(posedge hclk);
+    @(posedge bus_clock);
   endtask
 
   // One process drives the bus, so the transfer tasks stay small where
@@ -244,12 +256,12 @@ module swa_tb;
     request_toggle = 1'b0;
     done_toggle    = 1'b0;
     forever begin
-      @(negedge hclk);
+      @(negedge bus_clock);
       if (request_toggle != done_toggle) begin
         if (request_release)
           hresetn = 1'b1;
         ahb_address(request_write, request_address, request_size);
-        @(posedge hclk);
+        @(posedge bus_clock);
         ahb_data(request_write, request_data, result_data, result_error);
         if (trace)
           $display("%0.3f ns: AHB %s 0x%03h data 0x%08h %s", $realtime, request_write ? "write" : "read ",
@@ -691,6 +703,7 @@ module swa_tb;
 
   int     throttle_percent;
   bit     input_abort;
+  bit     sending;
   longint beats_accepted_since_reset;
   longint first_accept_edge;
 
@@ -700,8 +713,9 @@ module swa_tb;
   task automatic send_image();
     int index;
     bit taken;
-    index = 0;
-    taken = 1'b0;
+    index   = 0;
+    taken   = 1'b0;
+    sending = 1'b1;
     while (index < image.image_beats && !input_abort) begin
       @(negedge clk);
       if (input_abort)
@@ -722,6 +736,7 @@ module swa_tb;
         first_accept_edge = edge_count + 1;
     end
     in_valid = 1'b0;
+    sending  = 1'b0;
   endtask
 
   // Present beats that must not be taken
@@ -986,7 +1001,7 @@ module swa_tb;
     hresetn   = 1'b0;
     reset_assert_edge = 0;
     repeat (20) @(negedge clk);
-    @(negedge hclk);
+    @(negedge bus_clock);
     hresetn = 1'b1;
     #0.3;
     rst_n = 1'b1;
@@ -1371,6 +1386,56 @@ module swa_tb;
     wait_drained(40000, "stalls, mixed");
     report_image("stalls, mixed, 70% throttle");
     throttle_percent = 0;
+
+    clear_expected();
+    disable_core();
+    wait_idle_disabled("stalls, geometry change");
+    configure(8, 3, 1);
+    image.make_image(SPARSE);
+    expect_image();
+    fork
+      send_image();
+      starve_each_lane();
+    join
+    wait_drained(40000, "stalls, one lane starved at a time");
+    report_image("stalls, one lane starved at a time");
+  endtask
+
+  // Hold one lane's credits at a time, with the others free, until the
+  // input stops. The lane holds two tile buffers and its input FIFO, so a
+  // third tile of input while it sends nothing is an overrun.
+  task automatic starve_each_lane();
+    while (beats_arrived[0] == 0)
+      @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint accepted;
+      int     low_cycles;
+      int     held_cycles;
+      int     ready_cycles;
+      credit_hold[lane] = 1'b1;
+      accepted    = beats_accepted_since_reset;
+      low_cycles  = 0;
+      held_cycles = 0;
+      while (low_cycles < 32 && held_cycles < 4000 && sending) begin
+        @(negedge clk);
+        held_cycles++;
+        low_cycles = (in_ready === 1'b0) ? low_cycles + 1 : 0;
+        if (beats_accepted_since_reset - accepted > 3 * TILE_COLS * tile_rows)
+          fail($sformatf("lane %0d: %0d beats taken while its credits are held", lane,
+                         beats_accepted_since_reset - accepted));
+      end
+      if (!sending)
+        fail($sformatf("stalls: the image ends before lane %0d is starved", lane));
+      $display("stalls: lane %0d starved after %0d beats", lane, beats_accepted_since_reset - accepted);
+      credit_hold[lane] = 1'b0;
+
+      // Full input rate again before the next lane
+      ready_cycles = 0;
+      while (ready_cycles < 64 && sending) begin
+        @(negedge clk);
+        ready_cycles = (in_ready === 1'b1) ? ready_cycles + 1 : 0;
+      end
+    end
   endtask
 
   task automatic core_reset_checks();
@@ -1451,6 +1516,7 @@ module swa_tb;
   task automatic test_fabric_reset();
     logic [31:0] data;
     bit          error;
+    longint      start;
     credit_mode    = CREDIT_AUTO;
     turnaround_min = 0;
     turnaround_max = MAX_TURNAROUND;
@@ -1498,9 +1564,43 @@ module swa_tb;
     run_image(MIXED, 20000, "image after fabric reset");
     report_image("image after fabric reset");
 
-    // Disable and reconfigure
-    write_expect(ADDR_CTRL, 32'h0, 1'b0, "CTRL disable after hresetn");
+    // A second hresetn, and a disable in the same image. The disable carries
+    // the reset geometry, which the core must not take before the image ends.
+    clear_expected();
+    image.make_image(MIXED);
+    expect_image();
+    start = beats_arrived[0];
+    fork
+      send_image();
+      begin
+        while (beats_arrived[0] - start < 300)
+          @(negedge clk);
+        @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (4) @(negedge hclk);
+        request_release = 1'b1;
+        write_expect(ADDR_CTRL, 32'h0, 1'b0, "CTRL disable in the first hclk cycle after hresetn");
+        read_expect(ADDR_STATUS, 32'h1 << STATUS_BUSY, 32'h1 << STATUS_BUSY, "STATUS busy at the disable");
+        if (beats_accepted_since_reset >= 3 * image.image_beats)
+          fail("the disable after hresetn comes after the image's last beat");
+      end
+    join
+    offer_refused(200, "input after the image end with the enable clear");
+    wait_drained(20000, "disable after fabric reset");
+    report_image("disable after hresetn, image ended in its own geometry");
     wait_idle_disabled("after hresetn, disable");
+
+    // Enable with the register file's reset values, one tile at stride 1
+    clear_expected();
+    set_geometry(1, 1, 1);
+    write_expect(ADDR_CTRL, 32'h1, 1'b0, "CTRL enable with the reset geometry");
+    wait_settled("CTRL enable with the reset geometry");
+    run_image(MIXED, 20000, "reset geometry after fabric reset");
+    report_image("reset geometry after fabric reset");
+
+    // Disable and reconfigure
+    write_expect(ADDR_CTRL, 32'h0, 1'b0, "CTRL disable");
+    wait_idle_disabled("before the new geometry");
     clear_expected();
     configure(1, 1, 2);
     run_image(MIXED, 20000, "new geometry after fabric reset");
@@ -1652,7 +1752,14 @@ module swa_tb;
                           input logic [31:0] expect_fail1, input string context_text);
     logic [31:0] status;
     int          polls;
+    longint      start_edge;
+    longint      done_edge [LANES];
+    longint      shortest;
+    longint      longest;
     write_expect(ADDR_BIST_CTRL, 32'h1, 1'b0, $sformatf("%s start", context_text));
+    start_edge = edge_count;
+    for (int part = 0; part < LANES; part++)
+      done_edge[part] = -1;
     read_expect(ADDR_BIST_STATUS, 32'h00FF_FFFF, 32'h0000_00FF, $sformatf("%s, right after start", context_text));
     read_okay(ADDR_STATUS, status);
     if (status[STATUS_PENDING] == 1'b0 && status[STATUS_BUSY] == 1'b0)
@@ -1668,13 +1775,35 @@ module swa_tb;
       if ((status[7:0] | status[15:8]) != 8'hFF)
         fail($sformatf("%s: BIST_STATUS 0x%08h shows a partition neither running nor done", context_text,
                        status));
+      for (int part = 0; part < LANES; part++) begin
+        if (status[8 + part] && done_edge[part] < 0)
+          done_edge[part] = edge_count;
+      end
       polls++;
       if (polls > 3000)
         fail($sformatf("%s: BIST_STATUS stays 0x%08h", context_text, status));
-      repeat (4) @(negedge hclk);
+      repeat (4) @(negedge bus_clock);
       read_okay(ADDR_BIST_STATUS, status);
     end
     $display("%s: done at clk edge %0d", context_text, edge_count);
+
+    // Run length per partition, seen through both crossings and the polling
+    shortest = 0;
+    longest  = 0;
+    for (int part = 0; part < LANES; part++) begin
+      longint cycles;
+      if (done_edge[part] < 0)
+        done_edge[part] = edge_count;
+      cycles = done_edge[part] - start_edge;
+      if (part == 0 || cycles < shortest)
+        shortest = cycles;
+      if (cycles > longest)
+        longest = cycles;
+      if (cycles < BIST_CYCLES || cycles > BIST_CYCLES + BIST_MARGIN)
+        fail($sformatf("%s: u_part%0d reads done %0d clk cycles after the start, expected %0d to %0d",
+                       context_text, part, cycles, BIST_CYCLES, BIST_CYCLES + BIST_MARGIN));
+    end
+    $display("%s: done read %0d to %0d clk cycles after the start", context_text, shortest, longest);
     if (status[23:0] != {expect_fail, 8'hFF, 8'h00})
       fail($sformatf("%s: BIST_STATUS 0x%08h, expected 0x%06h", context_text, status,
                      {expect_fail, 8'hFF, 8'h00}));
@@ -1734,30 +1863,91 @@ module swa_tb;
     report_image("traffic after BIST");
   endtask
 
+  // A macro of the fault models is named u_partN.u_MACRO, and a plusarg
+  // that ends in the macro alone names it in every partition.
+  function automatic bit names_macro(input string name, input string target);
+    if (target.len() == 0 || target.len() > name.len())
+      return 0;
+    return name.substr(name.len() - target.len(), name.len() - 1) == target &&
+           (target.len() == name.len() || name[name.len() - target.len() - 1] == ".");
+  endfunction
+
   task automatic test_bist_fault();
-    string target;
-    int    part;
-    int    macro;
-    logic [31:0] fail_map;
-    if (!$value$plusargs("fault=%s", target))
-      fail("bist_fault needs +fault=u_partN.u_MACRO");
-    part = target.substr(6, 6).atoi();
-    case (target.substr(8, target.len() - 1))
-      "u_bank0":  macro = 0;
-      "u_bank1":  macro = 1;
-      "u_bank2":  macro = 2;
-      "u_bank3":  macro = 3;
-      "u_bitmap": macro = 4;
-      "u_halo0":  macro = 5;
-      "u_halo1":  macro = 6;
-      default:    fail($sformatf("unknown macro in +fault=%s", target));
-    endcase
-    fail_map = 32'h1 << (8*(part % 4) + macro);
+    string       macros [7] = '{"u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_bitmap", "u_halo0", "u_halo1"};
+    string       stuck;
+    string       bridge;
+    string       couple;
+    int          stuck_macros;
+    int          bridge_macros;
+    int          couple_macros;
+    logic [7:0]  fail_parts;
+    logic [63:0] fail_maps;
+
+    stuck  = "";
+    bridge = "";
+    void'($value$plusargs("fault=%s", stuck));
+    void'($value$plusargs("bridge=%s", bridge));
+    void'($value$plusargs("couple=%s", couple));
+    stuck_macros  = 0;
+    bridge_macros = 0;
+    couple_macros = 0;
+    fail_parts    = '0;
+    fail_maps     = '0;
+    for (int part = 0; part < LANES; part++) begin
+      for (int macro = 0; macro < 7; macro++) begin
+        string name;
+        name = $sformatf("u_part%0d.%s", part, macros[macro]);
+        if (names_macro(name, stuck))
+          stuck_macros++;
+        if (names_macro(name, bridge))
+          bridge_macros++;
+        if (names_macro(name, couple) && macro >= 5)
+          couple_macros++;
+        if (names_macro(name, couple) && macro < 5)
+          fail($sformatf("+couple=%s names a 128-word macro", couple));
+        if (names_macro(name, stuck) || names_macro(name, bridge) || names_macro(name, couple)) begin
+          fail_parts[part]          = 1'b1;
+          fail_maps[8*part + macro] = 1'b1;
+        end
+      end
+    end
+    if (stuck_macros != 1)
+      fail($sformatf("bist_fault needs +fault=u_partN.u_MACRO, not %s", stuck));
+    if (bridge.len() != 0 && bridge_macros == 0)
+      fail($sformatf("+bridge=%s names no macro", bridge));
+    if (couple.len() != 0 && couple_macros == 0)
+      fail($sformatf("+couple=%s names no macro", couple));
+
     wait_settled("power-on");
     write_expect(ADDR_GEOMETRY, 32'h0000_0101, 1'b0, "GEOMETRY before BIST");
     wait_settled("GEOMETRY before BIST");
-    bist_run(8'h1 << part, (part < 4) ? fail_map : 32'h0, (part < 4) ? 32'h0 : fail_map, "BIST with a fault");
-    bist_run(8'h1 << part, (part < 4) ? fail_map : 32'h0, (part < 4) ? 32'h0 : fail_map, "BIST with a fault again");
+    bist_run(fail_parts, fail_maps[31:0], fail_maps[63:32], "BIST with faults");
+    bist_run(fail_parts, fail_maps[31:0], fail_maps[63:32], "BIST with faults again");
+  endtask
+
+  // Capture conditions, with test_mode high and scan_en low. Every group
+  // takes clk and the register file the group 0 clock, so hclk stays low
+  // and the bus runs on clk.
+  task automatic test_test_mode();
+    credit_mode    = CREDIT_AUTO;
+    turnaround_min = 0;
+    turnaround_max = MAX_TURNAROUND;
+    wait_settled("power-on in capture conditions");
+    read_expect(ADDR_STATUS, 32'h1F, 32'h0, "STATUS in capture conditions");
+    configure(1, 1, 1);
+    run_image(MIXED, 20000, "capture conditions, stride 1");
+    report_image("capture conditions, stride 1");
+
+    disable_core();
+    wait_idle_disabled("capture conditions, stride change");
+    clear_expected();
+    configure(1, 1, 2);
+    run_image(DENSE, 20000, "capture conditions, stride 2");
+    report_image("capture conditions, stride 2");
+
+    wait_cycles(100);
+    read_expect(ADDR_INPUT_COUNT, 32'hFFFF_FFFF, 32'(beats_accepted_since_reset), "INPUT_COUNT");
+    read_expect(ADDR_WINDOW_COUNT, 32'hFFFF_FFFF, 32'(windows_since_reset[0]), "WINDOW_COUNT");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1780,6 +1970,7 @@ module swa_tb;
     request_release = 1'b0;
     monitor_on  = 1'b0;
     input_abort = 1'b0;
+    sending     = 1'b0;
     throttle_percent  = 0;
     beats_accepted_since_reset = 0;
     first_accept_edge = -1;
@@ -1806,6 +1997,7 @@ module swa_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    test_mode = (test_name == "test_mode");
 
     power_on_reset();
     read_tile_rows();
@@ -1822,6 +2014,7 @@ module swa_tb;
       "registers":    test_registers();
       "bist":         test_bist();
       "bist_fault":   test_bist_fault();
+      "test_mode":    test_test_mode();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

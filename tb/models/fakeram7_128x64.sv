@@ -14,15 +14,17 @@ module fakeram7_128x64 (
   localparam int WORDS       = 128;
   localparam int FAULT_WORD  = 7;
   localparam int FAULT_BIT   = 5;
+  localparam int BRIDGE_BIT  = 20;
 
   reg [63:0] memory [0:WORDS-1];
   bit        faulty;
+  bit        bridged;
 
   // ---------------------------------------------------------------------------
   // Fault selection
   // ---------------------------------------------------------------------------
 
-  // The plusarg names the wrapper (u_part5.u_bank2). Netlists write the
+  // Each plusarg names the wrapper (u_part5.u_bank2). Netlists write the
   // hierarchy with slashes and escapes, so both forms are reduced to dots.
   function automatic string dotted(input string name);
     string result;
@@ -46,11 +48,16 @@ module fakeram7_128x64 (
     return 0;
   endfunction
 
+  // +fault holds one bit of a word at 1 on read. +bridge reads two adjacent
+  // bits of the word as their AND, which only unequal neighbours show.
   initial begin
     string target;
-    faulty = 0;
+    faulty  = 0;
+    bridged = 0;
     if ($value$plusargs("fault=%s", target))
       faulty = contains(dotted($sformatf("%m")), {dotted(target), ".u_macro"});
+    if ($value$plusargs("bridge=%s", target))
+      bridged = contains(dotted($sformatf("%m")), {dotted(target), ".u_macro"});
   end
 
   // ---------------------------------------------------------------------------
@@ -65,6 +72,8 @@ module fakeram7_128x64 (
       rd_out <= memory[addr_in];
       if (faulty && addr_in == 7'(FAULT_WORD))
         rd_out[FAULT_BIT] <= 1'b1;
+      if (bridged && addr_in == 7'(FAULT_WORD))
+        rd_out[BRIDGE_BIT +: 2] <= {2{&memory[addr_in][BRIDGE_BIT +: 2]}};
     end
     else begin
       rd_out <= 'x;

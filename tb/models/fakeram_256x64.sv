@@ -14,15 +14,19 @@ module fakeram_256x64 (
   localparam int WORDS       = 256;
   localparam int FAULT_WORD  = 7;
   localparam int FAULT_BIT   = 5;
+  localparam int BRIDGE_BIT  = 20;
+  localparam int COUPLE_WORD = 254;
 
   reg [63:0] memory [0:WORDS-1];
   bit        faulty;
+  bit        bridged;
+  bit        coupled;
 
   // ---------------------------------------------------------------------------
   // Fault selection
   // ---------------------------------------------------------------------------
 
-  // The plusarg names the wrapper (u_part5.u_halo1). Netlists write the
+  // Each plusarg names the wrapper (u_part5.u_halo1). Netlists write the
   // hierarchy with slashes and escapes, so both forms are reduced to dots.
   function automatic string dotted(input string name);
     string result;
@@ -46,11 +50,22 @@ module fakeram_256x64 (
     return 0;
   endfunction
 
+  // +fault holds one bit of a word at 1 on read. +bridge reads two adjacent
+  // bits of the word as their AND, which only unequal neighbours show.
+  // +couple clears bit 0 of the last word when the word below it is written
+  // with bit 0 low and bit 1 high. March C- meets this only with the
+  // checkerboard, and only in its last read.
   initial begin
     string target;
-    faulty = 0;
+    faulty  = 0;
+    bridged = 0;
+    coupled = 0;
     if ($value$plusargs("fault=%s", target))
       faulty = contains(dotted($sformatf("%m")), {dotted(target), ".u_macro"});
+    if ($value$plusargs("bridge=%s", target))
+      bridged = contains(dotted($sformatf("%m")), {dotted(target), ".u_macro"});
+    if ($value$plusargs("couple=%s", target))
+      coupled = contains(dotted($sformatf("%m")), {dotted(target), ".u_macro"});
   end
 
   // ---------------------------------------------------------------------------
@@ -62,9 +77,13 @@ module fakeram_256x64 (
     if (ce_in) begin
       if (we_in)
         memory[addr_in] <= wd_in;
+      if (coupled && we_in && addr_in == 8'(COUPLE_WORD) && wd_in[1:0] == 2'b10)
+        memory[COUPLE_WORD + 1][0] <= 1'b0;
       rd_out <= memory[addr_in];
       if (faulty && addr_in == 8'(FAULT_WORD))
         rd_out[FAULT_BIT] <= 1'b1;
+      if (bridged && addr_in == 8'(FAULT_WORD))
+        rd_out[BRIDGE_BIT +: 2] <= {2{&memory[addr_in][BRIDGE_BIT +: 2]}};
     end
     else begin
       rd_out <= 'x;
