@@ -4,7 +4,7 @@
 
 THREADS ?= 8
 LEVELS   = swa_part swa_top
-STAGES   = synth floorplan grid scan gplace resize dplace timing views image stitch cts groute route
+STAGES   = synth floorplan grid scan gplace resize dplace timing views image stitch cts groute route final gds handoff
 FLOW     = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS)
 
 .PHONY: all ci ci-flow check-floorplan-bad clean $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES)))
@@ -16,7 +16,7 @@ all: swa_part swa_top
 $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))):
 	$(FLOW) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 
-swa_part: swa_part-timing swa_part-views swa_part-image
+swa_part: swa_part-timing swa_part-views swa_part-image swa_part-gds swa_part-handoff
 
 swa_top: swa_part-views swa_top-timing swa_top-image
 

@@ -225,6 +225,43 @@ $(OUT)/5_2_route.hash: $(OUT)/5_1_grt.odb FORCE
 $(OUT)/5_2_route.odb: $(OUT)/5_2_route.hash
 	$(OPENROAD) -log $(OUT)/logs/5_2_route.log flow/detail_route.tcl
 
+# ------------------------------- 6 Final database and GDS ------------------
+
+GDS_FILES = $(foreach tag,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(OUT)/final.hash: $(OUT)/5_2_route.odb FORCE
+	$(call stamp,$(OUT)/5_2_route.odb $(SDC_SOURCES) flow/final.tcl flow/corners.tcl flow/common.tcl,$(call VALUES,CORNERS FILL_CELLS CLOCK_PORT))
+
+$(OUT)/final.odb: $(OUT)/final.hash
+	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl
+
+$(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
+	klayout -zz -rd def_path=$(OUT)/final.def -rd gds_path=$@ -rd top=$(LEVEL) \
+	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS)" \
+	  -rd cell_gds="$(GDS_FILES) $(EXTRA_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  -r flow/gds.py 2>&1 | tee $(OUT)/logs/gds.log
+
+.PHONY: groute route final gds
+groute: $(OUT)/5_1_grt.odb
+route: $(OUT)/5_2_route.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+
+# ------------------------------- 6 Hand-off views --------------------------
+
+# The routed views replace the placed ones under the same names, so they are
+# written after those.
+$(OUT)/handoff.hash: $(OUT)/final.odb FORCE
+	$(call stamp,$(OUT)/final.odb $(OUT)/final.spef $(SDC_SOURCES) flow/handoff.tcl flow/common.tcl,)
+
+$(OUT)/views/handoff_%.done: $(OUT)/handoff.hash | $(addprefix $(OUT)/views/$(LEVEL)_,$(addsuffix .lib,$(VIEW_CORNERS)))
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(call KIT_LIBS,RVT LVT SLVT,$(CORNER_$*))" \
+	  $(OPENROAD) -log $(OUT)/logs/handoff_$*.log flow/handoff.tcl
+	touch $@
+
+.PHONY: handoff
+handoff: $(addprefix $(OUT)/views/handoff_,$(addsuffix .done,$(VIEW_CORNERS)))
+
 # ------------------------------- Picture -----------------------------------
 
 IMAGE = doc/images/$(LEVEL)_placed.png

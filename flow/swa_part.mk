@@ -88,7 +88,7 @@ HOLD_BUFFER_PERCENT = 20
 
 ROUTING_ADJUSTMENT = 0.25
 DETAIL_ROUTE_ITERATIONS = 64
-FILL_CELLS        = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY   = fakeram.*
 
 # ------------------------------- Picture -----------------------------------
