@@ -180,14 +180,16 @@ timing: $(OUT)/3_timing.rpt
 
 # ------------------------------- 3 Scan chains -----------------------------
 
-STITCH_SETTINGS = SCAN_CHAINS SCAN_COLUMN_UM SCAN_NOT_LAST
+# A level may name its own stitch script, further inputs and settings.
+STITCH_SCRIPT   ?= flow/scan_stitch.py
+STITCH_SETTINGS = SCAN_CHAINS SCAN_COLUMN_UM SCAN_NOT_LAST $(STITCH_EXTRA_SETTINGS)
 export $(STITCH_SETTINGS)
 
 $(OUT)/3_4_stitch.hash: $(OUT)/3_3_dplace.odb FORCE
-	$(call stamp,$(OUT)/3_3_dplace.odb flow/scan_stitch.py,$(call VALUES,$(STITCH_SETTINGS)))
+	$(call stamp,$(OUT)/3_3_dplace.odb $(STITCH_SCRIPT) $(STITCH_INPUTS),$(call VALUES,$(STITCH_SETTINGS)))
 
 $(OUT)/3_4_stitch.odb: $(OUT)/3_4_stitch.hash
-	$(PYROAD) flow/scan_stitch.py 2>&1 | tee $(OUT)/logs/3_4_stitch.log
+	$(PYROAD) $(STITCH_SCRIPT) 2>&1 | tee $(OUT)/logs/3_4_stitch.log
 
 # ------------------------------- 4 Clock tree ------------------------------
 

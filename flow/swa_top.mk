@@ -75,6 +75,20 @@ CLOCK_LAYERS      = M4-M7
 PLACE_DENSITY     = 0.60
 PLACE_REPAIR_TIMING = 1
 
+# ------------------------------- Scan chains -------------------------------
+
+# Block chain i runs from scan_in[i] through chain i of u_part7 down to
+# u_part0, then through top chain i to scan_out[i].
+STITCH_SCRIPT     = flow/scan_stitch_top.py
+STITCH_INPUTS     = $(SCAN_PARTITION_REPORT)
+STITCH_EXTRA_SETTINGS = PARTITION_ROW SCAN_GROUP_GATE SHIFT_PERIOD_NS SHIFT_HIGH_NS SCAN_PARTITION_REPORT
+SCAN_CHAINS       = 8
+SCAN_NOT_LAST     = *sync*/stage1*
+SCAN_PARTITION_REPORT = build/swa_part/3_4_scan_chains.rpt
+SCAN_GROUP_GATE   = u_stagger/g_group\W+(\d)\W+u_gate/u_icg
+SHIFT_PERIOD_NS   = 10.0
+SHIFT_HIGH_NS     = 0.4
+
 # ------------------------------- Picture -----------------------------------
 
 IMAGE_SIZE        = 1000 250

@@ -1,0 +1,322 @@
+# ---------------------------------------------------------------------------
+# scan_stitch_top.py  Top scan chains through the partitions, chain table
+# ---------------------------------------------------------------------------
+
+import fnmatch
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+out_dir = os.environ["OUT_DIR"]
+chain_count = int(os.environ["SCAN_CHAINS"])
+not_last = os.environ.get("SCAN_NOT_LAST", "").split()
+partition_row = os.environ["PARTITION_ROW"].split()
+partition_report = os.environ["SCAN_PARTITION_REPORT"]
+group_gate = re.compile(os.environ["SCAN_GROUP_GATE"])
+shift_period_ns = float(os.environ["SHIFT_PERIOD_NS"])
+shift_high_ns = float(os.environ["SHIFT_HIGH_NS"])
+
+# A second argument traces the chains of a database and writes no new one.
+trace_only = len(sys.argv) > 1
+source = sys.argv[1] if trace_only else f"{out_dir}/3_3_dplace.odb"
+
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().getName().startswith("SDF")
+
+
+def is_last_excluded(inst):
+    return any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in not_last)
+
+
+flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+plain = [inst.getName() for inst in block.getInsts()
+         if inst.getMaster().getName().startswith(("DFF", "DHL", "DLL", "ASYNC"))]
+partitions = [block.findInst(name) for name in partition_row]
+scan_ins = [block.findBTerm(f"scan_in[{index}]") for index in range(chain_count)]
+scan_outs = [block.findBTerm(f"scan_out[{index}]") for index in range(chain_count)]
+assert all(partitions), "partition missing"
+assert all(scan_ins) and all(scan_outs), "scan ports missing"
+
+
+def remove_if_unloaded(net):
+    if net is None:
+        return
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if loads or net.getBTerms():
+        return
+    for iterm in list(net.getITerms()):
+        if iterm.getInst().getMaster().getName().startswith("TIE"):
+            odb.dbInst_destroy(iterm.getInst())
+    odb.dbNet_destroy(net)
+
+
+def connect(iterm, net):
+    old_net = iterm.getNet()
+    iterm.disconnect()
+    iterm.connect(net)
+    if old_net is not None and old_net.getId() != net.getId():
+        remove_if_unloaded(old_net)
+
+
+def output_net(iterm, name):
+    net = iterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, name)
+        iterm.connect(net)
+    return net
+
+
+# ------------------------------- Partition chains --------------------------
+
+# The partition's own chain table gives the length of each of its chains.
+partition_lengths = {}
+with open(partition_report) as report:
+    for line in report:
+        fields = line.split()
+        if len(fields) > 2 and fields[0].isdigit() and fields[1].isdigit():
+            partition_lengths[int(fields[0])] = int(fields[1])
+assert len(partition_lengths) == chain_count, f"{partition_report} gives {len(partition_lengths)} chain lengths"
+
+# ------------------------------- Stitch ------------------------------------
+
+if not trace_only:
+    # Partition chains, east to west: scan_in[i], u_part7 ... u_part0. The
+    # groups fall from east to west, so each hop stays in its group or goes
+    # to an earlier one.
+    chain_nets = []
+    for chain in range(chain_count):
+        net = scan_ins[chain].getNet()
+        if net is None:
+            net = odb.dbNet_create(block, f"scan_in_{chain}")
+            scan_ins[chain].connect(net)
+        for partition in reversed(partitions):
+            connect(partition.findITerm(f"scan_in[{chain}]"), net)
+            net = output_net(partition.findITerm(f"scan_out[{chain}]"), f"scan_{partition.getName()}_{chain}")
+        chain_nets.append(net)
+
+    # The top's own flops, in bands from south to north. Each band feeds the
+    # chain whose u_part0 scan_out is at its rank from the south, and its
+    # size evens out the lengths of the partitions' chains. It is walked
+    # east on every other flop and back west on the rest, so that it starts
+    # and ends at the west edge beside the ports.
+    partition_total = {chain: len(partitions) * partition_lengths[chain] for chain in range(chain_count)}
+    base, extra = divmod(sum(partition_total.values()) + len(flops), chain_count)
+    top_size = {chain: base + (1 if chain < extra else 0) - partition_total[chain] for chain in range(chain_count)}
+    west = partitions[0]
+    port_rank = sorted(range(chain_count), key=lambda index: centre(west.findITerm(f"scan_out[{index}]").getBBox())[1])
+    flops.sort(key=lambda inst: (centre(inst.getBBox())[1], centre(inst.getBBox())[0]))
+    bands = []
+    start = 0
+    for chain in port_rank:
+        bands.append(flops[start:start + top_size[chain]])
+        start += top_size[chain]
+
+    for rank, band in enumerate(bands):
+        chain = port_rank[rank]
+        band.sort(key=lambda inst: centre(inst.getBBox())[0])
+        order = band[0::2] + band[1::2][::-1]
+
+        # A chain must not end on a synchroniser's first stage, so the
+        # nearest flop that is not one takes the end.
+        allowed = [position for position, inst in enumerate(order) if not is_last_excluded(inst)]
+        if allowed:
+            order.append(order.pop(allowed[-1]))
+
+        net = chain_nets[chain]
+        for inst in order:
+            connect(inst.findITerm("SI"), net)
+            net = output_net(inst.findITerm("QN"), f"scan_chain{chain}_{inst.getId()}")
+
+        # The port keeps its output buffer, whose tie input takes the chain.
+        port_net = scan_outs[chain].getNet()
+        drivers = [iterm for iterm in port_net.getITerms() if iterm.isOutputSignal()]
+        if drivers and drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            connect(drivers[0].getInst().findITerm("A"), net)
+        else:
+            scan_outs[chain].disconnect()
+            scan_outs[chain].connect(net)
+            remove_if_unloaded(port_net)
+
+# ------------------------------- Groups ------------------------------------
+
+# The shift group of a clock pin is that of the stagger gate found behind
+# it, through buffers, the tree and the hclk multiplexer.
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+def clock_group(iterm):
+    groups = set()
+    pending = [iterm.getNet()]
+    visited = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in visited:
+            continue
+        visited.add(net.getId())
+        inst = driver_of(net)
+        if inst is None:
+            continue
+        found = group_gate.fullmatch(inst.getName())
+        if found:
+            groups.add(int(found.group(1)))
+            continue
+        pending.extend(pin.getNet() for pin in inst.getITerms() if pin.isInputSignal())
+    return groups
+
+
+def group_of(inst):
+    pin = inst.findITerm("clk") if inst.getMaster().isBlock() else inst.findITerm("CLK")
+    groups = clock_group(pin)
+    return groups.pop() if len(groups) == 1 else None
+
+
+# ------------------------------- Trace -------------------------------------
+
+failures = []
+
+# Each chain is traced from its port through the partitions' scan pins and
+# the flops' SI and QN, so the table shows what the database holds.
+flop_names = {inst.getName() for inst in flops}
+partition_names = {inst.getName() for inst in partitions}
+seen = set()
+chains = []
+for chain in range(chain_count):
+    segments = []
+    net = scan_ins[chain].getNet()
+    while net is not None:
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        partition_loads = [iterm for iterm in loads if iterm.getInst().getName() in partition_names]
+        flop_loads = [iterm for iterm in loads
+                      if iterm.getInst().getName() in flop_names and iterm.getMTerm().getName() == "SI"]
+        if len(partition_loads) + len(flop_loads) != 1:
+            break
+        if partition_loads:
+            iterm = partition_loads[0]
+            inst = iterm.getInst()
+            index = int(re.fullmatch(r"scan_in\[(\d+)\]", iterm.getMTerm().getName()).group(1))
+            segments.append({"name": inst.getName(), "chain": index, "length": partition_lengths.get(index, 0),
+                             "group": group_of(inst), "flops": []})
+            net = inst.findITerm(f"scan_out[{index}]").getNet()
+            continue
+        inst = flop_loads[0].getInst()
+        if inst.getId() in seen:
+            failures.append(f"chain {chain} loops at {inst.getName()}")
+            break
+        seen.add(inst.getId())
+        if not segments or segments[-1]["name"] != "top":
+            segments.append({"name": "top", "chain": chain, "length": 0, "group": group_of(inst), "flops": []})
+        segment = segments[-1]
+        segment["flops"].append(inst)
+        segment["length"] += 1
+        if group_of(inst) != segment["group"]:
+            failures.append(f"chain {chain}: {inst.getName()} is in group {group_of(inst)}, its segment in {segment['group']}")
+        net = inst.findITerm("QN").getNet()
+
+    port_net = scan_outs[chain].getNet()
+    ends = net is not None and port_net is not None and (
+        net.getId() == port_net.getId()
+        or any(iterm.getInst().getMaster().getName().startswith("BUF")
+               and iterm.getInst().getFirstOutput().getNet().getId() == port_net.getId()
+               for iterm in net.getITerms() if iterm.isInputSignal()))
+    if not ends:
+        failures.append(f"chain {chain} does not reach scan_out[{chain}]")
+    expected = [inst.getName() for inst in reversed(partitions)] + ["top"]
+    if [segment["name"] for segment in segments] != expected:
+        failures.append(f"chain {chain} runs {' '.join(segment['name'] for segment in segments)}")
+    for previous, segment in zip(segments, segments[1:]):
+        if previous["group"] is None or segment["group"] is None or segment["group"] > previous["group"]:
+            failures.append(f"chain {chain}: hop from {previous['name']} (group {previous['group']}) "
+                            f"to {segment['name']} (group {segment['group']})")
+    if segments and segments[-1]["flops"] and is_last_excluded(segments[-1]["flops"][-1]):
+        failures.append(f"chain {chain} ends on {segments[-1]['flops'][-1].getName()}")
+    chains.append(segments)
+
+missing = len(flops) - len(seen)
+if missing:
+    failures.append(f"{missing} top scan flops are on no chain")
+totals = [sum(segment["length"] for segment in segments) for segments in chains]
+if totals and max(totals) - min(totals) > 1:
+    failures.append(f"chains unbalanced, lengths {min(totals)} to {max(totals)}")
+
+# ------------------------------- Report ------------------------------------
+
+lines = ["Scan chains and shift groups of swa_top", ""]
+lines.append("1 Shift groups")
+lines.append("")
+lines.append(f"In shift the tester drives clk with a period of {shift_period_ns / 4:.1f} ns, high for {shift_high_ns:.1f} ns. "
+             f"Each group takes one pulse in four, so its own period is {shift_period_ns:.1f} ns. Times are in ns from the "
+             "first clk edge after scan_en rises.")
+lines.append("")
+lines.append(f"{'group':<6} {'clock':<9} {'members':<30} {'rise':>6} {'fall':>6}")
+members = {}
+for partition in partitions:
+    members.setdefault(group_of(partition), []).append(partition.getName())
+members.setdefault(0, []).insert(0, "top")
+for group in sorted(key for key in members if key is not None):
+    rise = group * shift_period_ns / 4
+    lines.append(f"{group:<6} {'shift_g' + str(group):<9} {' '.join(members[group]):<30} {rise:>6.2f} {rise + shift_high_ns:>6.2f}")
+lines.append("")
+lines.append("2 Chains")
+lines.append("")
+lines.append("Each chain runs from scan_in on the east edge to scan_out on the west edge. SDFHx1 has only QN, so every "
+             "flop inverts, and a chain returns scan_in inverted once per flop.")
+lines.append("")
+lines.append(f"{'chain':<6} {'scan_in (um)':<20} {'scan_out (um)':<20} {'length':>7} {'parity':>7}")
+for chain, segments in enumerate(chains):
+    x_in, y_in = centre(scan_ins[chain].getBBox())
+    x_out, y_out = centre(scan_outs[chain].getBBox())
+    parity = "odd" if totals[chain] % 2 else "even"
+    lines.append(f"{chain:<6} {f'{x_in:.1f}, {y_in:.1f}':<20} {f'{x_out:.1f}, {y_out:.1f}':<20} {totals[chain]:>7} {parity:>7}")
+lines.append("")
+lines.append("3 Segments in shift order")
+lines.append("")
+lines.append(f"{'chain':<6} {'order':>5} {'segment':<10} {'pins':<26} {'length':>7} {'group':>6}")
+for chain, segments in enumerate(chains):
+    for order, segment in enumerate(segments):
+        if segment["name"] == "top":
+            pins = "SI / QN"
+        else:
+            pins = f"scan_in[{segment['chain']}] / scan_out[{segment['chain']}]"
+        lines.append(f"{chain:<6} {order:>5} {segment['name']:<10} {pins:<26} {segment['length']:>7} {str(segment['group']):>6}")
+lines.append("")
+lines.append("4 Top segments")
+lines.append("")
+lines.append(f"{'chain':<6} {'first flop':<52} last flop")
+for chain, segments in enumerate(chains):
+    top_flops = segments[-1]["flops"] if segments and segments[-1]["name"] == "top" else []
+    if top_flops:
+        lines.append(f"{chain:<6} {top_flops[0].getName():<52} {top_flops[-1].getName()}")
+lines.append("")
+lines.append(f"{'top scan flops':<24} {len(flops):>8}")
+lines.append(f"{'flops without scan':<24} {len(plain):>8}")
+lines.extend(f"without scan {name}" for name in plain)
+lines.extend(f"CHAIN FAIL {failure}" for failure in failures)
+report = "\n".join(lines) + "\n"
+print(report)
+
+if not trace_only:
+    with open(f"{out_dir}/3_4_scan_chains.rpt", "w") as output:
+        output.write(report)
+    if not failures:
+        design.writeDb(f"{out_dir}/3_4_stitch.odb")
+
+sys.stdout.flush()
+os._exit(1 if failures else 0)
