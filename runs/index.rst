@@ -17,6 +17,8 @@ R02b   swa_part  b65c6d5      detailed place     +2.1     0           -6.8      
 R03a   swa_top   d2ef22f      detailed place     -284     -4.1        --        --        --     --
 R03b   swa_top   43dfaa2      detailed place     -1.1     -0.001      -5.0      --        --     --
 R03c   swa_part  e077c4b      detailed place     +7.6     0           -6.8      --        --     --
+R04    swa_part  f01ef2c      clock tree         +4.1     0           +8.2 FF   --        --     --
+R05    swa_part  8ce1519      routed, sign-off   +15.0    0           -1.2 FF   0         5      6,405
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
