@@ -1,6 +1,6 @@
-==========================================
+===========================================
 R01 First synthesis and choice of TILE_ROWS
-==========================================
+===========================================
 
 Run
 ===
