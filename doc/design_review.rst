@@ -98,7 +98,7 @@ SR-4   serious   covered   A read of BIST_STATUS right after a second    An acce
                            pass, because the start had not crossed yet.  STATUS.pending refuses control writes     enable), passing on the RTL
                            A start right after CTRL.enable was set       until status newer than the last one
                            could still see the core disabled.            returns.
-SR-5   moderate  covered   The final pass gives one window a column at   A four-entry halo column FIFO, with       +test=sparse, timing the final pass with
+SR-5   moderate  covered   The final pass gives one window a column at   A five-entry halo column FIFO, with       +test=sparse, timing the final pass with
                            stride 1, and one prefetch column takes       reads issued only against reserved        credit stalls (final_pass_cycles 96 for
                            about three cycles to refill, so the last     entries.                                  96 windows), passing on the RTL
                            row of a sparse image 256 wide took about

@@ -294,7 +294,7 @@ captured.
 
 The zero column after the last tile of a tile row is a column of zeros
 shifted into the registers without any read. The final pass reads the halo
-banks column by column through a halo column FIFO of four entries. A read
+banks column by column through a halo column FIFO of five entries. A read
 is issued only against a reserved free entry, so a hold never leaves read
 data without a place. The FIFO covers the registered request, the macro
 read and the capture, so the final pass issues one sparse window a cycle.
