@@ -128,7 +128,7 @@ scan: $(OUT)/2_3_scan.odb
 # ------------------------------- 3 Placement -------------------------------
 
 PLACE_SETTINGS = ROUTING_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_REPAIR_TIMING SYNTH_DONT_USE
-export $(PLACE_SETTINGS)
+export $(PLACE_SETTINGS) INPUT_BUFFER
 
 $(OUT)/3_1_gplace.hash: $(OUT)/2_3_scan.odb FORCE
 	$(call stamp,$(OUT)/2_3_scan.odb $(SDC_FILE) $(EXTRA_LIBS) flow/global_place.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS)))
@@ -137,7 +137,7 @@ $(OUT)/3_1_gplace.odb: $(OUT)/3_1_gplace.hash $(STA_LIB_FILES)
 	$(OPENROAD) -log $(OUT)/logs/3_1_gplace.log flow/global_place.tcl
 
 $(OUT)/3_2_resize.hash: $(OUT)/3_1_gplace.odb FORCE
-	$(call stamp,$(OUT)/3_1_gplace.odb $(SDC_FILE) flow/resize.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS)))
+	$(call stamp,$(OUT)/3_1_gplace.odb $(SDC_FILE) flow/resize.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS) INPUT_BUFFER))
 
 $(OUT)/3_2_resize.odb: $(OUT)/3_2_resize.hash
 	$(OPENROAD) -log $(OUT)/logs/3_2_resize.log flow/resize.tcl

@@ -7,6 +7,17 @@ load_stage $out_dir/3_1_gplace.odb
 load_constraints
 
 set_dont_use $::env(SYNTH_DONT_USE)
+
+# ------------------------------- Input buffers -----------------------------
+
+# A level may put a buffer at each switching input, so that no port net
+# reaches logic directly.
+if {$::env(INPUT_BUFFER) ne ""} {
+  buffer_ports -inputs -buffer_cell $::env(INPUT_BUFFER)
+}
+
+# ------------------------------- Design repair -----------------------------
+
 estimate_parasitics -placement
 repair_design
 report_design_area

@@ -55,6 +55,9 @@ ROUTING_LAYERS    = M2-M6
 CLOCK_LAYERS      = M4-M6
 PLACE_DENSITY     = 0.60
 PLACE_REPAIR_TIMING = 1
+# Every switching input gets a buffer at its port, so that the top's wire
+# meets one pin.
+INPUT_BUFFER      = BUFx2_ASAP7_75t_R
 
 # ------------------------------- Scan chains -------------------------------
 
