@@ -36,5 +36,7 @@ ci-flow:
 check-floorplan-bad: swa_part-gplace
 	! openroad -python -no_splash -exit flow/check_floorplan.py build/swa_part/3_1_gplace.odb tests/cases/floorplan_bad/swa_part.mk
 
+include tests/scan/scan.mk
+
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/flow
