@@ -53,9 +53,9 @@ python3 model/test_model.py >"$out/model.log" 2>&1
 record model $?
 
 # The two levels share the bench, so their function checks run side by side.
-run_signoff swa_part-function "(PARTIAL|OPEN)" signoff/swa_part.toml --only lock,design,bench,mutants --out "$out/swa_part-function" &
+run_signoff swa_part-function "(PARTIAL|OPEN)" signoff/swa_part.toml --only lock,design,bench,coverage,mutants --out "$out/swa_part-function" &
 part_function=$!
-run_signoff swa_top-function "(PARTIAL|OPEN)" signoff/swa_top.toml --only lock,design,bench,mutants --out "$out/swa_top-function" &
+run_signoff swa_top-function "(PARTIAL|OPEN)" signoff/swa_top.toml --only lock,design,bench,coverage,mutants --out "$out/swa_top-function" &
 top_function=$!
 
 # ------------------------------- Partition flow ----------------------------

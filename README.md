@@ -8,7 +8,9 @@ abutting multiply-array slice. It is built in ASAP7 at 1.0 GHz from one
 hardened partition (swa_part, seven SRAM macros) placed eight times and a top
 level (swa_top) with an AHB-Lite register file, staggered-clock scan and
 memory BIST. doc/specification.rst is the datasheet and doc/interface.rst the
-port and register reference.
+port and register reference. The testbench carries its own scoreboard,
+written from the specification; its geometry run first checks that
+scoreboard against the reference model's vectors in tests/cases.
 
 ![Placed top level: eight partitions in one row](doc/images/swa_top_placed.png)
 
@@ -41,7 +43,7 @@ runs/.
 | Static IR | at most 3% at 1.25x power | not run | | open |
 | Scan | 8 balanced chains per level | swa_part 8 chains of 1,094 to 1,095 flops; top not stitched | flow stage 3_4_stitch | open at the top |
 | Mutants | 26 of 30 and 14 of 20 caught | swa_top 27/30 and 19/20, swa_part 29/30 and 17/20 | CI, signoff mutants | closed |
-| Coverage | 90% of lines and branches | passes at the top (signoff coverage) | local run | runs in CI from RTL freeze |
+| Coverage | 90% of lines and branches | swa_top 99.7% and 98.3%, swa_part 99.9% and 97.9% | CI, signoff coverage | closed on RTL |
 
 ## Building and testing
 
@@ -52,7 +54,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Python scripts use the
 standard library only.
 
 The test command is `make ci`. It runs the lock comparison, the model's
-self-checks, `signoff run --only lock,design,bench,mutants` on both levels,
+self-checks, `signoff run --only lock,design,bench,coverage,mutants` on both
+levels,
 the partition flow through global placement with its checks (no
 unconstrained endpoint, no constraint that matches nothing, legal macros,
 connected supplies, and the floorplan and scan targets in
