@@ -31,7 +31,14 @@ proc reroute_moved {} {
   estimate_parasitics -global_routing
 }
 
-repair_design
+# Global-route parasitics read some long nets' slew lower than extraction
+# does, so a level may repair slew with a margin.
+set design_margins {}
+if {$::env(ROUTE_SLEW_MARGIN_PCT) ne ""} {
+  set design_margins [list -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT)]
+}
+
+repair_design {*}$design_margins
 reroute_moved
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -39,8 +46,15 @@ reroute_moved
 
 # Hold buffers on the chain hops and the rerouted wires leave a few slews
 # over the limit, so the design is repaired once more.
-repair_design
+repair_design {*}$design_margins
 reroute_moved
+
+# The second slew repair takes back some of the fast corner's hold margin,
+# so a level may repair hold once more after it.
+if {$::env(ROUTE_LAST_HOLD_MARGIN_PS) ne ""} {
+  repair_timing -hold -hold_margin $::env(ROUTE_LAST_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  reroute_moved
+}
 check_placement -verbose
 
 # ------------------------------- Reports -----------------------------------

@@ -90,6 +90,11 @@ HOLD_BUFFER_PERCENT = 20
 # ------------------------------- Routing -----------------------------------
 
 ROUTING_ADJUSTMENT = 0.25
+# Extracted slews came out up to 9% over the limit on nets that passed on
+# global-route parasitics, and the second slew repair took 7 ps of the
+# fast corner's hold margin.
+ROUTE_SLEW_MARGIN_PCT = 20
+ROUTE_LAST_HOLD_MARGIN_PS = 10
 DETAIL_ROUTE_ITERATIONS = 64
 FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY   = fakeram.*
