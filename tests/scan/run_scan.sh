@@ -95,7 +95,7 @@ python3 tests/scan/scan_map.py "${netlists[@]}" --models "${cells[@]}" --out "$r
 # ------------------------------- Build -------------------------------------
 
 # The probes are numbered by netlist alone, so every map of a level shares
-# one build. It is redone when the netlists or the bench change.
+# one build. It is redone when the hash of its sources changes.
 for file in netlist.v cell_aliases.v scan_map.svh scan_probes.svh; do
   cmp -s "$run/$file" "$out/$file" || cp "$run/$file" "$out/$file"
 done
@@ -103,8 +103,10 @@ done
 defines=()
 [ "$level" = top ] && defines=(+define+SCAN_TOP)
 
-if [ ! -x "$out/obj/Vscan_tb" ] || [ -n "$(find "$out"/*.v "$out"/*.svh tests/scan/scan_tb.sv tb/models -newer "$out/obj/Vscan_tb" 2>/dev/null)" ]; then
+inputs=$(cat "${cells[@]}" "$out"/*.v "$out"/*.svh tests/scan/scan_tb.sv tb/models/*.sv | sha1sum | cut -d' ' -f1)
+if [ ! -x "$out/obj/Vscan_tb" ] || [ "$(cat "$out/obj/inputs.sha1" 2>/dev/null)" != "$inputs" ]; then
   start=$(date +%s)
+  rm -f "$out/obj/inputs.sha1"
   verilator --binary --timing -j "${SCAN_JOBS:-4}" --threads 1 --top-module scan_tb --timescale 1ps/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     -CFLAGS -O1 -Mdir "$out/obj" "${defines[@]}" -I"$out" \
@@ -115,6 +117,7 @@ if [ ! -x "$out/obj/Vscan_tb" ] || [ -n "$(find "$out"/*.v "$out"/*.svh tests/sc
     grep -m 20 -E '%Error|error:' "$out/build.log"
     stop "build failed, see $out/build.log"
   fi
+  echo "$inputs" > "$out/obj/inputs.sha1"
   echo "scan: built in $(( $(date +%s) - start )) s"
 fi
 

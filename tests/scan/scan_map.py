@@ -237,12 +237,14 @@ class Level:
     def segment(self, end_net, start):
         """Flops from a start source to the net end_net, first flop first."""
         flops = []
+        seen = set()
         source, parity = self.back(end_net)
         out_parity = parity
         while source != start:
-            if source[0] != "flop":
+            if source[0] != "flop" or source[1] in seen:
                 return None, source
             name = source[1]
+            seen.add(name)
             _, pins = self.instances[name]
             source, parity = self.back(pins["SI"][0])
             flops.append((name, parity))

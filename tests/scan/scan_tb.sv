@@ -243,6 +243,7 @@ module scan_tb;
 
   // In shift exactly one group clock pulses, in the order g0 to g3 from the
   // first pulse after scan_en rises. A capture pulse reaches every group.
+  // The pulse number in messages counts from the capture before.
   task automatic pulse();
     int expected;
     bit shifting;
@@ -257,11 +258,6 @@ module scan_tb;
         if (macro_enable[index] !== 1'b0)
           error($sformatf("macro %0d chip enable is %b in shift", index, macro_enable[index]));
     end
-    for (int g = 0; g < 4; g++)
-      group_edges[g] = 0;
-    for (int p = 0; p < 8; p++)
-      part_edges[p] = 0;
-
     clk = 1'b1;
     #(HIGH);
 
@@ -291,6 +287,13 @@ module scan_tb;
                           p, part_edges[p], pulse_index, wanted));
       end
     end
+
+    // Edges are counted from one check to the next, so that a stray edge
+    // in the low phase fails the following pulse.
+    for (int g = 0; g < 4; g++)
+      group_edges[g] = 0;
+    for (int p = 0; p < 8; p++)
+      part_edges[p] = 0;
 
     clk = 1'b0;
     #(PERIOD - HIGH - SETUP);
