@@ -193,18 +193,20 @@ $(OUT)/3_4_stitch.odb: $(OUT)/3_4_stitch.hash
 
 # ------------------------------- 4 Clock tree ------------------------------
 
+# A level may name its own tree script, further inputs and settings.
 SDC_SOURCES  = $(SDC_FILE) $(wildcard sdc/$(LEVEL)_common.sdc)
+CTS_SCRIPT   ?= flow/cts.tcl
 CTS_SETTINGS = CORNERS CLOCK_PORT CLOCK_WIRE_LAYER MACRO_CLOCK_PIN MACRO_CLOCK_LEAD_PS MACRO_CLOCK_BUFFER \
                MACRO_TAP_DELAY_PS MACRO_TAP_REACH_UM MACRO_TAP_TOLERANCE_PS \
                CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM \
-               SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT SYNTH_DONT_USE
+               SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT SYNTH_DONT_USE $(CTS_EXTRA_SETTINGS)
 export $(CTS_SETTINGS)
 
 $(OUT)/4_1_cts.hash: $(OUT)/3_4_stitch.odb FORCE
-	$(call stamp,$(OUT)/3_4_stitch.odb $(SDC_SOURCES) flow/cts.tcl flow/corners.tcl flow/common.tcl,$(call VALUES,$(CTS_SETTINGS) ROUTING_LAYERS CLOCK_LAYERS))
+	$(call stamp,$(OUT)/3_4_stitch.odb $(SDC_SOURCES) $(CTS_SCRIPT) flow/corners.tcl flow/common.tcl $(CTS_INPUTS),$(call VALUES,$(CTS_SETTINGS) ROUTING_LAYERS CLOCK_LAYERS))
 
 $(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.hash $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-	$(OPENROAD) -log $(OUT)/logs/4_1_cts.log flow/cts.tcl
+	$(OPENROAD) -log $(OUT)/logs/4_1_cts.log $(CTS_SCRIPT)
 
 .PHONY: stitch cts
 stitch: $(OUT)/3_4_stitch.odb

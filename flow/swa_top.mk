@@ -89,6 +89,60 @@ SCAN_GROUP_GATE   = u_stagger/g_group\W+(\d)\W+u_gate/u_icg
 SHIFT_PERIOD_NS   = 10.0
 SHIFT_HIGH_NS     = 0.4
 
+# ------------------------------- Clock tree --------------------------------
+
+# From the tree on, each corner reads the partition's model of its own
+# corner, in place of the slow model that synthesis and placement read.
+PARTITION_VIEWS   = build/swa_part/views
+override SLOW_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT,SS) $(PARTITION_VIEWS)/swa_part_slow.lib
+override FAST_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT,FF) $(PARTITION_VIEWS)/swa_part_fast.lib
+export SLOW_LIB_FILES FAST_LIB_FILES PARTITION_VIEWS
+$(OUT)/4_1_cts.odb $(OUT)/5_1_grt.odb $(OUT)/final.odb: private EXTRA_LIBS =
+
+CTS_SCRIPT        = flow/cts_top.tcl
+CTS_INPUTS        = flow/clock_report_top.tcl $(PARTITION_VIEWS)/swa_part_slow.lib $(PARTITION_VIEWS)/swa_part_fast.lib
+CTS_EXTRA_SETTINGS = PARTITION_ROW PARTITION_CLOCK_PIN PARTITION_CLOCK_DRIVER PARTITION_CLOCK_WIRE_UM \
+                    PARTITION_PAD_BUFFER PARTITION_TOLERANCE_PS TREE_DELAY_BUFFER TREE_DELAY_LIMIT \
+                    STRIP_SKEW_LATE STRIP_SKEW_BUFFER STRIP_SKEW_BUFFERS SCAN_GROUP_GATE
+CORNERS           = slow fast
+CLOCK_WIRE_LAYER  = M5
+CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
+CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_CLUSTER_SIZE  = 20
+CTS_CLUSTER_DIAMETER_UM = 30
+
+# The partitions' clock pins hang on drivers of their own behind the group
+# gates. The top's registers are delayed until they meet the partitions'
+# registers, and early partitions get buffers at the pin.
+PARTITION_CLOCK_PIN = clk
+PARTITION_CLOCK_DRIVER = BUFx12f_ASAP7_75t_L
+PARTITION_CLOCK_WIRE_UM = 80
+PARTITION_PAD_BUFFER = BUFx2_ASAP7_75t_R
+PARTITION_TOLERANCE_PS = 10
+TREE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+TREE_DELAY_LIMIT  = 30
+# No strip is skewed on purpose. With the north late by two buffers, the
+# 620 input registers missed hold by up to 161 ps at the fast corner, and
+# with the south late by four, the hold misses grew from 2,876 to 3,412
+# endpoints. Each time the hold repair stopped at its buffer cap.
+STRIP_SKEW_LATE   = south
+STRIP_SKEW_BUFFER = BUFx2_ASAP7_75t_R
+STRIP_SKEW_BUFFERS = 0
+
+SETUP_MARGIN_PS   = 0
+HOLD_MARGIN_PS    = 10
+HOLD_BUFFER_PERCENT = 20
+
+# ------------------------------- Routing -----------------------------------
+
+ROUTING_ADJUSTMENT = 0.25
+ROUTE_SLEW_MARGIN_PCT = 20
+ROUTE_LAST_HOLD_MARGIN_PS = 10
+DETAIL_ROUTE_ITERATIONS = 64
+FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+EXTRA_GDS         = build/swa_part/final.gds
+GDS_ALLOW_EMPTY   = fakeram.*
+
 # ------------------------------- Picture -----------------------------------
 
 IMAGE_SIZE        = 1000 250
