@@ -101,6 +101,7 @@ else:
     for name in words("MACROS_WEST"):
         master = block.findInst(f"{name}/{settings['MACRO_CELL']}").getMaster()
         west_height += snap_up(master.getHeight() / dbu, MACRO_GRID_Y)
+    west_height += (len(words("MACROS_WEST")) - 1) * MACRO_GRID_Y
     core_height = max(math.sqrt(core_area * aspect), west_height)
     core_height = snap_up(core_height, MACRO_GRID_Y)
     core_width = snap_up(core_height / aspect, PARTITION_GRID_X)
@@ -152,7 +153,10 @@ else:
             else:
                 x = snap_down(core_x1 - width, SITE_X, core_x0)
             place(inst, x, y, orient)
-            top = y
+            # A macro's lowest M4 pin sits at its bottom edge, so one grid
+            # step is left to the macro below. Abutted, its obstruction
+            # stands at zero distance from that pin and breaks M4 spacing.
+            top = y - MACRO_GRID_Y
 
 unplaced = [inst.getName() for inst in macros if not inst.isPlaced()]
 assert not unplaced, f"macros without a place: {unplaced}"
