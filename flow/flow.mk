@@ -218,11 +218,14 @@ ROUTE_SETTINGS = CORNERS ROUTING_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_
                  ROUTE_SLEW_MARGIN_PCT ROUTE_LAST_HOLD_MARGIN_PS
 export $(ROUTE_SETTINGS) DETAIL_ROUTE_ITERATIONS FILL_CELLS
 
+# A level may name its own global route script and further inputs.
+GRT_SCRIPT ?= flow/global_route.tcl
+
 $(OUT)/5_1_grt.hash: $(OUT)/4_1_cts.odb FORCE
-	$(call stamp,$(OUT)/4_1_cts.odb $(SDC_SOURCES) flow/global_route.tcl flow/corners.tcl flow/common.tcl,$(call VALUES,$(ROUTE_SETTINGS) ROUTING_LAYERS CLOCK_LAYERS CLOCK_PORT))
+	$(call stamp,$(OUT)/4_1_cts.odb $(SDC_SOURCES) $(GRT_SCRIPT) flow/corners.tcl flow/common.tcl $(GRT_INPUTS),$(call VALUES,$(ROUTE_SETTINGS) ROUTING_LAYERS CLOCK_LAYERS CLOCK_PORT))
 
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.hash
-	$(OPENROAD) -log $(OUT)/logs/5_1_grt.log flow/global_route.tcl
+	$(OPENROAD) -log $(OUT)/logs/5_1_grt.log $(GRT_SCRIPT)
 
 $(OUT)/5_2_route.hash: $(OUT)/5_1_grt.odb FORCE
 	$(call stamp,$(OUT)/5_1_grt.odb flow/detail_route.tcl,$(call VALUES,DETAIL_ROUTE_ITERATIONS ROUTING_LAYERS CLOCK_LAYERS))

@@ -135,6 +135,8 @@ HOLD_BUFFER_PERCENT = 20
 
 # ------------------------------- Routing -----------------------------------
 
+GRT_SCRIPT        = flow/global_route_top.tcl
+GRT_INPUTS        = flow/clock_report_top.tcl
 ROUTING_ADJUSTMENT = 0.25
 ROUTE_SLEW_MARGIN_PCT = 20
 ROUTE_LAST_HOLD_MARGIN_PS = 10
