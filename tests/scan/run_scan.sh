@@ -49,19 +49,23 @@ case "$level" in
   top)  netlists=(--part "$part_netlist" --top "$top_netlist") ;;
   *)    stop "unknown level '$level'" ;;
 esac
-echo "scan: netlists ${netlists[*]}"
+for netlist in "$part_netlist" ${top_netlist:+"$top_netlist"}; do
+  [ -s "$netlist" ] && echo "scan: netlist $netlist of $(date -u -r "$netlist" '+%F %T UTC')"
+done
 
-models=${SCAN_MODELS:-kit}
+models=${SCAN_MODELS:-liberty}
 out=build/scan_sim/$level-$models
 run=$out/$map
 mkdir -p "$run"
 
 # ------------------------------- Cell models -------------------------------
 
-# kit: the platform's RVT models in place. liberty: models that Yosys
-# writes from the typical Liberty of all three Vt, which build and run
-# faster. Liberty leaves the clock gate out, so the project's own model
-# stands in for it.
+# liberty: models that Yosys writes from the typical Liberty of all three
+# Vt, with the project's own clock gate model, which Liberty leaves out.
+# kit: the platform's RVT models in place. Their flops are tables that
+# change QN at once, so without delays a flop behind more clock buffers
+# than its neighbour takes the neighbour's new value. Use them only to
+# compare.
 case "$models" in
   kit)
     cells=("$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
