@@ -81,8 +81,10 @@ MACRO_TAP_TOLERANCE_PS = 10
 # register spread from 150 to 70 ps against RVT ones.
 CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-CTS_CLUSTER_SIZE  = 20
-CTS_CLUSTER_DIAMETER_UM = 30
+# Clusters of 20 within 30 um left 8 clock pins at 62 ps of slew at the
+# typical corner, against 60.
+CTS_CLUSTER_SIZE  = 16
+CTS_CLUSTER_DIAMETER_UM = 25
 SETUP_MARGIN_PS   = 0
 HOLD_MARGIN_PS    = 10
 HOLD_BUFFER_PERCENT = 20
