@@ -16,34 +16,40 @@ scoreboard against the reference model's vectors in tests/cases.
 
 ## Status
 
-The figures below come from commit COMMIT_PLACEHOLDER. The RTL, the reference
-model, the testbench, the constraints of every mode and both levels through
-placement are closed. Clock trees, routing, GDS and the sign-off of both
-levels are open, so the block is not signed off. Every miss stands in
-signoff/pending with its figure.
+The figures below come from commit COMMIT_PLACEHOLDER. The specification, the
+RTL, the reference model, the testbench, the constraints of every mode and
+both levels through placement are closed (the trial netlist). The partition
+is routed to GDS with its hand-off views, and fails sign-off of timing and
+layout only on port-register skew and five slew pins. The top is scanned and
+has a first clock tree and global route with setup and hold misses.
+Gate-level runs, equivalence, crossings, DRC and LVS have not been run, so
+the block is not signed off.
 
 The table gives each target of the specification against its measured
-figure and the run that gave it. Slack is at the slow corner with 5% derates
-and the clock uncertainties, before the clock tree; runs are recorded in
-runs/.
+figure and the run that gave it (records in runs/). Slack is at the slow
+corner with 5% derates and the clock uncertainties.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +7.6 ps, swa_top -1.1 ps (placed, ideal clocks) | R03 | open until routed sign-off |
+| Core clock, setup at SS | 1.0 GHz | swa_part +21.7 ps routed (sign-off); swa_top -1.1 ps placed, -230 ps after its first tree | R06, R03, R07 | closed in the partition, open at the top |
+| Hold at FF | 10 ps uncertainty | swa_part +1.8 ps routed (sign-off); swa_top -104.6 ps after its first tree | R06, R07 | open at the top |
 | Fabric clock | 400 MHz | hclk paths +238 ps or more (placed) | R03 | open until routed sign-off |
 | Window latency | at most 11 cycles, equal for all | 8 for every measured window (RTL) | bench, +test=latency | closed on RTL |
 | Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | bench, +test=workload | closed on RTL |
 | Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | bench, +test=sparse | closed on RTL |
 | Partition size | about 26,000 cells | 31,209 logic cells at TILE_ROWS 6 | R01 | measured, 20% over |
 | Top size | about 16,000 cells of its own | 7,932 logic cells | R03 | measured |
-| Partition outline | 1:2 at 53% | core 96.3 x 192.2 um, 51.9% predicted routed, 48.4% placed | R02 | routed figure open |
+| Partition outline | 1:2 at 53% | core 96.3 x 192.2 um, 51.5% routed | R06 | closed |
 | Top outline | about 4:1, channels at most 12 um | 891.2 x 220.3 um (4.05:1), channels 11.7 um | R03 | closed at placement |
+| Port register skew | within 50 ps of the mean | swa_part 51.5 ps at SS | R06 | open |
+| Slew | Liberty limit 320 ps at SS | swa_part 5 pins, worst 333 ps | R06 | open |
 | SLVT share | at most 32% per level | swa_part 0.0%, swa_top 0.3% (placed) | R03 | open until routed |
-| Hold buffers | under 8% of cell area | not measured on a final database | | open |
-| Static IR | at most 3% at 1.25x power | not run | | open |
-| Scan | 8 balanced chains per level | swa_part 8 chains of 1,094 to 1,095 flops; top not stitched | flow stage 3_4_stitch | open at the top |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_top 27/30 and 19/20, swa_part 29/30 and 17/20 | CI, signoff mutants | closed |
-| Coverage | 90% of lines and branches | swa_top 99.7% and 98.3%, swa_part 99.9% and 97.9% | CI, signoff coverage | closed on RTL |
+| Hold buffers | under 8% of cell area | swa_part 6.51%; swa_top 13.1% after its first tree | R06, R07 | open at the top |
+| Static IR, partition share | 0.4% | swa_part 0.239% VDD, 0.177% VSS at 29.2 mW | R06 | closed for the dense workload; shift not run |
+| Static IR, top share | 2.0% | not run | | open |
+| Scan | 8 balanced chains per level | 8 block chains of 9,158 to 9,159 flops; shift simulation passes, 952,585 bits | R07 | closed on the tree netlist |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_top 27/30 and 19/20, swa_part 29/30 and 17/20 | CI | closed |
+| Coverage | 90% of lines and branches | swa_top 99.7% and 98.3%, swa_part 99.9% and 97.9% | CI | closed on RTL |
 
 ## Building and testing
 
@@ -70,6 +76,7 @@ Other targets:
 | `make swa_part` | partition from RTL through the stages in flow/flow.mk |
 | `make swa_top` | top level on the partition's abstract and timing models |
 | `make LEVEL-STAGE` | one stage, e.g. `make swa_top-timing` |
+| `make scan-sim` | scan shift simulation of all eight block chains on the netlists (`make scan-sim-bad` shows it failing on a wrong chain map) |
 | `python3 model/swa_model.py CASE` | the reference model's vectors for a case |
 
 Each stage saves its database under build/LEVEL/ and reruns only when the
