@@ -25,15 +25,19 @@ DR-1   serious   covered   Credits were checked once per window and      The cou
                            Reserving five credits at issue, with 16      24.                                       RTL
                            credits and a 13-cycle loop, stretched a
                            dense tile to about 1,365 cycles.
-DR-2   serious   open      The free-running stagger counter also         The counter is cleared while scan_en is   scan shift simulation on the final
-                           counted the capture pulse, so the next shift  low. Each shift starts with group 0 and   netlist, loading, capturing and unloading
-                           began with group 1, and u_part1 took the      lasts a multiple of four pulses.          from every counter state, not yet run
+DR-2   serious   partly    The free-running stagger counter also         The counter is cleared while scan_en is   scan shift simulation (make scan-sim),
+                           counted the capture pulse, so the next shift  low. Each shift starts with group 0 and   loading, capturing and unloading from
+                           began with group 1, and u_part1 took the      lasts a multiple of four pulses.          every counter state: passes on the top's
+                                                                                                                   tree netlist with the partition's final
+                                                                                                                   netlist (run R07), not yet on the top's
+                                                                                                                   final netlist
                            last bit of u_part2 after it had moved.
                            Three unloads in four came out one bit
                            short.
-DR-3   serious   open      The group gates took scan_en on their test    The test enables of the four group gates  scan shift simulation counting one pulse
-                           enable, and the ASAP7 gate passes the clock   are tied low, and only their enables      a group in every four, in group order,
-                           while that pin is high, so all four groups    make the stagger.                         and the shift IR run, neither run yet
+DR-3   serious   partly    The group gates took scan_en on their test    The test enables of the four group gates  scan shift simulation counting one pulse
+                           enable, and the ASAP7 gate passes the clock   are tied low, and only their enables      a group in every four, in group order
+                           while that pin is high, so all four groups    make the stagger.                         (passes, run R07), and the shift IR run,
+                                                                                                                   not yet run
                            pulsed together in shift.
 DR-4   serious   covered   in_ready rose two edges after rst_n ended,    in_ready also needs CTRL.enable and a     +test=core_reset, with in_valid high from
                            while the configuration took 10 to 13 cycles  configured flag that rst_n clears and     the first cycle after release, passing on
@@ -67,9 +71,9 @@ DR-9   serious   open      Boundary registers a few um apart have a few  Minimum
                            inputs.
 DR-10  moderate  partly    26,000 cells of 0.15 um2 and 3,210 um2 of     The 17% growth allowance is stated, and   floorplan script and check in CI (runs
                  covered   macros fill only 48% of 86 x 172 um, and a    the outline is derived again from the     R02 and R03: 51.9% predicted after
-                           53% core of 82 x 164 um cannot hold the 107   first synthesis with the macro column as  routing, 48.4% placed); the routed
-                           um west macro column in its north two         a height floor.                           utilization is not yet measured
-                           thirds.
+                           53% core of 82 x 164 um cannot hold the 107   first synthesis with the macro column as  routing, 48.4% placed); routed 51.5%
+                           um west macro column in its north two         a height floor.                           (run R06), 1.5 points under the 53%
+                           thirds.                                                                                 target
 DR-11  moderate  open      At 50% duty, each group's falling edge came   clk is high for 0.4 ns in shift, so the   pulse-width slack in shift sign-off and
                            1.25 ns before the next group's rising edge,  edges of different groups are at least    the stagger table, not yet run; the shift
                            and that edge switches the whole group tree.  2.1 ns apart.                             SDCs carry the 0.4 ns waveform
