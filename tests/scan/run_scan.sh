@@ -33,6 +33,7 @@ if [ "$level" = top ] && [ -z "$top_netlist" ]; then
       fi
     done
     [ -n "$database" ] || stop "no stitched database of swa_top in build/swa_top"
+    echo "scan: database $database of $(date -u -r "$database" '+%F %T UTC')"
     top_netlist=build/scan_sim/swa_top_$(basename "$database" .odb).v
     if [ ! -s "$top_netlist" ] || [ "$database" -nt "$top_netlist" ]; then
       mkdir -p build/scan_sim
