@@ -3,7 +3,6 @@
 # ---------------------------------------------------------------------------
 
 import argparse
-import glob
 import os
 import re
 import sys
