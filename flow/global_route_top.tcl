@@ -12,8 +12,10 @@ file mkdir $out_dir/reports
 
 # ------------------------------- Route -------------------------------------
 
+# No pin_access ahead of the route. With it, the setup repair's incremental
+# reroute crashed in the detailed router's pin access of moved cells
+# (segmentation fault in FlexGCWorker::initDesign, 15 minutes in).
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
-pin_access
 global_route \
   -congestion_iterations  50 \
   -congestion_report_file $out_dir/reports/5_1_congestion.rpt \
