@@ -52,5 +52,12 @@ capture from ports whose minimum input delay is 0 against the register
 mean; the 5% derate on a 495 ps latency at FF costs about 50 ps there.
 The plan's north-late strip adds to that miss directly. Global routing of
 this tree had no overflow (8.6% usage) but read -230.1 ps of setup and
--146.5 ps of hold at SS before repair. The top's tree, its hold budget at
-the input ports and the strip skew remain open.
+-146.5 ps of hold at SS before repair. The setup repair on routed
+parasitics crashed once in its rerouting and ran past 20 minutes on 34
+endpoints the second time, so the stage was stopped and the top has no
+routed database yet. The worst setup paths after the tree were scan_out[3]
+and scan_out[4] (about -110 ps, the flow SDC's 500 ps output budget at
+1 GHz on a chain end 200 um from its port) and the lane valid registers
+(-50 to -95 ps, in_valid captured by north registers that the tree made
+early). The top's tree, its hold budget at the input ports and the strip
+skew remain open.
