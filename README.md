@@ -16,14 +16,16 @@ scoreboard against the reference model's vectors in tests/cases.
 
 ## Status
 
-The figures below come from commit COMMIT_PLACEHOLDER. The specification, the
-RTL, the reference model, the testbench, the constraints of every mode and
-both levels through placement are closed (the trial netlist). The partition
-is routed to GDS with its hand-off views, and fails sign-off of timing and
-layout only on port-register skew and five slew pins. The top is scanned and
-has a first clock tree and global route with setup and hold misses.
-Gate-level runs, equivalence, crossings, DRC and LVS have not been run, so
-the block is not signed off.
+Each figure below names its run. runs/index.rst gives the commit of each
+run, and the bench, coverage and mutant figures come from CI at commit
+29cc2da. The specification, the RTL, the reference model, the testbench,
+the constraints of every mode and both levels through placement are closed.
+The partition is routed to GDS with its hand-off views and fails sign-off
+of timing and layout only on port-register skew and five slew pins, both
+listed in signoff/pending. The top is scanned and has a first clock tree
+and global route with setup and hold misses, and is not routed. Gate-level
+runs, equivalence, crossings, DRC and LVS have not been run, and RTL freeze
+has not been declared, so the block is not signed off.
 
 The table gives each target of the specification against its measured
 figure and the run that gave it (records in runs/). Slack is at the slow
