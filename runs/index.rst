@@ -21,6 +21,7 @@ R04    swa_part  f01ef2c      clock tree         +4.1     0           +8.2 FF   
 R05    swa_part  8ce1519      routed, sign-off   +15.0    0           -1.2 FF   0         5      6,405
 R06    swa_part  fe2fad4      routed, sign-off   +21.7    0           +1.8 FF   0         0      6,322
 R07    swa_top   147c8e3      global route       -230.1   -1.9        -146.5    0         --     2,343
+R08    swa_part  fe2fad4      ECO, stopped       --       --          --        --        --     --
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
