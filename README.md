@@ -18,7 +18,7 @@ scoreboard against the reference model's vectors in tests/cases.
 
 Each figure below names its run. runs/index.rst gives the commit of each
 run, and the bench, coverage and mutant figures come from CI at commit
-29cc2da. The specification, the RTL, the reference model, the testbench,
+adb17ad. The specification, the RTL, the reference model, the testbench,
 the constraints of every mode and both levels through placement are closed.
 The partition is routed to GDS with its hand-off views and fails sign-off
 of timing and layout only on port-register skew and five slew pins, both
