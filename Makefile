@@ -4,7 +4,7 @@
 
 THREADS ?= 8
 LEVELS   = swa_part swa_top
-STAGES   = synth floorplan grid scan gplace resize dplace timing views image stitch cts groute route final gds handoff
+STAGES   = synth floorplan grid scan gplace resize dplace timing views image stitch cts groute route eco final gds handoff
 FLOW     = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS)
 
 .PHONY: all ci ci-flow check-floorplan-bad clean $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES)))
@@ -37,6 +37,7 @@ check-floorplan-bad: swa_part-gplace
 	! openroad -python -no_splash -exit flow/check_floorplan.py build/swa_part/3_1_gplace.odb tests/cases/floorplan_bad/swa_part.mk
 
 include tests/scan/scan.mk
+include tests/xcheck/xcheck.mk
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/flow

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-load_corners $out_dir/5_2_route.odb
+load_corners $out_dir/$::env(ROUTED_STAGE).odb
 load_tree_constraints
 
 # ------------------------------- Fill --------------------------------------

@@ -218,11 +218,12 @@ ROUTE_SETTINGS = CORNERS ROUTING_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_
                  ROUTE_SLEW_MARGIN_PCT ROUTE_LAST_HOLD_MARGIN_PS
 export $(ROUTE_SETTINGS) DETAIL_ROUTE_ITERATIONS FILL_CELLS
 
-# A level may name its own global route script and further inputs.
+# A level may name its own global route script, further inputs and settings.
 GRT_SCRIPT ?= flow/global_route.tcl
+export $(GRT_EXTRA_SETTINGS)
 
 $(OUT)/5_1_grt.hash: $(OUT)/4_1_cts.odb FORCE
-	$(call stamp,$(OUT)/4_1_cts.odb $(SDC_SOURCES) $(GRT_SCRIPT) flow/corners.tcl flow/common.tcl $(GRT_INPUTS),$(call VALUES,$(ROUTE_SETTINGS) ROUTING_LAYERS CLOCK_LAYERS CLOCK_PORT))
+	$(call stamp,$(OUT)/4_1_cts.odb $(SDC_SOURCES) $(GRT_SCRIPT) flow/corners.tcl flow/common.tcl $(GRT_INPUTS),$(call VALUES,$(ROUTE_SETTINGS) ROUTING_LAYERS CLOCK_LAYERS CLOCK_PORT $(GRT_EXTRA_SETTINGS)))
 
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.hash
 	$(OPENROAD) -log $(OUT)/logs/5_1_grt.log $(GRT_SCRIPT)
@@ -233,12 +234,29 @@ $(OUT)/5_2_route.hash: $(OUT)/5_1_grt.odb FORCE
 $(OUT)/5_2_route.odb: $(OUT)/5_2_route.hash
 	$(OPENROAD) -log $(OUT)/logs/5_2_route.log flow/detail_route.tcl
 
+# ------------------------------- 6 ECO -------------------------------------
+
+# A level that names an ECO script takes its final database from that stage.
+ECO_SCRIPT   ?=
+ECO_SETTINGS = ECO_SLEW_MARGIN_PCT ECO_PORT_SKEW_PS ECO_LEAF_MARGIN_PS ECO_LEAF_REACH_UM
+export $(ECO_SETTINGS)
+export ROUTED_STAGE = $(if $(ECO_SCRIPT),6_eco,5_2_route)
+
+$(OUT)/6_eco.hash: $(OUT)/5_2_route.odb FORCE
+	$(call stamp,$(OUT)/5_2_route.odb $(SDC_SOURCES) $(ECO_SCRIPT) flow/corners.tcl flow/common.tcl,$(call VALUES,$(ECO_SETTINGS) CORNERS CLOCK_PORT DETAIL_ROUTE_ITERATIONS))
+
+$(OUT)/6_eco.odb: $(OUT)/6_eco.hash
+	$(OPENROAD) -log $(OUT)/logs/6_eco.log $(ECO_SCRIPT)
+
+.PHONY: eco
+eco: $(OUT)/$(ROUTED_STAGE).odb
+
 # ------------------------------- 6 Final database and GDS ------------------
 
 GDS_FILES = $(foreach tag,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(OUT)/final.hash: $(OUT)/5_2_route.odb FORCE
-	$(call stamp,$(OUT)/5_2_route.odb $(SDC_SOURCES) flow/final.tcl flow/corners.tcl flow/common.tcl,$(call VALUES,CORNERS FILL_CELLS CLOCK_PORT))
+$(OUT)/final.hash: $(OUT)/$(ROUTED_STAGE).odb FORCE
+	$(call stamp,$(OUT)/$(ROUTED_STAGE).odb $(SDC_SOURCES) flow/final.tcl flow/corners.tcl flow/common.tcl,$(call VALUES,CORNERS FILL_CELLS CLOCK_PORT))
 
 $(OUT)/final.odb: $(OUT)/final.hash
 	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl

@@ -101,6 +101,17 @@ DETAIL_ROUTE_ITERATIONS = 64
 FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY   = fakeram.*
 
+# ------------------------------- ECO ---------------------------------------
+
+ECO_SCRIPT        = flow/eco.tcl
+ECO_SLEW_MARGIN_PCT = 10
+# A port register later than this at slow moves to a leaf within the reach
+# whose registers sit inside the bar less the margin. Without such a leaf,
+# its own leaf buffer is upsized.
+ECO_PORT_SKEW_PS  = 45
+ECO_LEAF_MARGIN_PS = 15
+ECO_LEAF_REACH_UM = 30
+
 # ------------------------------- Picture -----------------------------------
 
 IMAGE_SIZE        = 300 600

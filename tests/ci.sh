@@ -79,6 +79,14 @@ record swa_top-synth $?
 run_signoff swa_top-early "PARTIAL" signoff/swa_top.toml --early build/swa_top/1_synth.v --out "$out/swa_top-early"
 record swa_top-early $?
 
+# ------------------------------- Unknown values ----------------------------
+
+make xcheck >"$out/xcheck.log" 2>&1
+record xcheck $?
+
+make xcheck-bad >"$out/xcheck-bad.log" 2>&1
+record xcheck-bad $?
+
 # ------------------------------- Results -----------------------------------
 
 wait $part_function
