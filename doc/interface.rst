@@ -126,8 +126,10 @@ a beat sits in out_entry[15k+14:15k] as {tap[3:0], channel[2:0],
 value[7:0]}. out_count gives the number of entries, from 0 to 16, and the
 entries at or above it are zero. out_last marks the last beat of a window.
 An empty window gives a single beat with out_count 0 and out_last 1.
-out_last, out_count and out_entry are defined only while out_valid is high.
-They have no reset and can be unknown after rst_n until the first beat. The
+out_last, out_count and out_entry carry data only while out_valid is high,
+and are zero in any cycle without a beat. The partitions clear them while their
+reset is applied, and the top's retiming registers copy them without a
+reset of their own, so before the first reset they can be unknown. The
 entries, beats and windows come in the order of sections 2.5 and 2.6 of
 the specification, so the array can count windows and beats without
 coordinates.
