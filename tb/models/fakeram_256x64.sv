@@ -40,14 +40,34 @@ module fakeram_256x64 (
     return result;
   endfunction
 
+  // Each name of the target must appear in %m in its order. Sign-off's
+  // flattened netlists put a placement scope and a prefix between them
+  // (u_part3.signoff_place.u_u_bank2.u_macro), so they need not be adjacent.
   function automatic bit contains(input string text, input string part);
-    if (part.len() == 0 || part.len() > text.len())
+    int    from;
+    int    start;
+    bit    found;
+    string name;
+    if (part.len() == 0)
       return 0;
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1;
+    from  = 0;
+    start = 0;
+    for (int i = 0; i <= part.len(); i++) begin
+      if (i == part.len() || part[i] == ".") begin
+        name  = part.substr(start, i - 1);
+        start = i + 1;
+        found = 0;
+        for (int j = from; j + name.len() <= text.len() && !found; j++) begin
+          if (text.substr(j, j + name.len() - 1) == name) begin
+            from  = j + name.len();
+            found = 1;
+          end
+        end
+        if (!found)
+          return 0;
+      end
     end
-    return 0;
+    return 1;
   endfunction
 
   // +fault holds one bit of a word at 1 on read. +bridge reads two adjacent
