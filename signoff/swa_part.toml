@@ -16,6 +16,22 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Scan flops and chains are put in by the layout flow. The RTL declares the
+# scan ports and ties scan_out low, so functional mode is compared with
+# scan_en held low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the functional flops and are stitched into chains after placement"
+
+# test_mode stands in the partition's port list for the top's wiring. Inside
+# the partition only scan_en acts, on the clock gates and macro enables.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "reserved test port of the partition; scan_en alone controls its clock gates and macro enables"
+
 [[mode]]
 name = "func"
 sdc  = ["sdc/swa_part_func.sdc"]
@@ -27,6 +43,14 @@ sdc  = ["sdc/swa_part_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["sdc/swa_part_capture.sdc"]
+
+# Power and IR: the dense-tile workload, with the specification's SRAM
+# figures at one access per cycle added to each macro. The partition is fed
+# at its M6 supply pins.
+[power]
+mode = "func"
+macro_mw.fakeram7_128x64 = 0.9
+macro_mw.fakeram_256x64  = 1.4
 
 # Every port leaves 0.6 ns to the top's side, in every mode
 [[timing.port]]
