@@ -23,6 +23,10 @@ module swa_tb;
   localparam int LATENCY_LIMIT  = 11;
   localparam int BIST_CYCLES    = 5125;
   localparam int BIST_MARGIN    = 100;
+  localparam int SHIFTS         = 1200;
+
+  localparam real SHIFT_PERIOD_NS = 2.5;
+  localparam real SHIFT_HIGH_NS   = 0.4;
 
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CTRL         = 12'h004;
@@ -143,24 +147,36 @@ module swa_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  // The shift run ignores +period_ns and drives clk as the tester does in
+  // shift, 2.5 ns with 0.4 ns high, so that the group edges stay 2.1 ns apart.
   initial begin
-    real period_ns;
+    real   period_ns;
+    string name;
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
-    clk_period = period_ns;
     clk = 1'b0;
-    forever #(clk_period / 2.0) clk = ~clk;
+    if ($value$plusargs("test=%s", name) && name == "shift") begin
+      clk_period = SHIFT_PERIOD_NS;
+      forever begin
+        #(SHIFT_PERIOD_NS - SHIFT_HIGH_NS) clk = 1'b1;
+        #(SHIFT_HIGH_NS) clk = 1'b0;
+      end
+    end
+    else begin
+      clk_period = period_ns;
+      forever #(clk_period / 2.0) clk = ~clk;
+    end
   end
 
-  // In capture conditions the register file runs on the group 0 clock, so
-  // hclk stays low and the bus follows clk.
+  // In capture and shift conditions the register file runs on the group 0
+  // clock, so hclk stays low and the bus follows clk.
   bit  bus_on_clk;
   wire bus_clock = bus_on_clk ? clk : hclk;
 
   // hclk starts 0.37 ns late, so no hclk edge meets a clk edge at 1 ns.
   initial begin
     string name;
-    bus_on_clk = $value$plusargs("test=%s", name) && name == "test_mode";
+    bus_on_clk = $value$plusargs("test=%s", name) && (name == "test_mode" || name == "shift");
     hclk = 1'b0;
     if (!bus_on_clk) begin
       #0.37;
@@ -1950,6 +1966,41 @@ module swa_tb;
     read_expect(ADDR_WINDOW_COUNT, 32'hFFFF_FFFF, 32'(windows_since_reset[0]), "WINDOW_COUNT");
   endtask
 
+  // Scan shift with random data, the second power workload. A shift is four
+  // clk pulses, one for each group, and scan_in changes after the fourth,
+  // which clocks the group at the chains' inputs.
+  task automatic test_shift();
+    int shifts;
+    shifts = SHIFTS;
+    void'($value$plusargs("shifts=%d", shifts));
+
+    wait_settled("power-on in shift conditions");
+    read_expect(ADDR_STATUS, 32'h1F, 32'h0, "STATUS before shift");
+
+    // The output registers are scan flops in a netlist and carry chain
+    // data during the shift, so the array model is stopped.
+    @(negedge clk);
+    monitor_on = 1'b0;
+    scan_en    = 1'b1;
+    scan_in    = 8'($urandom());
+    figure("shift_start_ns", longint'($realtime));
+    for (int shift = 0; shift < shifts; shift++) begin
+      wait_cycles(4);
+      scan_in = 8'($urandom());
+    end
+    figure("shift_end_ns", longint'($realtime));
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+
+    // Reset after shift
+    power_on_reset();
+    read_tile_rows();
+    wait_settled("reset after shift");
+    read_expect(ADDR_STATUS, 32'h1F, 32'h0, "STATUS after shift");
+    offer_refused(32, "unconfigured after shift");
+    $display("shift: %0d shifts of four clk cycles with random scan_in, ports quiet after reset", shifts);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -1997,7 +2048,7 @@ module swa_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    test_mode = (test_name == "test_mode");
+    test_mode = (test_name == "test_mode" || test_name == "shift");
 
     power_on_reset();
     read_tile_rows();
@@ -2015,6 +2066,7 @@ module swa_tb;
       "bist":         test_bist();
       "bist_fault":   test_bist_fault();
       "test_mode":    test_test_mode();
+      "shift":        test_shift();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
