@@ -1,4 +1,7 @@
-# swa_part_shift: power and IR of the partition in scan shift
+# swa_part_shift: power and IR of swa_part in scan shift
+# Written by flow/shift_configs.py from signoff/swa_part.toml; edit that file instead.
+# The shift run is not a listed run of the bench, so it is named by its
+# plusargs, and its FIGURE lines bound the window to the shift itself.
 
 include = "signoff/swa_part.limits.toml"
 design  = "designs/swa_part.json"
@@ -44,6 +47,17 @@ sdc  = ["sdc/swa_part_shift.sdc"]
 name = "capture"
 sdc  = ["sdc/swa_part_capture.sdc"]
 
+# Power and IR: the dense-tile workload, with the specification's SRAM
+# figures at one access per cycle added to each macro. The partition is fed
+# at its M6 supply pins.
+[power]
+mode     = "shift"
+workload = "+test=shift"
+from_ns  = "shift_start_ns"
+to_ns    = "shift_end_ns"
+macro_mw.fakeram7_128x64 = 0.9
+macro_mw.fakeram_256x64  = 1.4
+
 # Every port leaves 0.6 ns to the top's side, in every mode
 [[timing.port]]
 name      = ["*"]
@@ -51,12 +65,3 @@ input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
-
-# The shift run is not among the bench's listed runs, so it is named by its
-# plusargs. Its FIGURE lines bound the window to the shift itself, leaving
-# out the resets and register reads around it.
-[power]
-mode     = "shift"
-workload = "+test=shift"
-from_ns  = "shift_start_ns"
-to_ns    = "shift_end_ns"

@@ -52,6 +52,9 @@ record lock $?
 python3 model/test_model.py >"$out/model.log" 2>&1
 record model $?
 
+python3 flow/shift_configs.py --check >"$out/shift-configs.log" 2>&1
+record shift-configs $?
+
 # The two levels share the bench, so their function checks run side by side.
 run_signoff swa_part-function "(PARTIAL|OPEN)" signoff/swa_part.toml --only lock,design,bench,coverage,mutants --out "$out/swa_part-function" &
 part_function=$!
