@@ -1,0 +1,116 @@
+# ---------------------------------------------------------------------------
+# checks.mk  Own layout and flat timing checks of both levels
+# ---------------------------------------------------------------------------
+
+PART_ODB            ?= build/swa_part/final.odb
+TOP_ODB             ?= build/swa_top/final.odb
+PART_SIGNOFF        ?= build/signoff/swa_part
+TOP_SIGNOFF         ?= build/signoff/swa_top
+TOP_DEVELOPMENT_ODB ?= build/swa_top/4_1_cts.odb
+CHECKS_OUT          ?= build/checks
+FLAT_MODES          ?= func shift capture
+
+CHECK_PYTHON = openroad -python -no_splash -exit -threads 1
+CHECK_TCL    = openroad -no_splash -no_init -exit -threads 1
+CHECK_STA    = sta -no_splash -threads 1 -exit
+CHECK_CASES  = tests/cases/checks
+DEVELOPMENT  = $(CHECKS_OUT)/swa_top_development
+
+.PHONY: checks checks-part checks-top checks-flat checks-flat-development checks-bad
+
+# ------------------------------- Liberty of the corners --------------------
+
+# The same lists as the flow reads at the slow and fast corners, with the
+# macros' typical view at both.
+CHECK_PLATFORM   = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHECK_KIT        = build/flow/kit
+CHECK_LIB_GROUPS = AO_%_C_nldm_211120 INVBUF_%_C_nldm_220122 OA_%_C_nldm_211120 SEQ_%_C_nldm_220123 SIMPLE_%_C_nldm_211120
+CHECK_KIT_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach group,$(CHECK_LIB_GROUPS),$(CHECK_KIT)/asap7sc7p5t_$(subst _C_,_$(1)_,$(subst %,$(vt),$(group))).lib))
+CHECK_SLOW_LIBS  = $(call CHECK_KIT_LIBS,SS)
+CHECK_FAST_LIBS  = $(call CHECK_KIT_LIBS,FF)
+CHECK_MACRO_LIBS = $(foreach macro,fakeram7_128x64 fakeram_256x64,$(CHECK_PLATFORM)/lib/NLDM/$(macro).lib)
+
+$(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS):
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=swa_part $@
+
+# ------------------------------- Commands ----------------------------------
+
+# Each expands to one shell line that adds the name of a failed check to
+# $failed, so that every check runs before the target fails.
+level_checks = for script in vt_mix hold_buffers outline; do \
+                 $(CHECK_PYTHON) checks/$$script.py $(1) || failed="$$failed $$script"; \
+               done;
+
+# One sta session for each mode, all at once with one thread each. A session
+# reads both corners and nine SPEF files a corner, and takes about 7 GB.
+flat_command = env FLAT_MODE=$(3) FLAT_PART_OUT=$(PART_SIGNOFF) FLAT_TOP_OUT=$(1) \
+                 FLAT_ALLOW_MISSING_TOP_SPEF=$(2) FLAT_REPORTS=$(CHECKS_OUT)/flat \
+                 SLOW_LIB_FILES="$(CHECK_SLOW_LIBS)" FAST_LIB_FILES="$(CHECK_FAST_LIBS)" \
+                 MACRO_LIBS="$(CHECK_MACRO_LIBS)" $(CHECK_STA) checks/flat_timing.tcl
+
+flat_checks = mkdir -p $(CHECKS_OUT)/flat; \
+              pids=""; \
+              for mode in $(FLAT_MODES); do \
+                $(call flat_command,$(1),$(2),$$mode) > $(CHECKS_OUT)/flat/$$mode.log 2>&1 & \
+                pids="$$pids $$!"; \
+              done; \
+              for pid in $$pids; do wait $$pid || failed="$$failed flat_timing"; done; \
+              for mode in $(FLAT_MODES); do \
+                grep -aE "^(mode|$$mode) |^FLAT TIMING" $(CHECKS_OUT)/flat/$$mode.log; \
+              done;
+
+verdict = test -z "$$failed" || { echo "checks failed:$$failed"; exit 1; }
+
+# ------------------------------- Levels ------------------------------------
+
+checks: checks-part checks-top
+
+checks-part:
+	@failed=""; \
+	$(call level_checks,$(PART_ODB)) \
+	$(verdict)
+
+checks-top: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
+	@failed=""; \
+	$(call level_checks,$(TOP_ODB)) \
+	$(call flat_checks,$(TOP_SIGNOFF),0) \
+	$(verdict)
+
+checks-flat: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
+	@failed=""; \
+	$(call flat_checks,$(TOP_SIGNOFF),0) \
+	$(verdict)
+
+# Until the top has a sign-off run, its netlist is written from a placed
+# database, and the flat check runs without the top's SPEF.
+$(DEVELOPMENT)/layout/final.v: $(TOP_DEVELOPMENT_ODB)
+	CHECKS_ODB=$< CHECKS_NETLIST=$@ $(CHECK_TCL) checks/write_netlist.tcl
+
+checks-flat-development: $(DEVELOPMENT)/layout/final.v $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
+	@failed=""; \
+	$(call flat_checks,$(DEVELOPMENT),1) \
+	$(verdict)
+
+# ------------------------------- Bad inputs --------------------------------
+
+# A bad case passes only when its check fails for the reason named.
+define expect_failure
+	@mkdir -p $(CHECKS_OUT)/bad
+	@$(2) > $(CHECKS_OUT)/bad/$(1).log 2>&1; \
+	status=$$?; \
+	grep -a 'CHECK ' $(CHECKS_OUT)/bad/$(1).log; \
+	if [ $$status -ne 0 ] && grep -aqE '$(3)' $(CHECKS_OUT)/bad/$(1).log; then \
+	  echo "bad case $(1): failed as expected"; \
+	else \
+	  echo "bad case $(1): did not fail for the reason expected"; \
+	  exit 1; \
+	fi
+endef
+
+checks-bad: $(PART_ODB) $(TOP_DEVELOPMENT_ODB) $(DEVELOPMENT)/layout/final.v
+	$(call expect_failure,vt_mix,$(CHECK_PYTHON) checks/vt_mix.py $(PART_ODB) $(CHECK_CASES)/slvt_bar.mk,FAIL SLVT .* bar 0.1%)
+	$(call expect_failure,loose_bar,$(CHECK_PYTHON) checks/vt_mix.py $(PART_ODB) $(CHECK_CASES)/loose_bar.mk,FAIL settings: SLVT_MAX_PCT)
+	$(call expect_failure,hold_buffers,$(CHECK_PYTHON) checks/hold_buffers.py $(PART_ODB) $(CHECK_CASES)/hold_bar.mk,FAIL hold buffers .* bar under 1%)
+	$(call expect_failure,outline_part,$(CHECK_PYTHON) checks/outline.py $(PART_ODB) $(CHECK_CASES)/outline_bar.mk,FAIL (utilization|core height))
+	$(call expect_failure,outline_top,$(CHECK_PYTHON) checks/outline.py $(TOP_DEVELOPMENT_ODB) $(CHECK_CASES)/outline_bar.mk,FAIL channel u_part)
+	$(call expect_failure,flat_timing,$(call flat_command,$(DEVELOPMENT),0,func),FAILED: func. missing $(DEVELOPMENT)/parasitics/SS.spef)

@@ -1,0 +1,238 @@
+# ---------------------------------------------------------------------------
+# flat_timing.tcl  Flat setup and hold across partitions and top
+# ---------------------------------------------------------------------------
+
+# Not covered here: slew, capacitance, fanout, pulse width and clock-pin
+# checks, the typical corner, crosstalk, and coupling between the top's
+# wires over a partition and the wires inside it, which neither extraction
+# sees. Every copy of the partition reads the same SPEF. The macros have a
+# typical view only, read at both corners.
+
+set failures     {}
+set notes        {}
+set mode         "no mode"
+set partitions   {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
+set corner_files {slow SS fast FF}
+
+proc stop {message} {
+  puts "FLAT TIMING CHECK FAILED: $::mode, $message"
+  exit 1
+}
+
+proc require {path} {
+  if {![file isfile $path]} {
+    stop "missing $path"
+  }
+}
+
+# Any error of the tool or the script ends in the verdict line.
+if {[catch {
+
+  # ------------------------------- Inputs ----------------------------------
+
+  set mode     $::env(FLAT_MODE)
+  set part_out $::env(FLAT_PART_OUT)
+  set top_out  $::env(FLAT_TOP_OUT)
+  set reports  $::env(FLAT_REPORTS)
+  # A development switch: without the top's SPEF its wires count as zero.
+  set allow_missing_top_spef [expr {[info exists ::env(FLAT_ALLOW_MISSING_TOP_SPEF)] && $::env(FLAT_ALLOW_MISSING_TOP_SPEF)}]
+
+  set sdc_file       sdc/swa_top_$mode.sdc
+  set part_netlist   $part_out/layout/final.v
+  set top_netlist    $top_out/layout/final.v
+  require $sdc_file
+  require $part_netlist
+  require $top_netlist
+
+  set spef_files {}
+  dict for {corner tag} $corner_files {
+    require $part_out/parasitics/$tag.spef
+    set top_spef $top_out/parasitics/$tag.spef
+    if {[file isfile $top_spef]} {
+      dict set spef_files $corner $top_spef
+    } elseif {!$allow_missing_top_spef} {
+      stop "missing $top_spef"
+    }
+  }
+
+  set lib_lists {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
+  dict for {corner variable} $lib_lists {
+    if {![info exists ::env($variable)] || ![llength $::env($variable)]} {
+      stop "no Liberty list in $variable"
+    }
+    foreach lib [concat $::env($variable) $::env(MACRO_LIBS)] {
+      require $lib
+    }
+  }
+
+  # ------------------------------- Libraries and netlists ------------------
+
+  # The kit's Liberty times a few arcs from output pins, which is harmless.
+  suppress_msg 1212
+  define_corners {*}[dict keys $corner_files]
+  dict for {corner variable} $lib_lists {
+    foreach lib [concat $::env($variable) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+
+  if {[llength [get_lib_cells -quiet */swa_part]]} {
+    stop "a Liberty model of swa_part is loaded"
+  }
+
+  read_verilog $part_netlist
+  read_verilog $top_netlist
+  link_design swa_top
+
+  foreach partition $partitions {
+    set cell [get_cells -quiet $partition]
+    if {![llength $cell] || ![get_property $cell is_hierarchical]} {
+      stop "$partition is not linked to the partition's netlist"
+    }
+  }
+
+  # ------------------------------- Parasitics ------------------------------
+
+  # In this OpenSTA a read_spef without -name starts a corner's parasitics
+  # afresh, and one that gives the corner's name adds to them. So the first
+  # file of each corner goes without the name. A warning while reading, such
+  # as a name that matches nothing, fails the check.
+  dict for {corner tag} $corner_files {
+    set files {}
+    if {[dict exists $spef_files $corner]} {
+      lappend files {} [dict get $spef_files $corner]
+    }
+    foreach partition $partitions {
+      lappend files $partition $part_out/parasitics/$tag.spef
+    }
+    set name_option {}
+    foreach {path file} $files {
+      set path_option [expr {$path eq "" ? {} : [list -path $path]}]
+      sta::redirect_string_begin
+      set status [catch {read_spef -corner $corner {*}$name_option {*}$path_option $file} error]
+      set output [sta::redirect_string_end]
+      if {$status} {
+        stop "reading $file: $error"
+      }
+      set messages [regexp -all -inline -line {^(?:Warning|Error).*$} $output]
+      if {[llength $messages]} {
+        lappend failures "$corner [expr {$path eq "" ? "top" : $path}]: [llength $messages] messages\
+          reading $file, first '[lindex $messages 0]'"
+      }
+      set name_option [list -name $corner]
+    }
+  }
+
+  # A net with loads must carry wire capacitance at every corner. Clock tree
+  # dummy loads and spare outputs drive nothing and are left out. The net of
+  # a partition's input pin gets nothing from the partition's SPEF, whose
+  # driver lies outside it, so the wire from the pin to the input buffer is
+  # not counted.
+  set groups $partitions
+  if {[dict size $spef_files]} {
+    lappend groups top
+  }
+  set input_pins {}
+  foreach pin [get_pins -quiet u_part*/* -filter "direction == input"] {
+    dict set input_pins [get_full_name $pin] 1
+  }
+  dict for {corner tag} $corner_files {
+    set scene [sta::find_scene $corner]
+    foreach group $groups {
+      set nets [expr {$group eq "top" ? [get_nets -quiet *] : [get_nets -quiet $group/*]}]
+      if {![llength $nets]} {
+        stop "no nets found in $group"
+      }
+      set bare {}
+      foreach net $nets {
+        set name [get_full_name $net]
+        if {[dict exists $input_pins $name]} {
+          continue
+        }
+        if {[$net wire_capacitance $scene max] == 0 &&
+            [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+          lappend bare $name
+        }
+      }
+      if {[llength $bare]} {
+        lappend failures "$corner $group: [llength $bare] of [llength $nets] loaded nets without parasitics,\
+          first [lindex $bare 0]"
+      }
+    }
+  }
+  lappend notes "[dict size $input_pins] partition input nets without their inner wire"
+
+  # ------------------------------- Constraints -----------------------------
+
+  # The port budgets count from the mean register arrival on the built tree.
+  # A warning while reading, such as a name that matches nothing, fails the
+  # check.
+  set ::clock_tree_built 1
+  sta::redirect_string_begin
+  set status [catch {read_sdc $sdc_file} error]
+  set output [sta::redirect_string_end]
+  puts -nonewline $output
+  if {$status} {
+    stop "reading $sdc_file: $error"
+  }
+  set messages [regexp -all -inline -line {^(?:Warning|Error).*$} $output]
+  if {[llength $messages]} {
+    lappend failures "[llength $messages] messages reading $sdc_file, first '[lindex $messages 0]'"
+  }
+  set_propagated_clock [all_clocks]
+
+  # ------------------------------- Figures ---------------------------------
+
+  # Setup is judged at the slow corner and hold at the fast one. The other two
+  # figures are printed only.
+  set judged {slow setup fast hold}
+  file mkdir $reports
+  puts [format "%-8s %-6s %-6s %10s %12s %8s  %s" mode corner check "wns ps" "tns ps" judged "worst path"]
+  dict for {corner tag} $corner_files {
+    foreach {side check} {max setup min hold} {
+      set slack [expr {[sta::time_ui_sta [sta::worst_slack -$side -corner $corner]] * 1e12}]
+      set total [expr {[sta::time_ui_sta [sta::total_negative_slack -$side -corner $corner]] * 1e12}]
+      set paths [sta::find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1 \
+        -sort_by_slack]
+      if {![llength $paths] || abs($slack) > 1e9} {
+        lappend failures "$corner $check has no constrained path"
+        continue
+      }
+      set worst [lindex $paths 0]
+      set startpoint [get_full_name [get_property $worst startpoint]]
+      set endpoint [get_full_name [get_property $worst endpoint]]
+      set is_judged [expr {[dict get $judged $corner] eq $check}]
+      puts [format "%-8s %-6s %-6s %10.1f %12.1f %8s  %s to %s" $mode $corner $check $slack $total \
+        [expr {$is_judged ? "yes" : "no"}] $startpoint $endpoint]
+      if {$is_judged} {
+        lappend notes [format "%s %s WNS %.1f ps TNS %.1f ps" $check $corner $slack $total]
+        if {$slack < 0} {
+          lappend failures [format "%s %s WNS %.1f ps, TNS %.1f ps, worst path %s to %s" \
+            $corner $check $slack $total $startpoint $endpoint]
+        }
+      }
+      report_checks -path_delay $side -corner $corner -group_path_count 20 -sort_by_slack -format end \
+        > $reports/${mode}_${corner}_${check}_ends.rpt
+      report_checks -path_delay $side -corner $corner -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+        -fields {slew capacitance fanout} > $reports/${mode}_${corner}_${check}_paths.rpt
+    }
+  }
+
+} message]} {
+  stop "error: $message"
+}
+
+# ------------------------------- Verdict -----------------------------------
+
+if {![dict size $spef_files]} {
+  lappend notes "no SPEF of the top, its wires are not counted"
+}
+foreach failure $failures {
+  puts "FLAT TIMING FAIL $failure"
+}
+set summary [join [concat [list $mode] $notes] ", "]
+if {[llength $failures]} {
+  puts "FLAT TIMING CHECK FAILED: $summary, [llength $failures] findings"
+  exit 1
+}
+puts "FLAT TIMING CHECK PASSED: $summary"
