@@ -22,6 +22,7 @@ R05    swa_part  8ce1519      routed, sign-off   +15.0    0           -1.2 FF   
 R06    swa_part  fe2fad4      routed, sign-off   +21.7    0           +1.8 FF   0         0      6,322
 R07    swa_top   147c8e3      global route       -230.1   -1.9        -146.5    0         --     2,343
 R08    swa_part  fe2fad4      ECO, stopped       --       --          --        --        --     --
+R09    swa_part  8bb3c53      ECO, sign-off      +21.8    0           +2.9 FF   0         0      6,323
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
