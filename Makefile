@@ -4,10 +4,10 @@
 
 THREADS ?= 8
 LEVELS   = swa_part swa_top
-STAGES   = synth floorplan grid scan gplace resize dplace timing views image stitch cts groute route eco final gds handoff
+STAGES   = synth floorplan grid scan gplace resize dplace timing views image stitch cts groute route eco final gds handoff picture
 FLOW     = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS)
 
-.PHONY: all ci ci-flow check-floorplan-bad clean $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES)))
+.PHONY: all ci ci-flow check-floorplan-bad signoff clean $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES)))
 
 all: swa_part swa_top
 
@@ -16,9 +16,17 @@ all: swa_part swa_top
 $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))):
 	$(FLOW) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 
-swa_part: swa_part-timing swa_part-views swa_part-image swa_part-gds swa_part-handoff
+swa_part: swa_part-timing swa_part-views swa_part-image swa_part-gds swa_part-handoff swa_part-picture
 
-swa_top: swa_part-views swa_top-timing swa_top-image
+swa_top: swa_part swa_top-timing swa_top-image swa_top-gds swa_top-picture
+
+# ------------------------------- Sign-off ----------------------------------
+
+# Both levels from a clean checkout to GDS, then the sign-off command and
+# the project's own checks. Every step runs, and the target fails if any
+# of them failed.
+signoff: swa_part swa_top
+	bash flow/signoff.sh
 
 # ------------------------------- CI ----------------------------------------
 
@@ -38,6 +46,7 @@ check-floorplan-bad: swa_part-gplace
 
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
+include checks/checks.mk
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/flow

@@ -11,6 +11,22 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Hold repair may use the delay cells, which give about twice the delay of
+# BUFx2 for their area at the fast corner.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+# ------------------------------- Fences lifted ----------------------------
+
+# The strip fences are exclusive, so the tree's and the hold repair's
+# buffers could only be legalized outside them. The registers are placed by
+# now, so the fences go, and new cells may sit beside them.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # ------------------------------- Clock wires -------------------------------
 
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -288,7 +304,7 @@ report_top_clock
 # ------------------------------- Repair ------------------------------------
 
 report_corners tree
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp -skip_gate_cloning
 # The hold repair stops at its buffer cap, which bounds the hold buffers'
 # share of the area. What it leaves stands in the report.
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {

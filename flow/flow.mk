@@ -305,6 +305,21 @@ $(IMAGE): $(OUT)/image.hash
 
 image: $(IMAGE)
 
+# The routed picture shows the same layers from the final DEF.
+ROUTED_IMAGE = doc/images/$(LEVEL)_routed.png
+
+$(OUT)/routed_image.hash: $(OUT)/final.odb FORCE
+	$(call stamp,$(OUT)/final.def flow/image.py,$(call VALUES,IMAGE_SIZE))
+
+$(ROUTED_IMAGE): $(OUT)/routed_image.hash
+	@mkdir -p doc/images
+	klayout -zz -rd def_path=$(OUT)/final.def -rd png_path=$@ \
+	  -rd width=$(word 1,$(IMAGE_SIZE)) -rd height=$(word 2,$(IMAGE_SIZE)) -r flow/image.py
+	@ls -l $@
+
+.PHONY: picture
+picture: $(ROUTED_IMAGE)
+
 # ------------------------------- CI checks ---------------------------------
 
 ci: $(OUT)/3_1_gplace.odb

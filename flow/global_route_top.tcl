@@ -8,6 +8,7 @@ source flow/clock_report_top.tcl
 load_corners $out_dir/4_1_cts.odb
 load_tree_constraints
 set_dont_use $::env(SYNTH_DONT_USE)
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 file mkdir $out_dir/reports
 
 # ------------------------------- Route -------------------------------------
@@ -43,7 +44,9 @@ proc repair_hold {margin} {
 set design_margins [list -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT)]
 repair_design {*}$design_margins
 reroute_moved
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+if {$::env(ROUTE_SETUP_PASSES) > 0} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp -skip_gate_cloning -max_passes $::env(ROUTE_SETUP_PASSES)
+}
 repair_hold $::env(HOLD_MARGIN_PS)
 reroute_moved
 repair_design {*}$design_margins

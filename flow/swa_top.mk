@@ -103,7 +103,7 @@ CTS_SCRIPT        = flow/cts_top.tcl
 CTS_INPUTS        = flow/clock_report_top.tcl $(PARTITION_VIEWS)/swa_part_slow.lib $(PARTITION_VIEWS)/swa_part_fast.lib
 CTS_EXTRA_SETTINGS = PARTITION_ROW PARTITION_CLOCK_PIN PARTITION_CLOCK_DRIVER PARTITION_CLOCK_WIRE_UM \
                     PARTITION_PAD_BUFFER PARTITION_TOLERANCE_PS TREE_DELAY_BUFFER TREE_DELAY_LIMIT \
-                    STRIP_SKEW_LATE STRIP_SKEW_BUFFER STRIP_SKEW_BUFFERS SCAN_GROUP_GATE
+                    STRIP_SKEW_LATE STRIP_SKEW_BUFFER STRIP_SKEW_BUFFERS SCAN_GROUP_GATE HOLD_DELAY_CELLS
 CORNERS           = slow fast
 CLOCK_WIRE_LAYER  = M5
 CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
@@ -132,11 +132,18 @@ STRIP_SKEW_BUFFERS = 0
 SETUP_MARGIN_PS   = 0
 HOLD_MARGIN_PS    = 10
 HOLD_BUFFER_PERCENT = 20
+HOLD_DELAY_CELLS  = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
 
 # ------------------------------- Routing -----------------------------------
 
 GRT_SCRIPT        = flow/global_route_top.tcl
 GRT_INPUTS        = flow/clock_report_top.tcl
+GRT_EXTRA_SETTINGS = HOLD_DELAY_CELLS ROUTE_SETUP_PASSES
+# The setup repair on the routed top ran single-threaded for over 15
+# minutes without ending, on 34 endpoints in R07 and on 83 with its passes
+# bounded to 100 in R09. It is left out here, and the routed top's setup
+# misses stand in the sign-off report for an ECO.
+ROUTE_SETUP_PASSES = 0
 ROUTING_ADJUSTMENT = 0.25
 ROUTE_SLEW_MARGIN_PCT = 20
 ROUTE_LAST_HOLD_MARGIN_PS = 10
