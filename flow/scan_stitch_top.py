@@ -104,7 +104,13 @@ if not trace_only:
             net = odb.dbNet_create(block, f"scan_in_{chain}")
             scan_ins[chain].connect(net)
         for partition in reversed(partitions):
-            connect(partition.findITerm(f"scan_in[{chain}]"), net)
+            # The RTL chains the partitions already, through the port's
+            # buffer or the previous partition's scan_out. Such a pin keeps
+            # its driven net.
+            scan_in = partition.findITerm(f"scan_in[{chain}]")
+            current = scan_in.getNet()
+            if current is None or not any(iterm.isOutputSignal() for iterm in current.getITerms()) and not current.getBTerms():
+                connect(scan_in, net)
             net = output_net(partition.findITerm(f"scan_out[{chain}]"), f"scan_{partition.getName()}_{chain}")
         chain_nets.append(net)
 

@@ -370,7 +370,8 @@ module swa_top
     assign part_stride[lane] = stride_q;
   end
 
-  // Scan insertion connects the chains through these ports.
+  // Block chain i runs from scan_in[i] through u_part7 down to u_part0. The
+  // layout flow stitches the top's own segment between u_part0 and scan_out.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES*8-1:0] part_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -415,7 +416,7 @@ module swa_top
     .out_credit       (part_out_credit[0]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (part_scan_out[1*8 +: 8]),
     .scan_out         (part_scan_out[0*8 +: 8])
   );
 
@@ -440,7 +441,7 @@ module swa_top
     .out_credit       (part_out_credit[1]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (part_scan_out[2*8 +: 8]),
     .scan_out         (part_scan_out[1*8 +: 8])
   );
 
@@ -465,7 +466,7 @@ module swa_top
     .out_credit       (part_out_credit[2]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (part_scan_out[3*8 +: 8]),
     .scan_out         (part_scan_out[2*8 +: 8])
   );
 
@@ -490,7 +491,7 @@ module swa_top
     .out_credit       (part_out_credit[3]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (part_scan_out[4*8 +: 8]),
     .scan_out         (part_scan_out[3*8 +: 8])
   );
 
@@ -515,7 +516,7 @@ module swa_top
     .out_credit       (part_out_credit[4]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (part_scan_out[5*8 +: 8]),
     .scan_out         (part_scan_out[4*8 +: 8])
   );
 
@@ -540,7 +541,7 @@ module swa_top
     .out_credit       (part_out_credit[5]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (part_scan_out[6*8 +: 8]),
     .scan_out         (part_scan_out[5*8 +: 8])
   );
 
@@ -565,7 +566,7 @@ module swa_top
     .out_credit       (part_out_credit[6]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (part_scan_out[7*8 +: 8]),
     .scan_out         (part_scan_out[6*8 +: 8])
   );
 
@@ -590,7 +591,7 @@ module swa_top
     .out_credit       (part_out_credit[7]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (scan_in),
     .scan_out         (part_scan_out[7*8 +: 8])
   );
 
