@@ -4,14 +4,16 @@
 
 # Usage: openroad -python -no_splash -exit flow/bumps.py DATABASE
 # Prints the [power] sources of signoff/swa_top.toml, which are pasted there
-# with a note that this script wrote them.
+# with a note that this script wrote them. The straps reach from y 2.2 to
+# 218.2 um, so every feed point lies on its strap.
 
 import sys
 
 import odb
 
-PITCH_UM = 50.0
-LAYER    = "M9"
+TOP_LAYER      = "M9"
+CROSS_LAYER    = "M8"
+PAD_OFFSETS_UM = (0.0, -6.0, 6.0)
 
 # ------------------------------- Straps ------------------------------------
 
@@ -19,46 +21,44 @@ database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 dbu   = block.getDbUnitsPerMicron()
-die   = block.getDieArea()
 
-straps = {}
+# Strap centres of each net: x of the upright M9 straps, y of the M8 ones.
+columns = {}
+rows    = {}
 for net in block.getNets():
     if net.getSigType() not in ("POWER", "GROUND"):
         continue
     for swire in net.getSWires():
         for box in swire.getWires():
-            if box.isVia() or box.getTechLayer().getName() != LAYER:
+            if box.isVia():
                 continue
-            straps.setdefault(net.getName(), []).append(
-                ((box.xMin() + box.xMax()) / 2 / dbu, box.yMin() / dbu, box.yMax() / dbu))
-if sorted(straps) != ["VDD", "VSS"] or not all(straps.values()):
-    sys.exit(f"bumps: no {LAYER} straps of both VDD and VSS in {sys.argv[1]}")
+            layer = box.getTechLayer().getName()
+            if layer == TOP_LAYER:
+                columns.setdefault(net.getName(), set()).add((box.xMin() + box.xMax()) / 2 / dbu)
+            elif layer == CROSS_LAYER:
+                rows.setdefault(net.getName(), set()).add((box.yMin() + box.yMax()) / 2 / dbu)
+for net in ("VDD", "VSS"):
+    if not columns.get(net) or not rows.get(net):
+        sys.exit(f"bumps: no {TOP_LAYER} and {CROSS_LAYER} straps of {net} in {sys.argv[1]}")
 
-# ------------------------------- Bump sites --------------------------------
+# ------------------------------- Bumps -------------------------------------
 
-# Sites on a 50 um grid centred on the die, VDD and VSS alternating in both
-# directions. Each site feeds the nearest strap of its own net at its height.
-width   = die.dx() / dbu
-height  = die.dy() / dbu
-columns = int(width // PITCH_UM)
-rows    = int(height // PITCH_UM)
-x_first = (width - (columns - 1) * PITCH_UM) / 2
-y_first = (height - (rows - 1) * PITCH_UM) / 2
-
-points = {"VDD": [], "VSS": []}
-for row in range(rows):
-    y = y_first + row * PITCH_UM
-    for column in range(columns):
-        x = x_first + column * PITCH_UM
-        net = "VDD" if (row + column) % 2 == 0 else "VSS"
-        candidates = [strap for strap in straps[net] if strap[1] <= y <= strap[2]]
-        if not candidates:
-            sys.exit(f"bumps: no {net} strap reaches y {y:.2f} um")
-        strap_x = min(candidates, key=lambda strap: abs(strap[0] - x))[0]
-        points[net].append((strap_x, y))
+# A bump of each rail stands on every crossing of its own M9 and M8 straps,
+# so each rail's bumps are 50 um apart and the two rails interleave. A bump
+# is a pad about 16 um across, taken as feed points along the M9 strap
+# under it.
+points = {}
+for net in ("VDD", "VSS"):
+    points[net] = []
+    for x in sorted(columns[net]):
+        for y in sorted(rows[net]):
+            for offset in PAD_OFFSETS_UM:
+                points[net].append((x, y + offset))
 
 # ------------------------------- Output ------------------------------------
 
 for net in ("VDD", "VSS"):
-    entries = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points[net])
-    print(f"sources.{net} = [{entries}]")
+    print(f"sources.{net} = [")
+    for x, y in points[net]:
+        print(f'  ["{TOP_LAYER}", {x:.3f}, {y:.3f}],')
+    print("]")

@@ -15,6 +15,32 @@ set dbu [$block getDbUnitsPerMicron]
 # BUFx2 for their area at the fast corner.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
+# ------------------------------- Test enable tree -------------------------
+
+# The placement repair buffered scan_en, 3,200 loads across the row, as a
+# daisy chain of about 50 load buffers: 1.8 ns from the port to u_part7 at
+# SS in R10. The chain is taken out and the net buffered again as a tree.
+proc driven_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+      lappend found {*}[driven_buffers [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $found
+}
+foreach port $::env(TREE_BUFFERED_PORTS) {
+  set chain [lmap inst [driven_buffers [[$block findBTerm $port] getNet]] {$inst getName}]
+  if {[llength $chain]} {
+    remove_buffers {*}$chain
+  }
+  puts "$port: [llength $chain] buffers removed"
+}
+repair_design -buffer_gain $::env(FANOUT_BUFFER_GAIN)
+detailed_placement
+
 # ------------------------------- Fences lifted ----------------------------
 
 # The strip fences are exclusive, so the tree's and the hold repair's
@@ -135,6 +161,125 @@ foreach inst $chain {
 }
 set removed [llength $removed]
 puts "buffers removed ahead of the empty gates: $removed"
+estimate_parasitics -placement
+
+# ------------------------------- Clock port buffer ------------------------
+
+# The port's driver in the SDC is BUFx2, and the tree's root stood away from
+# the pin. With a strong buffer at the pin and the stronger group gates
+# below, the gates' outputs moved from 278 to 220 ps at SS (R11).
+set clock_term [$block findBTerm $::env(CLOCK_PORT)]
+set clock_net [$clock_term getNet]
+set loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set pin_box [$clock_term getBBox]
+set core_box [$block getCoreArea]
+set port_master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {[$core_box yMax] - 2 * [$port_master getHeight]}]
+buffer_ahead $loads $::env(CLOCK_PORT_BUFFER) clock_port_buffer $pin_x $pin_y
+puts "clock port buffer drives [llength $loads] loads"
+
+# ------------------------------- Group gates upsized -----------------------
+
+# ICGx1 drives group 0's whole tree and the partitions' clock chains.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_stagger* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(GROUP_GATE_CELL)]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------- Leaf balance -----------------------------
+
+# The tree builder left 250 ps between the earliest and the latest leaf at
+# SS (R10), so the port registers sat up to 120 ps from the mean. Each early
+# leaf gets delay buffers ahead of it until it is within the tolerance of the
+# latest one, in a few rounds because a buffer's delay depends on its load.
+proc register_leaves {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set mixed 0
+    set usable 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match ICG* [$master getName]] || [$master isBlock]} {
+        set usable 0
+        break
+      }
+      if {[$master isSequential]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* [$master getName]]} {
+        set mixed 1
+      }
+    }
+    if {$usable && [llength $registers]} {
+      lappend found [list $inst [lindex $registers 0] $registers $mixed]
+    }
+  }
+  return $found
+}
+set sta_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+}
+for {set round 0} {$round < $::env(LEAF_ROUNDS)} {incr round} {
+  set leaves [register_leaves]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set clk_leaves {}
+  set arrivals {}
+  foreach leaf $leaves {
+    lassign $leaf inst sink
+    set times [corner_arrivals [dict get $sta_pins $sink]]
+    if {[dict exists $times slow]} {
+      lappend clk_leaves $leaf
+      lappend arrivals [dict get $times slow]
+    }
+  }
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+  }
+  set round_added 0
+  foreach leaf $clk_leaves arrival $arrivals {
+    lassign $leaf inst sink registers mixed
+    set count [expr {int(($latest - $::env(LEAF_TOLERANCE_PS) - $arrival) / $::env(LEAF_STEP_PS))}]
+    lassign [$inst getLocation] x y
+    if {$count > 0 && $mixed} {
+      # A leaf that also drives further buffers delays only its own
+      # registers, behind a copy of itself.
+      buffer_ahead $registers [[$inst getMaster] getName] "leaf_split_[$inst getId]_$round" $x $y
+      set count [expr {$count - 1}]
+      set inst [[lindex $registers 0] getNet]
+      set inst [[$inst getFirstOutput] getInst]
+      incr round_added
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      buffer_ahead [list [$inst findITerm A]] $::env(TREE_DELAY_BUFFER) "leaf_delay_[$inst getId]_${round}_$step" $x $y
+      incr round_added
+    }
+  }
+  set spread [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
+  puts [format "leaf balance round %d: %d leaves, latest %.1f ps, spread %.1f ps, %d buffers" $round \
+    [llength $clk_leaves] $latest $spread $round_added]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------- Strip skew --------------------------------

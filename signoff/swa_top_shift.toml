@@ -106,85 +106,504 @@ to     = ["scan_out"]
 reason = "a scan chain's last flop drives scan_out; the port carries data only in shift, where the hclk domain takes group 0's clock"
 
 # Power and IR: the dense-tile workload. Each partition counts with its own
-# run's power. The supplies are fed at bumps on a 50 um grid, VDD and VSS
-# alternating, each on the nearest M9 strap of its net. The points below
-# were written by flow/bumps.py from the top's grid.
+# run's power. Each rail has a bump on every crossing of its own M9 and M8
+# straps, 50 um apart, the two rails interleaved, and each bump feeds three
+# points along its M9 strap under a 16 um pad. The points below were
+# written by flow/bumps.py from the top's grid.
 [power]
 mode     = "shift"
 workload = "+test=shift"
 from_ns  = "shift_start_ns"
 to_ns    = "shift_end_ns"
 sources.VDD = [
-  ["M9", 37.160, 35.160],
-  ["M9", 137.160, 35.160],
-  ["M9", 237.160, 35.160],
-  ["M9", 337.160, 35.160],
-  ["M9", 437.160, 35.160],
-  ["M9", 537.160, 35.160],
-  ["M9", 637.160, 35.160],
-  ["M9", 737.160, 35.160],
-  ["M9", 837.160, 35.160],
-  ["M9", 87.160, 85.160],
-  ["M9", 187.160, 85.160],
-  ["M9", 287.160, 85.160],
-  ["M9", 387.160, 85.160],
-  ["M9", 487.160, 85.160],
-  ["M9", 587.160, 85.160],
-  ["M9", 687.160, 85.160],
-  ["M9", 787.160, 85.160],
-  ["M9", 37.160, 135.160],
-  ["M9", 137.160, 135.160],
-  ["M9", 237.160, 135.160],
-  ["M9", 337.160, 135.160],
-  ["M9", 437.160, 135.160],
-  ["M9", 537.160, 135.160],
-  ["M9", 637.160, 135.160],
-  ["M9", 737.160, 135.160],
-  ["M9", 837.160, 135.160],
-  ["M9", 87.160, 185.160],
-  ["M9", 187.160, 185.160],
-  ["M9", 287.160, 185.160],
-  ["M9", 387.160, 185.160],
-  ["M9", 487.160, 185.160],
-  ["M9", 587.160, 185.160],
-  ["M9", 687.160, 185.160],
-  ["M9", 787.160, 185.160],
+  ["M9", 37.160, 37.160],
+  ["M9", 37.160, 31.160],
+  ["M9", 37.160, 43.160],
+  ["M9", 37.160, 87.160],
+  ["M9", 37.160, 81.160],
+  ["M9", 37.160, 93.160],
+  ["M9", 37.160, 137.160],
+  ["M9", 37.160, 131.160],
+  ["M9", 37.160, 143.160],
+  ["M9", 37.160, 187.160],
+  ["M9", 37.160, 181.160],
+  ["M9", 37.160, 193.160],
+  ["M9", 87.160, 37.160],
+  ["M9", 87.160, 31.160],
+  ["M9", 87.160, 43.160],
+  ["M9", 87.160, 87.160],
+  ["M9", 87.160, 81.160],
+  ["M9", 87.160, 93.160],
+  ["M9", 87.160, 137.160],
+  ["M9", 87.160, 131.160],
+  ["M9", 87.160, 143.160],
+  ["M9", 87.160, 187.160],
+  ["M9", 87.160, 181.160],
+  ["M9", 87.160, 193.160],
+  ["M9", 137.160, 37.160],
+  ["M9", 137.160, 31.160],
+  ["M9", 137.160, 43.160],
+  ["M9", 137.160, 87.160],
+  ["M9", 137.160, 81.160],
+  ["M9", 137.160, 93.160],
+  ["M9", 137.160, 137.160],
+  ["M9", 137.160, 131.160],
+  ["M9", 137.160, 143.160],
+  ["M9", 137.160, 187.160],
+  ["M9", 137.160, 181.160],
+  ["M9", 137.160, 193.160],
+  ["M9", 187.160, 37.160],
+  ["M9", 187.160, 31.160],
+  ["M9", 187.160, 43.160],
+  ["M9", 187.160, 87.160],
+  ["M9", 187.160, 81.160],
+  ["M9", 187.160, 93.160],
+  ["M9", 187.160, 137.160],
+  ["M9", 187.160, 131.160],
+  ["M9", 187.160, 143.160],
+  ["M9", 187.160, 187.160],
+  ["M9", 187.160, 181.160],
+  ["M9", 187.160, 193.160],
+  ["M9", 237.160, 37.160],
+  ["M9", 237.160, 31.160],
+  ["M9", 237.160, 43.160],
+  ["M9", 237.160, 87.160],
+  ["M9", 237.160, 81.160],
+  ["M9", 237.160, 93.160],
+  ["M9", 237.160, 137.160],
+  ["M9", 237.160, 131.160],
+  ["M9", 237.160, 143.160],
+  ["M9", 237.160, 187.160],
+  ["M9", 237.160, 181.160],
+  ["M9", 237.160, 193.160],
+  ["M9", 287.160, 37.160],
+  ["M9", 287.160, 31.160],
+  ["M9", 287.160, 43.160],
+  ["M9", 287.160, 87.160],
+  ["M9", 287.160, 81.160],
+  ["M9", 287.160, 93.160],
+  ["M9", 287.160, 137.160],
+  ["M9", 287.160, 131.160],
+  ["M9", 287.160, 143.160],
+  ["M9", 287.160, 187.160],
+  ["M9", 287.160, 181.160],
+  ["M9", 287.160, 193.160],
+  ["M9", 337.160, 37.160],
+  ["M9", 337.160, 31.160],
+  ["M9", 337.160, 43.160],
+  ["M9", 337.160, 87.160],
+  ["M9", 337.160, 81.160],
+  ["M9", 337.160, 93.160],
+  ["M9", 337.160, 137.160],
+  ["M9", 337.160, 131.160],
+  ["M9", 337.160, 143.160],
+  ["M9", 337.160, 187.160],
+  ["M9", 337.160, 181.160],
+  ["M9", 337.160, 193.160],
+  ["M9", 387.160, 37.160],
+  ["M9", 387.160, 31.160],
+  ["M9", 387.160, 43.160],
+  ["M9", 387.160, 87.160],
+  ["M9", 387.160, 81.160],
+  ["M9", 387.160, 93.160],
+  ["M9", 387.160, 137.160],
+  ["M9", 387.160, 131.160],
+  ["M9", 387.160, 143.160],
+  ["M9", 387.160, 187.160],
+  ["M9", 387.160, 181.160],
+  ["M9", 387.160, 193.160],
+  ["M9", 437.160, 37.160],
+  ["M9", 437.160, 31.160],
+  ["M9", 437.160, 43.160],
+  ["M9", 437.160, 87.160],
+  ["M9", 437.160, 81.160],
+  ["M9", 437.160, 93.160],
+  ["M9", 437.160, 137.160],
+  ["M9", 437.160, 131.160],
+  ["M9", 437.160, 143.160],
+  ["M9", 437.160, 187.160],
+  ["M9", 437.160, 181.160],
+  ["M9", 437.160, 193.160],
+  ["M9", 487.160, 37.160],
+  ["M9", 487.160, 31.160],
+  ["M9", 487.160, 43.160],
+  ["M9", 487.160, 87.160],
+  ["M9", 487.160, 81.160],
+  ["M9", 487.160, 93.160],
+  ["M9", 487.160, 137.160],
+  ["M9", 487.160, 131.160],
+  ["M9", 487.160, 143.160],
+  ["M9", 487.160, 187.160],
+  ["M9", 487.160, 181.160],
+  ["M9", 487.160, 193.160],
+  ["M9", 537.160, 37.160],
+  ["M9", 537.160, 31.160],
+  ["M9", 537.160, 43.160],
+  ["M9", 537.160, 87.160],
+  ["M9", 537.160, 81.160],
+  ["M9", 537.160, 93.160],
+  ["M9", 537.160, 137.160],
+  ["M9", 537.160, 131.160],
+  ["M9", 537.160, 143.160],
+  ["M9", 537.160, 187.160],
+  ["M9", 537.160, 181.160],
+  ["M9", 537.160, 193.160],
+  ["M9", 587.160, 37.160],
+  ["M9", 587.160, 31.160],
+  ["M9", 587.160, 43.160],
+  ["M9", 587.160, 87.160],
+  ["M9", 587.160, 81.160],
+  ["M9", 587.160, 93.160],
+  ["M9", 587.160, 137.160],
+  ["M9", 587.160, 131.160],
+  ["M9", 587.160, 143.160],
+  ["M9", 587.160, 187.160],
+  ["M9", 587.160, 181.160],
+  ["M9", 587.160, 193.160],
+  ["M9", 637.160, 37.160],
+  ["M9", 637.160, 31.160],
+  ["M9", 637.160, 43.160],
+  ["M9", 637.160, 87.160],
+  ["M9", 637.160, 81.160],
+  ["M9", 637.160, 93.160],
+  ["M9", 637.160, 137.160],
+  ["M9", 637.160, 131.160],
+  ["M9", 637.160, 143.160],
+  ["M9", 637.160, 187.160],
+  ["M9", 637.160, 181.160],
+  ["M9", 637.160, 193.160],
+  ["M9", 687.160, 37.160],
+  ["M9", 687.160, 31.160],
+  ["M9", 687.160, 43.160],
+  ["M9", 687.160, 87.160],
+  ["M9", 687.160, 81.160],
+  ["M9", 687.160, 93.160],
+  ["M9", 687.160, 137.160],
+  ["M9", 687.160, 131.160],
+  ["M9", 687.160, 143.160],
+  ["M9", 687.160, 187.160],
+  ["M9", 687.160, 181.160],
+  ["M9", 687.160, 193.160],
+  ["M9", 737.160, 37.160],
+  ["M9", 737.160, 31.160],
+  ["M9", 737.160, 43.160],
+  ["M9", 737.160, 87.160],
+  ["M9", 737.160, 81.160],
+  ["M9", 737.160, 93.160],
+  ["M9", 737.160, 137.160],
+  ["M9", 737.160, 131.160],
+  ["M9", 737.160, 143.160],
+  ["M9", 737.160, 187.160],
+  ["M9", 737.160, 181.160],
+  ["M9", 737.160, 193.160],
+  ["M9", 787.160, 37.160],
+  ["M9", 787.160, 31.160],
+  ["M9", 787.160, 43.160],
+  ["M9", 787.160, 87.160],
+  ["M9", 787.160, 81.160],
+  ["M9", 787.160, 93.160],
+  ["M9", 787.160, 137.160],
+  ["M9", 787.160, 131.160],
+  ["M9", 787.160, 143.160],
+  ["M9", 787.160, 187.160],
+  ["M9", 787.160, 181.160],
+  ["M9", 787.160, 193.160],
+  ["M9", 837.160, 37.160],
+  ["M9", 837.160, 31.160],
+  ["M9", 837.160, 43.160],
+  ["M9", 837.160, 87.160],
+  ["M9", 837.160, 81.160],
+  ["M9", 837.160, 93.160],
+  ["M9", 837.160, 137.160],
+  ["M9", 837.160, 131.160],
+  ["M9", 837.160, 143.160],
+  ["M9", 837.160, 187.160],
+  ["M9", 837.160, 181.160],
+  ["M9", 837.160, 193.160],
+  ["M9", 887.160, 37.160],
+  ["M9", 887.160, 31.160],
+  ["M9", 887.160, 43.160],
+  ["M9", 887.160, 87.160],
+  ["M9", 887.160, 81.160],
+  ["M9", 887.160, 93.160],
+  ["M9", 887.160, 137.160],
+  ["M9", 887.160, 131.160],
+  ["M9", 887.160, 143.160],
+  ["M9", 887.160, 187.160],
+  ["M9", 887.160, 181.160],
+  ["M9", 887.160, 193.160],
 ]
 sources.VSS = [
-  ["M9", 112.160, 35.160],
-  ["M9", 212.160, 35.160],
-  ["M9", 312.160, 35.160],
-  ["M9", 412.160, 35.160],
-  ["M9", 512.160, 35.160],
-  ["M9", 612.160, 35.160],
-  ["M9", 712.160, 35.160],
-  ["M9", 812.160, 35.160],
-  ["M9", 62.160, 85.160],
-  ["M9", 162.160, 85.160],
-  ["M9", 262.160, 85.160],
-  ["M9", 362.160, 85.160],
-  ["M9", 462.160, 85.160],
-  ["M9", 562.160, 85.160],
-  ["M9", 662.160, 85.160],
-  ["M9", 762.160, 85.160],
-  ["M9", 862.160, 85.160],
-  ["M9", 112.160, 135.160],
-  ["M9", 212.160, 135.160],
-  ["M9", 312.160, 135.160],
-  ["M9", 412.160, 135.160],
-  ["M9", 512.160, 135.160],
-  ["M9", 612.160, 135.160],
-  ["M9", 712.160, 135.160],
-  ["M9", 812.160, 135.160],
-  ["M9", 62.160, 185.160],
-  ["M9", 162.160, 185.160],
-  ["M9", 262.160, 185.160],
-  ["M9", 362.160, 185.160],
-  ["M9", 462.160, 185.160],
-  ["M9", 562.160, 185.160],
-  ["M9", 662.160, 185.160],
-  ["M9", 762.160, 185.160],
-  ["M9", 862.160, 185.160],
+  ["M9", 12.160, 12.160],
+  ["M9", 12.160, 6.160],
+  ["M9", 12.160, 18.160],
+  ["M9", 12.160, 62.160],
+  ["M9", 12.160, 56.160],
+  ["M9", 12.160, 68.160],
+  ["M9", 12.160, 112.160],
+  ["M9", 12.160, 106.160],
+  ["M9", 12.160, 118.160],
+  ["M9", 12.160, 162.160],
+  ["M9", 12.160, 156.160],
+  ["M9", 12.160, 168.160],
+  ["M9", 12.160, 212.160],
+  ["M9", 12.160, 206.160],
+  ["M9", 12.160, 218.160],
+  ["M9", 62.160, 12.160],
+  ["M9", 62.160, 6.160],
+  ["M9", 62.160, 18.160],
+  ["M9", 62.160, 62.160],
+  ["M9", 62.160, 56.160],
+  ["M9", 62.160, 68.160],
+  ["M9", 62.160, 112.160],
+  ["M9", 62.160, 106.160],
+  ["M9", 62.160, 118.160],
+  ["M9", 62.160, 162.160],
+  ["M9", 62.160, 156.160],
+  ["M9", 62.160, 168.160],
+  ["M9", 62.160, 212.160],
+  ["M9", 62.160, 206.160],
+  ["M9", 62.160, 218.160],
+  ["M9", 112.160, 12.160],
+  ["M9", 112.160, 6.160],
+  ["M9", 112.160, 18.160],
+  ["M9", 112.160, 62.160],
+  ["M9", 112.160, 56.160],
+  ["M9", 112.160, 68.160],
+  ["M9", 112.160, 112.160],
+  ["M9", 112.160, 106.160],
+  ["M9", 112.160, 118.160],
+  ["M9", 112.160, 162.160],
+  ["M9", 112.160, 156.160],
+  ["M9", 112.160, 168.160],
+  ["M9", 112.160, 212.160],
+  ["M9", 112.160, 206.160],
+  ["M9", 112.160, 218.160],
+  ["M9", 162.160, 12.160],
+  ["M9", 162.160, 6.160],
+  ["M9", 162.160, 18.160],
+  ["M9", 162.160, 62.160],
+  ["M9", 162.160, 56.160],
+  ["M9", 162.160, 68.160],
+  ["M9", 162.160, 112.160],
+  ["M9", 162.160, 106.160],
+  ["M9", 162.160, 118.160],
+  ["M9", 162.160, 162.160],
+  ["M9", 162.160, 156.160],
+  ["M9", 162.160, 168.160],
+  ["M9", 162.160, 212.160],
+  ["M9", 162.160, 206.160],
+  ["M9", 162.160, 218.160],
+  ["M9", 212.160, 12.160],
+  ["M9", 212.160, 6.160],
+  ["M9", 212.160, 18.160],
+  ["M9", 212.160, 62.160],
+  ["M9", 212.160, 56.160],
+  ["M9", 212.160, 68.160],
+  ["M9", 212.160, 112.160],
+  ["M9", 212.160, 106.160],
+  ["M9", 212.160, 118.160],
+  ["M9", 212.160, 162.160],
+  ["M9", 212.160, 156.160],
+  ["M9", 212.160, 168.160],
+  ["M9", 212.160, 212.160],
+  ["M9", 212.160, 206.160],
+  ["M9", 212.160, 218.160],
+  ["M9", 262.160, 12.160],
+  ["M9", 262.160, 6.160],
+  ["M9", 262.160, 18.160],
+  ["M9", 262.160, 62.160],
+  ["M9", 262.160, 56.160],
+  ["M9", 262.160, 68.160],
+  ["M9", 262.160, 112.160],
+  ["M9", 262.160, 106.160],
+  ["M9", 262.160, 118.160],
+  ["M9", 262.160, 162.160],
+  ["M9", 262.160, 156.160],
+  ["M9", 262.160, 168.160],
+  ["M9", 262.160, 212.160],
+  ["M9", 262.160, 206.160],
+  ["M9", 262.160, 218.160],
+  ["M9", 312.160, 12.160],
+  ["M9", 312.160, 6.160],
+  ["M9", 312.160, 18.160],
+  ["M9", 312.160, 62.160],
+  ["M9", 312.160, 56.160],
+  ["M9", 312.160, 68.160],
+  ["M9", 312.160, 112.160],
+  ["M9", 312.160, 106.160],
+  ["M9", 312.160, 118.160],
+  ["M9", 312.160, 162.160],
+  ["M9", 312.160, 156.160],
+  ["M9", 312.160, 168.160],
+  ["M9", 312.160, 212.160],
+  ["M9", 312.160, 206.160],
+  ["M9", 312.160, 218.160],
+  ["M9", 362.160, 12.160],
+  ["M9", 362.160, 6.160],
+  ["M9", 362.160, 18.160],
+  ["M9", 362.160, 62.160],
+  ["M9", 362.160, 56.160],
+  ["M9", 362.160, 68.160],
+  ["M9", 362.160, 112.160],
+  ["M9", 362.160, 106.160],
+  ["M9", 362.160, 118.160],
+  ["M9", 362.160, 162.160],
+  ["M9", 362.160, 156.160],
+  ["M9", 362.160, 168.160],
+  ["M9", 362.160, 212.160],
+  ["M9", 362.160, 206.160],
+  ["M9", 362.160, 218.160],
+  ["M9", 412.160, 12.160],
+  ["M9", 412.160, 6.160],
+  ["M9", 412.160, 18.160],
+  ["M9", 412.160, 62.160],
+  ["M9", 412.160, 56.160],
+  ["M9", 412.160, 68.160],
+  ["M9", 412.160, 112.160],
+  ["M9", 412.160, 106.160],
+  ["M9", 412.160, 118.160],
+  ["M9", 412.160, 162.160],
+  ["M9", 412.160, 156.160],
+  ["M9", 412.160, 168.160],
+  ["M9", 412.160, 212.160],
+  ["M9", 412.160, 206.160],
+  ["M9", 412.160, 218.160],
+  ["M9", 462.160, 12.160],
+  ["M9", 462.160, 6.160],
+  ["M9", 462.160, 18.160],
+  ["M9", 462.160, 62.160],
+  ["M9", 462.160, 56.160],
+  ["M9", 462.160, 68.160],
+  ["M9", 462.160, 112.160],
+  ["M9", 462.160, 106.160],
+  ["M9", 462.160, 118.160],
+  ["M9", 462.160, 162.160],
+  ["M9", 462.160, 156.160],
+  ["M9", 462.160, 168.160],
+  ["M9", 462.160, 212.160],
+  ["M9", 462.160, 206.160],
+  ["M9", 462.160, 218.160],
+  ["M9", 512.160, 12.160],
+  ["M9", 512.160, 6.160],
+  ["M9", 512.160, 18.160],
+  ["M9", 512.160, 62.160],
+  ["M9", 512.160, 56.160],
+  ["M9", 512.160, 68.160],
+  ["M9", 512.160, 112.160],
+  ["M9", 512.160, 106.160],
+  ["M9", 512.160, 118.160],
+  ["M9", 512.160, 162.160],
+  ["M9", 512.160, 156.160],
+  ["M9", 512.160, 168.160],
+  ["M9", 512.160, 212.160],
+  ["M9", 512.160, 206.160],
+  ["M9", 512.160, 218.160],
+  ["M9", 562.160, 12.160],
+  ["M9", 562.160, 6.160],
+  ["M9", 562.160, 18.160],
+  ["M9", 562.160, 62.160],
+  ["M9", 562.160, 56.160],
+  ["M9", 562.160, 68.160],
+  ["M9", 562.160, 112.160],
+  ["M9", 562.160, 106.160],
+  ["M9", 562.160, 118.160],
+  ["M9", 562.160, 162.160],
+  ["M9", 562.160, 156.160],
+  ["M9", 562.160, 168.160],
+  ["M9", 562.160, 212.160],
+  ["M9", 562.160, 206.160],
+  ["M9", 562.160, 218.160],
+  ["M9", 612.160, 12.160],
+  ["M9", 612.160, 6.160],
+  ["M9", 612.160, 18.160],
+  ["M9", 612.160, 62.160],
+  ["M9", 612.160, 56.160],
+  ["M9", 612.160, 68.160],
+  ["M9", 612.160, 112.160],
+  ["M9", 612.160, 106.160],
+  ["M9", 612.160, 118.160],
+  ["M9", 612.160, 162.160],
+  ["M9", 612.160, 156.160],
+  ["M9", 612.160, 168.160],
+  ["M9", 612.160, 212.160],
+  ["M9", 612.160, 206.160],
+  ["M9", 612.160, 218.160],
+  ["M9", 662.160, 12.160],
+  ["M9", 662.160, 6.160],
+  ["M9", 662.160, 18.160],
+  ["M9", 662.160, 62.160],
+  ["M9", 662.160, 56.160],
+  ["M9", 662.160, 68.160],
+  ["M9", 662.160, 112.160],
+  ["M9", 662.160, 106.160],
+  ["M9", 662.160, 118.160],
+  ["M9", 662.160, 162.160],
+  ["M9", 662.160, 156.160],
+  ["M9", 662.160, 168.160],
+  ["M9", 662.160, 212.160],
+  ["M9", 662.160, 206.160],
+  ["M9", 662.160, 218.160],
+  ["M9", 712.160, 12.160],
+  ["M9", 712.160, 6.160],
+  ["M9", 712.160, 18.160],
+  ["M9", 712.160, 62.160],
+  ["M9", 712.160, 56.160],
+  ["M9", 712.160, 68.160],
+  ["M9", 712.160, 112.160],
+  ["M9", 712.160, 106.160],
+  ["M9", 712.160, 118.160],
+  ["M9", 712.160, 162.160],
+  ["M9", 712.160, 156.160],
+  ["M9", 712.160, 168.160],
+  ["M9", 712.160, 212.160],
+  ["M9", 712.160, 206.160],
+  ["M9", 712.160, 218.160],
+  ["M9", 762.160, 12.160],
+  ["M9", 762.160, 6.160],
+  ["M9", 762.160, 18.160],
+  ["M9", 762.160, 62.160],
+  ["M9", 762.160, 56.160],
+  ["M9", 762.160, 68.160],
+  ["M9", 762.160, 112.160],
+  ["M9", 762.160, 106.160],
+  ["M9", 762.160, 118.160],
+  ["M9", 762.160, 162.160],
+  ["M9", 762.160, 156.160],
+  ["M9", 762.160, 168.160],
+  ["M9", 762.160, 212.160],
+  ["M9", 762.160, 206.160],
+  ["M9", 762.160, 218.160],
+  ["M9", 812.160, 12.160],
+  ["M9", 812.160, 6.160],
+  ["M9", 812.160, 18.160],
+  ["M9", 812.160, 62.160],
+  ["M9", 812.160, 56.160],
+  ["M9", 812.160, 68.160],
+  ["M9", 812.160, 112.160],
+  ["M9", 812.160, 106.160],
+  ["M9", 812.160, 118.160],
+  ["M9", 812.160, 162.160],
+  ["M9", 812.160, 156.160],
+  ["M9", 812.160, 168.160],
+  ["M9", 812.160, 212.160],
+  ["M9", 812.160, 206.160],
+  ["M9", 812.160, 218.160],
+  ["M9", 862.160, 12.160],
+  ["M9", 862.160, 6.160],
+  ["M9", 862.160, 18.160],
+  ["M9", 862.160, 62.160],
+  ["M9", 862.160, 56.160],
+  ["M9", 862.160, 68.160],
+  ["M9", 862.160, 112.160],
+  ["M9", 862.160, 106.160],
+  ["M9", 862.160, 118.160],
+  ["M9", 862.160, 162.160],
+  ["M9", 862.160, 156.160],
+  ["M9", 862.160, 168.160],
+  ["M9", 862.160, 212.160],
+  ["M9", 862.160, 206.160],
+  ["M9", 862.160, 218.160],
 ]
 
 # Test ports in functional mode, against clk
