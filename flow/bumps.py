@@ -14,6 +14,7 @@ import odb
 TOP_LAYER      = "M9"
 CROSS_LAYER    = "M8"
 PAD_OFFSETS_UM = (0.0, -6.0, 6.0)
+BUMP_STRAPS    = 2
 
 # ------------------------------- Straps ------------------------------------
 
@@ -43,15 +44,16 @@ for net in ("VDD", "VSS"):
 
 # ------------------------------- Bumps -------------------------------------
 
-# A bump of each rail stands on every crossing of its own M9 and M8 straps,
-# so each rail's bumps are 50 um apart and the two rails interleave. A bump
+# A bump of each rail stands on every second crossing of its own M9 and M8
+# straps, so each rail's bumps are 50 um apart and the two rails interleave
+# 12.5 um apart. A bump
 # is a pad about 16 um across, taken as feed points along the M9 strap
 # under it.
 points = {}
 for net in ("VDD", "VSS"):
     points[net] = []
-    for x in sorted(columns[net]):
-        for y in sorted(rows[net]):
+    for x in sorted(columns[net])[::BUMP_STRAPS]:
+        for y in sorted(rows[net])[::BUMP_STRAPS]:
             for offset in PAD_OFFSETS_UM:
                 points[net].append((x, y + offset))
 

@@ -163,6 +163,59 @@ set removed [llength $removed]
 puts "buffers removed ahead of the empty gates: $removed"
 estimate_parasitics -placement
 
+# ------------------------------- Test clock of the host domain ------------
+
+# In test mode the hclk domain takes group 0's clock through u_hclk_mux. The
+# tree builder balanced that input with a chain of 45 delay buffers, which
+# put the host registers about 1 ns after the core registers in shift and
+# broke hold on the chain hops between them (R10, -0.96 ns at SS). The
+# chain is removed, so the host registers take group 0's clock with their
+# own tree.
+foreach inst [$block getInsts] {
+  if {![string match $::env(HOST_CLOCK_MUX)/* [$inst getName]]} {
+    continue
+  }
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    # Buffers that each drive one load, back from the mux's input
+    set chain {}
+    set net [$input getNet]
+    while {[llength [$net getITerms]] == 2} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set removed 0
+    foreach buffer $chain {
+      if {![string match delaybuf* [$buffer getName]]} {
+        continue
+      }
+      set net_ahead [[$buffer findITerm A] getNet]
+      set net_after [[$buffer getFirstOutput] getNet]
+      foreach iterm [$net_after getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load $iterm
+        }
+      }
+      $load disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net_after
+      $load connect $net_ahead
+      incr removed
+    }
+    if {$removed} {
+      puts "[$inst getName]/[[$input getMTerm] getName]: $removed delay buffers removed"
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # ------------------------------- Clock port buffer ------------------------
 
 # The port's driver in the SDC is BUFx2, and the tree's root stood away from

@@ -9,15 +9,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------- Top cells and mesh ------------------------
 
-# VDD and VSS alternate every 25 um on M8 and M9, under bumps at 50 um pitch.
+# VDD and VSS alternate every 12.5 um on M8 and M9, 2 um wide (the layers'
+# widest), under bumps at 50 um pitch. With 1.6 um straps every 25 um the
+# static drop read 2.9% on VDD and 5.4% on VSS (R10), most of it on the
+# thin M9.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 2.160
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.700
-add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 23.40 -pitch 50.00 -offset 10.00
-add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 23.40 -pitch 50.00 -offset 10.00
+add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 10.50 -pitch 25.00 -offset 10.00
+add_pdn_stripe  -grid core -layer M9 -width 2.000 -spacing 10.50 -pitch 25.00 -offset 10.00
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -89,9 +89,16 @@ modes  = ["func"]
 reason = "asserted asynchronously, released through the core reset synchroniser"
 
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+modes  = ["shift", "capture"]
+reason = "in test mode the hclk domain runs on group 0's clock, and the tester holds hresetn high"
+
+[[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
 to     = ["u_status_sync.u_host_reset_sync.stage1"]
+modes  = ["func"]
 reason = "the fabric's reset reaches the clk domain only through the status word's reset synchroniser"
 
 [[crossing]]
