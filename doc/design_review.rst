@@ -25,19 +25,19 @@ DR-1   serious   covered   Credits were checked once per window and      The cou
                            Reserving five credits at issue, with 16      24.                                       RTL
                            credits and a 13-cycle loop, stretched a
                            dense tile to about 1,365 cycles.
-DR-2   serious   partly    The free-running stagger counter also         The counter is cleared while scan_en is   scan shift simulation (make scan-sim),
+DR-2   serious   covered   The free-running stagger counter also         The counter is cleared while scan_en is   scan shift simulation (make scan-sim),
                            counted the capture pulse, so the next shift  low. Each shift starts with group 0 and   loading, capturing and unloading from
-                           began with group 1, and u_part1 took the      lasts a multiple of four pulses.          every counter state: passes on the top's
-                                                                                                                   tree netlist with the partition's final
-                                                                                                                   netlist (run R07), not yet on the top's
-                                                                                                                   final netlist
+                           began with group 1, and u_part1 took the      lasts a multiple of four pulses.          every counter state: passes on the final
+                                                                                                                   netlists of both levels (run R11,
+                                                                                                                   952,585 bits)
                            last bit of u_part2 after it had moved.
                            Three unloads in four came out one bit
                            short.
 DR-3   serious   partly    The group gates took scan_en on their test    The test enables of the four group gates  scan shift simulation counting one pulse
                            enable, and the ASAP7 gate passes the clock   are tied low, and only their enables      a group in every four, in group order
-                           while that pin is high, so all four groups    make the stagger.                         (passes, run R07), and the shift IR run,
-                                                                                                                   not yet run
+                           while that pin is high, so all four groups    make the stagger.                         (passes on the final netlists, 879,308
+                                                                                                                   checks, run R11); shift IR run on the
+                                                                                                                   partition (R11), not at the top
                            pulsed together in shift.
 DR-4   serious   covered   in_ready rose two edges after rst_n ended,    in_ready also needs CTRL.enable and a     +test=core_reset, with in_valid high from
                            while the configuration took 10 to 13 cycles  configured flag that rst_n clears and     the first cycle after release, passing on
@@ -63,9 +63,10 @@ DR-8   serious   covered   Case analysis on test_mode in the flow's SDC  The flo
                            OpenSTA passes no edge through such a gate,   set the mode.                             fails on the bad cases in tests/cases
                            so the registers behind it were neither
                            timed nor repaired.
-DR-9   serious   open      Boundary registers a few um apart have a few  Minimum port delays put the boundary      own hold-buffer script at each level and
-                           ps of fast-corner hold margin, and two        buffers in the partition. The south       flat timing at the fast corner, once both
-                           buffers on each of about 2,600 paths exceed   strip is clocked early and the north      clock trees are built, not yet run
+DR-9   serious   open      Boundary registers a few um apart have a few  Minimum port delays put the boundary      own hold-buffer script at each level
+                           ps of fast-corner hold margin, and two        buffers in the partition. The south       (partition 6.51%, top 13.2%, run R11) and
+                           buffers on each of about 2,600 paths exceed   strip is clocked early and the north      flat timing at the fast corner; the top
+                                                                                                                   misses the 8% cap
                            the top's 8% cap. The macros' 50 ps input     strip late, and macro clock pins are
                            hold adds about five buffers to each of 513   tapped about 50 ps early.
                            inputs.
@@ -74,13 +75,13 @@ DR-10  moderate  partly    26,000 cells of 0.15 um2 and 3,210 um2 of     The 17%
                            53% core of 82 x 164 um cannot hold the 107   first synthesis with the macro column as  routing, 48.4% placed); routed 51.5%
                            um west macro column in its north two         a height floor.                           (run R06), 1.5 points under the 53%
                            thirds.                                                                                 target
-DR-11  moderate  open      At 50% duty, each group's falling edge came   clk is high for 0.4 ns in shift, so the   pulse-width slack in shift sign-off and
-                           1.25 ns before the next group's rising edge,  edges of different groups are at least    the stagger table, not yet run; the shift
-                           and that edge switches the whole group tree.  2.1 ns apart.                             SDCs carry the 0.4 ns waveform
-DR-12  moderate  partly    The platform model of fakeram_256x64 ORs      Both macros use the project's own         +test=bist and +test=bist_fault pass on
-                 covered   each write into the old word and that of      models, which overwrite, read one cycle   the RTL with these models; the bench runs
-                           fakeram7_128x64 has no body, so the halo      after the edge and give X while the chip  on the netlists are not yet run
-                           write-back and March C- fail in simulation.   enable is low.
+DR-11  moderate  covered   At 50% duty, each group's falling edge came   clk is high for 0.4 ns in shift, so the   pulse-width slack in shift sign-off,
+                           1.25 ns before the next group's rising edge,  edges of different groups are at least    passing at both levels (runs R09, R11),
+                           and that edge switches the whole group tree.  2.1 ns apart.                             and the stagger table of 3_4_scan_chains
+DR-12  moderate  covered   The platform model of fakeram_256x64 ORs      Both macros use the project's own         +test=bist and +test=bist_fault pass on
+                           each write into the old word and that of      models, which overwrite, read one cycle   the RTL and on the partition's
+                           fakeram7_128x64 has no body, so the halo      after the edge and give X while the chip  synthesised and final netlists
+                           write-back and March C- fail in simulation.   enable is low.                            (gatesim, run R09)
 SR-1   serious   covered   After an image had run with enable set, the   An enable-clear write is accepted         +test=registers (disable while enabled
                            rule refused every control write, the         outside core reset and stops the input    and busy, then program again) and
                            disable included, because the core was        at the end of the image. Other writes     +test=core_reset, passing on the RTL

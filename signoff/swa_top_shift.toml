@@ -113,9 +113,9 @@ to     = ["scan_out"]
 reason = "a scan chain's last flop drives scan_out; the port carries data only in shift, where the hclk domain takes group 0's clock"
 
 # Power and IR: the dense-tile workload. Each partition counts with its own
-# run's power. Each rail has a bump on every crossing of its own M9 and M8
-# straps, 50 um apart, the two rails interleaved, and each bump feeds three
-# points along its M9 strap under a 16 um pad. The points below were
+# run's power. Each rail has a bump on every second crossing of its own M9
+# and M8 straps, 50 um apart, the two rails interleaved, and each bump feeds
+# three points along its M9 strap under a 16 um pad. The points below were
 # written by flow/bumps.py from the top's grid.
 [power]
 mode     = "shift"
@@ -123,222 +123,222 @@ workload = "+test=shift"
 from_ns  = "shift_start_ns"
 to_ns    = "shift_end_ns"
 sources.VDD = [
-  ["M9", 37.160, 37.160],
-  ["M9", 37.160, 31.160],
-  ["M9", 37.160, 43.160],
-  ["M9", 37.160, 87.160],
-  ["M9", 37.160, 81.160],
-  ["M9", 37.160, 93.160],
-  ["M9", 37.160, 137.160],
-  ["M9", 37.160, 131.160],
-  ["M9", 37.160, 143.160],
-  ["M9", 37.160, 187.160],
-  ["M9", 37.160, 181.160],
-  ["M9", 37.160, 193.160],
-  ["M9", 87.160, 37.160],
-  ["M9", 87.160, 31.160],
-  ["M9", 87.160, 43.160],
-  ["M9", 87.160, 87.160],
-  ["M9", 87.160, 81.160],
-  ["M9", 87.160, 93.160],
-  ["M9", 87.160, 137.160],
-  ["M9", 87.160, 131.160],
-  ["M9", 87.160, 143.160],
-  ["M9", 87.160, 187.160],
-  ["M9", 87.160, 181.160],
-  ["M9", 87.160, 193.160],
-  ["M9", 137.160, 37.160],
-  ["M9", 137.160, 31.160],
-  ["M9", 137.160, 43.160],
-  ["M9", 137.160, 87.160],
-  ["M9", 137.160, 81.160],
-  ["M9", 137.160, 93.160],
-  ["M9", 137.160, 137.160],
-  ["M9", 137.160, 131.160],
-  ["M9", 137.160, 143.160],
-  ["M9", 137.160, 187.160],
-  ["M9", 137.160, 181.160],
-  ["M9", 137.160, 193.160],
-  ["M9", 187.160, 37.160],
-  ["M9", 187.160, 31.160],
-  ["M9", 187.160, 43.160],
-  ["M9", 187.160, 87.160],
-  ["M9", 187.160, 81.160],
-  ["M9", 187.160, 93.160],
-  ["M9", 187.160, 137.160],
-  ["M9", 187.160, 131.160],
-  ["M9", 187.160, 143.160],
-  ["M9", 187.160, 187.160],
-  ["M9", 187.160, 181.160],
-  ["M9", 187.160, 193.160],
-  ["M9", 237.160, 37.160],
-  ["M9", 237.160, 31.160],
-  ["M9", 237.160, 43.160],
-  ["M9", 237.160, 87.160],
-  ["M9", 237.160, 81.160],
-  ["M9", 237.160, 93.160],
-  ["M9", 237.160, 137.160],
-  ["M9", 237.160, 131.160],
-  ["M9", 237.160, 143.160],
-  ["M9", 237.160, 187.160],
-  ["M9", 237.160, 181.160],
-  ["M9", 237.160, 193.160],
-  ["M9", 287.160, 37.160],
-  ["M9", 287.160, 31.160],
-  ["M9", 287.160, 43.160],
-  ["M9", 287.160, 87.160],
-  ["M9", 287.160, 81.160],
-  ["M9", 287.160, 93.160],
-  ["M9", 287.160, 137.160],
-  ["M9", 287.160, 131.160],
-  ["M9", 287.160, 143.160],
-  ["M9", 287.160, 187.160],
-  ["M9", 287.160, 181.160],
-  ["M9", 287.160, 193.160],
-  ["M9", 337.160, 37.160],
-  ["M9", 337.160, 31.160],
-  ["M9", 337.160, 43.160],
-  ["M9", 337.160, 87.160],
-  ["M9", 337.160, 81.160],
-  ["M9", 337.160, 93.160],
-  ["M9", 337.160, 137.160],
-  ["M9", 337.160, 131.160],
-  ["M9", 337.160, 143.160],
-  ["M9", 337.160, 187.160],
-  ["M9", 337.160, 181.160],
-  ["M9", 337.160, 193.160],
-  ["M9", 387.160, 37.160],
-  ["M9", 387.160, 31.160],
-  ["M9", 387.160, 43.160],
-  ["M9", 387.160, 87.160],
-  ["M9", 387.160, 81.160],
-  ["M9", 387.160, 93.160],
-  ["M9", 387.160, 137.160],
-  ["M9", 387.160, 131.160],
-  ["M9", 387.160, 143.160],
-  ["M9", 387.160, 187.160],
-  ["M9", 387.160, 181.160],
-  ["M9", 387.160, 193.160],
-  ["M9", 437.160, 37.160],
-  ["M9", 437.160, 31.160],
-  ["M9", 437.160, 43.160],
-  ["M9", 437.160, 87.160],
-  ["M9", 437.160, 81.160],
-  ["M9", 437.160, 93.160],
-  ["M9", 437.160, 137.160],
-  ["M9", 437.160, 131.160],
-  ["M9", 437.160, 143.160],
-  ["M9", 437.160, 187.160],
-  ["M9", 437.160, 181.160],
-  ["M9", 437.160, 193.160],
-  ["M9", 487.160, 37.160],
-  ["M9", 487.160, 31.160],
-  ["M9", 487.160, 43.160],
-  ["M9", 487.160, 87.160],
-  ["M9", 487.160, 81.160],
-  ["M9", 487.160, 93.160],
-  ["M9", 487.160, 137.160],
-  ["M9", 487.160, 131.160],
-  ["M9", 487.160, 143.160],
-  ["M9", 487.160, 187.160],
-  ["M9", 487.160, 181.160],
-  ["M9", 487.160, 193.160],
-  ["M9", 537.160, 37.160],
-  ["M9", 537.160, 31.160],
-  ["M9", 537.160, 43.160],
-  ["M9", 537.160, 87.160],
-  ["M9", 537.160, 81.160],
-  ["M9", 537.160, 93.160],
-  ["M9", 537.160, 137.160],
-  ["M9", 537.160, 131.160],
-  ["M9", 537.160, 143.160],
-  ["M9", 537.160, 187.160],
-  ["M9", 537.160, 181.160],
-  ["M9", 537.160, 193.160],
-  ["M9", 587.160, 37.160],
-  ["M9", 587.160, 31.160],
-  ["M9", 587.160, 43.160],
-  ["M9", 587.160, 87.160],
-  ["M9", 587.160, 81.160],
-  ["M9", 587.160, 93.160],
-  ["M9", 587.160, 137.160],
-  ["M9", 587.160, 131.160],
-  ["M9", 587.160, 143.160],
-  ["M9", 587.160, 187.160],
-  ["M9", 587.160, 181.160],
-  ["M9", 587.160, 193.160],
-  ["M9", 637.160, 37.160],
-  ["M9", 637.160, 31.160],
-  ["M9", 637.160, 43.160],
-  ["M9", 637.160, 87.160],
-  ["M9", 637.160, 81.160],
-  ["M9", 637.160, 93.160],
-  ["M9", 637.160, 137.160],
-  ["M9", 637.160, 131.160],
-  ["M9", 637.160, 143.160],
-  ["M9", 637.160, 187.160],
-  ["M9", 637.160, 181.160],
-  ["M9", 637.160, 193.160],
-  ["M9", 687.160, 37.160],
-  ["M9", 687.160, 31.160],
-  ["M9", 687.160, 43.160],
-  ["M9", 687.160, 87.160],
-  ["M9", 687.160, 81.160],
-  ["M9", 687.160, 93.160],
-  ["M9", 687.160, 137.160],
-  ["M9", 687.160, 131.160],
-  ["M9", 687.160, 143.160],
-  ["M9", 687.160, 187.160],
-  ["M9", 687.160, 181.160],
-  ["M9", 687.160, 193.160],
-  ["M9", 737.160, 37.160],
-  ["M9", 737.160, 31.160],
-  ["M9", 737.160, 43.160],
-  ["M9", 737.160, 87.160],
-  ["M9", 737.160, 81.160],
-  ["M9", 737.160, 93.160],
-  ["M9", 737.160, 137.160],
-  ["M9", 737.160, 131.160],
-  ["M9", 737.160, 143.160],
-  ["M9", 737.160, 187.160],
-  ["M9", 737.160, 181.160],
-  ["M9", 737.160, 193.160],
-  ["M9", 787.160, 37.160],
-  ["M9", 787.160, 31.160],
-  ["M9", 787.160, 43.160],
-  ["M9", 787.160, 87.160],
-  ["M9", 787.160, 81.160],
-  ["M9", 787.160, 93.160],
-  ["M9", 787.160, 137.160],
-  ["M9", 787.160, 131.160],
-  ["M9", 787.160, 143.160],
-  ["M9", 787.160, 187.160],
-  ["M9", 787.160, 181.160],
-  ["M9", 787.160, 193.160],
-  ["M9", 837.160, 37.160],
-  ["M9", 837.160, 31.160],
-  ["M9", 837.160, 43.160],
-  ["M9", 837.160, 87.160],
-  ["M9", 837.160, 81.160],
-  ["M9", 837.160, 93.160],
-  ["M9", 837.160, 137.160],
-  ["M9", 837.160, 131.160],
-  ["M9", 837.160, 143.160],
-  ["M9", 837.160, 187.160],
-  ["M9", 837.160, 181.160],
-  ["M9", 837.160, 193.160],
-  ["M9", 887.160, 37.160],
-  ["M9", 887.160, 31.160],
-  ["M9", 887.160, 43.160],
-  ["M9", 887.160, 87.160],
-  ["M9", 887.160, 81.160],
-  ["M9", 887.160, 93.160],
-  ["M9", 887.160, 137.160],
-  ["M9", 887.160, 131.160],
-  ["M9", 887.160, 143.160],
-  ["M9", 887.160, 187.160],
-  ["M9", 887.160, 181.160],
-  ["M9", 887.160, 193.160],
+  ["M9", 24.660, 24.660],
+  ["M9", 24.660, 18.660],
+  ["M9", 24.660, 30.660],
+  ["M9", 24.660, 74.660],
+  ["M9", 24.660, 68.660],
+  ["M9", 24.660, 80.660],
+  ["M9", 24.660, 124.660],
+  ["M9", 24.660, 118.660],
+  ["M9", 24.660, 130.660],
+  ["M9", 24.660, 174.660],
+  ["M9", 24.660, 168.660],
+  ["M9", 24.660, 180.660],
+  ["M9", 74.660, 24.660],
+  ["M9", 74.660, 18.660],
+  ["M9", 74.660, 30.660],
+  ["M9", 74.660, 74.660],
+  ["M9", 74.660, 68.660],
+  ["M9", 74.660, 80.660],
+  ["M9", 74.660, 124.660],
+  ["M9", 74.660, 118.660],
+  ["M9", 74.660, 130.660],
+  ["M9", 74.660, 174.660],
+  ["M9", 74.660, 168.660],
+  ["M9", 74.660, 180.660],
+  ["M9", 124.660, 24.660],
+  ["M9", 124.660, 18.660],
+  ["M9", 124.660, 30.660],
+  ["M9", 124.660, 74.660],
+  ["M9", 124.660, 68.660],
+  ["M9", 124.660, 80.660],
+  ["M9", 124.660, 124.660],
+  ["M9", 124.660, 118.660],
+  ["M9", 124.660, 130.660],
+  ["M9", 124.660, 174.660],
+  ["M9", 124.660, 168.660],
+  ["M9", 124.660, 180.660],
+  ["M9", 174.660, 24.660],
+  ["M9", 174.660, 18.660],
+  ["M9", 174.660, 30.660],
+  ["M9", 174.660, 74.660],
+  ["M9", 174.660, 68.660],
+  ["M9", 174.660, 80.660],
+  ["M9", 174.660, 124.660],
+  ["M9", 174.660, 118.660],
+  ["M9", 174.660, 130.660],
+  ["M9", 174.660, 174.660],
+  ["M9", 174.660, 168.660],
+  ["M9", 174.660, 180.660],
+  ["M9", 224.660, 24.660],
+  ["M9", 224.660, 18.660],
+  ["M9", 224.660, 30.660],
+  ["M9", 224.660, 74.660],
+  ["M9", 224.660, 68.660],
+  ["M9", 224.660, 80.660],
+  ["M9", 224.660, 124.660],
+  ["M9", 224.660, 118.660],
+  ["M9", 224.660, 130.660],
+  ["M9", 224.660, 174.660],
+  ["M9", 224.660, 168.660],
+  ["M9", 224.660, 180.660],
+  ["M9", 274.660, 24.660],
+  ["M9", 274.660, 18.660],
+  ["M9", 274.660, 30.660],
+  ["M9", 274.660, 74.660],
+  ["M9", 274.660, 68.660],
+  ["M9", 274.660, 80.660],
+  ["M9", 274.660, 124.660],
+  ["M9", 274.660, 118.660],
+  ["M9", 274.660, 130.660],
+  ["M9", 274.660, 174.660],
+  ["M9", 274.660, 168.660],
+  ["M9", 274.660, 180.660],
+  ["M9", 324.660, 24.660],
+  ["M9", 324.660, 18.660],
+  ["M9", 324.660, 30.660],
+  ["M9", 324.660, 74.660],
+  ["M9", 324.660, 68.660],
+  ["M9", 324.660, 80.660],
+  ["M9", 324.660, 124.660],
+  ["M9", 324.660, 118.660],
+  ["M9", 324.660, 130.660],
+  ["M9", 324.660, 174.660],
+  ["M9", 324.660, 168.660],
+  ["M9", 324.660, 180.660],
+  ["M9", 374.660, 24.660],
+  ["M9", 374.660, 18.660],
+  ["M9", 374.660, 30.660],
+  ["M9", 374.660, 74.660],
+  ["M9", 374.660, 68.660],
+  ["M9", 374.660, 80.660],
+  ["M9", 374.660, 124.660],
+  ["M9", 374.660, 118.660],
+  ["M9", 374.660, 130.660],
+  ["M9", 374.660, 174.660],
+  ["M9", 374.660, 168.660],
+  ["M9", 374.660, 180.660],
+  ["M9", 424.660, 24.660],
+  ["M9", 424.660, 18.660],
+  ["M9", 424.660, 30.660],
+  ["M9", 424.660, 74.660],
+  ["M9", 424.660, 68.660],
+  ["M9", 424.660, 80.660],
+  ["M9", 424.660, 124.660],
+  ["M9", 424.660, 118.660],
+  ["M9", 424.660, 130.660],
+  ["M9", 424.660, 174.660],
+  ["M9", 424.660, 168.660],
+  ["M9", 424.660, 180.660],
+  ["M9", 474.660, 24.660],
+  ["M9", 474.660, 18.660],
+  ["M9", 474.660, 30.660],
+  ["M9", 474.660, 74.660],
+  ["M9", 474.660, 68.660],
+  ["M9", 474.660, 80.660],
+  ["M9", 474.660, 124.660],
+  ["M9", 474.660, 118.660],
+  ["M9", 474.660, 130.660],
+  ["M9", 474.660, 174.660],
+  ["M9", 474.660, 168.660],
+  ["M9", 474.660, 180.660],
+  ["M9", 524.660, 24.660],
+  ["M9", 524.660, 18.660],
+  ["M9", 524.660, 30.660],
+  ["M9", 524.660, 74.660],
+  ["M9", 524.660, 68.660],
+  ["M9", 524.660, 80.660],
+  ["M9", 524.660, 124.660],
+  ["M9", 524.660, 118.660],
+  ["M9", 524.660, 130.660],
+  ["M9", 524.660, 174.660],
+  ["M9", 524.660, 168.660],
+  ["M9", 524.660, 180.660],
+  ["M9", 574.660, 24.660],
+  ["M9", 574.660, 18.660],
+  ["M9", 574.660, 30.660],
+  ["M9", 574.660, 74.660],
+  ["M9", 574.660, 68.660],
+  ["M9", 574.660, 80.660],
+  ["M9", 574.660, 124.660],
+  ["M9", 574.660, 118.660],
+  ["M9", 574.660, 130.660],
+  ["M9", 574.660, 174.660],
+  ["M9", 574.660, 168.660],
+  ["M9", 574.660, 180.660],
+  ["M9", 624.660, 24.660],
+  ["M9", 624.660, 18.660],
+  ["M9", 624.660, 30.660],
+  ["M9", 624.660, 74.660],
+  ["M9", 624.660, 68.660],
+  ["M9", 624.660, 80.660],
+  ["M9", 624.660, 124.660],
+  ["M9", 624.660, 118.660],
+  ["M9", 624.660, 130.660],
+  ["M9", 624.660, 174.660],
+  ["M9", 624.660, 168.660],
+  ["M9", 624.660, 180.660],
+  ["M9", 674.660, 24.660],
+  ["M9", 674.660, 18.660],
+  ["M9", 674.660, 30.660],
+  ["M9", 674.660, 74.660],
+  ["M9", 674.660, 68.660],
+  ["M9", 674.660, 80.660],
+  ["M9", 674.660, 124.660],
+  ["M9", 674.660, 118.660],
+  ["M9", 674.660, 130.660],
+  ["M9", 674.660, 174.660],
+  ["M9", 674.660, 168.660],
+  ["M9", 674.660, 180.660],
+  ["M9", 724.660, 24.660],
+  ["M9", 724.660, 18.660],
+  ["M9", 724.660, 30.660],
+  ["M9", 724.660, 74.660],
+  ["M9", 724.660, 68.660],
+  ["M9", 724.660, 80.660],
+  ["M9", 724.660, 124.660],
+  ["M9", 724.660, 118.660],
+  ["M9", 724.660, 130.660],
+  ["M9", 724.660, 174.660],
+  ["M9", 724.660, 168.660],
+  ["M9", 724.660, 180.660],
+  ["M9", 774.660, 24.660],
+  ["M9", 774.660, 18.660],
+  ["M9", 774.660, 30.660],
+  ["M9", 774.660, 74.660],
+  ["M9", 774.660, 68.660],
+  ["M9", 774.660, 80.660],
+  ["M9", 774.660, 124.660],
+  ["M9", 774.660, 118.660],
+  ["M9", 774.660, 130.660],
+  ["M9", 774.660, 174.660],
+  ["M9", 774.660, 168.660],
+  ["M9", 774.660, 180.660],
+  ["M9", 824.660, 24.660],
+  ["M9", 824.660, 18.660],
+  ["M9", 824.660, 30.660],
+  ["M9", 824.660, 74.660],
+  ["M9", 824.660, 68.660],
+  ["M9", 824.660, 80.660],
+  ["M9", 824.660, 124.660],
+  ["M9", 824.660, 118.660],
+  ["M9", 824.660, 130.660],
+  ["M9", 824.660, 174.660],
+  ["M9", 824.660, 168.660],
+  ["M9", 824.660, 180.660],
+  ["M9", 874.660, 24.660],
+  ["M9", 874.660, 18.660],
+  ["M9", 874.660, 30.660],
+  ["M9", 874.660, 74.660],
+  ["M9", 874.660, 68.660],
+  ["M9", 874.660, 80.660],
+  ["M9", 874.660, 124.660],
+  ["M9", 874.660, 118.660],
+  ["M9", 874.660, 130.660],
+  ["M9", 874.660, 174.660],
+  ["M9", 874.660, 168.660],
+  ["M9", 874.660, 180.660],
 ]
 sources.VSS = [
   ["M9", 12.160, 12.160],

@@ -87,7 +87,7 @@ case "$models" in
       yosys -q -p "read_liberty -ignore_miss_func ${sources[*]}; write_verilog -noattr $library/cells.v" ||
         stop "no models from the Liberty"
     fi
-    cells=("$library/cells.v" tb/models/ICGx1_ASAP7_75t_R.sv)
+    cells=("$library/cells.v" tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICGx4_ASAP7_75t_R.sv)
     ;;
   *)
     stop "unknown models '$models'" ;;
