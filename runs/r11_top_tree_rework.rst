@@ -86,3 +86,21 @@ The IR check of the full run failed to read its VDD feed points: they had
 been written from R10's grid. Written again from this grid, a separate
 `signoff run --only power,ir` gave VDD 2.07% and VSS 4.81% against 2.0%, worst at the north strip's east
 end, where the VSS M8 strap stops 8 um short of the core edge.
+
+The project's flat timing (checks/flat_timing.tcl: the top and eight
+partition netlists with their parasitics, one corner a session) failed in
+every mode. The figures are listed below.
+
+=======  ================  ================  =================================
+Mode     Setup WNS, SS     Hold WNS, FF      Worst path
+=======  ================  ================  =================================
+func     -3,407.3 ps       -11.4 ps          scan_en to a partition gate's SE;
+                                             out_entry[282] at its port
+shift    -2,147.6 ps       -100.0 ps         scan_en; hready to the register
+                                             file
+capture  +5,323.0 ps       -44.2 ps          host to core chain hop
+=======  ================  ================  =================================
+
+It also reports 877 partition input nets without their inner wire, since
+the partition's SPEF does not annotate the net from each input pin to its
+first cell.

@@ -35,7 +35,12 @@ and the chain hops between host and core registers, port registers sit up
 to 78 ps from the mean, the static drop is 2.07% on VDD and 4.81% on VSS
 against 2.0%, the hold buffers take 13.2% of the top's cell area, and the
 top's gate-level runs stop on a partition assertion before reset reaches
-the partitions.
+the partitions. The project's flat timing of the top with all eight
+partition netlists and their parasitics (checks/flat_timing.tcl, R11)
+fails in every mode: setup -3.41 ns at SS on scan_en, hold -11.4 ps at FF
+in func (out_entry[282] at its port), -100 ps in shift and -44 ps in
+capture; it also reports 877 partition input nets that carry no wire of
+their own inside the partition.
 
 The table gives each target of the specification against its measured
 figure and the run that gave it (records in runs/). Slack is sign-off's,
@@ -89,6 +94,8 @@ top, and the four-state check with its planted fault.
 partition's ECO included, then runs flow/signoff.sh: the sign-off command
 on both levels, the shift-power configurations, the project's own checks
 and the scan shift simulation. It takes several hours and runs outside CI.
+It has not yet been run in one piece from a clean checkout: its steps were
+run one by one in runs R09 to R11.
 
 Other targets:
 
