@@ -22,3 +22,9 @@ name           = ["*"]
 modes          = ["shift", "capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: 1:2 at 53% of 9,533 um2 of cells and macros gives
+# about 19,250 um2 of die with its 2.16 um ring; 20,000 leaves 51% at least
+[[goal]]
+figure = "die_area_um2"
+max    = 20000

@@ -66,3 +66,9 @@ max    = 1280
 [[goal]]
 figure = "bench_max_sparse_tile_cycles"
 max    = 256
+
+# Outline at RTL freeze: eight 100.7 um partitions, seven channels of at most
+# 12 um and the ring give at most 894 um of width; about 4:1 gives 224 um
+[[goal]]
+figure = "die_area_um2"
+max    = 200000
