@@ -15,6 +15,10 @@ from_ns  = "shift_start_ns"
 to_ns    = "shift_end_ns"
 '''
 
+# The SRAM wrappers hold the chip enables low while scan_en is high, so in
+# shift each macro draws the specification's idle figure.
+IDLE_MACROS = {"fakeram7_128x64": "0.05", "fakeram_256x64": "0.05"}
+
 PARTITION_REPORT = 'report = "build/signoff/swa_part_shift/report.json"\n'
 
 
@@ -33,6 +37,15 @@ def shift_config(level):
     text, count = re.subn(r'^mode = "func"\n', SHIFT_POWER, text, flags=re.M)
     if count != 1:
         sys.exit(f"shift_configs: {source} has no [power] mode of func")
+    text = text.replace("# Power and IR: the dense-tile workload, with the specification's SRAM\n"
+                        "# figures at one access per cycle added to each macro.",
+                        "# Power and IR: scan shift, with the specification's idle SRAM figure\n"
+                        "# added to each macro.")
+    text = text.replace("# Power and IR: the dense-tile workload.", "# Power and IR: scan shift.")
+    for macro, idle in IDLE_MACROS.items():
+        text, count = re.subn(rf"^(macro_mw\.{macro} *= ).*$", rf"\g<1>{idle}", text, flags=re.M)
+        if level == "swa_part" and count != 1:
+            sys.exit(f"shift_configs: {source} has no macro_mw line for {macro}")
     if level == "swa_top":
         # Each partition counts with the power of its own shift run.
         text, count = re.subn(r'^(lib  = \{ slow = "build/swa_part/views.*\n)', r"\1" + PARTITION_REPORT, text, flags=re.M)

@@ -47,16 +47,16 @@ sdc  = ["sdc/swa_part_shift.sdc"]
 name = "capture"
 sdc  = ["sdc/swa_part_capture.sdc"]
 
-# Power and IR: the dense-tile workload, with the specification's SRAM
-# figures at one access per cycle added to each macro. The partition is fed
+# Power and IR: scan shift, with the specification's idle SRAM figure
+# added to each macro. The partition is fed
 # at its M6 supply pins.
 [power]
 mode     = "shift"
 workload = "+test=shift"
 from_ns  = "shift_start_ns"
 to_ns    = "shift_end_ns"
-macro_mw.fakeram7_128x64 = 0.9
-macro_mw.fakeram_256x64  = 1.4
+macro_mw.fakeram7_128x64 = 0.05
+macro_mw.fakeram_256x64  = 0.05
 
 # Every port leaves 0.6 ns to the top's side, in every mode
 [[timing.port]]

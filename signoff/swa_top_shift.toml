@@ -19,8 +19,10 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The gate-level runs take each partition as its final netlist.
 [[macro]]
-name = "swa_part"
+name  = "swa_part"
+model = ["build/swa_part/final.v"]
 lef  = "build/swa_part/views/swa_part.lef"
 gds  = "build/swa_part/final.gds"
 lib  = { slow = "build/swa_part/views/swa_part_slow.lib", fast = "build/swa_part/views/swa_part_fast.lib", typical = "build/swa_part/views/swa_part_typical.lib" }
@@ -112,7 +114,7 @@ from   = ["u_regs.write_low"]
 to     = ["scan_out"]
 reason = "a scan chain's last flop drives scan_out; the port carries data only in shift, where the hclk domain takes group 0's clock"
 
-# Power and IR: the dense-tile workload. Each partition counts with its own
+# Power and IR: scan shift. Each partition counts with its own
 # run's power. Each rail has a bump on every second crossing of its own M9
 # and M8 straps, 50 um apart, the two rails interleaved, and each bump feeds
 # three points along its M9 strap under a 16 um pad. The points below were
