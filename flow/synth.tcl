@@ -40,7 +40,7 @@ hierarchy -check -top $top
 # Registers on wires marked keep stay one per wire. The attribute has to sit
 # on the cell, or opt_merge folds equal per-lane registers into one.
 yosys proc
-setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff t:\$adff %u t:\$aldff %u %i
 
 # ------------------------------- Generic synthesis -------------------------
 

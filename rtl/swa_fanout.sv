@@ -81,7 +81,9 @@ module swa_fanout
 
   // in_ready takes the synchroniser's reset, one edge ahead of the lane
   // registers, so no beat is accepted at an edge at which they are reset.
-  always_ff @(posedge clk) begin
+  // It clears without a clock edge, so it is low while rst_n is asserted
+  // even with clk stopped.
+  always_ff @(posedge clk or negedge ready_rst_n) begin
     if (!ready_rst_n) begin
       in_ready <= 1'b0;
     end else begin

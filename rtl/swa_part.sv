@@ -34,11 +34,16 @@ module swa_part
   // =========================================================================
 
   // The reset arrives synchronised. One register here feeds the whole
-  // partition.
+  // partition. It asserts with the port, without a clock edge, so the
+  // partition is in reset at the first edge of a stopped clock.
   logic reset_n;
 
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_n <= 1'b0;
+    end else begin
+      reset_n <= 1'b1;
+    end
   end
 
   // =========================================================================

@@ -31,10 +31,25 @@ module swa_retime
   // Output and credit registers
   // ===========================================================================
 
-  // Each lane clears on the reset register under it.
-  always_ff @(posedge clk) begin
-    out_valid       <= part_out_valid & lane_rst_n;
-    part_out_credit <= out_credit & lane_rst_n;
+  // Each lane clears on the reset register under it, without a clock edge,
+  // so out_valid is low and out_credit is ignored while rst_n is asserted,
+  // even with clk stopped.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic valid_q;
+    logic credit_q;
+
+    always_ff @(posedge clk or negedge lane_rst_n[lane]) begin
+      if (!lane_rst_n[lane]) begin
+        valid_q  <= 1'b0;
+        credit_q <= 1'b0;
+      end else begin
+        valid_q  <= part_out_valid[lane];
+        credit_q <= out_credit[lane];
+      end
+    end
+
+    assign out_valid[lane]       = valid_q;
+    assign part_out_credit[lane] = credit_q;
   end
 
   // The beat fields have no reset, because they count only with out_valid.

@@ -87,15 +87,25 @@ module swa_top
     .sync_rst_n (sync_rst_n)
   );
 
-  always_ff @(posedge core_clk) begin
-    core_rst_n <= sync_rst_n;
+  // The copies assert with the synchroniser's output, without a clock edge,
+  // and release on the next edge after it.
+  always_ff @(posedge core_clk or negedge sync_rst_n) begin
+    if (!sync_rst_n) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= 1'b1;
+    end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_part_reset
     (* keep *) logic rst_n_q;
 
-    always_ff @(posedge core_clk) begin
-      rst_n_q <= sync_rst_n;
+    always_ff @(posedge core_clk or negedge sync_rst_n) begin
+      if (!sync_rst_n) begin
+        rst_n_q <= 1'b0;
+      end else begin
+        rst_n_q <= 1'b1;
+      end
     end
 
     assign part_rst_n[lane] = rst_n_q;
@@ -104,8 +114,12 @@ module swa_top
   for (genvar lane = 0; lane < LANES; lane++) begin : g_retime_reset
     (* keep *) logic rst_n_q;
 
-    always_ff @(posedge core_clk) begin
-      rst_n_q <= sync_rst_n;
+    always_ff @(posedge core_clk or negedge sync_rst_n) begin
+      if (!sync_rst_n) begin
+        rst_n_q <= 1'b0;
+      end else begin
+        rst_n_q <= 1'b1;
+      end
     end
 
     assign retime_rst_n[lane] = rst_n_q;
