@@ -139,6 +139,12 @@ module swa_tb;
     $finish;
   endfunction
 
+  // Progress lines stop at the first error, so BENCH FAIL stays last
+  function automatic void note(input string text);
+    if (!failed)
+      $display("%s", text);
+  endfunction
+
   function automatic void figure(input string name, input longint value);
     $display("FIGURE %s %0d", name, value);
   endfunction
@@ -149,10 +155,17 @@ module swa_tb;
 
   // The shift run ignores +period_ns and drives clk as the tester does in
   // shift, 2.5 ns with 0.4 ns high, so that the group edges stay 2.1 ns apart.
+  // clk_stop holds clk low from its next rising edge on. The edges keep
+  // their times, so that clk restarts on its own grid away from hclk.
+  bit clk_stop;
+
   initial begin
     real   period_ns;
     string name;
+    bit    phase;
     period_ns = 1.0;
+    clk_stop  = 1'b0;
+    phase     = 1'b0;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     if ($value$plusargs("test=%s", name) && name == "shift") begin
@@ -164,7 +177,11 @@ module swa_tb;
     end
     else begin
       clk_period = period_ns;
-      forever #(clk_period / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period / 2.0);
+        phase = ~phase;
+        clk   = phase & ~clk_stop;
+      end
     end
   end
 
@@ -262,6 +279,7 @@ module swa_tb;
   bit          done_toggle;
   bit          request_write;
   bit          request_release;
+  bit          request_core_release;
   logic [11:0] request_address;
   logic [31:0] request_data;
   logic [2:0]  request_size;
@@ -276,6 +294,10 @@ module swa_tb;
       if (request_toggle != done_toggle) begin
         if (request_release)
           hresetn = 1'b1;
+        if (request_core_release) begin
+          rst_n = 1'b1;
+          note_core_release();
+        end
         ahb_address(request_write, request_address, request_size);
         @(posedge bus_clock);
         ahb_data(request_write, request_data, result_data, result_error);
@@ -297,7 +319,8 @@ module swa_tb;
     wait (done_toggle == request_toggle);
     read_data       = result_data;
     error           = result_error;
-    request_release = 1'b0;
+    request_release      = 1'b0;
+    request_core_release = 1'b0;
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
@@ -719,6 +742,7 @@ module swa_tb;
 
   int     throttle_percent;
   bit     input_abort;
+  bit     input_restart;
   bit     sending;
   longint beats_accepted_since_reset;
   longint first_accept_edge;
@@ -736,6 +760,13 @@ module swa_tb;
       @(negedge clk);
       if (input_abort)
         break;
+
+      // The source starts the cut image again, with in_valid kept high
+      if (input_restart) begin
+        index         = 0;
+        taken         = 1'b0;
+        input_restart = 1'b0;
+      end
       if (taken) begin
         index++;
         beats_accepted_since_reset++;
@@ -784,6 +815,7 @@ module swa_tb;
   longint beats_arrived    [LANES];
   longint reset_assert_edge;
   longint reset_release_edge;
+  bit     reset_credits;
 
   function automatic void reset_array();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -857,6 +889,10 @@ module swa_tb;
           fail($sformatf("lane %0d: out_valid high while rst_n is asserted", lane));
         if (monitor_on && in_ready === 1'b1 && edge_index > reset_assert_edge + 1)
           fail("in_ready high while rst_n is asserted");
+
+        // Pulses for beats lost in the reset, against the integration rule
+        // on purpose, because the block must ignore them.
+        drive = reset_credits;
       end
       else if (monitor_on) begin
 
@@ -1036,14 +1072,18 @@ module swa_tb;
     clear_expected();
   endtask
 
-  task automatic release_core_reset();
-    @(negedge clk);
-    #(clk_period / 5.0);
-    rst_n = 1'b1;
+  function automatic void note_core_release();
     reset_release_edge = edge_count;
     beats_accepted_since_reset = 0;
     for (int lane = 0; lane < LANES; lane++)
       windows_since_reset[lane] = 0;
+  endfunction
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    #(clk_period / 5.0);
+    rst_n = 1'b1;
+    note_core_release();
   endtask
 
   task automatic read_tile_rows();
@@ -1515,6 +1555,168 @@ module swa_tb;
                 "configured after rst_n");
   endtask
 
+  // Stream ports in rst_n with clk running. A port register changes only at
+  // a rising edge, so the value at the falling edge is the one that the next
+  // rising edge sees.
+  task automatic watch_reset_ports(input string context_text, output int edges);
+    edges = 0;
+    while (!rst_n) begin
+      @(negedge clk or posedge rst_n);
+      if (rst_n)
+        break;
+      edges++;
+      if (in_valid !== 1'b1)
+        fail($sformatf("%s: the bench dropped in_valid in rst_n", context_text));
+      if (in_ready !== 1'b0)
+        fail($sformatf("%s: in_ready %b with in_valid high and rst_n asserted, %0d clk edges after the restart",
+                       context_text, in_ready, edges));
+      if (out_valid !== '0)
+        fail($sformatf("%s: out_valid 0x%02h with rst_n asserted, %0d clk edges after the restart",
+                       context_text, out_valid, edges));
+    end
+  endtask
+
+  localparam int STOP_RESET_CYCLES = 40;
+
+  realtime reset_fall_ns;
+  longint  arrived_at_release [LANES];
+
+  function automatic void expect_ports_low(input string context_text, input string when_text);
+    if (in_ready !== 1'b0 || out_valid !== '0)
+      fail($sformatf("%s: in_ready %b and out_valid 0x%02h %s, rst_n fell at %0.3f ns", context_text, in_ready,
+                     out_valid, when_text, reset_fall_ns));
+  endfunction
+
+  // rst_n falls while clk is stopped in mid-traffic, with in_valid high and
+  // beats on the south ports. The ports must clear without a clk edge, stay
+  // quiet with clk running in rst_n while out_credit pulses on every lane,
+  // and the core must take the image again from (0, 0) after release.
+  task automatic core_reset_clock_stopped(input int reset_after_beats, input string context_text);
+    longint      start;
+    longint      accepted_at_start;
+    longint      stop_edge;
+    logic [7:0]  valid_at_stop;
+    int          held_at_stop;
+    int          tries;
+    int          reset_edges;
+    logic [31:0] status;
+    bit          error;
+
+    clear_expected();
+    start             = beats_arrived[0];
+    accepted_at_start = beats_accepted_since_reset;
+    image.make_image(MIXED);
+    expect_image();
+    input_abort      = 1'b0;
+    throttle_percent = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      credit_hold[lane] = 1'b0;
+
+    fork
+      send_image();
+      begin
+
+        // Stop point
+        while (beats_arrived[0] - start < reset_after_beats)
+          @(negedge clk);
+        tries = 0;
+        do begin
+          @(negedge clk);
+          #(clk_period / 10.0);
+          tries++;
+          if (tries > 2000)
+            fail($sformatf("%s: no cycle with a beat offered, in_ready high and out_valid high", context_text));
+        end while (!(in_valid === 1'b1 && in_ready === 1'b1 && out_valid !== '0));
+        clk_stop      = 1'b1;
+        stop_edge     = edge_count;
+        valid_at_stop = out_valid;
+        held_at_stop  = occupancy[0];
+        note($sformatf("%s: clk stopped at %0.3f ns with out_valid 0x%02h, in_valid and in_ready high", context_text,
+                       $realtime, valid_at_stop));
+        note($sformatf("%s: %0d beats taken, %0d of %0d windows seen on lane 0, %0d beats held by its array",
+                       context_text, beats_accepted_since_reset - accepted_at_start, windows_seen[0],
+                       image.windows_expected[0], held_at_stop));
+
+        // Assertion with clk stopped
+        #(clk_period * 2.3);
+        if (edge_count != stop_edge || clk !== 1'b0)
+          fail($sformatf("%s: clk did not stop", context_text));
+        rst_n             = 1'b0;
+        reset_fall_ns     = $realtime;
+        reset_assert_edge = edge_count;
+        reset_array();
+        clear_expected();
+        out_credit    = '1;
+        reset_credits = 1'b1;
+        #1.0;
+        expect_ports_low(context_text, "1 ns after rst_n fell with clk stopped");
+        note($sformatf("%s: in_ready and out_valid low 1 ns after rst_n fell at %0.3f ns, no clk edge", context_text,
+                       reset_fall_ns));
+
+        // Register access with clk stopped
+        core_reset_checks();
+        if (edge_count != stop_edge)
+          fail($sformatf("%s: clk ran during the stop", context_text));
+        expect_ports_low(context_text, "at the end of the clk stop");
+
+        // Restart in rst_n with out_credit high on every lane
+        expect_image();
+        first_accept_edge = -1;
+        input_restart     = 1'b1;
+        for (int lane = 0; lane < LANES; lane++)
+          credit_hold[lane] = 1'b1;
+        clk_stop = 1'b0;
+        fork
+          watch_reset_ports(context_text, reset_edges);
+          begin
+            wait_cycles(STOP_RESET_CYCLES);
+            reset_credits = 1'b0;
+            @(negedge clk);
+
+            // Release with an AHB read in the first hclk cycle after it
+            for (int lane = 0; lane < LANES; lane++)
+              arrived_at_release[lane] = beats_arrived[lane];
+            request_core_release = 1'b1;
+            ahb_read(ADDR_STATUS, status, error);
+            if (error)
+              fail($sformatf("%s: STATUS read in the first hclk cycle after rst_n release gave ERROR", context_text));
+            if (status[STATUS_PENDING] !== 1'b1 || status[STATUS_CONFIGURED] !== 1'b0)
+              fail($sformatf("%s: STATUS reads 0x%08h in the first hclk cycle after rst_n release", context_text,
+                             status));
+          end
+        join
+        note($sformatf("%s: %0d clk edges in rst_n with in_valid high, no beat taken or sent", context_text,
+                       reset_edges));
+        note($sformatf("%s: out_credit high on every lane from the assertion for %0d clk cycles", context_text,
+                       STOP_RESET_CYCLES));
+        note($sformatf("%s: STATUS 0x%08h in the first hclk cycle after release", context_text, status));
+
+        // The pulses in rst_n must not count. With credits held, each lane
+        // stops once its next window needs more than the 24 credits left.
+        for (int lane = 0; lane < LANES; lane++) begin
+          while (beats_arrived[lane] == arrived_at_release[lane])
+            @(negedge clk);
+          wait_quiet(lane, 40);
+          check_starved(lane);
+        end
+        note($sformatf("%s: with credits held, lane 0 stops after %0d beats and %0d windows", context_text,
+                       occupancy[0], windows_seen[0]));
+        for (int lane = 0; lane < LANES; lane++)
+          credit_hold[lane] = 1'b0;
+      end
+    join
+    wait_drained(40000, context_text);
+    if (first_accept_edge - reset_release_edge < 3)
+      fail($sformatf("%s: beat taken %0d cycles after rst_n release", context_text,
+                     first_accept_edge - reset_release_edge));
+    note($sformatf("%s: first beat taken %0d cycles after rst_n release", context_text,
+                   first_accept_edge - reset_release_edge));
+    report_image(context_text);
+    wait_status(32'h1 << STATUS_CONFIGURED | 32'h1 << STATUS_CORE_RESET | 32'h1 << STATUS_CORE_ENABLE,
+                32'h1 << STATUS_CONFIGURED | 32'h1 << STATUS_CORE_ENABLE, "configured after rst_n");
+    note($sformatf("%s: PASS", context_text));
+  endtask
+
   task automatic test_core_reset();
     credit_mode    = CREDIT_AUTO;
     turnaround_min = 0;
@@ -1527,6 +1729,12 @@ module swa_tb;
     wait_idle_disabled("core reset, stride change");
     configure(2, 2, 2);
     core_reset_round(DENSE, CREDIT_DEPTH - 4, 1'b1, "core reset with the array full, stride 2");
+
+    // Third reset with clk stopped
+    disable_core();
+    wait_idle_disabled("core reset, clk stop");
+    configure(2, 3, 1);
+    core_reset_clock_stopped(600, "core reset with clk stopped");
   endtask
 
   task automatic test_fabric_reset();
@@ -2018,7 +2226,10 @@ module swa_tb;
     hwrite      = 1'b0;
     hsize       = 3'b010;
     hwdata      = '0;
-    request_release = 1'b0;
+    request_release      = 1'b0;
+    request_core_release = 1'b0;
+    reset_credits        = 1'b0;
+    input_restart        = 1'b0;
     monitor_on  = 1'b0;
     input_abort = 1'b0;
     sending     = 1'b0;
