@@ -42,9 +42,12 @@ level_checks = for script in vt_mix hold_buffers outline; do \
                done;
 
 # One sta session for each mode, all at once with one thread each. A session
-# reads both corners and nine SPEF files a corner, and takes about 7 GB.
+# reads both corners and nine SPEF files a corner, and takes about 7 GB. The
+# optional fourth argument holds one folder of SPEF files for each partition
+# instance, and the fifth moves the reports.
 flat_command = env FLAT_MODE=$(3) FLAT_PART_OUT=$(PART_SIGNOFF) FLAT_TOP_OUT=$(1) \
-                 FLAT_ALLOW_MISSING_TOP_SPEF=$(2) FLAT_REPORTS=$(CHECKS_OUT)/flat \
+                 FLAT_ALLOW_MISSING_TOP_SPEF=$(2) FLAT_REPORTS=$(or $(5),$(CHECKS_OUT)/flat) \
+                 FLAT_PART_SPEF_DIR=$(4) \
                  SLOW_LIB_FILES="$(CHECK_SLOW_LIBS)" FAST_LIB_FILES="$(CHECK_FAST_LIBS)" \
                  MACRO_LIBS="$(CHECK_MACRO_LIBS)" $(CHECK_STA) checks/flat_timing.tcl
 
@@ -107,10 +110,35 @@ define expect_failure
 	fi
 endef
 
-checks-bad: $(PART_ODB) $(TOP_DEVELOPMENT_ODB) $(DEVELOPMENT)/layout/final.v
+# Each partition instance gets links to the partition's SPEF files. Then
+# u_part5 loses its slow SPEF in one copy, and in the other keeps the header,
+# name map, ports and first net of both. The reader rejects a SPEF without
+# nets, so one is kept for the file to read cleanly.
+BAD_PARTITIONS = u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
+BAD_PART_SPEF  = $(CHECKS_OUT)/bad/part_spef
+
+part_spef_links = rm -rf $(1); \
+                  for partition in $(BAD_PARTITIONS); do \
+                    mkdir -p $(1)/$$partition; \
+                    for tag in SS FF; do \
+                      ln -s $(abspath $(PART_SIGNOFF))/parasitics/$$tag.spef $(1)/$$partition/$$tag.spef; \
+                    done; \
+                  done
+
+checks-bad: $(PART_ODB) $(TOP_DEVELOPMENT_ODB) $(DEVELOPMENT)/layout/final.v $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) \
+            $(PART_SIGNOFF)/parasitics/SS.spef $(PART_SIGNOFF)/parasitics/FF.spef
+	@$(call part_spef_links,$(BAD_PART_SPEF)_missing); \
+	mv $(BAD_PART_SPEF)_missing/u_part5/SS.spef $(BAD_PART_SPEF)_missing/u_part5/SS.spef.left_out
+	@$(call part_spef_links,$(BAD_PART_SPEF)_empty); \
+	for tag in SS FF; do \
+	  rm $(BAD_PART_SPEF)_empty/u_part5/$$tag.spef; \
+	  awk '{print} /^\*END/ {exit}' $(PART_SIGNOFF)/parasitics/$$tag.spef > $(BAD_PART_SPEF)_empty/u_part5/$$tag.spef; \
+	done
 	$(call expect_failure,vt_mix,$(CHECK_PYTHON) checks/vt_mix.py $(PART_ODB) $(CHECK_CASES)/slvt_bar.mk,FAIL SLVT .* bar 0.1%)
 	$(call expect_failure,loose_bar,$(CHECK_PYTHON) checks/vt_mix.py $(PART_ODB) $(CHECK_CASES)/loose_bar.mk,FAIL settings: SLVT_MAX_PCT)
 	$(call expect_failure,hold_buffers,$(CHECK_PYTHON) checks/hold_buffers.py $(PART_ODB) $(CHECK_CASES)/hold_bar.mk,FAIL hold buffers .* bar under 1%)
 	$(call expect_failure,outline_part,$(CHECK_PYTHON) checks/outline.py $(PART_ODB) $(CHECK_CASES)/outline_bar.mk,FAIL (utilization|core height))
 	$(call expect_failure,outline_top,$(CHECK_PYTHON) checks/outline.py $(TOP_DEVELOPMENT_ODB) $(CHECK_CASES)/outline_bar.mk,FAIL channel u_part)
 	$(call expect_failure,flat_timing,$(call flat_command,$(DEVELOPMENT),0,func),FAILED: func. missing $(DEVELOPMENT)/parasitics/SS.spef)
+	$(call expect_failure,flat_part_missing,$(call flat_command,$(TOP_SIGNOFF),0,func,$(BAD_PART_SPEF)_missing,$(CHECKS_OUT)/bad/flat),FAILED: func. missing $(BAD_PART_SPEF)_missing/u_part5/SS.spef)
+	$(call expect_failure,flat_part_empty,$(call flat_command,$(TOP_SIGNOFF),0,func,$(BAD_PART_SPEF)_empty,$(CHECKS_OUT)/bad/flat),FAIL slow u_part5: [0-9]+ of [0-9]+ loaded nets without wire)

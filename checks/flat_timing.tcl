@@ -5,8 +5,9 @@
 # Not covered here: slew, capacitance, fanout, pulse width and clock-pin
 # checks, the typical corner, crosstalk, and coupling between the top's
 # wires over a partition and the wires inside it, which neither extraction
-# sees. Every copy of the partition reads the same SPEF. The macros have a
-# typical view only, read at both corners.
+# sees. Every copy of the partition reads the same SPEF unless
+# FLAT_PART_SPEF_DIR holds a folder for each copy. The macros have a typical
+# view only, read at both corners.
 
 set failures     {}
 set notes        {}
@@ -44,9 +45,16 @@ if {[catch {
   require $part_netlist
   require $top_netlist
 
+  set part_spef_dir [expr {[info exists ::env(FLAT_PART_SPEF_DIR)] ? $::env(FLAT_PART_SPEF_DIR) : ""}]
+
   set spef_files {}
+  set part_spef_files {}
   dict for {corner tag} $corner_files {
-    require $part_out/parasitics/$tag.spef
+    foreach partition $partitions {
+      set part_spef [expr {$part_spef_dir eq "" ? "$part_out/parasitics/$tag.spef" : "$part_spef_dir/$partition/$tag.spef"}]
+      require $part_spef
+      dict set part_spef_files $corner $partition $part_spef
+    }
     set top_spef $top_out/parasitics/$tag.spef
     if {[file isfile $top_spef]} {
       dict set spef_files $corner $top_spef
@@ -90,20 +98,29 @@ if {[catch {
       stop "$partition is not linked to the partition's netlist"
     }
   }
+  set instances {}
+  foreach cell [get_cells -quiet * -filter "ref_name == swa_part"] {
+    lappend instances [get_full_name $cell]
+  }
+  if {[lsort $instances] ne [lsort $partitions]} {
+    stop "swa_part instances [lsort $instances] differ from [join $partitions]"
+  }
 
   # ------------------------------- Parasitics ------------------------------
 
   # In this OpenSTA a read_spef without -name starts a corner's parasitics
   # afresh, and one that gives the corner's name adds to them. So the first
-  # file of each corner goes without the name. A warning while reading, such
-  # as a name that matches nothing, fails the check.
+  # file of each corner goes without the name. The partitions follow the
+  # top, as a later read of the top's SPEF replaces the networks that a
+  # partition's SPEF has joined to the top's at its pins. A warning while
+  # reading, such as a name that matches nothing, fails the check.
   dict for {corner tag} $corner_files {
     set files {}
     if {[dict exists $spef_files $corner]} {
       lappend files {} [dict get $spef_files $corner]
     }
     foreach partition $partitions {
-      lappend files $partition $part_out/parasitics/$tag.spef
+      lappend files $partition [dict get $part_spef_files $corner $partition]
     }
     set name_option {}
     foreach {path file} $files {
@@ -123,44 +140,131 @@ if {[catch {
     }
   }
 
-  # A net with loads must carry wire capacitance at every corner. Clock tree
-  # dummy loads and spare outputs drive nothing and are left out. The net of
-  # a partition's input pin gets nothing from the partition's SPEF, whose
-  # driver lies outside it, so the wire from the pin to the input buffer is
-  # not counted.
+  # ------------------------------- Annotation ------------------------------
+
+  # A net with loads must carry wire capacitance at every corner, and its
+  # driver's network must reach every load. Clock tree dummy loads and spare
+  # outputs drive nothing and are left out. A partition's input net is one
+  # network from the driver in the top to the loads inside, joined at the
+  # partition pin from the top's SPEF and the partition's; it is unreached
+  # inside if the partition's SPEF is not read. Without the top's SPEF no
+  # network crosses a partition pin, so the nets driven across it are left
+  # out.
   set groups $partitions
   if {[dict size $spef_files]} {
     lappend groups top
   }
   set input_pins {}
-  foreach pin [get_pins -quiet u_part*/* -filter "direction == input"] {
-    dict set input_pins [get_full_name $pin] 1
+  foreach partition $partitions {
+    foreach pin [get_pins -quiet $partition/* -filter "direction == input"] {
+      dict set input_pins [get_full_name $pin] $partition
+    }
   }
+  set part_pattern "^([join $partitions |])/"
+  proc group_of {name} {
+    return [expr {[regexp $::part_pattern $name -> partition] ? $partition : "top"}]
+  }
+
+  puts [format "%-8s %-6s %-8s %8s %8s %10s %8s %10s" mode corner group nets "no wire" unreached inputs "inner wire"]
+  set bare_most   0
+  set inner_least -1
+  set input_count 0
   dict for {corner tag} $corner_files {
     set scene [sta::find_scene $corner]
+
+    # Loads that the driver's network does not reach
+    sta::redirect_string_begin
+    report_parasitic_annotation -name $corner -report_unannotated
+    set output [sta::redirect_string_end]
+    set section none
+    set unreached {}
+    set driver ""
+    foreach line [split $output "\n"] {
+      if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line -> partially]} {
+        set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+      } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
+        dict set unreached $load $driver
+      } elseif {!($section eq "partial" && [regexp {^ (\S+)$} $line -> driver]) &&
+                !($section eq "unannotated" && [regexp {^ \S+$} $line]) && [string trim $line] ne ""} {
+        stop "unparsed line of the $corner annotation report: '$line'"
+      }
+    }
+    if {$section ne "partial"} {
+      stop "no count of partially unannotated drivers at $corner"
+    }
+
+    set unreached_count {}
+    set first_unreached {}
+    dict for {load driver} $unreached {
+      set group [group_of $load]
+      if {![dict size $spef_files] && ([group_of $driver] ne $group || $group eq "top")} {
+        continue
+      }
+      dict incr unreached_count $group
+      if {![dict exists $first_unreached $group]} {
+        dict set first_unreached $group "$load from $driver"
+      }
+    }
+
+    set corner_bare  0
+    set corner_inner 0
+    set corner_inputs 0
     foreach group $groups {
       set nets [expr {$group eq "top" ? [get_nets -quiet *] : [get_nets -quiet $group/*]}]
       if {![llength $nets]} {
         stop "no nets found in $group"
       }
+      set loaded 0
       set bare {}
+      set inputs 0
+      set inner 0
       foreach net $nets {
-        set name [get_full_name $net]
-        if {[dict exists $input_pins $name]} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {![llength $loads]} {
           continue
         }
-        if {[$net wire_capacitance $scene max] == 0 &&
-            [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr loaded
+        set name [get_full_name $net]
+        set is_input [dict exists $input_pins $name]
+        set has_wire [expr {[$net wire_capacitance $scene max] > 0}]
+        if {$is_input && ![dict size $spef_files]} {
+          continue
+        }
+        if {!$has_wire} {
           lappend bare $name
         }
+        if {$is_input} {
+          incr inputs
+          set reached $has_wire
+          foreach load $loads {
+            if {[dict exists $unreached [get_full_name $load]]} {
+              set reached 0
+            }
+          }
+          incr inner $reached
+        }
       }
+      set missed [expr {[dict exists $unreached_count $group] ? [dict get $unreached_count $group] : 0}]
+      puts [format "%-8s %-6s %-8s %8d %8d %10d %8d %10d" $mode $corner $group $loaded [llength $bare] $missed $inputs $inner]
       if {[llength $bare]} {
-        lappend failures "$corner $group: [llength $bare] of [llength $nets] loaded nets without parasitics,\
-          first [lindex $bare 0]"
+        lappend failures "$corner $group: [llength $bare] of $loaded loaded nets without wire, first [lindex $bare 0]"
       }
+      if {$missed} {
+        lappend failures "$corner $group: $missed loads unreached by their driver's parasitics,\
+          first [dict get $first_unreached $group]"
+      }
+      incr corner_bare [llength $bare]
+      incr corner_inner $inner
+      incr corner_inputs $inputs
     }
+    set bare_most [expr {max($bare_most, $corner_bare)}]
+    set inner_least [expr {$inner_least < 0 ? $corner_inner : min($inner_least, $corner_inner)}]
+    set input_count $corner_inputs
   }
-  lappend notes "[dict size $input_pins] partition input nets without their inner wire"
+  lappend notes "$bare_most loaded nets without wire"
+  if {[dict size $spef_files]} {
+    lappend notes "$inner_least of $input_count loaded partition input nets with their inner wire"
+  }
 
   # ------------------------------- Constraints -----------------------------
 
