@@ -47,6 +47,7 @@ check-floorplan-bad: swa_part-gplace
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/flow
