@@ -272,7 +272,7 @@ for net in block.getNets():
 
 # ------------------------------- Scan --------------------------------------
 
-exclude = settings.get("SCAN_EXCLUDE", "").split()
+exclude = settings.get("SCAN_EXCLUDE", "").split() + settings.get("ASYNC_RESET_FLOPS", "").split()
 scan_enable = block.findNet("scan_en")
 plain_flops = []
 scan_flops = []

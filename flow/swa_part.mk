@@ -48,6 +48,9 @@ TAP_DISTANCE_UM   = 25
 # ------------------------------- Scan --------------------------------------
 
 SCAN_EXCLUDE      =
+# The partition's reset register clears asynchronously, and the kit has no
+# scan flop with an asynchronous reset, so it stays out of the chains.
+ASYNC_RESET_FLOPS = reset_n*
 
 # ------------------------------- Placement ---------------------------------
 

@@ -38,7 +38,8 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set north_inputs  [get_ports {rst_n in_valid in_data* in_tag* cfg_* bist_start}]
+set reset_input   [get_ports rst_n]
+set north_inputs  [get_ports {in_valid in_data* in_tag* cfg_* bist_start}]
 set south_inputs  [get_ports out_credit]
 set test_inputs   [get_ports {test_mode scan_en scan_in*}]
 set north_outputs [get_ports {in_space busy bist_busy bist_done bist_fail bist_fail_map*}]
@@ -46,6 +47,7 @@ set south_outputs [get_ports {out_valid out_last out_count* out_entry*}]
 set test_outputs  [get_ports scan_out*]
 
 # Each registered port leaves 0.6 ns to the top's side.
+set_input_delay  {*}$outside -max 600 $reset_input
 set_input_delay  {*}$outside -max 600 $north_inputs
 set_input_delay  {*}$outside -max 600 $south_inputs
 set_input_delay  {*}$outside -max 600 $test_inputs
@@ -54,12 +56,23 @@ set_output_delay {*}$outside -max 600 $south_outputs
 set_output_delay {*}$outside -max 600 $test_outputs
 
 # The minimum delays give the top's side no hold margin, so that the
-# boundary's hold buffers are placed and counted in the partition. The
-# top's south strip is clocked up to 30 ps early, and its north strip up
-# to 30 ps late, with 10 ps of hold time.
-set_input_delay  {*}$outside -min   0 $north_inputs
-set_input_delay  {*}$outside -min -30 $south_inputs
+# boundary's hold buffers are placed and counted in the partition. Against
+# this partition's mean, the top's north strip is clocked at most about 35
+# ps early at FF, which its registers' clock-to-output (38 ps at least at
+# FF) covers, and 5% derate on the clock paths that the two sides do not
+# share takes about 20 ps more. The south strip is clocked up to 30 ps late,
+# with 10 ps of hold time at the top's registers. The busy and BIST status
+# outputs end at the top's middle registers, at the mean. At -50 ps on the
+# north inputs the hold repair needed more delay than the inputs' 0.6 ns
+# setup budget left at SS, and stopped after ten buffers (first trial of
+# R12). The reset clears a register here asynchronously, and its removal
+# check against the early north strip would need about 130 ps of delay at
+# FF, so the top's reset registers for the partitions sit in the late south
+# strip.
+set_input_delay  {*}$outside -min   0 $reset_input
+set_input_delay  {*}$outside -min -20 $north_inputs
+set_input_delay  {*}$outside -min -10 $south_inputs
 set_input_delay  {*}$outside -min -30 $test_inputs
-set_output_delay {*}$outside -min -40 $north_outputs
-set_output_delay {*}$outside -min -10 $south_outputs
+set_output_delay {*}$outside -min -10 $north_outputs
+set_output_delay {*}$outside -min -40 $south_outputs
 set_output_delay {*}$outside -min -40 $test_outputs
