@@ -17,6 +17,7 @@ set host_clock clk
 # to scan_en and the counter, and selects group 0 into the hclk domain.
 set_case_analysis 1 [get_ports test_mode]
 set scan_enable_value 0
+set scan_enable_held_everywhere 1
 
 source sdc/swa_top_common.sdc
 

@@ -32,13 +32,64 @@ if {[info exists test_select_value]} {
 
 # ------------------------------- Scan enable -------------------------------
 
-# Hold scan_en at the scan flops' select pins, never at the port. Held low
-# at the port it would tie every group gate's enable to 1, and held high it
-# would tie every other gate's SE to 1. OpenSTA passes no rising edge
-# through such a gate. Before scan insertion there are no scan flops.
+# In every mode scan_en is held at the scan flops' select pins. In func and
+# capture, where it is held low by the tester or the system, it is also
+# held at every other load (partition pins, the other clock gates' SE pins,
+# the stagger counter's clear) except the logic of the group gates' enables.
+# Held there, a low scan_en would tie each enable to 1, and OpenSTA passes
+# no edge through a gate whose enable is constant. In shift, the other loads
+# stay timed, since the tester switches scan_en between shift and capture.
 set scan_selects [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 if {[info exists scan_enable_value] && [llength $scan_selects]} {
   set_case_analysis $scan_enable_value $scan_selects
+}
+# Whether a cell's output reaches a clock gate's enable through at most
+# depth levels of logic.
+proc reaches_gate_enable {cell depth} {
+  if {$depth == 0 || [llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name =~ CLK || lib_pin_name == clk"]]} {
+    return 0
+  }
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set next [get_cells -of_objects $load]
+      if {[string match ICG* [get_property $next ref_name]] && [get_property $load lib_pin_name] eq "ENA"} {
+        return 1
+      }
+      if {[reaches_gate_enable $next [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+if {[info exists scan_enable_held_everywhere] && $scan_enable_held_everywhere} {
+  set scan_loads {}
+  set scan_nets  [get_nets scan_en]
+  while {[llength $scan_nets]} {
+    set net       [lindex $scan_nets 0]
+    set scan_nets [lrange $scan_nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set ref  [get_property $cell ref_name]
+      if {[regexp {^(BUF|HB)} $ref]} {
+        lappend scan_nets [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+      } elseif {[string match SDF* $ref]} {
+        continue
+      } elseif {[reaches_gate_enable $cell 4]} {
+        continue
+      } else {
+        lappend scan_loads $pin
+      }
+    }
+  }
+  set_case_analysis $scan_enable_value $scan_loads
+
+  # What stays free reaches only the group gates' enables. scan_en holds
+  # still in this mode and switches only between shift and capture, with at
+  # least one shift period (10 ns) around each switch, so those paths are
+  # bounded to half a shift period rather than one core cycle.
+  set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # ------------------------------- Derates -----------------------------------

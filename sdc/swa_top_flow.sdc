@@ -50,4 +50,9 @@ set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_cloc
 set_max_delay 5000 -from [get_ports {test_mode scan_en}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 
+# scan_in carries data only in shift, where each group's period is 10 ns.
+# At the core period the port's 500 ps budget left its hop into u_part7
+# without setup slack, and the hold repair would not delay it (R12 trials).
+set_max_delay 5000 -from [get_ports scan_in*]
+
 source sdc/swa_top_common.sdc

@@ -19,6 +19,7 @@ set host_clock hclk
 # reach no register behind them.
 set test_select_value 0
 set scan_enable_value 0
+set scan_enable_held_everywhere 1
 
 # ------------------------------- Asynchronous inputs -----------------------
 
