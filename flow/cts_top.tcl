@@ -17,28 +17,28 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
 # ------------------------------- Test enable tree -------------------------
 
-# The placement repair buffered scan_en, 3,200 loads across the row, as a
-# daisy chain of about 50 load buffers: 1.8 ns from the port to u_part7 at
-# SS in R10. The chain is taken out and the net buffered again as a tree.
-proc driven_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend found $inst
-      lappend found {*}[driven_buffers [[$inst getFirstOutput] getNet]]
-    }
+source flow/scan_enable_top.tcl
+detailed_placement
+
+# ------------------------------- Host port buffers ------------------------
+
+# The AHB-Lite inputs reached the register file's logic straight from their
+# pins (R11). Each input with loads gets a buffer beside its pin.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || ![string match $::env(HOST_INPUT_PORTS) $name] || $name eq "hclk"} {
+    continue
   }
-  return $found
-}
-foreach port $::env(TREE_BUFFERED_PORTS) {
-  set chain [lmap inst [driven_buffers [[$block findBTerm $port] getNet]] {$inst getName}]
-  if {[llength $chain]} {
-    remove_buffers {*}$chain
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
   }
-  puts "$port: [llength $chain] buffers removed"
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu + 1.0}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(HOST_INPUT_BUFFER) -location [list $x $y] \
+    -buffer_name "host_input_[$bterm getId]"
 }
-repair_design -buffer_gain $::env(FANOUT_BUFFER_GAIN)
 detailed_placement
 
 # ------------------------------- Fences lifted ----------------------------
@@ -288,11 +288,69 @@ proc register_leaves {} {
   }
   return $found
 }
+# ------------------------------- Long leaves ------------------------------
+
+# In the strips the tree builder's clusters stretched up to 256 um along a
+# row (R11), and such leaves broke the clock-pin slew limit. The registers of
+# a longer leaf are split into runs along x, each behind a copy of the leaf
+# buffer at its centre.
+set span_limit [expr {$::env(LEAF_SPAN_UM) * $dbu}]
+set split 0
+foreach leaf [register_leaves] {
+  lassign $leaf inst sink registers mixed
+  if {$mixed} {
+    continue
+  }
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $registers]
+  set first_x [lindex [[[lindex $sorted 0] getInst] getLocation] 0]
+  set last_x  [lindex [[[lindex $sorted end] getInst] getLocation] 0]
+  if {$last_x - $first_x <= $span_limit} {
+    continue
+  }
+  set runs {}
+  set run  {}
+  set run_x $first_x
+  foreach iterm $sorted {
+    set x [lindex [[$iterm getInst] getLocation] 0]
+    if {[llength $run] && $x - $run_x > $span_limit} {
+      lappend runs $run
+      set run {}
+      set run_x $x
+    }
+    lappend run $iterm
+  }
+  lappend runs $run
+  set index 0
+  foreach run $runs {
+    set x 0
+    set y 0
+    foreach iterm $run {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    buffer_ahead $run [[$inst getMaster] getName] "leaf_run_[$inst getId]_$index" \
+      [expr {$x / [llength $run]}] [expr {$y / [llength $run]}]
+    incr index
+  }
+  incr split
+}
+puts "long leaves split: $split"
+detailed_placement
+estimate_parasitics -placement
+
 set sta_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   dict set sta_pins [sta::sta_to_db_pin $pin] $pin
 }
+# The delay buffers of a round are legalized before the next round reads
+# the arrivals, since in the narrow north strip legalizing a chain moved it
+# far enough to make the north strip 60 ps late (first trial of R12). The
+# first round under-corrects, and the later ones add what is left.
 for {set round 0} {$round < $::env(LEAF_ROUNDS)} {incr round} {
+  detailed_placement
   set leaves [register_leaves]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -312,7 +370,8 @@ for {set round 0} {$round < $::env(LEAF_ROUNDS)} {incr round} {
   set round_added 0
   foreach leaf $clk_leaves arrival $arrivals {
     lassign $leaf inst sink registers mixed
-    set count [expr {int(($latest - $::env(LEAF_TOLERANCE_PS) - $arrival) / $::env(LEAF_STEP_PS))}]
+    set step [expr {$round == 0 ? 1.5 * $::env(LEAF_STEP_PS) : $::env(LEAF_STEP_PS)}]
+    set count [expr {int(($latest - $::env(LEAF_TOLERANCE_PS) - $arrival) / $step)}]
     lassign [$inst getLocation] x y
     if {$count > 0 && $mixed} {
       # A leaf that also drives further buffers delays only its own
@@ -328,22 +387,32 @@ for {set round 0} {$round < $::env(LEAF_ROUNDS)} {incr round} {
       incr round_added
     }
   }
-  set spread [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
-  puts [format "leaf balance round %d: %d leaves, latest %.1f ps, spread %.1f ps, %d buffers" $round \
-    [llength $clk_leaves] $latest $spread $round_added]
+  puts [format "leaf balance round %d: %d leaves, target %.1f ps, leaves from %.1f to %.1f ps, %d buffers" $round \
+    [llength $clk_leaves] $latest [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $round_added]
 }
 detailed_placement
 estimate_parasitics -placement
 
+detailed_placement
+estimate_parasitics -placement
+report_top_clock
+
 # ------------------------------- Strip skew --------------------------------
 
-# The input delays and the output delays have a minimum of 0 against the
-# mean arrival, and 5% of derate on this tree's latency already takes about
-# 50 ps of the ports' hold margin at the fast corner. The strip named here is
-# clocked late by delay buffers ahead of each leaf buffer whose registers
-# all sit in it, so the other strip comes early against the mean.
-set die_box [$block getDieArea]
-set middle_y [expr {([$die_box yMin] + [$die_box yMax]) / 2}]
+# The port budgets have a minimum of 0 against the mean arrival of the
+# top's clk registers. The north strip's input registers are clocked early
+# and every other register late, by delay buffers ahead of each leaf buffer
+# whose registers are not all input registers of the north strip. The lane
+# valid registers and in_ready stay late with the rest, since the in_valid
+# path to them has no slack for an early capture (CR-4 of the review).
+proc early_register {inst} {
+  foreach pattern $::env(STRIP_EARLY_REGISTERS) {
+    if {[string match $pattern [string map [list "\\" ""] [$inst getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -356,22 +425,23 @@ foreach inst [$block getInsts] {
   if {[[$output getNet] getSigType] ne "CLOCK"} {
     continue
   }
-  set inside 1
-  set sinks 0
+  set registers 0
+  set early 0
+  set usable 1
   foreach iterm [[$output getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set sink [$iterm getInst]
     set master [$sink getMaster]
-    set north [expr {[lindex [$sink getLocation] 1] >= $middle_y}]
-    if {![$master isSequential] || [string match ICG* [$master getName]] || $north != ($::env(STRIP_SKEW_LATE) eq "north")} {
-      set inside 0
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      set usable 0
       break
     }
-    incr sinks
+    incr registers
+    incr early [early_register $sink]
   }
-  if {$inside && $sinks} {
+  if {$usable && $registers && $early < $registers} {
     lappend leaves $inst
   }
 }
@@ -382,9 +452,10 @@ foreach inst $leaves {
     buffer_ahead [list $input] $::env(STRIP_SKEW_BUFFER) "strip_skew_[$inst getId]_$step" $x $y
   }
 }
-puts "$::env(STRIP_SKEW_LATE) strip leaf buffers delayed: [llength $leaves]"
+puts "leaf buffers delayed against the north input registers: [llength $leaves]"
 detailed_placement
 estimate_parasitics -placement
+report_top_clock
 
 # ------------------------------- Partition latency -------------------------
 
@@ -397,11 +468,14 @@ puts [format "partition register latency taken %.1f ps" $partition_latency]
 # builder may have cloned gate 0 for a far cluster of registers, so every
 # copy of it is found.
 set register_loads {}
+set host_mux_inputs {}
 foreach cell [group_gates 0] {
   set loads {}
   foreach iterm [[[[sta::sta_to_db_inst $cell] findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match $::env(HOST_CLOCK_MUX)/* [[$iterm getInst] getName]]} {
       lappend loads $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend host_mux_inputs $iterm
     }
   }
   lappend register_loads [list [sta::sta_to_db_inst $cell] $loads]
@@ -461,13 +535,15 @@ foreach name $::env(PARTITION_ROW) {
 # ------------------------------- Balance -----------------------------------
 
 # The top's registers are delayed behind group 0's gates until they are no
-# earlier than the latest partition's registers.
+# earlier than the latest partition's registers. The buffer is a root-sized
+# one, because gate 0 drives several branches of the tree: behind a BUFx2
+# the north strip came 95 ps late (second trial of R12).
 set tolerance $::env(PARTITION_TOLERANCE_PS)
 set added 0
 while {$mean < $latest - $tolerance && $added < $::env(TREE_DELAY_LIMIT)} {
   foreach entry $register_loads {
     lassign $entry gate_inst loads
-    buffer_ahead $loads $::env(TREE_DELAY_BUFFER) tree_delay_[$gate_inst getId]_$added {*}[$gate_inst getLocation]
+    buffer_ahead $loads $::env(TREE_DELAY_ROOT_BUFFER) tree_delay_[$gate_inst getId]_$added {*}[$gate_inst getLocation]
   }
   estimate_parasitics -placement
   set mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
@@ -497,6 +573,124 @@ foreach name $::env(PARTITION_ROW) {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# ------------------------------- Host clock in test mode ------------------
+
+# In shift the host registers take group 0's clock through the hclk
+# multiplexer. Its test input hung below gate 0's tree-delay buffers, and the
+# host registers came 135 ps after the mean of the port registers at SS
+# (R11), which broke hold on the AHB-Lite inputs that shift times against
+# clk. The input moves to the gate's own output and is delayed until the
+# host registers sit a little ahead of that mean.
+proc host_mux_selects {} {
+  set selects {}
+  set nets [list [get_nets $::env(TEST_MODE_PORT)]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+      } elseif {[string match *$::env(HOST_CLOCK_MUX)/* [get_full_name $cell]]} {
+        lappend selects $pin
+      }
+    }
+  }
+  return $selects
+}
+
+proc behind_group_gate {net group} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[regexp $::env(SCAN_GROUP_GATE) [$inst getName] -> found]} {
+      return [expr {$found == $group}]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+set gate_net [[[sta::sta_to_db_inst [group_gate 0]] findITerm GCLK] getNet]
+set host_test_inputs {}
+foreach inst [$block getInsts] {
+  if {![string match *$::env(HOST_CLOCK_MUX)/* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [behind_group_gate [$iterm getNet] 0]} {
+      lappend host_test_inputs $iterm
+    }
+  }
+}
+foreach iterm $host_test_inputs {
+  $iterm disconnect
+  $iterm connect $gate_net
+}
+estimate_parasitics -placement
+
+sta::worst_slack_cmd max
+set host_pins {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  if {![dict exists [corner_arrivals $pin] slow]} {
+    lappend host_pins $pin
+  }
+}
+set host_selects [host_mux_selects]
+proc host_test_mean {pins selects} {
+  set_case_analysis 1 $selects
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [dict get [corner_arrivals $pin] slow]}]
+  }
+  set_case_analysis 0 $selects
+  return [expr {$total / [llength $pins]}]
+}
+set host_target [expr {[mean_clock_arrival $::env(CLOCK_PORT) slow] - $::env(HOST_TEST_EARLY_PS)}]
+set host_pads 0
+set host_mean [host_test_mean $host_pins $host_selects]
+while {$host_mean < $host_target && $host_pads < $::env(TREE_DELAY_LIMIT)} {
+  lassign [[[lindex $host_test_inputs 0] getInst] getLocation] x y
+  buffer_ahead $host_test_inputs $::env(TREE_DELAY_BUFFER) host_test_pad$host_pads $x $y
+  estimate_parasitics -placement
+  incr host_pads
+  set host_mean [host_test_mean $host_pins $host_selects]
+}
+puts [format "host registers in test mode: %d pins, %d pad buffers, mean %.1f ps, target %.1f ps" \
+  [llength $host_pins] $host_pads $host_mean $host_target]
+
+# ------------------------------- Multiplexer select ------------------------
+
+# The select of the hclk multiplexer reached the multiplexer and the copy
+# that the tree builder made 230 um away from one INVx1, with 0.97 ns of
+# slew at SS (R11). Case analysis holds the net, so no repair sizes it: its
+# small drivers take the x4 size of their own cell.
+foreach pin $host_selects {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(INV|BUF)x(1|2)_(.*)$} $master -> kind size flavour]} {
+    set stronger [[ord::get_db] findMaster "${kind}x4_$flavour"]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+      puts "[$inst getName]: $master to [$stronger getName]"
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 report_top_clock
 
 # ------------------------------- Repair ------------------------------------
@@ -515,12 +709,31 @@ estimate_parasitics -placement
 report_corners repaired
 report_checks -path_delay min -group_path_count 20 -format end -scenes fast
 
+# ------------------------------- Clock nets held ---------------------------
+
+# The route stage's repairs put wire buffers on clock nets (R11), behind
+# which 206 clock pins broke the slew limit. Every clock net is now held as
+# the tree stage leaves it.
+set held 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "clock nets held: $held"
+
 # ------------------------------- Reports -----------------------------------
 
 utl::redirectFileBegin $out_dir/4_1_cts.rpt
 report_corners clock_tree
 puts ""
 report_top_clock
+puts ""
+puts "scan_en at the partition pins"
+foreach name $::env(PARTITION_ROW) {
+  report_checks -from [get_ports $::env(SCAN_ENABLE_PORT)] -to [get_pins $name/scan_en] -format end -scenes slow
+}
 utl::redirectFileEnd
 
 save_stage 4_1_cts

@@ -18,7 +18,7 @@ add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 2.160
-add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.700
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.640 -offset 2.700
 add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 10.50 -pitch 25.00 -offset 10.00
 add_pdn_stripe  -grid core -layer M9 -width 2.000 -spacing 10.50 -pitch 25.00 -offset 10.00
 add_pdn_connect -grid core -layers {M1 M2}
@@ -32,8 +32,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------- Partitions --------------------------------
 
+# The M7 pitch divides the partition pitch (112.32 um), so every partition
+# meets the same M7 straps. At 10.8 um, u_part4's M6 pins met 8 VDD straps
+# against 9 on the others, and its pins had the worst VDD drop (R11).
+
 # Each partition brings its own grid up to M6. The M7 straps cross it and
 # join its M6 straps.
+#
+# The keep-out is a whole number of rows, so its north and south edges fall
+# on the VSS rail of the first strip row. With the grid held off by the full
+# keep-out, that rail got no M2-M5 via over a partition and was fed only from
+# the channels, 100 um away at the core edges, the 33.7 mV VSS drop of R11.
+# The grid's keep-out therefore stops half a row short north and south.
+set rail_halo [expr {$::env(MACRO_HALO_UM) - 0.135}]
 define_pdn_grid -name partitions -macro -cells swa_part -voltage_domains CORE \
-  -halo "$::env(MACRO_HALO_UM) $::env(MACRO_HALO_UM) $::env(MACRO_HALO_UM) $::env(MACRO_HALO_UM)"
+  -halo "$::env(MACRO_HALO_UM) $rail_halo $::env(MACRO_HALO_UM) $rail_halo"
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -18,6 +18,9 @@ partition_report = os.environ["SCAN_PARTITION_REPORT"]
 group_gate = re.compile(os.environ["SCAN_GROUP_GATE"])
 shift_period_ns = float(os.environ["SHIFT_PERIOD_NS"])
 shift_high_ns = float(os.environ["SHIFT_HIGH_NS"])
+host_clock_mux = os.environ["HOST_CLOCK_MUX"]
+hop_delay_cell = os.environ["SCAN_HOP_DELAY_CELL"]
+hop_delay_count = int(os.environ["SCAN_HOP_DELAY_CELLS"])
 
 # A second argument traces the chains of a database and writes no new one.
 trace_only = len(sys.argv) > 1
@@ -50,6 +53,12 @@ scan_ins = [block.findBTerm(f"scan_in[{index}]") for index in range(chain_count)
 scan_outs = [block.findBTerm(f"scan_out[{index}]") for index in range(chain_count)]
 assert all(partitions), "partition missing"
 assert all(scan_ins) and all(scan_outs), "scan ports missing"
+
+
+def db_master(name):
+    master = block.getDataBase().findMaster(name)
+    assert master is not None, f"no master {name}"
+    return master
 
 
 def remove_if_unloaded(net):
@@ -114,6 +123,41 @@ if not trace_only:
             net = output_net(partition.findITerm(f"scan_out[{chain}]"), f"scan_{partition.getName()}_{chain}")
         chain_nets.append(net)
 
+    # Host registers are those whose clock passes the hclk multiplexer.
+    def is_host(inst):
+        pending = [inst.findITerm("CLK").getNet()]
+        visited = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net.getId() in visited:
+                continue
+            visited.add(net.getId())
+            for iterm in net.getITerms():
+                if not iterm.isOutputSignal():
+                    continue
+                driver = iterm.getInst()
+                if driver.getName().startswith(host_clock_mux + "/"):
+                    return True
+                if driver.getMaster().getName().startswith(("BUF", "INV")):
+                    pending.extend(pin.getNet() for pin in driver.getITerms() if pin.isInputSignal())
+        return False
+
+    host_flops = {inst.getId() for inst in flops if is_host(inst)}
+
+    # Each chain ends on the core register nearest its scan_out port, so
+    # that the port's output path is short in func, where the chain's last
+    # flop is a port register.
+    ends = {}
+    taken = set()
+    for chain in range(chain_count):
+        port_x, port_y = centre(scan_outs[chain].getBBox())
+        candidates = [inst for inst in flops
+                      if inst.getId() not in host_flops and inst.getId() not in taken and not is_last_excluded(inst)]
+        nearest = min(candidates, key=lambda inst: abs(centre(inst.getBBox())[0] - port_x) + abs(centre(inst.getBBox())[1] - port_y))
+        ends[chain] = nearest
+        taken.add(nearest.getId())
+    body = [inst for inst in flops if inst.getId() not in taken]
+
     # The top's own flops, in bands from south to north. Each band feeds the
     # chain whose u_part0 scan_out is at its rank from the south, and its
     # size evens out the lengths of the partitions' chains. It is walked
@@ -121,31 +165,41 @@ if not trace_only:
     # and ends at the west edge beside the ports.
     partition_total = {chain: len(partitions) * partition_lengths[chain] for chain in range(chain_count)}
     base, extra = divmod(sum(partition_total.values()) + len(flops), chain_count)
-    top_size = {chain: base + (1 if chain < extra else 0) - partition_total[chain] for chain in range(chain_count)}
+    top_size = {chain: base + (1 if chain < extra else 0) - partition_total[chain] - 1 for chain in range(chain_count)}
     west = partitions[0]
     port_rank = sorted(range(chain_count), key=lambda index: centre(west.findITerm(f"scan_out[{index}]").getBBox())[1])
-    flops.sort(key=lambda inst: (centre(inst.getBBox())[1], centre(inst.getBBox())[0]))
+    body.sort(key=lambda inst: (centre(inst.getBBox())[1], centre(inst.getBBox())[0]))
     bands = []
     start = 0
     for chain in port_rank:
-        bands.append(flops[start:start + top_size[chain]])
+        bands.append(body[start:start + top_size[chain]])
         start += top_size[chain]
 
     for rank, band in enumerate(bands):
         chain = port_rank[rank]
         band.sort(key=lambda inst: centre(inst.getBBox())[0])
-        order = band[0::2] + band[1::2][::-1]
+        host = [inst for inst in band if inst.getId() in host_flops]
+        core = [inst for inst in band if inst.getId() not in host_flops]
+        order = host + core[0::2] + core[1::2][::-1] + [ends[chain]]
 
-        # A chain must not end on a synchroniser's first stage, so the
-        # nearest flop that is not one takes the end.
-        allowed = [position for position, inst in enumerate(order) if not is_last_excluded(inst)]
-        if allowed:
-            order.append(order.pop(allowed[-1]))
-
+        # In shift the host registers take group 0's clock through the hclk
+        # multiplexer, and the flow times them on hclk alone, so no hold
+        # repair sees the hop from the last host register to the first core
+        # register. Delay cells on that hop hold it.
+        hop_after = host[-1] if host and core else None
         net = chain_nets[chain]
         for inst in order:
             connect(inst.findITerm("SI"), net)
             net = output_net(inst.findITerm("QN"), f"scan_chain{chain}_{inst.getId()}")
+            if inst is hop_after:
+                x, y = inst.getLocation()
+                for step in range(hop_delay_count):
+                    delay = odb.dbInst_create(block, db_master(hop_delay_cell), f"scan_hop_delay_{chain}_{step}")
+                    delay.setLocation(x, y)
+                    delay.setPlacementStatus("PLACED")
+                    delay.findITerm("A").connect(net)
+                    net = odb.dbNet_create(block, f"scan_hop_delay_{chain}_{step}_net")
+                    delay.findITerm("Y").connect(net)
 
         # The port keeps its output buffer, whose tie input takes the chain.
         port_net = scan_outs[chain].getNet()
@@ -212,6 +266,10 @@ for chain in range(chain_count):
         partition_loads = [iterm for iterm in loads if iterm.getInst().getName() in partition_names]
         flop_loads = [iterm for iterm in loads
                       if iterm.getInst().getName() in flop_names and iterm.getMTerm().getName() == "SI"]
+        delay_loads = [iterm for iterm in loads if iterm.getInst().getName().startswith("scan_hop_delay_")]
+        if not partition_loads and not flop_loads and len(delay_loads) == 1:
+            net = delay_loads[0].getInst().findITerm("Y").getNet()
+            continue
         if len(partition_loads) + len(flop_loads) != 1:
             break
         if partition_loads:
@@ -271,14 +329,20 @@ lines.append(f"In shift the tester drives clk with a period of {shift_period_ns 
              f"Each group takes one pulse in four, so its own period is {shift_period_ns:.1f} ns. Times are in ns from the "
              "first clk edge after scan_en rises.")
 lines.append("")
-lines.append(f"{'group':<6} {'clock':<9} {'members':<30} {'rise':>6} {'fall':>6}")
+lines.append(f"{'group':<6} {'clock':<9} {'members':<30} {'rise':>6} {'fall':>6}  gate")
 members = {}
 for partition in partitions:
     members.setdefault(group_of(partition), []).append(partition.getName())
 members.setdefault(0, []).insert(0, "top")
+gates = {}
+for inst in block.getInsts():
+    found = group_gate.fullmatch(inst.getName())
+    if found:
+        gates[int(found.group(1))] = inst.getName()
 for group in sorted(key for key in members if key is not None):
     rise = group * shift_period_ns / 4
-    lines.append(f"{group:<6} {'shift_g' + str(group):<9} {' '.join(members[group]):<30} {rise:>6.2f} {rise + shift_high_ns:>6.2f}")
+    lines.append(f"{group:<6} {'shift_g' + str(group):<9} {' '.join(members[group]):<30} {rise:>6.2f} "
+                 f"{rise + shift_high_ns:>6.2f}  {gates.get(group, '-')}")
 lines.append("")
 lines.append("2 Chains")
 lines.append("")

@@ -34,9 +34,9 @@ SOUTH_STRIP_UM    = 8.0
 # and controls in the middle next to in_valid and in_ready, the register
 # file at the west end next to the AHB-Lite ports.
 NORTH_LANE_REGISTERS = u_fanout/lane_data u_fanout/space_q u_fanout/g_lane u_bist_ctrl/g_start \
-                       g_part_reset g_part_config lane_busy
-SOUTH_LANE_REGISTERS = u_retime/out_valid u_retime/out_last u_retime/out_count \
-                       u_retime/out_entry u_retime/part_out_credit g_retime_reset
+                       g_part_config lane_busy
+SOUTH_LANE_REGISTERS = u_retime/g_lane u_retime/out_last u_retime/out_count \
+                       u_retime/out_entry g_retime_reset g_part_reset
 NORTH_LANE_BAND_UM = 3.24
 NORTH_FREE_BAND_UM = 2.16
 SOUTH_LANE_BAND_UM = 5.40
@@ -67,6 +67,9 @@ TAP_DISTANCE_UM   = 25
 # The stagger counter makes the shift clocks and the reset synchroniser
 # makes the core reset, so neither is scanned.
 SCAN_EXCLUDE      = u_stagger/* u_core_reset/*
+# The core reset's copies, in_ready, out_valid and the credit registers clear
+# asynchronously, and the kit has no scan flop with an asynchronous reset.
+ASYNC_RESET_FLOPS = core_rst_n* g_part_reset* g_retime_reset* u_fanout/in_ready* u_retime/g_lane*
 
 # ------------------------------- Placement ---------------------------------
 
@@ -81,13 +84,19 @@ PLACE_REPAIR_TIMING = 1
 # u_part0, then through top chain i to scan_out[i].
 STITCH_SCRIPT     = flow/scan_stitch_top.py
 STITCH_INPUTS     = $(SCAN_PARTITION_REPORT)
-STITCH_EXTRA_SETTINGS = PARTITION_ROW SCAN_GROUP_GATE SHIFT_PERIOD_NS SHIFT_HIGH_NS SCAN_PARTITION_REPORT
+STITCH_EXTRA_SETTINGS = PARTITION_ROW SCAN_GROUP_GATE SHIFT_PERIOD_NS SHIFT_HIGH_NS SCAN_PARTITION_REPORT \
+                        HOST_CLOCK_MUX SCAN_HOP_DELAY_CELL SCAN_HOP_DELAY_CELLS
 SCAN_CHAINS       = 8
 SCAN_NOT_LAST     = *sync*/stage1*
 SCAN_PARTITION_REPORT = build/swa_part/3_4_scan_chains.rpt
 SCAN_GROUP_GATE   = u_stagger/g_group\W+(\d)\W+u_gate/u_icg
 SHIFT_PERIOD_NS   = 10.0
 SHIFT_HIGH_NS     = 0.4
+# Each chain visits its host registers first. The hop from them to the
+# core registers takes two delay cells, since the flow times the host
+# registers on hclk and no hold repair sees that hop in shift.
+SCAN_HOP_DELAY_CELL  = HB4xp67_ASAP7_75t_R
+SCAN_HOP_DELAY_CELLS = 2
 
 # ------------------------------- Clock tree --------------------------------
 
@@ -100,12 +109,14 @@ export SLOW_LIB_FILES FAST_LIB_FILES PARTITION_VIEWS
 $(OUT)/4_1_cts.odb $(OUT)/5_1_grt.odb $(OUT)/final.odb: private EXTRA_LIBS =
 
 CTS_SCRIPT        = flow/cts_top.tcl
-CTS_INPUTS        = flow/clock_report_top.tcl $(PARTITION_VIEWS)/swa_part_slow.lib $(PARTITION_VIEWS)/swa_part_fast.lib
+CTS_INPUTS        = flow/clock_report_top.tcl flow/scan_enable_top.tcl $(PARTITION_VIEWS)/swa_part_slow.lib $(PARTITION_VIEWS)/swa_part_fast.lib
 CTS_EXTRA_SETTINGS = PARTITION_ROW PARTITION_CLOCK_PIN PARTITION_CLOCK_DRIVER PARTITION_CLOCK_WIRE_UM \
-                    PARTITION_PAD_BUFFER PARTITION_TOLERANCE_PS TREE_DELAY_BUFFER TREE_DELAY_LIMIT \
-                    STRIP_SKEW_LATE STRIP_SKEW_BUFFER STRIP_SKEW_BUFFERS SCAN_GROUP_GATE HOLD_DELAY_CELLS \
+                    PARTITION_PAD_BUFFER PARTITION_TOLERANCE_PS TREE_DELAY_BUFFER TREE_DELAY_ROOT_BUFFER TREE_DELAY_LIMIT \
+                    STRIP_EARLY_REGISTERS STRIP_SKEW_BUFFER STRIP_SKEW_BUFFERS SCAN_GROUP_GATE HOLD_DELAY_CELLS \
                     CLOCK_PORT_BUFFER GROUP_GATE_CELL LEAF_ROUNDS LEAF_TOLERANCE_PS LEAF_STEP_PS \
-                    TREE_BUFFERED_PORTS FANOUT_BUFFER_GAIN HOST_CLOCK_MUX
+                    HOST_CLOCK_MUX HOST_TEST_EARLY_PS TEST_MODE_PORT HOST_INPUT_PORTS HOST_INPUT_BUFFER \
+                    SCAN_ENABLE_PORT SCAN_ENABLE_ROOT_BUFFER SCAN_ENABLE_BUFFER SCAN_ENABLE_LEAF_BUFFER \
+                    SCAN_ENABLE_LEAF_LOADS SCAN_ENABLE_STEP_UM LEAF_SPAN_UM
 CORNERS           = slow fast
 CLOCK_WIRE_LAYER  = M5
 CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
@@ -122,22 +133,39 @@ PARTITION_CLOCK_WIRE_UM = 80
 PARTITION_PAD_BUFFER = BUFx2_ASAP7_75t_R
 PARTITION_TOLERANCE_PS = 10
 TREE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
-TREE_BUFFERED_PORTS = scan_en
+TREE_DELAY_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 HOST_CLOCK_MUX    = u_hclk_mux
-FANOUT_BUFFER_GAIN = 4.0
+HOST_TEST_EARLY_PS = 30
+TEST_MODE_PORT    = test_mode
+HOST_INPUT_PORTS  = h*
+HOST_INPUT_BUFFER = BUFx2_ASAP7_75t_R
+LEAF_SPAN_UM      = 40
+
+# scan_en tree: root at the port, a trunk with a repeater every step to one
+# driver per shift group, one driver per partition, leaves of at most the
+# given number of loads.
+SCAN_ENABLE_PORT  = scan_en
+SCAN_ENABLE_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
+SCAN_ENABLE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+SCAN_ENABLE_LEAF_LOADS = 24
+SCAN_ENABLE_STEP_UM = 150
 CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 GROUP_GATE_CELL   = ICGx4_ASAP7_75t_R
-LEAF_ROUNDS       = 3
+LEAF_ROUNDS       = 4
 LEAF_TOLERANCE_PS = 15
 LEAF_STEP_PS      = 20
 TREE_DELAY_LIMIT  = 30
-# No strip is skewed on purpose. With the north late by two buffers, the
-# 620 input registers missed hold by up to 161 ps at the fast corner, and
-# with the south late by four, the hold misses grew from 2,876 to 3,412
-# endpoints. Each time the hold repair stopped at its buffer cap.
-STRIP_SKEW_LATE   = south
+# Every leaf but those of the north strip's input registers is clocked
+# late by two buffers. Against the mean of the top's clk registers, the
+# north input registers then sit about 30 ps early and the rest about 10 ps
+# late at SS, so that the top's ports meet their minimum budgets of 0 by
+# clock arrival, and the partition's SDC budgets the boundary's hold into
+# the partition. With the older budgets, the south late by four raised the
+# top's hold misses from 2,876 to 3,412 endpoints (R07).
+STRIP_EARLY_REGISTERS = u_fanout/lane_data* u_fanout/g_lane*tag_q* g_part_config* u_bist_ctrl/g_start*
 STRIP_SKEW_BUFFER = BUFx2_ASAP7_75t_R
-STRIP_SKEW_BUFFERS = 0
+STRIP_SKEW_BUFFERS = 2
 
 SETUP_MARGIN_PS   = 0
 HOLD_MARGIN_PS    = 10
