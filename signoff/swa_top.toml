@@ -16,8 +16,10 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The gate-level runs take each partition as its final netlist.
 [[macro]]
-name = "swa_part"
+name  = "swa_part"
+model = ["build/swa_part/final.v"]
 lef  = "build/swa_part/views/swa_part.lef"
 gds  = "build/swa_part/final.gds"
 lib  = { slow = "build/swa_part/views/swa_part_slow.lib", fast = "build/swa_part/views/swa_part_fast.lib", typical = "build/swa_part/views/swa_part_typical.lib" }
@@ -101,12 +103,6 @@ reason = "the fabric's reset reaches the clk domain only through the status word
 scheme = "reset"
 from   = ["core_rst_n"]
 reason = "the core reset reaches the hclk domain only through the register file's reset synchroniser"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_regs.write_low"]
-to     = ["scan_out"]
-reason = "a scan chain's last flop drives scan_out; the port carries data only in shift, where the hclk domain takes group 0's clock"
 
 # Power and IR: the dense-tile workload. Each partition counts with its own
 # run's power. Each rail has a bump on every second crossing of its own M9

@@ -108,12 +108,6 @@ scheme = "reset"
 from   = ["core_rst_n"]
 reason = "the core reset reaches the hclk domain only through the register file's reset synchroniser"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_regs.write_low"]
-to     = ["scan_out"]
-reason = "a scan chain's last flop drives scan_out; the port carries data only in shift, where the hclk domain takes group 0's clock"
-
 # Power and IR: scan shift. Each partition counts with its own
 # run's power. Each rail has a bump on every second crossing of its own M9
 # and M8 straps, 50 um apart, the two rails interleaved, and each bump feeds
