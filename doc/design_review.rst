@@ -138,3 +138,45 @@ per rail for every 5,000 um2, and a top share of 1.8% held only below about
 1.1 W/mm2. The split was moved to 2.0% for the top and 0.4% for the
 partition. This is open, and the sign-off IR runs of both levels, for the
 dense workload and for shift, will cover it.
+
+
+3 Port-Register Arrival Plan
+============================
+
+The routed top of run R11 put 13.2% of its cell area into hold buffers and
+its port registers up to 78 ps from the mean, because the plan clocked the
+south strip early and the north strip late against port budgets with a
+minimum of 0. The plan was changed to clock the north strip early and the
+south strip late, with the boundary's hold budgeted into the partition by
+the minimum delays of its SDC (-50 ps on the north inputs, -40 ps on the
+south outputs, -10 ps on out_credit and on the status outputs, 0 on the
+reset). The change was checked again in the same way as the first plan, and
+the table gives the faults that were shown with a failing case.
+
+=====  ========  ========  ============================================  ========================================  ==========================================
+ID     Severity  Status    Failing case                                  Fix                                       Covered by
+=====  ========  ========  ============================================  ========================================  ==========================================
+CR-1   moderate  open      The mean is taken over all 3,020 clk          The offsets are stated and reported       tree report of the top (rows "vs mean" at
+                           registers of the top (1,028 north, 1,992      against sign-off's mean at both corners.  slow and fast) and sign-off
+                           south), not over the 2,600 port registers,    The south strip is delayed by two         clocks:port_skew
+                           so a south delay D puts the south 0.34 D      buffers.
+                           late and the north 0.66 D early. The delay
+                           is built at SS and shrinks to about 0.6 of
+                           itself at FF.
+CR-2   serious   open      With the north strip spread over 179 ps at    The leaf balance legalizes its delay      sign-off clocks:port_skew at SS, TT and
+                           the tree stage (R11), a north offset of 30    buffers before each round reads the       FF
+                           ps puts north port registers past the 50 ps   arrivals, and leaves longer than 40 um
+                           window.                                       are split, before the strip offset is
+                                                                         applied.
+CR-3   serious   open      An input delay with a reference pin gets no   About one delay cell stays on each        own hold-buffer script of the top and
+                           reconvergence credit, so 5% derate on both    in_data bit at the top (about 2.4% of     sign-off hold at SS and FF in all modes
+                           latencies counts: 45 ps at FF and 77 ps at    the top's cell area), planned rather
+                           SS. An in_data bit without delay still        than avoided.
+                           misses hold by 27 to 40 ps at FF with the
+                           north 18 ps early.
+CR-4   serious   open      The early north costs setup on in_valid to    Open: the lane valid registers stay in    sign-off setup in func at SS on in_valid
+                           lane 0's valid register, which had -1.1 ps    the north strip in this run.              to the lane valid registers
+                           with ideal clocks (R03): about -31 ps with
+                           the lane register 30 ps early.
+=====  ========  ========  ============================================  ========================================  ==========================================
+

@@ -67,7 +67,7 @@ comes from a register, scan_out aside. The ports are listed below.
 Port              Dir   Width  Edge   Meaning
 ================  ====  =====  =====  ===========================================================
 clk               in    1      N      group clock (middle of the edge)
-rst_n             in    1      N      synchronous reset, active low, registered at the top
+rst_n             in    1      N      reset, active low, from a top register, asynchronous assert
 in_valid          in    1      N      a beat arrives, the top's registered accept
 in_data           in    72     N      lane data
 in_tag            in    14     N      position tag of the beat
@@ -413,14 +413,15 @@ fixed as below, or the order is free and either order is correct.
 ----------------
 
 rst_n may be asserted at any time, also in mid-traffic. It must stay
-asserted for at least 10 clk cycles with clk running. in_ready is low from
-the first rising edge of clk after the assertion, and every out_valid from
-the second. A beat accepted at the first edge is lost with the beats and
-windows in the block. out_credit is ignored, credits return to 24, and the
-counters clear. After release STATUS.configured reads 0 until the
-configuration has been loaded again. AHB reads are served, STATUS.core_reset
-and STATUS.pending read 1 after the synchronizer, and control writes get
-ERROR.
+asserted for at least 10 clk cycles with clk running. in_ready and every
+out_valid are low without a clock edge while rst_n is asserted, also with
+clk stopped, and out_credit is ignored. No beat is accepted after the
+assertion, and the beats and windows in the block are lost. At the first
+rising edge of clk after the assertion the lane registers and the counters
+clear, and each partition clears and sets its credits back to 24. After
+release STATUS.configured reads 0 until the configuration has been loaded
+again. AHB reads are served, STATUS.core_reset and STATUS.pending read 1
+after the synchronizer, and control writes get ERROR.
 
 After release, in_ready stays low until the core has loaded its
 configuration again, which takes about 15 clk cycles when a control write

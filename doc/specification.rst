@@ -405,8 +405,9 @@ without an enable and without a reset, and the partition's in_valid is the
 registered accept, so a beat accepted at edge j reaches the loader FIFO at
 edge j+1. in_ready is a register, set when the core is configured, running,
 not in BIST, and all eight in_space registers of the cycle before are high.
-It is reset by the output of u_core_reset, one edge ahead of the lane
-registers, so no beat is accepted at an edge at which they are reset.
+It is cleared by the output of u_core_reset without a clock edge and
+released one edge ahead of the lane registers, so no beat is accepted at
+an edge at which they are reset (section 6).
 
 The core runs while its copy of CTRL.enable is 1 or an image is open, so a
 disable takes effect at an image boundary. After a disable has been loaded
@@ -446,7 +447,8 @@ of an image the sequencer starts the next image at position (0, 0).
 u_retime holds one register stage for all out_* outputs of each lane,
 placed in the south strip under its partition, and one register for each
 out_credit input. Neither has an enable. Only out_valid and the credit
-registers are reset. out_last, out_count and out_entry are used only with
+registers are reset, each lane's by its own reset register and without a
+clock edge (section 6). out_last, out_count and out_entry are used only with
 out_valid, so they have no reset and can be unknown after rst_n.
 
 5.5 Registers and crossings
@@ -522,9 +524,7 @@ out_* ports.
 6 Resets
 ========
 
-The two reset domains act alone. No flop except those of the reset
-synchronizers has an asynchronous reset, so scan can reach every other
-flop. The effect of each reset is listed below.
+The two reset domains act alone. The effect of each reset is listed below.
 
 =========  ========================  ==============================  ================================
 Reset      Clears                    While asserted                  After release
@@ -538,16 +538,45 @@ hresetn    register file, and sets   no AHB transfer accepted        core keeps 
                                                                      until status arrives
 =========  ========================  ==============================  ================================
 
-rst_n is asserted asynchronously and released through u_core_reset.
-in_ready is reset from the output of u_core_reset, and the rest of the top
-and each partition through one more register, so in_ready is low from the
-first edge after the assertion and out_valid from the second. rst_n must
-stay asserted for at least 10 clk cycles with clk running, so that every
-synchronous reset acts and the hclk domain, at 2.5 clk cycles a period,
-sees it. The array must empty its beat buffer and cancel its pending
-credits while rst_n is asserted, because the credit count returns to
-CREDIT_DEPTH and a credit for an older beat would let the block overfill
-the array.
+rst_n is asserted asynchronously and released through u_core_reset. The
+reset reaches the registers below without a clock edge, so while rst_n is
+asserted in_ready and every out_valid are low and out_credit is ignored,
+also with clk stopped.
+
+=====================  ============================================================
+Registers              Cleared by
+=====================  ============================================================
+u_core_reset stages    rst_n
+in_ready               output of u_core_reset
+core reset copies      output of u_core_reset, one copy for the top, one per
+                       partition (g_part_reset) and one per lane of u_retime
+                       (g_retime_reset)
+u_retime lanes         the lane's copy in g_retime_reset, which clears the lane's
+                       out_valid and credit registers
+partition reset_n      the partition's rst_n pin, driven by its copy in g_part_reset
+=====================  ============================================================
+
+The other registers of the clk domain have a synchronous reset. The top's
+lane valid registers and control state clear at the first clk edge after
+the assertion, on the top's copy, and each partition's registers, its
+credit count included, clear at that edge on its reset_n. A beat that is
+in the block at the assertion is lost, and no beat is accepted after it.
+
+After rst_n rises, the output of u_core_reset rises at the second clk
+edge, the top's copies at the third, and the partitions' reset_n at the
+fourth. in_ready is free from the third edge, one edge ahead of the lane
+registers, and stays low until the configuration has been loaded again.
+The top's other registers run from the fourth edge and the partitions from
+the fifth.
+
+The registers with an asynchronous reset are not scanned. In test_mode
+u_core_reset passes rst_n directly, so the tester holds them through
+rst_n. rst_n must stay asserted for at least 10 clk cycles with clk
+running, so that every synchronous reset acts and the hclk domain, at 2.5
+clk cycles a period, sees it. The array must empty its beat buffer and
+cancel its pending credits while rst_n is asserted, because the credit
+count returns to CREDIT_DEPTH and a credit for an older beat would let the
+block overfill the array.
 
 After rst_n the configuration comes back from the register file within
 about 15 clk cycles, if a control write has been accepted since hresetn. An
@@ -610,7 +639,8 @@ each group runs at 100 MHz. Group g rises at 2.5g ns and falls at
 groups is a falling edge and the next group's rising edge, 2.5 - 0.4 =
 2.1 ns apart, which meets the 2 ns that the tester supply needs. A 50% duty
 cycle would leave 1.25 ns. The counter and the reset synchronizers are not
-scanned, because they make the shift clocks and resets.
+scanned, because they make the shift clocks and resets, nor are the
+other registers with an asynchronous reset (section 6).
 
 7.3 Mode constants in timing
 ----------------------------
@@ -627,8 +657,8 @@ which the timing reports show.
 7.4 Port budgets
 ----------------
 
-The external budgets are counted from the mean clock arrival at the port
-registers. They leave the time below inside the block at the slow corner.
+The external budgets are counted from the mean clock arrival at the top's
+clk registers. They leave the time below inside the block at the slow corner.
 
 =================  ==========  ============  ===========================================
 Ports              Edge        Outside       Inside
@@ -646,6 +676,32 @@ hresp come from registers through a few gates.
 Each registered partition port, the configuration and test ports aside,
 has its register within 20 um of the pin and a budget of 0.6 ns outside
 the partition, with minimum delays as section 11 gives.
+
+7.5 Clock distribution
+----------------------
+
+The partition's tree is built from the clk pin in the middle of its north
+edge, with LVT buffers in clusters of 16 sinks within 25 um. Its macro
+clock pins are tapped ahead of the registers (section 11). In run R09 the
+partition's latency was 375.4 ps and its skew 83.8 ps at SS, and its port
+registers sat within 49.8 ps of their mean, against the sign-off's window
+of 50 ps.
+
+At the top, the clk port drives a BUFx16f buffer and the four group gates
+of u_stagger, which are ICGx4 cells. Group 0's gate drives the top's
+registers, and each partition's clock pin is driven by a buffer chain of
+its own from its group's gate, along the strip and down to the pin. A
+partition's registers are clocked at the pin's arrival plus the latency in
+its timing model. The top's registers are delayed behind group 0's gate
+until they meet the partitions' registers, and a partition that is still
+early gets buffers at its pin. The leaves of the top's tree are then
+balanced to within 15 ps at SS in three rounds, and the strips are offset
+as section 11 gives. In test_mode the register file takes group 0's clock
+through u_hclk_mux with no delay of its own.
+
+In run R11 the top's latency was 792 ps and its skew 160 ps at SS, and its
+port registers sat up to 78 ps from their mean, with both strips at the
+mean (section 11.2).
 
 
 8 Test
@@ -717,11 +773,12 @@ is low. Results that rest on these models say so.
 
 The partition is 1:2 in width to height at 53% utilization, counting
 standard cells and macros over the core of the routed database. The
-floorplan script derives the outline from the synthesized netlist. The
-scan swap is known from the flops, so the growth allowance covers only the
-clock tree, repair and hold buffers added after it. The figures below are
-those of the RTL of run R03, which give the same outline as the first
-derivation (run R02).
+floorplan script derives the outline from the synthesized netlist at
+TILE_ROWS = 6, whose standard cells take 4,831 um2 (4,830 um2 at the first
+synthesis, run R01). The scan swap is known from the flops, so the growth
+allowance covers only the clock tree, repair and hold buffers added after
+it. The derivation is given below. The RTL of runs R03 and R06 gives the
+same figures, and the routed partition of run R09 has this outline.
 
 =======================================  ===================
 Quantity                                 Value
@@ -739,26 +796,33 @@ core at 53% and 1:2                      95.2 x 190.4 um
 core on the placement grids              96.336 x 192.240 um
 die, with 2.16 um margins                100.656 x 196.560 um
 utilization after routing, predicted     51.9%
-utilization after placement (run R03)    48.4%
+standard cells after routing (run R09)   6,323 um2
+utilization after routing (run R09)      51.8%
 =======================================  ===================
 
 The core height is rounded up to the 2.16 um macro grid and the width to
 the 0.432 um grid of the partition, which leaves the predicted routed
-utilization at 51.9%, under the 53% target. Without the growth allowance
-the cells after the swap and the macros fill 46.9% of the core.
+utilization at 51.9%, under the 53% target. The routed partition of run
+R09 has 6,323 um2 of standard cells, under the allowance, and a routed
+utilization of 51.8%, within the 3 points that the floorplan check allows.
+Without the growth allowance the cells after the swap and the
+macros fill 46.9% of the core.
 
-The west macro column is 4 x 21.6 + 42.0 = 106.8 um tall and takes
-108.0 um on the macro grid. It must stay in the north of the core, above
-the compactor, and the script takes its height as a floor on the core
-height. In the 192.24 um core it sits in the north 56%.
+The west macro column holds u_halo0 and three 128x64 macros, 42.0 + 3 x
+21.6 = 106.8 um, and with one 2.16 um grid step between stacked macros it
+is 113.3 um tall. It must stay in the north of the core, above the
+compactor, and the script takes its height on the macro grid, 114.5 um, as
+a floor on the core height. In the 192.24 um core the column reaches from
+1.2 um under the north core edge down to 77.8 um above the south one, so
+it takes the north 59%.
 
 9.2 Partition placement and pins
 --------------------------------
 
 The macros stand in two columns along the west and east core edges, from
 the north edge down, with their M4 pins facing the middle. The west column
-(mirrored, MY) holds u_halo0, u_bank0, u_bank1 and u_bitmap, 106.8 um tall.
-The east column holds u_halo1, u_bank2 and u_bank3, 85.2 um tall. This
+(mirrored, MY) holds u_halo0, u_bank0, u_bank1 and u_bitmap, 113.3 um tall.
+The east column holds u_halo1, u_bank2 and u_bank3, 89.5 um tall. This
 leaves 96.336 - 2 x 16.72 = 62.9 um between them for the column registers.
 The loader sits at the north end between the columns, and the compactor runs
 across the south of the partition. The pins are placed by edge as below.
@@ -773,11 +837,16 @@ east   8     scan_in
 west   8     scan_out
 =====  ====  =====================================================================
 
-The north and south pins are on M5 and the east and west pins on M4. The
-south edge holds 248 pins spread over the 96.336 um core width, a pitch of
-0.39 um, or about eight M5 tracks of 0.048 um for each pin. They are
-placed in bus and bit order, the same order as the top's lane ports. The
-105 north pins have a pitch of about 0.92 um.
+The north and south pins are on M5 and the east and west pins on M4, each
+a 0.024 x 0.240 um shape on its layer's 0.048 um track grid. The south edge
+holds 248 pins spread over the 96.336 um core width, a pitch of 0.39 um, or
+about eight M5 tracks for each pin. They are placed in bus and bit order,
+the same order as the top's lane ports. The 105 north pins have a pitch of
+about 0.92 um. scan_in[i] and scan_out[i] sit at the same height, from
+14.16 to 182.35 um, so each chain hop crosses one channel straight. The
+power pins are the partition's M6 straps (section 10). The abstract blocks
+M1 to M6 over the whole outline, so the top routes over a partition only
+on M7.
 
 9.3 Top outline
 ---------------
@@ -802,13 +871,21 @@ aspect                                   4.05 : 1
 =======================================  ====================
 
 The strips are 8 and 10 um as planned, rounded up so that the partition
-row and the core edge fall on the 2.16 um grid.
+row and the core edge fall on the 2.16 um grid. The routed top of run R11
+has this outline, with channels of 11.66 um.
+
+The top's own standard cells take 1,282 um2 after synthesis and 1,518 um2
+after the scan swap, and 2,451 um2 when routed (run R11), with the 7,932
+logic cells of section 1. The strips and channels offer 886.896 x (8.64 +
+10.80) + 7 x 11.664 x 196.56 = 33,290 um2, of which the top's cells fill
+7.4%. The strips are therefore sized by the pins and by the lane
+registers that must sit next to them, not by area.
 
 9.4 Top placement and ports
 ---------------------------
 
-The top's cells are held in exclusive fences, so that each register sits
-next to the pins it serves. The fences are listed below.
+The top's registers are placed in exclusive fences, so that each register
+sits next to the pins it serves. The fences are listed below.
 
 ==============  =============================  ====================================================
 Fence           Place                          Contents
@@ -826,10 +903,13 @@ south lane g    5.4 um band under u_part{g}    retiming, credit and reset regist
 
 A band of 2.16 um between the lane fences and the upper fences is left
 free for buffers. An output inverter of a fenced register, and logic that
-feeds only one fence, join that fence. Soft blockages over the channels
-keep global placement out of them. The only cells placed there are the
-ties of the partitions' scan_in pins and repeaters of north-south wires,
-75 cells in run R03. The top's ports are placed as follows.
+feeds only one fence, join that fence. The fences hold through placement
+and are lifted at the clock tree stage, so that the tree's and the hold
+repair's buffers can be placed beside the registers. Soft blockages over
+the channels keep global placement out of them. The only cells placed
+there are the ties of the partitions' scan_in pins and repeaters of
+north-south wires, 75 cells in run R03. The top's ports are placed as
+follows.
 
 =====  =====  ==================================================================
 Edge   Ports  Signals
@@ -846,12 +926,13 @@ face the north strip. The 248 south ports of each lane are spread under its
 partition at a pitch of about 0.41 um, close to the 0.39 um of the
 partition pins, so the retiming registers connect almost straight down.
 
-9.5 Placement results
----------------------
+9.5 Placement and routing results
+---------------------------------
 
-Both levels have been placed. The figures below are at the slow corner
-with ideal clocks, 5% derates and the clock uncertainties (run R03). Hold
-is at the slow corner before the clock tree.
+Both levels have been placed and routed. The placement figures below are
+at the slow corner with ideal clocks, 5% derates and the clock
+uncertainties (run R03), with hold at the slow corner before the clock
+tree.
 
 ==========  =======  ======  =======  ======  =====  =====  =============  ===========
 Level       WNS ps   TNS ps  Hold ps  Cells   LVT    SLVT   Cell area um2  Utilization
@@ -864,33 +945,80 @@ The top's utilization counts the partitions as macros. The top's worst
 path runs from in_valid through the accept to the valid register of lane 0,
 about 445 um away.
 
+The routed figures are the sign-off's, with setup at SS and hold at FF in
+functional mode, and are listed below.
+
+==========  ====  ===========  ========  ======  =============  =============  =====
+Level       Run   Setup WNS    Hold WNS  Cells   Cell area um2  Hold buffers   SLVT
+==========  ====  ===========  ========  ======  =============  =============  =====
+swa_part    R09   +21.8 ps     +2.9 ps   42,291  6,323          6.51%          0.25%
+swa_top     R11   -3,486 ps    -0.8 ps   17,455  2,451          13.2%          0.58%
+==========  ====  ===========  ========  ======  =============  =============  =====
+
+The top's setup miss is on scan_en, which reached u_part7 through a chain
+of about 40 buffers in run R11. Its hold buffers were placed with both
+strips clocked at the mean, without the offsets of section 11.
+
 
 10 Power Grid and Static IR
 ===========================
 
-The partition grid has M1 and M2 rails and M5 and M6 straps, with its power
-pins on M6. Partition signals use M1 to M6. The top has M7 straps over the
-partition pins, and an M8 and M9 mesh fed from VDD and VSS bumps that
-alternate at 50 um pitch, one bump per rail for every 5,000 um2. Top signals
-use M1 to M7.
+The partition grid has M1 and M2 rails on every row and M5 and M6 straps,
+with its power pins on M6. The top adds M7 straps, which cross the
+partitions and join their M6 pins, and an M8 and M9 mesh fed from bumps.
+Partition signals use M1 to M6 and top signals M1 to M7, so M8 and M9
+carry power alone. The straps of both levels are listed below.
+
+=========  ======  ========  ============================  =========================
+Level      Layer   Width um  Pitch of a VDD and VSS pair   Direction
+=========  ======  ========  ============================  =========================
+partition  M1, M2  0.018     0.54 um, on the rows          horizontal
+partition  M5      0.120     2.16 um                       vertical
+partition  M6      0.288     4.32 um, power pins           horizontal
+top        M7      0.544     10.8 um                       vertical
+top        M8      2.000     25.0 um                       horizontal
+top        M9      2.000     25.0 um, power pins           vertical
+=========  ======  ========  ============================  =========================
+
+The M8 and M9 straps are the widest that the layers allow, and VDD and VSS
+alternate on them every 12.5 um. A bump of each rail stands on every second
+crossing of its own M9 and M8 straps. Each rail's bumps are therefore 50 um
+apart in both directions, and the two rails interleave 12.5 um apart in x
+and in y. The routed top of run R11 has 72 VDD and 90 VSS bumps. The IR
+analysis takes each bump as a pad about 16 um across, fed at three points
+6 um apart along its M9 strap.
 
 The limit is 3% of static drop on each rail at 1.25 times the workload's
 power. Static drop scales with power, so 3% / 1.25 = 2.4% is allowed at the
 measured power. The drops of the two levels add, so the limit is split as
-follows.
+below, with the drops measured at full-rate dense tiles.
 
-==========  =====  ==============================================
-Level       Drop   From
-==========  =====  ==============================================
-top         2.0%   bumps to the partition power pins
-partition   0.4%   power pins to the cell rails and macro pins
-==========  =====  ==============================================
+==========  =====  ===========================================  ======================  ====
+Level       Drop   From                                         Measured                Run
+==========  =====  ===========================================  ======================  ====
+top         2.0%   bumps to the partition power pins            2.07% VDD, 4.81% VSS    R11
+partition   0.4%   power pins to the cell rails and macro pins  0.239%                  R09
+==========  =====  ===========================================  ======================  ====
+
+The top takes the larger share, because its mesh carries the current of
+all eight partitions, 304 mW in run R11, from bumps 50 um apart, while the
+partition's M6 pins lie 4.32 um apart over its whole core. The top's worst
+drop is at the east end of the north strip, where the VSS M8 strap stops
+8 um short of the core edge (R11).
 
 Macro power for IR takes 0.9 mW per 128x64 and 1.4 mW per 256x64 at one
 access a cycle, and 0.05 mW idle. All 56 macros at full access give
-40 x 0.9 + 16 x 1.4 = 58.4 mW. The analysis is made for full-rate dense
-tiles and, separately, for scan shift with random data, where the macros
-are idle.
+40 x 0.9 + 16 x 1.4 = 58.4 mW. These figures are estimates, since the
+macros have a typical Liberty view only. The partition's drop at dense
+tiles in run R09 (36.5 mW) equals that of run R06 at 29.2 mW, so the macro
+current may not be drawn from the grid in that analysis.
+
+The analysis is made for full-rate dense tiles and, separately, for scan
+shift with random data, where the macro chip enables are held low. The
+partition's shift power of 16.5 mW in run R11 counts its macros at one
+access a cycle, 10.1 mW of it, and is overstated. Its drop was 0.07% on
+VDD and 0.08% on VSS. The corrected shift power, and the top's shift power
+and drop, are not yet measured.
 
 
 11 Hold Plan
@@ -903,59 +1031,135 @@ has a margin of a few ps, and its wire adds under 1 ps. Each partition has
 336 registered ports that face a top register (in_data, in_tag, in_valid,
 in_space, out_* and out_credit), 2,688 paths in all. Two hold buffers of
 0.058 um2 on each would take 313 um2 at the top, above the 8% cap of
-181 um2 on the 2,266 um2 of cells placed at the top in run R03. Hold at the
-boundary is therefore closed by budget and clock arrival in three ways.
+196 um2 on the 2,451 um2 of cells of the routed top (run R11). The top's
+own ports have minimum delays of 0 against the mean clock arrival at its
+clk registers (section 7.4). A north strip clocked late, or a south strip
+clocked early, would need hold buffers at the top on each of the 576
+in_data inputs or the 1,976 out_* outputs. Hold is therefore closed by
+clock arrival and budget, as the sections below give.
 
-First, the partition's SDC gives each registered port a minimum delay for
-the top's side, so the boundary's hold buffers sit inside the partition,
-where they are counted against its own 8% cap, 461 um2 on the 5,758 um2
-placed in run R03.
+11.1 Port register arrival
+--------------------------
 
-Second, the top's south strip is clocked early and its north strip late,
-by about 20 ps and inside the sign-off's window for port registers. The
-early south strip adds margin to the 247 output paths of each partition,
-and the late north strip to its input paths. The clock tree is balanced to
-the latency in the partition's timing model.
+The top's north strip is clocked early and its south strip late, all
+within 50 ps of the mean, the sign-off's window of 5% of the period. The
+sign-off takes the mean over all 3,020 clk registers of the top. The south
+strip holds 2,000 of them, which are the out_* retiming and out_credit
+registers and the reset registers of the lanes and of the partitions
+(section 11.2). The north strip holds the other 1,020, among them the
+in_data lane registers, the in_valid and in_ready registers, the in_space
+registers and the configuration registers of each partition. A delay
+of D on the south leaves therefore puts the south about 0.34 D after the
+mean and the north about 0.66 D before it. The south strip is delayed by
+two buffers after the leaf balance, which gives D of about 45 ps at SS and
+about 27 ps at FF. The plan below is implemented by run R12 and is not yet
+measured.
 
-Third, the macro clock pins are tapped about 50 ps ahead of the registers
-that drive the macros. The macros need 50 ps of input hold, which would
+=======================================  =================  =================
+Quantity                                 SS                 FF
+=======================================  =================  =================
+south leaf delay after the leaf balance  about 45 ps        about 27 ps
+south strip against the mean             about 15 ps late   about 9 ps late
+north strip against the mean             about 30 ps early  about 18 ps early
+any port register against the mean       within 50 ps       within 50 ps
+=======================================  =================  =================
+
+The leaves are balanced to within 15 ps before the south delay is added.
+The top's port hold is then met by arrival. An in_data bit is captured
+about 18 ps before the mean at FF, which is its margin less the hold time.
+An out_* bit launches about 9 ps after the mean at FF, plus its
+clock-to-output. The 8 out_credit inputs are captured by late south
+registers and take their hold delay at the top.
+
+The top tree is balanced so that the partitions' registers, at the clock
+pin's arrival plus the latency in the partition's timing model, sit at the
+top's mean. The other top registers, such as the sequencer, the register
+file on hclk, the stagger control and the crossings, are not port
+registers. The exceptions are the chain ends that drive scan_out and the
+registers fed by scan_en or test_mode. These are moved, or held by case
+analysis, with scan_en held at every load except the enable logic of the
+four group gates in func and capture.
+
+11.2 Partition minimum delays
+-----------------------------
+
+Hold between the top and the partitions is budgeted into the partition's
+SDC as minimum delays against the partition's mean register arrival. They
+give the top's side no hold margin, so the boundary's hold buffers sit in
+the partition, where they count against its own 8% cap, 506 um2 on the
+6,323 um2 of run R09. The top's clock-to-output is left as margin. Every
+port keeps the maximum delay of 600 ps, the 0.6 ns of section 7.4. The
+minimum delays of the plan are listed below.
+
+=========================================================  ======  =================================================
+Ports                                                      Min     Reason
+=========================================================  ======  =================================================
+north inputs in_valid, in_data, in_tag, cfg_*, bist_start  -50 ps  top north registers up to 50 ps early
+reset input rst_n                                          0       launched by the top's reset registers in the late
+                                                                   south strip
+south input out_credit                                     -10 ps  launched by the late south registers
+north outputs in_space, busy, bist_*                       -10 ps  busy and BIST status end at the top's middle
+                                                                   registers at the mean, with 10 ps of hold time
+south outputs out_*                                        -40 ps  top south registers up to 30 ps late, plus 10 ps
+                                                                   of hold time
+test inputs test_mode, scan_en, scan_in                    -30 ps  chain hops between the partitions of one group
+test outputs scan_out                                      -40 ps  chain hops between partitions and into the top's
+                                                                   chain
+=========================================================  ======  =================================================
+
+The reset clears the partition's reset_n asynchronously (section 6). Its
+removal check would need about 130 ps of delay at the fast corner against
+the early north strip, so the top's reset registers for the partitions sit
+in the late south strip.
+
+These figures are the plan that run R12 implements, with the partition
+built to them, and are not yet measured. Run R11 was built with both
+strips at the mean, on the partition of run R09. Its port registers sat up
+to 78 ps from the mean, its hold buffers took 13.2% of the top's cell
+area, and shift and capture missed hold by up to 73 ps.
+
+11.3 Macro clock tap
+--------------------
+
+The macro clock pins are tapped about 50 ps ahead of the registers that
+drive the macros. The macros need 50 ps of input hold, which would
 otherwise take about five buffers on each of the 513 macro inputs of a
 partition, 150 um2. The early tap costs 50 ps of setup into the macros,
-and the read data arrives 50 ps earlier.
-
-Hold buffers are expected to take about 5% of the cell area in the partition
-and 2% at the top.
+and the read data arrives 50 ps earlier. The partition's hold buffers took
+6.51% of its cell area in run R09. The top's share under the plan of
+section 11.1 is measured by run R12.
 
 
 12 Budgets
 ==========
 
 Each target is planned and measured as the table gives. The bench figures
-are from the runs on the RTL, and the others from run R03 unless the table
-names another run.
+are from the runs on the RTL, and the others name their run.
 
-==============================  =====================================  =====================================  =================================
+==============================  =====================================  =====================================  ======================================
 Target                          Plan                                   Measured by                            Result
-==============================  =====================================  =====================================  =================================
+==============================  =====================================  =====================================  ======================================
 issue to first beat <= 11       8 cycles, equal for every window       bench latency run on RTL and           8 for every measured window on
                                                                        netlists, FIGURE window_latency        the RTL
 dense tile, at most 1,280       192 windows x 5 beats, 960 cycles      bench workload run,                    960 on the RTL, turnaround 8
 cycles                                                                 FIGURE dense_tile_cycles
 sparse tile, at most 256        192 windows, one a cycle               bench sparse run,                      192 on the RTL, and the final
 cycles                                                                 FIGURE sparse_tile_cycles              pass of 96 windows in 96 cycles
-clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      placed with ideal clocks:
-                                                                       modes                                  +7.6 ps partition, -1.1 ps top
-hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      not yet run
-                                                                       modes
-SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   placed: 0.0% partition, 0.3% top
-                                only
-hold buffers < 8% of cell area  about 5% partition, 2% top             own script per level                   not yet run
-partition 1:2 at 53%            section 9.1                            floorplan check in CI, routed          1:2, 51.9% predicted after
-                                                                       utilization                            routing, 48.4% placed
-top about 4:1, channels <= 12   section 9.3                            floorplan check in CI                  4.05:1, channels of 11.664 um
-routing layers                  M1-M6 and M1-M7, power on M8-M9        sign-off routing check                 not yet run
-static IR <= 3% at 1.25x        2.0% top, 0.4% partition at power      sign-off IR, dense and shift           not yet run
-                                                                       workloads
-partition ports                 register within 20 um, 0.6 ns outside  partition SDC and sign-off port        not yet run
-                                                                       budgets
-==============================  =====================================  =====================================  =================================
+clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      routed: +21.8 ps partition (R09),
+                                                                       modes                                  -3,486 ps top on scan_en (R11)
+hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      +2.9 ps partition (R09), top -0.8 ps
+                                                                       modes                                  in func, -73 ps in shift at SS (R11)
+SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   routed: 0.25% partition (R09),
+                                only                                                                          0.58% top (R11)
+hold buffers < 8% of cell area  boundary hold in the partition,        own script per level                   6.51% partition (R09), 13.2% top
+                                port hold by arrival (section 11)                                             with strips at the mean (R11)
+partition 1:2 at 53%            section 9.1                            floorplan check in CI, routed          1:2, 51.9% predicted, 51.8% routed
+                                                                       utilization                            (R09)
+top about 4:1, channels <= 12   section 9.3                            floorplan check in CI                  4.05:1, channels of 11.664 um (R11)
+routing layers                  M1-M6 and M1-M7, power on M8-M9        sign-off routing check                 passed on both levels (R09, R11)
+static IR <= 3% at 1.25x        2.0% top, 0.4% partition at power      sign-off IR, dense and shift           dense: 0.239% partition (R09), top
+                                                                       workloads                              2.07% VDD and 4.81% VSS (R11). Shift:
+                                                                                                              0.08% partition (R11), top not run
+partition ports                 register within 20 um, 0.6 ns outside  partition SDC and sign-off port        passed, port registers within
+                                                                       budgets                                49.8 ps of the mean (R09)
+==============================  =====================================  =====================================  ======================================
