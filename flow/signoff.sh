@@ -23,13 +23,15 @@ step() {
   fi
 }
 
-# The partition first: the top's check of levels reads its run.
+# The partition first: the top's check of levels reads its run. The top's
+# gate-level runs take the partition's final netlist.
+part_model=(-D part_model=build/swa_part/final.v)
 step swa_part       signoff run signoff/swa_part.toml --out "$out/swa_part"
-step swa_top        signoff run signoff/swa_top.toml --out "$out/swa_top"
+step swa_top        signoff run signoff/swa_top.toml "${part_model[@]}" --out "$out/swa_top"
 
 # Shift with random data, for power and IR only
 step swa_part_shift signoff run signoff/swa_part_shift.toml --only power,ir --out "$out/swa_part_shift"
-step swa_top_shift  signoff run signoff/swa_top_shift.toml --only power,ir --out "$out/swa_top_shift"
+step swa_top_shift  signoff run signoff/swa_top_shift.toml "${part_model[@]}" --only power,ir --out "$out/swa_top_shift"
 
 # ------------------------------- Own checks --------------------------------
 

@@ -6,6 +6,9 @@
 include = "signoff/swa_top.limits.toml"
 design  = "designs/swa_top.json"
 
+[vars]
+part_model = "rtl/swa_part.sv"
+
 [files]
 synth = "build/swa_top/1_synth.v"
 odb   = "build/swa_top/final.odb"
@@ -19,10 +22,12 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# The gate-level runs take each partition as its final netlist.
+# The gate-level runs take each partition as its final netlist, given by
+# -D part_model=build/swa_part/final.v as make signoff does. Where no
+# partition has been built (CI), the partition's RTL stands in.
 [[macro]]
 name  = "swa_part"
-model = ["build/swa_part/final.v"]
+model = ["$part_model"]
 lef  = "build/swa_part/views/swa_part.lef"
 gds  = "build/swa_part/final.gds"
 lib  = { slow = "build/swa_part/views/swa_part_slow.lib", fast = "build/swa_part/views/swa_part_fast.lib", typical = "build/swa_part/views/swa_part_typical.lib" }
