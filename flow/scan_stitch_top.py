@@ -21,6 +21,7 @@ shift_high_ns = float(os.environ["SHIFT_HIGH_NS"])
 host_clock_mux = os.environ["HOST_CLOCK_MUX"]
 hop_delay_cell = os.environ["SCAN_HOP_DELAY_CELL"]
 hop_delay_count = int(os.environ["SCAN_HOP_DELAY_CELLS"])
+early_patterns = os.environ["STRIP_EARLY_REGISTERS"].split()
 
 # A second argument traces the chains of a database and writes no new one.
 trace_only = len(sys.argv) > 1
@@ -39,6 +40,11 @@ def centre(box):
 
 def is_scan_flop(inst):
     return inst.getMaster().getName().startswith("SDF")
+
+
+def is_early(inst):
+    name = inst.getName().replace("\\", "")
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in early_patterns)
 
 
 def is_last_excluded(inst):
@@ -178,9 +184,15 @@ if not trace_only:
     for rank, band in enumerate(bands):
         chain = port_rank[rank]
         band.sort(key=lambda inst: centre(inst.getBBox())[0])
+        # The tree clocks the north strip's input registers early and the
+        # other core registers late, so the late ones are walked first and
+        # the chain crosses once, from late to early, where hold is safe.
         host = [inst for inst in band if inst.getId() in host_flops]
         core = [inst for inst in band if inst.getId() not in host_flops]
-        order = host + core[0::2] + core[1::2][::-1] + [ends[chain]]
+        early = [inst for inst in core if is_early(inst)]
+        late = [inst for inst in core if not is_early(inst)]
+        core = late[0::2] + late[1::2][::-1] + early[0::2] + early[1::2][::-1]
+        order = host + core + [ends[chain]]
 
         # In shift the host registers take group 0's clock through the hclk
         # multiplexer, and the flow times them on hclk alone, so no hold

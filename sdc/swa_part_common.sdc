@@ -61,7 +61,10 @@ set_output_delay {*}$outside -max 600 $test_outputs
 # ps early at FF, which its registers' clock-to-output (38 ps at least at
 # FF) covers, and 5% derate on the clock paths that the two sides do not
 # share takes about 20 ps more. The south strip is clocked up to 30 ps late,
-# with 10 ps of hold time at the top's registers. The busy and BIST status
+# with 10 ps of hold time at the top's registers, and the top's 5% derate on
+# the partition's clock-to-output arc and on both unshared clock paths takes
+# about 40 ps at FF: at -40 ps the top put 1,217 hold buffer chains on the
+# out_* bits (trial of R12). The busy and BIST status
 # outputs end at the top's middle registers, at the mean. At -50 ps on the
 # north inputs the hold repair needed more delay than the inputs' 0.6 ns
 # setup budget left at SS, and stopped after ten buffers (first trial of
@@ -74,5 +77,5 @@ set_input_delay  {*}$outside -min -20 $north_inputs
 set_input_delay  {*}$outside -min -10 $south_inputs
 set_input_delay  {*}$outside -min -30 $test_inputs
 set_output_delay {*}$outside -min -10 $north_outputs
-set_output_delay {*}$outside -min -40 $south_outputs
+set_output_delay {*}$outside -min -80 $south_outputs
 set_output_delay {*}$outside -min -40 $test_outputs

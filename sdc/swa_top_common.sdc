@@ -83,6 +83,7 @@ if {[info exists scan_enable_held_everywhere] && $scan_enable_held_everywhere} {
       }
     }
   }
+  # scan_en held low at the loads found above
   set_case_analysis $scan_enable_value $scan_loads
 
   # What stays free reaches only the group gates' enables. scan_en holds
