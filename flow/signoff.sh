@@ -25,7 +25,7 @@ step() {
 
 # The partition first: the top's check of levels reads its run. The top's
 # gate-level runs take the partition's final netlist.
-part_model=(-D part_model=build/swa_part/final.v)
+part_model=(-D part_model=build/signoff/swa_part/layout/final.v)
 step swa_part       signoff run signoff/swa_part.toml --out "$out/swa_part"
 step swa_top        signoff run signoff/swa_top.toml "${part_model[@]}" --out "$out/swa_top"
 

@@ -20,7 +20,8 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # The gate-level runs take each partition as its final netlist, given by
-# -D part_model=build/swa_part/final.v as make signoff does. Where no
+# -D part_model=build/signoff/swa_part/layout/final.v (the partition sign-off
+# run's export, without fill and tap cells), as make signoff does. Where no
 # partition has been built (CI), the partition's RTL stands in.
 [[macro]]
 name  = "swa_part"
