@@ -300,6 +300,64 @@ detailed_route \
   -verbose 1
 check_antennas -report_file $out_dir/reports/6_eco_antenna.rpt
 
+# ------------------------------- Hold mend ---------------------------------
+
+# The full reroute moves hold at FF by a few ps (R12: -4.0 ps on one scan
+# hop). Each endpoint still under the margin gets a delay cell beside its
+# pin, and only the nets that changed are routed again.
+extract_corners $out_dir/reports/6_eco_routed.spef
+set mend_paths [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
+  -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]]
+set mend_pins {}
+foreach path $mend_paths {
+  lappend mend_pins [get_full_name [get_property $path endpoint]]
+}
+set mend_pins [lsort -unique $mend_pins]
+puts "hold endpoints under [set ::env(ECO_HOLD_MARGIN_PS)] ps at FF: [llength $mend_pins]"
+if {[llength $mend_pins]} {
+  set mended {}
+  set index 0
+  foreach name $mend_pins {
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    lassign [pin_centre $pin] x y
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(ECO_HOLD_CELL) \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_eco_$index -net_name hold_eco_${index}_net
+    lappend mended hold_eco_$index [[$pin getInst] getName]
+    incr index
+  }
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![string match hold_eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $mended {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc      $out_dir/reports/6_eco_hold_drc.rpt \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -verbose 1
+  check_antennas -report_file $out_dir/reports/6_eco_hold_antenna.rpt
+  puts "hold delay cells added: $index"
+}
+
 save_stage 6_eco
 
 # ------------------------------- Reports -----------------------------------

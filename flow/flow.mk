@@ -238,7 +238,7 @@ $(OUT)/5_2_route.odb: $(OUT)/5_2_route.hash
 
 # A level that names an ECO script takes its final database from that stage.
 ECO_SCRIPT   ?=
-ECO_SETTINGS = ECO_SLEW_MARGIN_PCT ECO_PORT_SKEW_PS ECO_LEAF_MARGIN_PS ECO_LEAF_REACH_UM
+ECO_SETTINGS = ECO_SLEW_MARGIN_PCT ECO_PORT_SKEW_PS ECO_LEAF_MARGIN_PS ECO_LEAF_REACH_UM ECO_HOLD_MARGIN_PS ECO_HOLD_CELL
 export $(ECO_SETTINGS)
 export ROUTED_STAGE = $(if $(ECO_SCRIPT),6_eco,5_2_route)
 

@@ -114,6 +114,9 @@ ECO_SLEW_MARGIN_PCT = 10
 ECO_PORT_SKEW_PS  = 45
 ECO_LEAF_MARGIN_PS = 15
 ECO_LEAF_REACH_UM = 30
+# Hold endpoints under this margin at FF after the reroute get a delay cell.
+ECO_HOLD_MARGIN_PS = 3
+ECO_HOLD_CELL     = HB1xp67_ASAP7_75t_R
 
 # ------------------------------- Picture -----------------------------------
 
