@@ -326,7 +326,8 @@ if {[llength $mend_pins]} {
     insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(ECO_HOLD_CELL) \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name hold_eco_$index -net_name hold_eco_${index}_net
-    lappend mended hold_eco_$index [[$pin getInst] getName]
+    set driver [[[$pin getNet] getFirstOutput] getInst]
+    lappend mended [$driver getName] [[$pin getInst] getName]
     incr index
   }
   global_route -start_incremental
