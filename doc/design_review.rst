@@ -158,8 +158,9 @@ ID     Severity  Status    Failing case                                  Fix    
 =====  ========  ========  ============================================  ========================================  ==========================================
 CR-1   moderate  open      The mean is taken over all 3,020 clk          The offsets are stated and reported       tree report of the top (rows "vs mean" at
                            registers of the top (1,028 north, 1,992      against sign-off's mean at both corners.  slow and fast) and sign-off
-                           south), not over the 2,600 port registers,    The south strip is delayed by two         clocks:port_skew
-                           so a south delay D puts the south 0.34 D      buffers.
+                           south), not over the 2,600 port registers,    The north input registers stay early      clocks:port_skew
+                           so a south delay D puts the south 0.34 D      and two buffers go ahead of every other
+                                                                         leaf.
                            late and the north 0.66 D early. The delay
                            is built at SS and shrinks to about 0.6 of
                            itself at FF.
@@ -174,9 +175,10 @@ CR-3   serious   open      An input delay with a reference pin gets no   About o
                            SS. An in_data bit without delay still        than avoided.
                            misses hold by 27 to 40 ps at FF with the
                            north 18 ps early.
-CR-4   serious   open      The early north costs setup on in_valid to    Open: the lane valid registers stay in    sign-off setup in func at SS on in_valid
-                           lane 0's valid register, which had -1.1 ps    the north strip in this run.              to the lane valid registers
-                           with ideal clocks (R03): about -31 ps with
-                           the lane register 30 ps early.
+CR-4   serious   open      The early north costs setup on in_valid to    Only the north strip's input registers    sign-off setup in func at SS on in_valid
+                           lane 0's valid register, which had -1.1 ps    (lane data, tags, configuration, BIST     to the lane valid registers
+                           with ideal clocks (R03): about -31 ps with    start) are early. The lane valid
+                           the lane register 30 ps early.                registers and in_ready are clocked late
+                                                                         with the rest.
 =====  ========  ========  ============================================  ========================================  ==========================================
 

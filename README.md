@@ -93,9 +93,13 @@ top, and the four-state check with its planted fault.
 `make signoff` rebuilds both levels from a clean checkout to GDS, the
 partition's ECO included, then runs flow/signoff.sh: the sign-off command
 on both levels, the shift-power configurations, the project's own checks
-and the scan shift simulation. It takes several hours and runs outside CI.
-It has not yet been run in one piece from a clean checkout: its steps were
-run one by one in runs R09 to R11.
+and the scan shift simulation. The top's sign-off and shift runs are given
+`-D part_model=build/signoff/swa_part/layout/final.v`, so that its
+gate-level runs simulate each partition as its final netlist; without it
+(as in CI, where no partition is built) the partition's RTL stands in. It
+takes several hours and runs outside CI. It has not yet been run in one
+piece from a clean checkout: its steps were run one by one in runs R09 to
+R12.
 
 Other targets:
 
@@ -107,6 +111,8 @@ Other targets:
 | `make scan-sim` | scan shift simulation of all eight block chains on the final netlists of both levels (`make scan-sim-bad` shows it failing on a wrong chain map) |
 | `make xcheck` | four-state Icarus check that no control output of swa_top is unknown after reset (`make xcheck-bad` plants a missing reset and passes only when the check reports it) |
 | `make checks` | the project's own layout checks, below (`make checks-bad` shows each failing on a bad case) |
+| `make handoff` | gathers GDS, the partition's LEF and Liberty per corner, netlists, SPEF and SDC by mode, the scan tables and the IR maps into build/handoff with a manifest of sizes, SHA-256 and commit; fails on any missing input |
+| `openroad -python -no_splash -exit flow/unit_picture.py DB PNG RUN` | the partition picture with its units in colour |
 | `python3 flow/shift_configs.py` | writes signoff/*_shift.toml from the main configurations |
 | `python3 model/swa_model.py CASE` | the reference model's vectors for a case |
 
@@ -120,7 +126,9 @@ ratio of both levels and the top's channels of at most 12 um.
 flat_timing.tcl links swa_top with the routed netlists of its eight
 partitions, reads each level's SPEF and the mode's SDC, and fails on
 negative setup slack at the slow corner or hold slack at the fast corner
-in func, shift and capture.
+in func, shift and capture, on any loaded net without wire and on any load
+that its driver's extracted network does not reach (it is shown failing
+with one partition's SPEF missing or cut).
 
 The testbench's shift run (+test=shift) holds the core idle in test mode
 and shifts random data into all eight scan chains for 1,200 shifts at the
