@@ -190,6 +190,9 @@ puts "scan_en tree: $group_count group drivers, [llength $partitions] partition 
 
 # ------------------------------- Held ---------------------------------------
 
+# The supplies are joined first: global_connect skips dont_touch cells, and
+# R12's tree stood on no supply net in sign-off's grid check.
+global_connect
 foreach inst $scan_tree_insts {
   $inst setDoNotTouch 1
 }

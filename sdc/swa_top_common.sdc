@@ -85,13 +85,16 @@ if {[info exists scan_enable_held_everywhere] && $scan_enable_held_everywhere} {
   }
   # scan_en held low at the loads found above
   set_case_analysis $scan_enable_value $scan_loads
-
-  # What stays free reaches only the group gates' enables. scan_en holds
-  # still in this mode and switches only between shift and capture, with at
-  # least one shift period (10 ns) around each switch, so those paths are
-  # bounded to half a shift period rather than one core cycle.
-  set_max_delay 5000 -from [get_ports scan_en]
 }
+
+# test_mode holds still in every mode, and scan_en switches only between
+# shift and capture, with at least one shift period (10 ns) around each
+# switch. What they still reach (the group gates' enables, and in shift the
+# scan selects through the enable tree) is bounded to half a shift period
+# rather than one core cycle or one tester cycle: R12 read -547 ps at SS on
+# test_mode to a group gate's enable in func and -1.21 ns on scan_en to
+# u_part1 in shift against those.
+set_max_delay 5000 -from [get_ports {test_mode scan_en}]
 
 # ------------------------------- Derates -----------------------------------
 
