@@ -182,3 +182,12 @@ CR-4   serious   open      The early north costs setup on in_valid to    Only th
                                                                          with the rest.
 =====  ========  ========  ============================================  ========================================  ==========================================
 
+
+Run R12 built both levels to this plan. The partition passed sign-off
+with its new budgets. At the top, the north input and south output
+registers sat within -39 to +48 ps of the mean, but one sequencer register
+was 68 ps late (CR-2 stays open), the top's hold buffers came to 9.01% of
+its cell area, 576 of them on in_data as CR-3 expects and about 1,100 on
+scan hops in the south strip, and no setup miss at the top ended on a
+lane valid register (CR-4). The status column above is kept as open until
+a clean rebuild covers each row in full.

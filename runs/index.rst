@@ -25,6 +25,8 @@ R08    swa_part  fe2fad4      ECO, stopped       --       --          --        
 R09    swa_part  8bb3c53      ECO, sign-off      +21.8    0           +2.9 FF   0         0      6,323
 R10    swa_top   19ba1e6      routed, sign-off   -3,715   -30.2       -16.3 FF  0         0      2,481
 R11    swa_top   18f3759      routed, sign-off   -3,486   -28.2       -0.8 FF   0         0      2,451
+R12    swa_part  93d078a      ECO, sign-off      +0.2     0           +0.5 FF   0         0      6,390
+R12    swa_top   d72ac18      routed, sign-off   -1,207   -8.6        -38.1 FF  0         0      2,356
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add

@@ -12,35 +12,36 @@ port and register reference. The testbench carries its own scoreboard,
 written from the specification; its geometry run first checks that
 scoreboard against the reference model's vectors in tests/cases.
 
-![Placed top level: eight partitions in one row](doc/images/swa_top_placed.png)
+![Routed partition: macro columns west and east, loader at the north, window engine between the macro pins, compactor across the south (run R12)](doc/images/swa_part_units.png)
 
 ## Status
 
-Each figure below names its run, and runs/index.rst gives the commit of
-each run. RTL freeze is declared at commit 041cde4, the last RTL change:
-from there on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit message.
+The figures below come from commit d72ac18 (run R12), except where a row
+names another run; runs/index.rst gives the commit of each run. RTL freeze
+was declared at commit 041cde4; the one RTL change since, at d1b4255 (the
+core reset asserted asynchronously through its distribution registers,
+in_ready and out_valid cleared without a clock edge), gives its reason in
+its commit message.
 
 The partition is signed off. `signoff run signoff/swa_part.toml` printed
-SIGNOFF PASS (28 checks passed, the rest not applicable) on the RTL of
-commit 041cde4 with the layout of run R09. The top level is routed to GDS
-with no router violation and a clean DRC, and passes equivalence, the RTL
-check, crossings, levels, LVS and power (R11), but is not signed off:
-`signoff run signoff/swa_top.toml` printed SIGNOFF FAIL with gatesim, ir,
-slack, clocks and electrical failing, and each failing item stands in
-signoff/pending with its figure and cause. In short: scan_en reaches the
-partitions through a daisy chain of buffers (setup -3.49 ns at SS), the
-shift and capture modes miss hold by up to 73 ps on the AHB-Lite inputs
-and the chain hops between host and core registers, port registers sit up
-to 78 ps from the mean, the static drop is 2.07% on VDD and 4.81% on VSS
-against 2.0%, the hold buffers take 13.2% of the top's cell area, and the
-top's gate-level runs stop on a partition assertion before reset reaches
-the partitions. The project's flat timing of the top with all eight
-partition netlists and their parasitics (checks/flat_timing.tcl, R11)
-fails in every mode: setup -3.41 ns at SS on scan_en, hold -11.4 ps at FF
-in func (out_entry[282] at its port), -100 ps in shift and -44 ps in
-capture; it also reports 877 partition input nets that carry no wire of
-their own inside the partition.
+SIGNOFF PASS (28 checks passed, the rest not applicable) on the layout of
+run R12, with the boundary budgets of the new port-register arrival plan.
+The top level is routed to GDS with no global-route overflow, but is not
+signed off: its sign-off run of R12 (DRC, coverage and mutants left out)
+printed SIGNOFF FAIL, with grid and ir failing on one cause (the cells of
+the new scan_en tree stand on no supply net, since global_connect skips
+dont_touch cells; the script is mended and not yet rebuilt) and slack,
+clocks and electrical open. The top's gate-level runs now take each
+partition as its final netlist and pass all twelve runs on both netlists.
+Every open item stands in signoff/pending with its figure and cause. In
+short: setup misses at the top come from test_mode and scan_en timed at
+the port budget (bounded to half a shift period in the SDC since, not yet
+re-run) and one out_valid register (-89 ps); hold misses by up to 38 ps at
+FF on the status crossing's synchroniser in shift and capture and by
+12.5 ps on 24 in_data bits in func; rst_n's removal at the core reset
+synchroniser misses by 117 ps in test modes; the hclk multiplexer's
+select and one scan_en driver are slow; the top's hold buffers take 9.0%
+of its cell area. A clean `make signoff` has not been run yet.
 
 The table gives each target of the specification against its measured
 figure and the run that gave it (records in runs/). Slack is sign-off's,
@@ -48,26 +49,29 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +21.8 ps; swa_top -3,486 ps on scan_en to u_part7, -73 ps on scan_out[4] | R09, R11 | closed in the partition, open at the top |
-| Hold at FF, func | 10 ps uncertainty | swa_part +2.9 ps; swa_top -0.8 ps on 2 endpoints | R09, R11 | closed in the partition, open at the top |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +2.9 ps at FF; swa_top -73 ps at SS on hready to the register file | R09, R11 | closed in the partition, open at the top |
-| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency also passes on the partition's final netlist (gatesim) | R09 | closed in the partition, top netlist open |
+| Core clock, setup at SS | 1.0 GHz | swa_part +0.2 ps; swa_top -547 ps (test_mode to the group gates, bound since), -89 ps on out_valid[7] | R12 | closed in the partition, open at the top |
+| Hold at FF, func | 10 ps uncertainty | swa_part +0.5 ps; swa_top -12.5 ps on 24 in_data bits | R12 | closed in the partition, open at the top |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +0.5 ps at FF; swa_top -38 ps at FF on the status synchroniser, removal -117 ps at SS on rst_n | R12 | closed in the partition, open at the top |
+| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL, and on the final netlists of both levels together (top gatesim with the partitions' netlists) | R12 | closed |
 | Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | bench, +test=workload | closed on RTL |
 | Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | bench, +test=sparse | closed on RTL |
-| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the partition's final netlist | R09 | closed for the partition |
-| Partition size | about 26,000 cells | 31,257 logic cells at TILE_ROWS 6 | R09 | measured, 20% over |
-| Top size | about 16,000 cells of its own | 7,926 logic cells | R10 | measured |
-| Partition outline | 1:2 at 53% | core 96.3 x 192.2 um, 51.8% routed | R09 | closed |
-| Top outline | about 4:1, channels at most 12 um | 891.2 x 220.3 um (4.05:1), channels 11.66 um | R11 | closed |
-| Port register skew | within 50 ps of the mean | swa_part 49.8 ps at SS; swa_top 78 ps at SS | R09, R11 | closed in the partition, open at the top |
-| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.239% at 36.5 mW; swa_top 2.07% VDD, 4.81% VSS at 304 mW | R09, R11 | closed in the partition, open at the top |
-| Static IR, scan shift | as above | swa_part 0.07% VDD, 0.08% VSS; the top's shift workload stops on the partition assertion | R11 | closed in the partition, open at the top |
-| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.58% (checks/vt_mix.py) | R09, R11 | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.51%; swa_top 13.2% | R09, R11 | open at the top |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,158 to 9,159 flops; shift simulation on the final netlists passes, 952,585 bits and 879,308 group clock checks | R11 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_part 29/30 and 19/20 | R09 | closed |
-| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9% | R09 | closed |
+| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R12 | closed |
+| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R12 | measured, 20% over |
+| Top size | about 16,000 cells of its own | 7,914 logic cells | R12 | measured |
+| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R12 | closed |
+| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | 891.2 x 220.3 um (4.05:1), channels 11.66 um, die 196,353 um2 | R12 | closed |
+| Port register skew | within 50 ps of the mean | swa_part 34.5 ps; swa_top 68 ps at SS (one sequencer register; the port strips within -39 to +48 ps) | R12 | closed in the partition, open at the top |
+| Clock-pin slew | at most 60 ps at TT | swa_part 51.7 ps; swa_top 136 ps on 87 pins | R12 | closed in the partition, open at the top |
+| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.233% at 36.8 mW; swa_top not counted in R12 (R11: 2.07% VDD, 4.81% VSS) | R12, R11 | closed in the partition, open at the top |
+| Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW with the idle SRAM figure; the top's shift workload runs (3.6 mW of its own cells), its IR is not counted | R12 | closed in the partition, open at the top |
+| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.74% (checks/vt_mix.py) | R12 | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.75%; swa_top 9.01% (checks/hold_buffers.py) | R12 | open at the top |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation passed on R11's final netlists, not yet run on R12's | R11, R12 | open on R12 |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_part 29/30 and 19/20 | R12 | closed |
+| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9% | R12 | closed |
 
+The partition picture above is drawn by flow/unit_picture.py from the
+routed database, each unit's cells in its own colour.
 IR drop maps of both workloads are kept as pictures in doc/images
 (ir_LEVEL_WORKLOAD_NET.png, drawn by flow/ir_map.py from the sign-off
 voltage tables).
