@@ -136,10 +136,17 @@ Hold buffers (own script)      6.75%                9.01%
 SLVT (own script)              0.25%                0.74%
 =============================  ===================  ==============================
 
+The scan shift simulation on R12's final netlists of both levels passed:
+"scan: 8 chains, 952051 bits, PASS", with 878,828 group clock checks. The
+flat timing check (with the SDC of commit ad031a0, which bounds test_mode
+and scan_en) failed: func setup -352.8 ps at SS on lane 0's tag registers
+into u_part0, func hold +0.8 ps at FF, shift hold -102.6 ps at FF on
+in_data[283], capture hold -43.7 ps on rst_n's removal; 0 loaded nets
+without wire, 808 of 808 partition input nets with their inner wire.
+
 What was not run: DRC, coverage and mutants at the top (R11's DRC passed
-on the same floorplan and rules), the flat timing check and the scan shift
-simulation on R12's netlists, and `make signoff` in one piece from a clean
-checkout.
+on the same floorplan and rules), and `make signoff` in one piece from a
+clean checkout.
 
 Causes left open
 ================

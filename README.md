@@ -41,7 +41,12 @@ FF on the status crossing's synchroniser in shift and capture and by
 12.5 ps on 24 in_data bits in func; rst_n's removal at the core reset
 synchroniser misses by 117 ps in test modes; the hclk multiplexer's
 select and one scan_en driver are slow; the top's hold buffers take 9.0%
-of its cell area. A clean `make signoff` has not been run yet.
+of its cell area. The project's flat timing of the top with its eight
+partition netlists (checks/flat_timing.tcl) now finds every partition
+input net with its inner wire, and fails on R12: setup -352.8 ps at SS in
+func on lane 0's tag registers into u_part0, hold +0.8 ps at FF in func,
+-102.6 ps in shift on in_data and -43.7 ps in capture on rst_n's removal.
+A clean `make signoff` has not been run yet.
 
 The table gives each target of the specification against its measured
 figure and the run that gave it (records in runs/). Slack is sign-off's,
@@ -66,7 +71,7 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 | Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW with the idle SRAM figure; the top's shift workload runs (3.6 mW of its own cells), its IR is not counted | R12 | closed in the partition, open at the top |
 | SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.74% (checks/vt_mix.py) | R12 | closed |
 | Hold buffers | under 8% of cell area | swa_part 6.75%; swa_top 9.01% (checks/hold_buffers.py) | R12 | open at the top |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation passed on R11's final netlists, not yet run on R12's | R11, R12 | open on R12 |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits and 878,828 group clock checks | R12 | closed |
 | Mutants | 26 of 30 and 14 of 20 caught | swa_part 29/30 and 19/20 | R12 | closed |
 | Coverage | 90% of lines and branches | swa_part 99.9% and 97.9% | R12 | closed |
 
