@@ -41,11 +41,12 @@ level_checks = for script in vt_mix hold_buffers outline; do \
                  $(CHECK_PYTHON) checks/$$script.py $(1) || failed="$$failed $$script"; \
                done;
 
-# One sta session for each mode, all at once with one thread each. A session
-# reads both corners and nine SPEF files a corner, and takes about 7 GB. The
-# optional fourth argument holds one folder of SPEF files for each partition
-# instance, and the fifth moves the reports.
-flat_command = env FLAT_MODE=$(3) FLAT_PART_OUT=$(PART_SIGNOFF) FLAT_TOP_OUT=$(1) \
+# One sta session for each mode and corner, all at once with one thread
+# each. A session reads nine SPEF files and takes about 4 GB. The optional
+# fourth argument holds one folder of SPEF files for each partition instance,
+# the fifth moves the reports, and the sixth names the corner (slow if not
+# given).
+flat_command = env FLAT_MODE=$(3) FLAT_CORNER=$(or $(6),slow) FLAT_PART_OUT=$(PART_SIGNOFF) FLAT_TOP_OUT=$(1) \
                  FLAT_ALLOW_MISSING_TOP_SPEF=$(2) FLAT_REPORTS=$(or $(5),$(CHECKS_OUT)/flat) \
                  FLAT_PART_SPEF_DIR=$(4) \
                  SLOW_LIB_FILES="$(CHECK_SLOW_LIBS)" FAST_LIB_FILES="$(CHECK_FAST_LIBS)" \
@@ -54,12 +55,16 @@ flat_command = env FLAT_MODE=$(3) FLAT_PART_OUT=$(PART_SIGNOFF) FLAT_TOP_OUT=$(1
 flat_checks = mkdir -p $(CHECKS_OUT)/flat; \
               pids=""; \
               for mode in $(FLAT_MODES); do \
-                $(call flat_command,$(1),$(2),$$mode) > $(CHECKS_OUT)/flat/$$mode.log 2>&1 & \
-                pids="$$pids $$!"; \
+                for corner in slow fast; do \
+                  $(call flat_command,$(1),$(2),$$mode,,,$$corner) > $(CHECKS_OUT)/flat/$${mode}_$$corner.log 2>&1 & \
+                  pids="$$pids $$!"; \
+                done; \
               done; \
               for pid in $$pids; do wait $$pid || failed="$$failed flat_timing"; done; \
               for mode in $(FLAT_MODES); do \
-                grep -aE "^(mode|$$mode) |^FLAT TIMING" $(CHECKS_OUT)/flat/$$mode.log; \
+                for corner in slow fast; do \
+                  grep -aE "^(mode|$$mode) |^FLAT TIMING" $(CHECKS_OUT)/flat/$${mode}_$$corner.log; \
+                done; \
               done;
 
 verdict = test -z "$$failed" || { echo "checks failed:$$failed"; exit 1; }

@@ -8,6 +8,11 @@
 # sees. Every copy of the partition reads the same SPEF unless
 # FLAT_PART_SPEF_DIR holds a folder for each copy. The macros have a typical
 # view only, read at both corners.
+#
+# A session reads one corner, FLAT_CORNER. With both corners loaded, the
+# shift groups' generated clocks took the slow corner's latency up to their
+# gates at the fast corner too, and fast hold read up to 90 ps too
+# pessimistic (R12: -102.6 ps on in_data[283] in shift).
 
 set failures     {}
 set notes        {}
@@ -32,6 +37,11 @@ if {[catch {
   # ------------------------------- Inputs ----------------------------------
 
   set mode     $::env(FLAT_MODE)
+  set corner   $::env(FLAT_CORNER)
+  if {![dict exists $corner_files $corner]} {
+    stop "FLAT_CORNER is '$corner', not one of [dict keys $corner_files]"
+  }
+  set corner_files [dict create $corner [dict get $corner_files $corner]]
   set part_out $::env(FLAT_PART_OUT)
   set top_out  $::env(FLAT_TOP_OUT)
   set reports  $::env(FLAT_REPORTS)
@@ -63,7 +73,7 @@ if {[catch {
     }
   }
 
-  set lib_lists {slow SLOW_LIB_FILES fast FAST_LIB_FILES}
+  set lib_lists [dict filter {slow SLOW_LIB_FILES fast FAST_LIB_FILES} key $corner]
   dict for {corner variable} $lib_lists {
     if {![info exists ::env($variable)] || ![llength $::env($variable)]} {
       stop "no Liberty list in $variable"
@@ -334,7 +344,7 @@ if {![dict size $spef_files]} {
 foreach failure $failures {
   puts "FLAT TIMING FAIL $failure"
 }
-set summary [join [concat [list $mode] $notes] ", "]
+set summary [join [concat [list "$mode $corner"] $notes] ", "]
 if {[llength $failures]} {
   puts "FLAT TIMING CHECK FAILED: $summary, [llength $failures] findings"
   exit 1

@@ -11,6 +11,26 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A driver left without loads goes, and so does the run of buffers ahead of it.
+proc remove_unloaded_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set ahead [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $ahead
+  }
+}
+
 # Hold repair may use the delay cells, which give about twice the delay of
 # BUFx2 for their area at the fast corner.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
@@ -52,6 +72,131 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# ------------------------------- Partition input runs ---------------------
+
+# The middle fence took every cell of u_fanout, so the buffer between lane
+# 0's tag register and u_part0's pin sat in the middle of the row, and the
+# run went 370 um out and back (R12, -160 ps at SS). A run of single-load
+# buffers into a partition input that is much longer than the straight line
+# is laid again on that line.
+set straightened 0
+foreach partition_name $::env(PARTITION_ROW) {
+  foreach pin [[$block findInst $partition_name] getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set run {}
+    set net [$pin getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        break
+      }
+      set run [linsert $run 0 $inst]
+      set net [[$inst findITerm A] getNet]
+    }
+    if {![llength $run] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+    set box [$pin getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [$box yMax]
+    set walked 0
+    set x $x0
+    set y $y0
+    foreach inst $run {
+      lassign [$inst getLocation] next_x next_y
+      set walked [expr {$walked + abs($next_x - $x) + abs($next_y - $y)}]
+      set x $next_x
+      set y $next_y
+    }
+    set walked [expr {$walked + abs($x1 - $x) + abs($y1 - $y)}]
+    set straight [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$walked <= 1.5 * $straight + 20 * $dbu} {
+      continue
+    }
+    set count [llength $run]
+    set index 1
+    foreach inst $run {
+      $inst setLocation [expr {int($x0 + ($x1 - $x0) * $index / ($count + 1.0))}] \
+        [expr {int($y0 + ($y1 - $y0) * $index / ($count + 1.0))}]
+      incr index
+    }
+    incr straightened
+  }
+}
+puts "partition input runs laid straight: $straightened"
+detailed_placement
+
+# ------------------------------- Output port buffers ----------------------
+
+# The AHB-Lite outputs left logic without a buffer, and out_valid[7] took
+# its port buffer from a net that also served the north strip, 200 um away
+# (R12, -89 ps). Each output whose net is not one buffer or inverter beside
+# its pin, with no other load, gets a buffer there, fed from the first net
+# of the repeater chain that reached it. Buffers left without loads are
+# removed.
+proc chain_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set output_master [[ord::get_db] findMaster $::env(OUTPUT_PORT_BUFFER)]
+set output_reach [expr {$::env(OUTPUT_PORT_REACH_UM) * $dbu}]
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set driver [$net getFirstOutput]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver ne "NULL" && $loads == 0 && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $output_reach} {
+      continue
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set source [chain_source $net]
+  set core_box [$block getCoreArea]
+  set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax] - [$output_master getWidth])}]
+  set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax] - [$output_master getHeight])}]
+  set buffer [odb::dbInst_create $block $output_master "output_port_[$bterm getId]"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "output_port_[$bterm getId]_net"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $port_net
+  remove_unloaded_drivers $net
+  incr output_buffers
+}
+global_connect
+puts "output port buffers: $output_buffers"
+detailed_placement
 
 # ------------------------------- Clock wires -------------------------------
 
@@ -102,6 +247,84 @@ proc buffer_ahead {iterms master name x y} {
   [$buffer findITerm Y] connect $new_net
   return $new_net
 }
+
+# ------------------------------- Copies merged ----------------------------
+
+# The tree builder copied gate 0 and the hclk multiplexer for far clusters
+# (clone_1_...). The shift SDC names shift_g0 on gate 0 itself, so in R12 the
+# 2,000 registers behind the copy were timed on clk in shift, and the
+# copies' names, which hold a '/', did not read back from the flow's own
+# SPEF. Each copy's loads return to its original, through a repeated run
+# where they are far, and the branches that fed only the copy go.
+set copy_step [expr {$::env(COPY_RUN_STEP_UM) * $dbu}]
+set copy_master [[ord::get_db] findMaster $::env(COPY_RUN_BUFFER)]
+set copies {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clone_\d+_(.*)$} [$inst getName] -> original_name]} {
+    lappend copies $inst $original_name
+  }
+}
+set merged 0
+foreach {inst original_name} $copies {
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    set original [$block findInst [string map {"\\" ""} $original_name]]
+  }
+  if {$original eq "NULL" || [$original getMaster] ne [$inst getMaster]} {
+    error "no original of the copy [$inst getName]"
+  }
+  set target [[$original getFirstOutput] getNet]
+  set copy_net [[$inst getFirstOutput] getNet]
+  lassign [$original getLocation] x0 y0
+  set run 0
+  foreach load [$copy_net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    $load disconnect
+    lassign [[$load getInst] getLocation] x1 y1
+    set across [expr {abs($x1 - $x0)}]
+    set length [expr {$across + abs($y1 - $y0)}]
+    set stages [expr {int(floor(double($length) / $copy_step))}]
+    set net $target
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set distance [expr {double($stage) * $length / ($stages + 1)}]
+      if {$distance <= $across} {
+        set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
+      }
+      set repeater [odb::dbInst_create $block $copy_master "copy_run_[$inst getId]_${run}_$stage"]
+      $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $net
+      set net [odb::dbNet_create $block "copy_run_[$inst getId]_${run}_${stage}_net"]
+      $net setSigType CLOCK
+      [$repeater findITerm Y] connect $net
+    }
+    $load connect $net
+    incr run
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  puts "[$inst getName]: $run loads moved to [$original getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $copy_net
+  foreach net $inputs {
+    remove_unloaded_drivers $net
+  }
+  incr merged
+}
+puts "tree copies merged: $merged"
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # Timing is brought up to date first, since the netlist may have changed.
 proc slow_arrival {pin} {
@@ -293,14 +516,12 @@ proc register_leaves {} {
 # In the strips the tree builder's clusters stretched up to 256 um along a
 # row (R11), and such leaves broke the clock-pin slew limit. The registers of
 # a longer leaf are split into runs along x, each behind a copy of the leaf
-# buffer at its centre.
+# buffer at its centre. A leaf that also drives further buffers keeps them.
+# Left whole, such leaves gave the slowest clock pins of R12 (136 ps at TT).
 set span_limit [expr {$::env(LEAF_SPAN_UM) * $dbu}]
 set split 0
 foreach leaf [register_leaves] {
   lassign $leaf inst sink registers mixed
-  if {$mixed} {
-    continue
-  }
   set sorted [lsort -command {apply {{a b} {
     expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
   }}} $registers]
@@ -375,7 +596,16 @@ for {set round 0} {$round < $::env(LEAF_ROUNDS)} {incr round} {
     lassign [$inst getLocation] x y
     if {$count > 0 && $mixed} {
       # A leaf that also drives further buffers delays only its own
-      # registers, behind a copy of itself.
+      # registers, behind a copy of itself at their centre.
+      set centre_x 0
+      set centre_y 0
+      foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] register_x register_y
+        incr centre_x $register_x
+        incr centre_y $register_y
+      }
+      set x [expr {$centre_x / [llength $registers]}]
+      set y [expr {$centre_y / [llength $registers]}]
       buffer_ahead $registers [[$inst getMaster] getName] "leaf_split_[$inst getId]_$round" $x $y
       set count [expr {$count - 1}]
       set inst [[lindex $registers 0] getNet]
@@ -554,17 +784,19 @@ estimate_parasitics -placement
 set mean [mean_clock_arrival $::env(CLOCK_PORT) slow]
 puts [format "tree delay buffers %d per gate, top mean %.1f ps" $added $mean]
 
-# Partitions still early for the mean get buffers in series at the pin.
+# Partitions still early for the mean get buffers in series ahead of the
+# last chain driver. Hung at the pin itself, the last BUFx2 drove the
+# partition's root with 169 ps of slew at SS (R12).
 foreach name $::env(PARTITION_ROW) {
   set inst [$block findInst $name]
   set iterm [$inst findITerm $::env(PARTITION_CLOCK_PIN)]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {[$box yMax] + 2 * [[[ord::get_db] findMaster $::env(PARTITION_PAD_BUFFER)] getHeight]}]
+  set last_driver [[[$iterm getNet] getFirstOutput] getInst]
+  set driver_input [$last_driver findITerm A]
+  lassign [$last_driver getLocation] x y
   set pads 0
   set pin [get_pins $name/$::env(PARTITION_CLOCK_PIN)]
   while {[slow_arrival $pin] + $partition_latency < $mean - $tolerance && $pads < $::env(TREE_DELAY_LIMIT)} {
-    buffer_ahead [list $iterm] $::env(PARTITION_PAD_BUFFER) ${name}_clock_pad$pads $x $y
+    buffer_ahead [list $driver_input] $::env(PARTITION_PAD_BUFFER) ${name}_clock_pad$pads $x $y
     estimate_parasitics -placement
     incr pads
   }
@@ -670,28 +902,85 @@ puts [format "host registers in test mode: %d pins, %d pad buffers, mean %.1f ps
 # ------------------------------- Multiplexer select ------------------------
 
 # The select of the hclk multiplexer reached the multiplexer and the copy
-# that the tree builder made 230 um away from one INVx1, with 0.97 ns of
-# slew at SS (R11). Case analysis holds the net, so no repair sizes it: its
-# small drivers take the x4 size of their own cell.
-foreach pin $host_selects {
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
+# that the tree builder made 310 um away from one INVx1, with 1.79 ns of
+# slew at SS (R12). Case analysis holds the net, so no repair sees it. Every
+# load of a select net beyond the reach gets a repeated run of its own from
+# the driver, along x first.
+proc repeat_to_load {net load master step name} {
+  set block [ord::get_db_block]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  lassign [[$load getInst] getLocation] x1 y1
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil(double($length) / $step)))}]
+  $load disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set distance [expr {double($stage) * $length / $stages}]
+    if {$distance <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_$stage"]
+    $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_${stage}_net"]
+    [$repeater findITerm Y] connect $net
+  }
+  $load connect $net
+  return $stages
+}
+
+set select_step  [expr {$::env(SELECT_STEP_UM) * $dbu}]
+set select_reach [expr {$::env(SELECT_REACH_UM) * $dbu}]
+set select_nets {}
+foreach inst [$block getInsts] {
+  if {![string match *$::env(HOST_CLOCK_MUX)/* [$inst getName]]} {
     continue
   }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(INV|BUF)x(1|2)_(.*)$} $master -> kind size flavour]} {
-    set stronger [[ord::get_db] findMaster "${kind}x4_$flavour"]
-    if {$stronger ne "NULL"} {
-      $inst swapMaster $stronger
-      puts "[$inst getName]: $master to [$stronger getName]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $select_nets $net] < 0} {
+      lappend select_nets $net
     }
   }
 }
+set run 0
+foreach net $select_nets {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [[$load getInst] getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= $select_reach} {
+      continue
+    }
+    set stages [repeat_to_load $net $load $::env(SELECT_REPEATER) $select_step select_run_$run]
+    puts "[$net getName]: [[$load getInst] getName]/[[$load getMTerm] getName] through $stages repeaters"
+    incr run
+  }
+}
+global_connect
 detailed_placement
 estimate_parasitics -placement
 report_top_clock
+
+# ------------------------------- Scan chains by leaf -----------------------
+
+source flow/scan_reorder_top.tcl
+detailed_placement
+estimate_parasitics -placement
 
 # ------------------------------- Repair ------------------------------------
 

@@ -239,11 +239,11 @@ $(OUT)/5_2_route.odb: $(OUT)/5_2_route.hash
 # A level that names an ECO script takes its final database from that stage.
 ECO_SCRIPT   ?=
 ECO_SETTINGS = ECO_SLEW_MARGIN_PCT ECO_PORT_SKEW_PS ECO_LEAF_MARGIN_PS ECO_LEAF_REACH_UM ECO_HOLD_MARGIN_PS ECO_HOLD_CELL
-export $(ECO_SETTINGS)
+export $(ECO_SETTINGS) $(ECO_EXTRA_SETTINGS)
 export ROUTED_STAGE = $(if $(ECO_SCRIPT),6_eco,5_2_route)
 
 $(OUT)/6_eco.hash: $(OUT)/5_2_route.odb FORCE
-	$(call stamp,$(OUT)/5_2_route.odb $(SDC_SOURCES) $(ECO_SCRIPT) flow/corners.tcl flow/common.tcl,$(call VALUES,$(ECO_SETTINGS) CORNERS CLOCK_PORT DETAIL_ROUTE_ITERATIONS))
+	$(call stamp,$(OUT)/5_2_route.odb $(SDC_SOURCES) $(ECO_SCRIPT) flow/corners.tcl flow/common.tcl $(ECO_INPUTS),$(call VALUES,$(ECO_SETTINGS) CORNERS CLOCK_PORT DETAIL_ROUTE_ITERATIONS $(ECO_EXTRA_SETTINGS)))
 
 $(OUT)/6_eco.odb: $(OUT)/6_eco.hash
 	$(OPENROAD) -log $(OUT)/logs/6_eco.log $(ECO_SCRIPT)

@@ -126,6 +126,7 @@ foreach iterm $sinks {
 set core      [$block getCoreArea]
 set row       [[[ord::get_db] findMaster $::env(SCAN_ENABLE_BUFFER)] getHeight]
 set step      [expr {$::env(SCAN_ENABLE_STEP_UM) * $dbu}]
+set column_step [expr {$::env(SCAN_ENABLE_COLUMN_STEP_UM) * $dbu}]
 set row_top   [[[lindex $partitions 0] getBBox] yMax]
 set north_y   [expr {$row_top + 2 * $row}]
 set port_box  [$scan_port getBBox]
@@ -156,15 +157,36 @@ foreach partition $partitions {
   set column_net [scan_buffer $::env(SCAN_ENABLE_BUFFER) scan_enable_${name} $pin_x $north_y $group_net]
   move_loads [list $pin] $column_net
 
-  # South strip driver, in the channel west of the partition
-  set south_x [expr {[$box xMin] - 3 * $row}]
-  if {$column == 0} {
-    set south_x [expr {[$box xMin] + 3 * $row}]
-  }
-  set south_y [expr {[$core yMin] + 2 * $row}]
+  # South strip driver, at the foot of a repeated run down the channel west
+  # of the partition (east of u_part0, which has no channel to its west).
+  # Unrepeated, that run left 1.09 ns of slew at the driver's input (R12).
   set side_nets [dict create north $column_net]
   if {[dict exists $column_loads "$column south"]} {
-    dict set side_nets south [scan_buffer $::env(SCAN_ENABLE_BUFFER) scan_enable_${name}_south $south_x $south_y $column_net]
+    if {$column == 0} {
+      set neighbour [[lindex $partitions 1] getBBox]
+      set channel_x [expr {([$box xMax] + [$neighbour xMin]) / 2 + 4 * $row}]
+    } else {
+      set neighbour [[lindex $partitions [expr {$column - 1}]] getBBox]
+      set channel_x [expr {([$neighbour xMax] + [$box xMin]) / 2 - 2 * $row}]
+    }
+    set south_y [expr {[$core yMin] + 2 * $row}]
+    set across  [expr {abs($channel_x - $pin_x)}]
+    set length  [expr {$across + abs($north_y - $south_y)}]
+    set stages  [expr {max(1, int(ceil(double($length) / $column_step)))}]
+    set net $column_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set distance [expr {double($stage) * $length / $stages}]
+      if {$distance <= $across} {
+        set x [expr {$pin_x + ($channel_x > $pin_x ? $distance : -$distance)}]
+        set y $north_y
+      } else {
+        set x $channel_x
+        set y [expr {$north_y - ($distance - $across)}]
+      }
+      set buffer_name [expr {$stage == $stages ? "scan_enable_${name}_south" : "scan_enable_${name}_column_$stage"}]
+      set net [scan_buffer $::env(SCAN_ENABLE_BUFFER) $buffer_name $x $y $net]
+    }
+    dict set side_nets south $net
   }
 
   # Leaf buffers, each on a run of loads along x

@@ -106,17 +106,19 @@ PARTITION_VIEWS   = build/swa_part/views
 override SLOW_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT,SS) $(PARTITION_VIEWS)/swa_part_slow.lib
 override FAST_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT,FF) $(PARTITION_VIEWS)/swa_part_fast.lib
 export SLOW_LIB_FILES FAST_LIB_FILES PARTITION_VIEWS
-$(OUT)/4_1_cts.odb $(OUT)/5_1_grt.odb $(OUT)/final.odb: private EXTRA_LIBS =
+$(OUT)/4_1_cts.odb $(OUT)/5_1_grt.odb $(OUT)/6_eco.odb $(OUT)/final.odb: private EXTRA_LIBS =
 
 CTS_SCRIPT        = flow/cts_top.tcl
-CTS_INPUTS        = flow/clock_report_top.tcl flow/scan_enable_top.tcl $(PARTITION_VIEWS)/swa_part_slow.lib $(PARTITION_VIEWS)/swa_part_fast.lib
+CTS_INPUTS        = flow/clock_report_top.tcl flow/scan_enable_top.tcl flow/scan_reorder_top.tcl $(PARTITION_VIEWS)/swa_part_slow.lib $(PARTITION_VIEWS)/swa_part_fast.lib
 CTS_EXTRA_SETTINGS = PARTITION_ROW PARTITION_CLOCK_PIN PARTITION_CLOCK_DRIVER PARTITION_CLOCK_WIRE_UM \
                     PARTITION_PAD_BUFFER PARTITION_TOLERANCE_PS TREE_DELAY_BUFFER TREE_DELAY_ROOT_BUFFER TREE_DELAY_LIMIT \
                     STRIP_EARLY_REGISTERS STRIP_SKEW_BUFFER STRIP_SKEW_BUFFERS SCAN_GROUP_GATE HOLD_DELAY_CELLS \
                     CLOCK_PORT_BUFFER GROUP_GATE_CELL LEAF_ROUNDS LEAF_TOLERANCE_PS LEAF_STEP_PS \
                     HOST_CLOCK_MUX HOST_TEST_EARLY_PS TEST_MODE_PORT HOST_INPUT_PORTS HOST_INPUT_BUFFER \
                     SCAN_ENABLE_PORT SCAN_ENABLE_ROOT_BUFFER SCAN_ENABLE_BUFFER SCAN_ENABLE_LEAF_BUFFER \
-                    SCAN_ENABLE_LEAF_LOADS SCAN_ENABLE_STEP_UM LEAF_SPAN_UM
+                    SCAN_ENABLE_LEAF_LOADS SCAN_ENABLE_STEP_UM SCAN_ENABLE_COLUMN_STEP_UM LEAF_SPAN_UM \
+                    OUTPUT_PORT_BUFFER OUTPUT_PORT_REACH_UM SELECT_REPEATER SELECT_REACH_UM SELECT_STEP_UM \
+                    COPY_RUN_BUFFER COPY_RUN_STEP_UM
 CORNERS           = slow fast
 CLOCK_WIRE_LAYER  = M5
 CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
@@ -139,7 +141,17 @@ HOST_TEST_EARLY_PS = 30
 TEST_MODE_PORT    = test_mode
 HOST_INPUT_PORTS  = h*
 HOST_INPUT_BUFFER = BUFx2_ASAP7_75t_R
+OUTPUT_PORT_BUFFER = BUFx4f_ASAP7_75t_R
+OUTPUT_PORT_REACH_UM = 20
+# The hclk multiplexer's select runs, held by case analysis in sign-off
+SELECT_REPEATER   = BUFx4f_ASAP7_75t_R
+SELECT_REACH_UM   = 40
+SELECT_STEP_UM    = 80
 LEAF_SPAN_UM      = 40
+# Copies that the tree builder made of gate 0 and the hclk multiplexer go
+# back to their originals, through repeaters where the loads are far.
+COPY_RUN_BUFFER   = BUFx12f_ASAP7_75t_L
+COPY_RUN_STEP_UM  = 100
 
 # scan_en tree: root at the port, a trunk with a repeater every step to one
 # driver per shift group, one driver per partition, leaves of at most the
@@ -150,6 +162,7 @@ SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_L
 SCAN_ENABLE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
 SCAN_ENABLE_LEAF_LOADS = 24
 SCAN_ENABLE_STEP_UM = 150
+SCAN_ENABLE_COLUMN_STEP_UM = 60
 CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 GROUP_GATE_CELL   = ICGx4_ASAP7_75t_R
 LEAF_ROUNDS       = 4
@@ -189,6 +202,21 @@ DETAIL_ROUTE_ITERATIONS = 64
 FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 EXTRA_GDS         = build/swa_part/final.gds
 GDS_ALLOW_EMPTY   = fakeram.*
+
+# ------------------------------- ECO ---------------------------------------
+
+# Hold and removal in every sign-off mode, each mode and corner in a session
+# of its own, mended by delay cells on the routed top. The flow's own
+# repairs see only the flow SDC, where the host registers run on hclk alone.
+ECO_SCRIPT           = flow/eco_top.tcl
+ECO_INPUTS           = flow/eco_top_mode.tcl sdc/swa_top_func.sdc sdc/swa_top_shift.sdc sdc/swa_top_capture.sdc
+ECO_EXTRA_SETTINGS   = ECO_HOLD_LARGE_CELLS ECO_HOLD_CHAIN ECO_SETUP_GUARD_PS ECO_ROUNDS HOLD_DELAY_CELLS
+ECO_HOLD_MARGIN_PS   = 8
+ECO_HOLD_CELL        = HB1xp67_ASAP7_75t_R
+ECO_HOLD_LARGE_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+ECO_HOLD_CHAIN       = 3
+ECO_SETUP_GUARD_PS   = 10
+ECO_ROUNDS           = 2
 
 # ------------------------------- Picture -----------------------------------
 

@@ -1,0 +1,413 @@
+# ---------------------------------------------------------------------------
+# eco_top.tcl  Hold and removal ECO of the routed top
+# ---------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/corners.tcl
+
+# Each corner reads its own partition model from its library list, and a
+# library in EXTRA_LIBS would be read into both corners.
+if {[string trim $::env(EXTRA_LIBS)] ne ""} {
+  error "EXTRA_LIBS must be empty for this stage, it holds $::env(EXTRA_LIBS)"
+}
+
+load_corners $out_dir/5_2_route.odb
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+set work  $out_dir/reports/6_eco
+file delete -force $work
+file mkdir $work
+
+set modes   {func shift capture}
+set corners {fast slow}
+set margin  $::env(ECO_HOLD_MARGIN_PS)
+
+# ------------------------------- Sessions ----------------------------------
+
+# Every mode runs in sessions of its own, one corner each: OpenSTA can't
+# unload a mode's SDC, and the port budgets' reference pins (at_mean_arrival)
+# are found per session from the clocks that the SDC defines.
+proc start_session {mode corner task database spef replay} {
+  set ::env(ECO_MODE)     $mode
+  set ::env(ECO_CORNER)   $corner
+  set ::env(ECO_TASK)     $task
+  set ::env(ECO_WORK)     $::work
+  set ::env(ECO_DATABASE) $database
+  set ::env(ECO_SPEF)     $spef
+  set ::env(ECO_REPLAY)   $replay
+  set log $::work/${mode}_${corner}_$task.log
+  return [list [open "|openroad -no_init -no_splash -exit -threads 1 -log $log flow/eco_top_mode.tcl 2>@1" r] $log]
+}
+
+proc finish_session {session} {
+  lassign $session channel log
+  read $channel
+  if {[catch {close $channel} message]} {
+    error "session failed, see $log: $message"
+  }
+}
+
+# Sessions that depend on nothing run side by side, as many as the threads.
+proc run_sessions {jobs} {
+  set running {}
+  foreach job $jobs {
+    if {[llength $running] >= $::env(THREADS)} {
+      finish_session [lindex $running 0]
+      set running [lrange $running 1 end]
+    }
+    lappend running [start_session {*}$job]
+  }
+  foreach session $running {
+    finish_session $session
+  }
+}
+
+proc read_result {file} {
+  set channel [open $file]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  if {[lindex $lines end] ne "end"} {
+    error "$file: incomplete, no end line"
+  }
+  set result {}
+  foreach line [lrange $lines 0 end-1] {
+    set key [lindex $line 0]
+    switch -- $key {
+      worst_hold - worst_setup - under_margin - under_zero {
+        if {[llength $line] != 2} {
+          error "$file: cannot parse '$line'"
+        }
+        dict set result $key [lindex $line 1]
+      }
+      endpoint - setup {
+        if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+          error "$file: cannot parse '$line'"
+        }
+        dict lappend result $key [lrange $line 1 2]
+      }
+      mended {
+        if {[llength $line] != 5} {
+          error "$file: cannot parse '$line'"
+        }
+        dict lappend result mended [lrange $line 1 end]
+      }
+      left {
+        if {[llength $line] != 4} {
+          error "$file: cannot parse '$line'"
+        }
+        dict lappend result left [lrange $line 1 end]
+      }
+      mend {
+        if {[llength $line] < 3} {
+          error "$file: cannot parse '$line'"
+        }
+        dict lappend result mend [lrange $line 1 end]
+      }
+      default {
+        error "$file: cannot parse '$line'"
+      }
+    }
+  }
+  return $result
+}
+
+proc extract_spef {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Beside the pin, or for a partition's pin just outside the partition's
+# nearest edge. A cell put on the pin itself was legalized 64 and 88 um away
+# on R12's copy, and its new wire broke setup.
+proc cell_place {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set outline [$inst getBBox]
+    set gap [expr {1.5 * $dbu}]
+    set edges [list \
+      [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $gap}]] \
+      [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $gap}]] \
+      [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $gap}] $y] \
+      [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $gap}] $y]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  }
+  return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# ------------------------------- Extracted parasitics ----------------------
+
+define_process_corner -ext_model_index 0 X
+set before_spef $out_dir/reports/6_eco_before.spef
+extract_spef $before_spef
+
+# ------------------------------- Rounds ------------------------------------
+
+# The first round mends the routed database and routes the whole block
+# again, which moved hold at FF by up to 10 ps on R12's copy. A second
+# round mends what that left under zero and routes only its own nets.
+set rounds  $::env(ECO_ROUNDS)
+set added_all {}
+set router_violations 0
+set antenna_violations 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set work $out_dir/reports/6_eco/round$round
+  file mkdir $work
+  if {$round == 1} {
+    set database $out_dir/5_2_route.odb
+    set spef     $before_spef
+  } else {
+    set database $out_dir/6_eco.odb
+    set spef     $after_spef
+  }
+
+  # Survey
+  set jobs {}
+  foreach mode $modes {
+    foreach corner $corners {
+      lappend jobs [list $mode $corner survey $database $spef {}]
+    }
+  }
+  run_sessions $jobs
+  set under 0
+  foreach mode $modes {
+    foreach corner $corners {
+      set result [read_result $work/${mode}_${corner}_survey.txt]
+      dict set survey $round $mode $corner $result
+      incr under [dict get $result under_zero]
+    }
+  }
+  if {$round == 1} {
+    set before [dict get $survey 1]
+  } elseif {$under == 0} {
+    puts "round $round: no endpoint under zero, no mend"
+    break
+  }
+
+  # Mend. Modes take turns, and each session first rebuilds the cells that
+  # the modes before it kept. The fast session proposes, the slow one checks
+  # its chains against the setup guard and adds its own.
+  set replay {}
+  foreach mode $modes {
+    foreach corner $corners {
+      run_sessions [list [list $mode $corner mend $database $spef $replay]]
+      dict set mend $mode $corner [read_result $work/${mode}_${corner}_mend.txt]
+    }
+    lappend replay $work/${mode}_slow_mend.txt
+  }
+
+  # Insert
+  global_route -start_incremental
+  set_dont_use $::env(SYNTH_DONT_USE)
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  set added {}
+  foreach mode $modes {
+    set count 0
+    if {[dict exists $mend $mode slow mend]} {
+      foreach chain [dict get $mend $mode slow mend] {
+        set name [lindex $chain 0]
+        foreach master [lrange $chain 1 end] {
+          set iterm [sta::sta_to_db_pin [get_pins $name]]
+          insert_buffer -load_pins [get_pins $name] -buffer_cell $master -location [cell_place $iterm] \
+            -buffer_name hold_eco_$mode -net_name hold_eco_${mode}_net
+          set driver [[[$iterm getNet] getFirstOutput] getInst]
+          if {[[$driver getMaster] getName] ne $master} {
+            error "no $master drives $name after insert_buffer"
+          }
+          lappend added [$driver getName]
+          incr count
+        }
+      }
+    }
+    dict set cells $round $mode $count
+  }
+  lappend added_all {*}$added
+  puts "round $round: delay cells added: [llength $added]"
+
+  # Legalize. Only the new cells may move, so every other cell is locked
+  # around the legalizer and placed again after it.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Reroute
+  set touched {}
+  foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  puts "round $round: nets with new guides: [llength $touched]"
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  # In the first round, with the other wires kept, the router laid every net
+  # again over its old wire (176,204 markers at 20% of the first pass on
+  # R12). Every signal wire is taken out instead and the block is routed
+  # again on its guides.
+  if {$round == 1} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "signal wires cleared: $cleared"
+  }
+
+  set drc_report $out_dir/reports/6_eco_drc_$round.rpt
+  detailed_route \
+    -output_drc      $drc_report \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -verbose 1
+  set router_violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr router_violations
+      }
+    }
+    close $channel
+  }
+  set antenna_violations [check_antennas -report_file $out_dir/reports/6_eco_antenna_$round.rpt]
+  if {![string is integer -strict $antenna_violations]} {
+    error "check_antennas gave no count: '$antenna_violations'"
+  }
+
+  save_stage 6_eco
+
+  # Measure
+  set after_spef $out_dir/reports/6_eco_after.spef
+  extract_spef $after_spef
+  set jobs {}
+  foreach mode $modes {
+    foreach corner $corners {
+      lappend jobs [list $mode $corner measure $out_dir/6_eco.odb $after_spef {}]
+    }
+  }
+  run_sessions $jobs
+  foreach mode $modes {
+    foreach corner $corners {
+      dict set after $mode $corner [read_result $work/${mode}_${corner}_measure.txt]
+    }
+  }
+  dict set mends $round $mend
+}
+set added $added_all
+foreach mode $modes {
+  set total 0
+  dict for {round counts} $cells {
+    incr total [dict get $counts $mode]
+  }
+  dict set mode_cells $mode $total
+}
+
+# ------------------------------- Report ------------------------------------
+
+proc value {data key} {
+  if {![dict exists $data $key]} {
+    error "no $key in a session's result"
+  }
+  return [dict get $data $key]
+}
+
+proc count {data key} {
+  if {[dict exists $data $key]} {
+    return [llength [dict get $data $key]]
+  }
+  return 0
+}
+
+set channel [open $out_dir/6_eco.rpt w]
+puts $channel [format "%-24s %12s" stage 6_eco]
+puts $channel [format "%-24s %12.1f" hold_margin_ps $margin]
+puts $channel [format "%-24s %12.1f" setup_guard_ps $::env(ECO_SETUP_GUARD_PS)]
+puts $channel [format "%-24s %12d" delay_cells_added [llength $added]]
+puts $channel [format "%-24s %12d" router_violations $router_violations]
+puts $channel [format "%-24s %12d" antenna_violations $antenna_violations]
+puts $channel ""
+puts $channel "Hold and removal by mode and corner, ps (parasitics extracted before and after the reroute)"
+puts $channel [format "%-8s %-6s %8s %8s %6s %12s %12s %8s %8s %12s %12s" \
+  mode corner under mended cells "worst before" "worst after" under violated "setup before" "setup after"]
+foreach mode $modes {
+  foreach corner $corners {
+    set old [dict get $before $mode $corner]
+    set new [dict get $after $mode $corner]
+    set setup_old "-"
+    set setup_new "-"
+    if {$corner eq "slow"} {
+      set setup_old [value $old worst_setup]
+      set setup_new [value $new worst_setup]
+    }
+    set row_cells "-"
+    if {$corner eq "slow"} {
+      set row_cells [dict get $mode_cells $mode]
+    }
+    puts $channel [format "%-8s %-6s %8d %8d %6s %12s %12s %8d %8d %12s %12s" $mode $corner \
+      [value $old under_margin] [count [dict get $mend $mode $corner] mended] $row_cells \
+      [value $old worst_hold] [value $new worst_hold] [value $new under_margin] [value $new under_zero] \
+      $setup_old $setup_new]
+  }
+}
+puts $channel ""
+puts $channel "Cells by endpoint (kept after the setup guard)"
+foreach mode $modes {
+  if {[dict exists $mend $mode slow mend]} {
+    foreach chain [dict get $mend $mode slow mend] {
+      puts $channel [format "%-8s %-56s %s" $mode [lindex $chain 0] [lrange $chain 1 end]]
+    }
+  }
+}
+puts $channel ""
+puts $channel "Endpoints left under the margin by the mend"
+foreach mode $modes {
+  foreach corner $corners {
+    set result [dict get $mend $mode $corner]
+    if {[dict exists $result left]} {
+      foreach item [dict get $result left] {
+        lassign $item name at reason
+        puts $channel [format "%-8s %-6s %-56s %s" $mode $at $name $reason]
+      }
+    }
+  }
+}
+puts $channel ""
+puts $channel "Endpoints under the margin after the reroute"
+foreach mode $modes {
+  foreach corner $corners {
+    set result [dict get $after $mode $corner]
+    if {[dict exists $result endpoint]} {
+      foreach item [dict get $result endpoint] {
+        puts $channel [format "%-8s %-6s %-56s %8.2f" $mode $corner {*}$item]
+      }
+    }
+  }
+}
+close $channel
+puts [exec head -30 $out_dir/6_eco.rpt]
