@@ -164,6 +164,50 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set spef     $after_spef
   }
 
+  # Hold cells on setup paths, first round only
+  if {$round == 1} {
+    set jobs {}
+    foreach mode $modes {
+      lappend jobs [list $mode slow unhold $database $spef {}]
+    }
+    run_sessions $jobs
+    set unhold {}
+    foreach mode $modes {
+      set channel [open $work/${mode}_slow_unhold.txt]
+      set lines [split [string trimright [read $channel] "\n"] "\n"]
+      close $channel
+      if {[lindex $lines end] ne "end"} {
+        error "$work/${mode}_slow_unhold.txt: incomplete, no end line"
+      }
+      foreach line [lrange $lines 0 end-1] {
+        if {[llength $line] != 2 || [lindex $line 0] ne "unhold"} {
+          error "$work/${mode}_slow_unhold.txt: cannot parse '$line'"
+        }
+        if {[lindex $line 1] ni $unhold} {
+          lappend unhold [lindex $line 1]
+        }
+      }
+    }
+    foreach name $unhold {
+      if {[$block findInst $name] eq "NULL"} {
+        error "no hold cell $name in the database"
+      }
+    }
+    # remove_buffers with no names would strip every buffer, the tree too.
+    if {[llength $unhold]} {
+      remove_buffers {*}$unhold
+      foreach name $unhold {
+        if {[$block findInst $name] ne "NULL"} {
+          error "hold cell $name was not removed"
+        }
+      }
+      set database $work/unhold.odb
+      write_db $database
+    }
+    puts "round 1: hold cells taken off setup paths: [llength $unhold]"
+    set unhold_count [llength $unhold]
+  }
+
   # Survey
   set jobs {}
   foreach mode $modes {
@@ -348,6 +392,7 @@ set channel [open $out_dir/6_eco.rpt w]
 puts $channel [format "%-24s %12s" stage 6_eco]
 puts $channel [format "%-24s %12.1f" hold_margin_ps $margin]
 puts $channel [format "%-24s %12.1f" setup_guard_ps $::env(ECO_SETUP_GUARD_PS)]
+puts $channel [format "%-24s %12d" hold_cells_removed $unhold_count]
 puts $channel [format "%-24s %12d" delay_cells_added [llength $added]]
 puts $channel [format "%-24s %12d" router_violations $router_violations]
 puts $channel [format "%-24s %12d" antenna_violations $antenna_violations]

@@ -268,6 +268,31 @@ if {$task in {survey measure}} {
   }
 }
 
+# ------------------------------- Hold cells on setup paths -----------------
+
+# The flow's hold repair puts its delay cells where one cell serves many
+# endpoints, on the trunk of an input such as in_valid or hresetn, and the
+# routed wire then broke setup through them (R13: -181 ps in func, -62 ps in
+# shift at SS). Every such cell on the worst path of a setup miss is listed
+# for removal, and the mend puts the hold delay back beside the endpoints.
+if {$task eq "unhold"} {
+  set listed {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[regexp {(^|/)hold\d+$} $name] && [regexp {^(HB|BUF)} [get_property $cell ref_name]] && $name ni $listed} {
+        lappend listed $name
+        puts $output [list unhold $name]
+      }
+    }
+  }
+}
+
 # ------------------------------- Mend --------------------------------------
 
 if {$task eq "mend"} {
