@@ -81,7 +81,7 @@ DR-11  moderate  covered   At 50% duty, each group's falling edge came   clk is 
 DR-12  moderate  covered   The platform model of fakeram_256x64 ORs      Both macros use the project's own         +test=bist and +test=bist_fault pass on
                            each write into the old word and that of      models, which overwrite, read one cycle   the RTL and on the partition's
                            fakeram7_128x64 has no body, so the halo      after the edge and give X while the chip  synthesised and final netlists
-                           write-back and March C- fail in simulation.   enable is low.                            (gatesim, run R09)
+                           write-back and March C- fail in simulation.   enable is low or in a write cycle.        (gatesim, run R09)
 SR-1   serious   covered   After an image had run with enable set, the   An enable-clear write is accepted         +test=registers (disable while enabled
                            rule refused every control write, the         outside core reset and stops the input    and busy, then program again) and
                            disable included, because the core was        at the end of the image. Other writes     +test=core_reset, passing on the RTL

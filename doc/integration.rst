@@ -321,7 +321,8 @@ the flat run of R11.
 The platform's model of fakeram_256x64 ORs each write into the old word,
 and that of fakeram7_128x64 has no body. All simulation therefore uses the
 project's own models of both macros. They overwrite the word, return read
-data one cycle after the edge, and give X while the chip enable is low.
+data one cycle after the edge, and give X while the chip enable is low and
+in a write cycle.
 The results that rest on these models are the points below, and each is
 marked as an estimate.
 

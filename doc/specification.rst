@@ -255,7 +255,8 @@ the window engine gathers four columns and writes the whole word.
 The loader takes each accepted beat from its FIFO, writes the 64 value bits
 to value bank (row mod 4) and collects the bitmap byte. After the last row
 of a column it writes the column bitmap word. It writes only into a tile
-buffer that the window engine has released.
+buffer that the window engine has released. After rst_n the loader fills
+buf 0 first, and the two buffers then alternate tile by tile across images.
 
 in_space is high while at least four FIFO entries will be free after the
 current edge. After in_space falls, the top's register of it, and then
@@ -762,7 +763,8 @@ While BIST runs the engine owns the macros through the wrappers and
 in_ready is low. The platform's models of both macros OR their writes or
 have no body, so simulations use the project's own models, which overwrite,
 return read data one cycle after the edge, and give X while the chip enable
-is low. Results that rest on these models say so.
+is low and in a write cycle. The design never uses the read data of a write
+cycle. Results that rest on these models say so.
 
 
 9 Floorplans

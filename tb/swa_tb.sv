@@ -817,6 +817,11 @@ module swa_tb;
   longint reset_release_edge;
   bit     reset_credits;
 
+  // The lane credit registers stay cleared until the top's reset copies
+  // rise at the third clk edge after rst_n rises, so out_credit sampled at
+  // the first three edges must not count.
+  localparam int RELEASE_RESET_EDGES = 3;
+
   function automatic void reset_array();
     for (int lane = 0; lane < LANES; lane++) begin
       credit_due[lane].delete();
@@ -896,8 +901,12 @@ module swa_tb;
       end
       else if (monitor_on) begin
 
-        // Credit return
-        if (credit_mode == CREDIT_MANUAL) begin
+        // Credit return. Pulses for beats lost in a reset go on through the
+        // edges that still hold the block in reset after the release.
+        if (reset_credits) begin
+          drive = (edge_index - reset_release_edge < RELEASE_RESET_EDGES);
+        end
+        else if (credit_mode == CREDIT_MANUAL) begin
           if (manual_credits[lane] > 0) begin
             manual_credits[lane]--;
             drive = 1'b1;
@@ -907,7 +916,7 @@ module swa_tb;
           void'(credit_due[lane].pop_front());
           drive = 1'b1;
         end
-        if (drive) begin
+        if (drive && !reset_credits) begin
           if (occupancy[lane] == 0)
             fail($sformatf("lane %0d: bench returns a credit it does not hold", lane));
           occupancy[lane]--;
@@ -1590,7 +1599,9 @@ module swa_tb;
   // rst_n falls while clk is stopped in mid-traffic, with in_valid high and
   // beats on the south ports. The ports must clear without a clk edge, stay
   // quiet with clk running in rst_n while out_credit pulses on every lane,
-  // and the core must take the image again from (0, 0) after release.
+  // and the core must take the image again from (0, 0) after release. The
+  // pulses go on through the third clk edge after the release, which the
+  // block must still ignore.
   task automatic core_reset_clock_stopped(input int reset_after_beats, input string context_text);
     longint      start;
     longint      accepted_at_start;
@@ -1670,7 +1681,6 @@ module swa_tb;
           watch_reset_ports(context_text, reset_edges);
           begin
             wait_cycles(STOP_RESET_CYCLES);
-            reset_credits = 1'b0;
             @(negedge clk);
 
             // Release with an AHB read in the first hclk cycle after it
@@ -1683,16 +1693,19 @@ module swa_tb;
             if (status[STATUS_PENDING] !== 1'b1 || status[STATUS_CONFIGURED] !== 1'b0)
               fail($sformatf("%s: STATUS reads 0x%08h in the first hclk cycle after rst_n release", context_text,
                              status));
+            while (edge_count - reset_release_edge < RELEASE_RESET_EDGES)
+              @(negedge clk);
+            reset_credits = 1'b0;
           end
         join
         note($sformatf("%s: %0d clk edges in rst_n with in_valid high, no beat taken or sent", context_text,
                        reset_edges));
-        note($sformatf("%s: out_credit high on every lane from the assertion for %0d clk cycles", context_text,
-                       STOP_RESET_CYCLES));
+        note($sformatf("%s: out_credit high on every lane for %0d clk cycles in rst_n and %0d edges after it",
+                       context_text, STOP_RESET_CYCLES, RELEASE_RESET_EDGES));
         note($sformatf("%s: STATUS 0x%08h in the first hclk cycle after release", context_text, status));
 
-        // The pulses in rst_n must not count. With credits held, each lane
-        // stops once its next window needs more than the 24 credits left.
+        // The pulses must not count. With credits held, each lane stops once
+        // its next window needs more than the 24 credits left.
         for (int lane = 0; lane < LANES; lane++) begin
           while (beats_arrived[lane] == arrived_at_release[lane])
             @(negedge clk);
@@ -2096,6 +2109,88 @@ module swa_tb;
            (target.len() == name.len() || name[name.len() - target.len() - 1] == ".");
   endfunction
 
+  // The models' faulty word 7 of a value bank is {buf 0, row half 0,
+  // column 7}, which holds row b of bank b at column 7 of a tile in buf 0.
+  // A stuck bit reads bit 5 of value 0 as 1, and a bridge reads bits 5:4 of
+  // value 2 as their AND.
+  localparam int FAULT_COLUMN = 7;
+
+  // Traffic through the faulty macros, two tiles of one tile row at stride
+  // 2, so the halo banks are never read. The loader fills buf 0 first after
+  // rst_n, so the fault shows in the first tile and never in the second.
+  task automatic fault_traffic(input string stuck, input string bridge);
+    logic [3:0] stuck_banks  [LANES];
+    logic [3:0] bridge_banks [LANES];
+    logic [7:0] saved_value0 [LANES][4];
+    logic [7:0] saved_value2 [LANES][4];
+    int         faults;
+
+    faults = 0;
+    for (int part = 0; part < LANES; part++) begin
+      string name;
+      for (int bank = 0; bank < 4; bank++) begin
+        name = $sformatf("u_part%0d.u_bank%0d", part, bank);
+        stuck_banks[part][bank]  = names_macro(name, stuck);
+        bridge_banks[part][bank] = names_macro(name, bridge);
+        faults += int'(stuck_banks[part][bank]) + int'(bridge_banks[part][bank]);
+      end
+      name = $sformatf("u_part%0d.u_bitmap", part);
+      if (names_macro(name, stuck) || names_macro(name, bridge))
+        fail("the traffic with faults knows value and halo bank faults only, not u_bitmap");
+    end
+    if (faults == 0)
+      fail("the traffic with faults needs +fault or +bridge on a value bank");
+
+    clear_expected();
+    configure(2, 1, 2);
+    image.make_image(MIXED);
+
+    // Each faulty place of both tiles holds a dense position that either
+    // fault changes
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (stuck_banks[lane][bank] || bridge_banks[lane][bank]) begin
+          for (int tile = 0; tile < 2; tile++) begin
+            int position;
+            position = bank*MAX_WIDTH + tile*TILE_COLS + FAULT_COLUMN;
+            image.bitmap[lane][position] = 8'hFF;
+            for (int j = 0; j < 8; j++)
+              image.values[lane][position][j] = 8'($urandom_range(1, 255));
+            image.values[lane][position][0] = (image.values[lane][position][0] & 8'hDF) | 8'h01;
+            image.values[lane][position][2] = (image.values[lane][position][2] & 8'h8F) | 8'h50;
+          end
+        end
+      end
+    end
+
+    // Expected beats from the words as the faulty macros read them
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int         position;
+        logic [7:0] value2;
+        position = bank*MAX_WIDTH + FAULT_COLUMN;
+        saved_value0[lane][bank] = image.values[lane][position][0];
+        saved_value2[lane][bank] = image.values[lane][position][2];
+        value2 = saved_value2[lane][bank];
+        if (stuck_banks[lane][bank])
+          image.values[lane][position][0] = saved_value0[lane][bank] | 8'h20;
+        if (bridge_banks[lane][bank])
+          image.values[lane][position][2] = {value2[7:6], {2{value2[5] & value2[4]}}, value2[3:0]};
+      end
+    end
+    expect_image();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        image.values[lane][bank*MAX_WIDTH + FAULT_COLUMN][0] = saved_value0[lane][bank];
+        image.values[lane][bank*MAX_WIDTH + FAULT_COLUMN][2] = saved_value2[lane][bank];
+      end
+    end
+
+    send_image();
+    wait_drained(20000, "traffic with faults");
+    report_image("traffic with faults, each in the first tile alone");
+  endtask
+
   task automatic test_bist_fault();
     string       macros [7] = '{"u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_bitmap", "u_halo0", "u_halo1"};
     string       stuck;
@@ -2147,6 +2242,7 @@ module swa_tb;
     wait_settled("GEOMETRY before BIST");
     bist_run(fail_parts, fail_maps[31:0], fail_maps[63:32], "BIST with faults");
     bist_run(fail_parts, fail_maps[31:0], fail_maps[63:32], "BIST with faults again");
+    fault_traffic(stuck, bridge);
   endtask
 
   // Capture conditions, with test_mode high and scan_en low. Every group

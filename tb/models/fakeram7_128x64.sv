@@ -84,16 +84,21 @@ module fakeram7_128x64 (
   // Access
   // ---------------------------------------------------------------------------
 
-  // A read in the cycle of a write to the same word returns the old word.
+  // A write cycle reads nothing, so its read data is X, as while the chip
+  // enable is low. The design must never use read data from a write.
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
+      if (we_in) begin
         memory[addr_in] <= wd_in;
-      rd_out <= memory[addr_in];
-      if (faulty && addr_in == 7'(FAULT_WORD))
-        rd_out[FAULT_BIT] <= 1'b1;
-      if (bridged && addr_in == 7'(FAULT_WORD))
-        rd_out[BRIDGE_BIT +: 2] <= {2{&memory[addr_in][BRIDGE_BIT +: 2]}};
+        rd_out          <= 'x;
+      end
+      else begin
+        rd_out <= memory[addr_in];
+        if (faulty && addr_in == 7'(FAULT_WORD))
+          rd_out[FAULT_BIT] <= 1'b1;
+        if (bridged && addr_in == 7'(FAULT_WORD))
+          rd_out[BRIDGE_BIT +: 2] <= {2{&memory[addr_in][BRIDGE_BIT +: 2]}};
+      end
     end
     else begin
       rd_out <= 'x;
