@@ -138,6 +138,28 @@ proc cell_place {iterm} {
   return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
+# ------------------------------- Port nets ---------------------------------
+
+# The tree stage's output buffers leave each port on a new net, while the
+# net that kept the port's name now feeds the buffer. In the written
+# netlist a net named like its port is that port, so sign-off's structure
+# check read 36 loops and 44 fighting drivers (R13). Each port's net takes
+# the port's name, and the other net a name of its own.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  set other [$block findNet [$bterm getName]]
+  if {$other ne "NULL"} {
+    $other rename "port_source_[$bterm getId]"
+  }
+  $net rename [$bterm getName]
+  incr renamed
+}
+puts "port nets renamed: $renamed"
+
 # ------------------------------- Extracted parasitics ----------------------
 
 define_process_corner -ext_model_index 0 X
@@ -208,6 +230,43 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set unhold_count [llength $unhold]
   }
 
+  # Setup, second round only. The first round's full reroute moved func
+  # setup at SS from -5.1 to -29.0 ps on the sequencer's registers behind
+  # in_valid (R13). The repair sizes and buffers in the func view, with
+  # buffer removal and pin swaps left out so that every net it changes
+  # belongs to a cell it changed, and those cells are legalized and routed
+  # with the round's delay cells.
+  set setup_changed {}
+  if {$round == 2 && $::env(ECO_SETUP_PASSES) > 0} {
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $after_spef
+    }
+    set ::clock_tree_built 1
+    read_sdc sdc/swa_top_func.sdc
+    set_propagated_clock [all_clocks]
+    set_dont_use $::env(SYNTH_DONT_USE)
+    set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_last_gasp -skip_gate_cloning \
+                  -skip_buffer_removal -skip_pin_swap -max_passes $::env(ECO_SETUP_PASSES)} message]} {
+      puts "round 2: setup repair stopped: $message"
+    }
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend setup_changed $name
+      }
+    }
+    puts "round 2: cells changed by the setup repair: [llength $setup_changed]"
+    if {[llength $setup_changed]} {
+      set database $work/setup.odb
+      write_db $database
+    }
+  }
+
   # Survey
   set jobs {}
   foreach mode $modes {
@@ -226,7 +285,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   if {$round == 1} {
     set before [dict get $survey 1]
-  } elseif {$under == 0} {
+  } elseif {$under == 0 && ![llength $setup_changed]} {
     puts "round $round: no endpoint under zero, no mend"
     break
   }
@@ -270,6 +329,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   lappend added_all {*}$added
   puts "round $round: delay cells added: [llength $added]"
+  lappend added {*}$setup_changed
 
   # Legalize. Only the new cells may move, so every other cell is locked
   # around the legalizer and placed again after it.
