@@ -160,6 +160,48 @@ foreach bterm [$block getBTerms] {
 }
 puts "port nets renamed: $renamed"
 
+# ------------------------------- Input port buffers ------------------------
+
+# In R12 the hold repair's delay cells stood at in_valid, rst_n and the
+# scan_in ports, and they served as those ports' buffers. Once they are
+# taken off or mended at the far end, the ports meet logic (R13). Each input
+# whose net reaches anything but a buffer or an inverter gets a buffer
+# beside its pin. Clock nets and the held scan_en tree keep theirs.
+set input_master [[ord::get_db] findMaster $::env(ECO_INPUT_BUFFER)]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$input_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$input_master getHeight])}]
+  set name "port_input_[$bterm getId]"
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_INPUT_BUFFER) \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+puts "input port buffers: [llength $port_buffers]"
+if {[llength $port_buffers]} {
+  write_db $out_dir/reports/6_eco_ports.odb
+}
+
 # ------------------------------- Extracted parasitics ----------------------
 
 define_process_corner -ext_model_index 0 X
@@ -180,6 +222,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   file mkdir $work
   if {$round == 1} {
     set database $out_dir/5_2_route.odb
+    if {[llength $port_buffers]} {
+      set database $out_dir/reports/6_eco_ports.odb
+    }
     set spef     $before_spef
   } else {
     set database $out_dir/6_eco.odb
@@ -250,6 +295,57 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set_propagated_clock [all_clocks]
     set_dont_use $::env(SYNTH_DONT_USE)
     set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+    # Slew. The full reroute laid two wire buffers' 200 um runs along the
+    # core's west and east edges, 0.60 ns at their loads (R13). Each driver
+    # of a net over the limit at SS takes the smallest stronger size of its
+    # own cell that brings the net under it.
+    utl::redirectFileBegin $work/slew.rpt
+    report_check_types -max_slew -violators -scenes slow
+    utl::redirectFileEnd
+    set slew_pins {}
+    set channel [open $work/slew.rpt]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match *VIOLATED* $line]} {
+        lappend slew_pins [lindex $line 0]
+      }
+    }
+    close $channel
+    set slew_drivers {}
+    foreach name $slew_pins {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        set cell [get_cells -of_objects $driver]
+        if {[get_full_name $cell] ni $slew_drivers} {
+          lappend slew_drivers [get_full_name $cell]
+        }
+      }
+    }
+    foreach name $slew_drivers {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(.*)$} $master all base size flavor]} {
+        puts "round 2: slew driver $name, $master, has no stronger size"
+        continue
+      }
+      set sizes {}
+      foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_${flavor}] {
+        if {[regexp "^${base}x(\[0-9\]+)f?_ASAP7_75t_${flavor}\$" [get_name $lib_cell] all other] && $other > $size} {
+          lappend sizes [list $other [get_name $lib_cell]]
+        }
+      }
+      foreach candidate [lsort -integer -index 0 $sizes] {
+        replace_cell $cell [lindex $candidate 1]
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"] {
+          set worst [tcl::mathfunc::max $worst [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        }
+        if {$worst < 0.8 * 320.0} {
+          break
+        }
+      }
+      puts "round 2: slew driver $name $master -> [get_property $cell ref_name]"
+    }
     if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_last_gasp -skip_gate_cloning \
                   -skip_buffer_removal -skip_pin_swap -max_passes $::env(ECO_SETUP_PASSES)} message]} {
       puts "round 2: setup repair stopped: $message"
@@ -330,6 +426,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   lappend added_all {*}$added
   puts "round $round: delay cells added: [llength $added]"
   lappend added {*}$setup_changed
+  if {$round == 1} {
+    lappend added {*}$port_buffers
+  }
 
   # Legalize. Only the new cells may move, so every other cell is locked
   # around the legalizer and placed again after it.

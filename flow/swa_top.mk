@@ -211,7 +211,7 @@ GDS_ALLOW_EMPTY   = fakeram.*
 ECO_SCRIPT           = flow/eco_top.tcl
 ECO_INPUTS           = flow/eco_top_mode.tcl sdc/swa_top_func.sdc sdc/swa_top_shift.sdc sdc/swa_top_capture.sdc
 ECO_EXTRA_SETTINGS   = ECO_HOLD_LARGE_CELLS ECO_HOLD_CHAIN ECO_SETUP_GUARD_PS ECO_ROUNDS HOLD_DELAY_CELLS \
-                       ECO_SETUP_MARGIN_PS ECO_SETUP_PASSES
+                       ECO_SETUP_MARGIN_PS ECO_SETUP_PASSES ECO_INPUT_BUFFER
 ECO_HOLD_MARGIN_PS   = 8
 ECO_HOLD_CELL        = HB1xp67_ASAP7_75t_R
 ECO_HOLD_LARGE_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -221,6 +221,7 @@ ECO_ROUNDS           = 2
 # Setup repair in the func view after the first round's full reroute
 ECO_SETUP_MARGIN_PS  = 5
 ECO_SETUP_PASSES     = 20
+ECO_INPUT_BUFFER     = BUFx6f_ASAP7_75t_R
 
 # ------------------------------- Picture -----------------------------------
 
