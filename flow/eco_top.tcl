@@ -280,9 +280,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # in_valid (R13). The repair sizes and buffers in the func view, with
   # buffer removal and pin swaps left out so that every net it changes
   # belongs to a cell it changed, and those cells are legalized and routed
-  # with the round's delay cells.
+  # with the round's delay cells. ECO_SETUP_PASSES = 0 leaves the repair
+  # out and keeps the slew step.
   set setup_changed {}
-  if {$round == 2 && $::env(ECO_SETUP_PASSES) > 0} {
+  if {$round == 2} {
     set masters {}
     foreach inst [$block getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -346,8 +347,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
       puts "round 2: slew driver $name $master -> [get_property $cell ref_name]"
     }
-    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_last_gasp -skip_gate_cloning \
-                  -skip_buffer_removal -skip_pin_swap -max_passes $::env(ECO_SETUP_PASSES)} message]} {
+    if {$::env(ECO_SETUP_PASSES) > 0 && [catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+          -skip_last_gasp -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -max_passes $::env(ECO_SETUP_PASSES)} message]} {
       puts "round 2: setup repair stopped: $message"
     }
     foreach inst [$block getInsts] {
@@ -356,7 +357,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         lappend setup_changed $name
       }
     }
-    puts "round 2: cells changed by the setup repair: [llength $setup_changed]"
+    puts "round 2: cells changed by the slew and setup repairs: [llength $setup_changed]"
     if {[llength $setup_changed]} {
       set database $work/setup.odb
       write_db $database

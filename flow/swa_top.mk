@@ -218,9 +218,12 @@ ECO_HOLD_LARGE_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t
 ECO_HOLD_CHAIN       = 3
 ECO_SETUP_GUARD_PS   = 10
 ECO_ROUNDS           = 2
-# Setup repair in the func view after the first round's full reroute
+# Setup repair in the func view after the first round's full reroute. Left
+# out: on R13's routed top it stopped with RSZ-0074, and in the next trial it
+# sized with wire-load parasitics and removed five buffers whose nets it did
+# not hand to the reroute.
 ECO_SETUP_MARGIN_PS  = 5
-ECO_SETUP_PASSES     = 20
+ECO_SETUP_PASSES     = 0
 ECO_INPUT_BUFFER     = BUFx6f_ASAP7_75t_R
 
 # ------------------------------- Picture -----------------------------------
