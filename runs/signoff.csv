@@ -11,7 +11,7 @@ swa_part,excepted_endpoints,0
 swa_part,exceptions,3
 swa_part,hold_slack_ns,0.000452
 swa_part,period_ns,1
-swa_part,power_mw,36.8355
+swa_part,power_mw,36.8297
 swa_part,setup_slack_ns,0.000159
 swa_part,synth_cells,34128
 swa_part,timed_endpoints,55111

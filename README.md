@@ -99,8 +99,8 @@ flow/check_floorplan.py, which is also shown failing on a wrong settings
 case), `signoff run --early` on the placed partition and the synthesized
 top, and the four-state check with its planted fault.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, the
-partition's ECO included, then runs flow/signoff.sh: the sign-off command
+`make signoff` rebuilds both levels from a clean checkout to GDS, the ECO
+stage of each level included, then runs flow/signoff.sh: the sign-off command
 on both levels, the shift-power configurations, the project's own checks
 and the scan shift simulation. The top's sign-off and shift runs are given
 `-D part_model=build/signoff/swa_part/layout/final.v`, so that its
@@ -133,17 +133,27 @@ level's standard-cell area, under the 8% limit. outline.py checks the
 partition's routed utilization (53% within 3 points), the core aspect
 ratio of both levels and the top's channels of at most 12 um.
 flat_timing.tcl links swa_top with the routed netlists of its eight
-partitions, reads each level's SPEF and the mode's SDC, and fails on
-negative setup slack at the slow corner or hold slack at the fast corner
-in func, shift and capture, on any loaded net without wire and on any load
-that its driver's extracted network does not reach (it is shown failing
-with one partition's SPEF missing or cut).
+partitions, reads each level's SPEF and the mode's SDC, one corner a
+session, and fails on negative setup slack at the slow corner or hold slack
+at the fast corner in func, shift and capture, on any loaded net without
+wire and on any load that its driver's extracted network does not reach (it
+is shown failing with one partition's SPEF missing or cut).
 
 The testbench's shift run (+test=shift) holds the core idle in test mode
 and shifts random data into all eight scan chains for 1,200 shifts at the
 tester's 2.5 ns clock. signoff/swa_part_shift.toml and
 signoff/swa_top_shift.toml, written by flow/shift_configs.py, take it as
 the workload for power and static IR in shift.
+
+The flow repairs hold with its own SDC, in which the host registers run on
+hclk alone and scan_en is free, so the top's ECO stage (flow/eco_top.tcl)
+judges hold and removal with the sign-off SDC of each mode, func, shift
+and capture, one mode and corner a session. It takes the flow's hold cells
+off the worst paths of setup misses, mends every endpoint under 8 ps with
+delay cells beside its pin under a setup guard in all modes, routes the
+block again, and in a second round repairs setup in the func view and
+mends what is left. The partition's ECO (flow/eco.tcl) mends slew, late
+port registers and hold after its reroute.
 
 Each stage saves its database under build/LEVEL/ and reruns only when the
 content of its inputs changes. THREADS (default 8) pins the thread count,
