@@ -22,11 +22,12 @@ swa_top: swa_part swa_top-timing swa_top-image swa_top-gds swa_top-picture
 
 # ------------------------------- Sign-off ----------------------------------
 
-# Both levels from a clean checkout to GDS, then the sign-off command and
-# the project's own checks. Every step runs, and the target fails if any
+# Both levels from a clean checkout to GDS, the sign-off command and the
+# project's own checks. flow/signoff.sh builds the top while the
+# partition's sign-off runs. Every step runs, and the target fails if any
 # of them failed.
-signoff: swa_part swa_top
-	bash flow/signoff.sh
+signoff: swa_part
+	THREADS=$(THREADS) bash flow/signoff.sh
 
 # ------------------------------- CI ----------------------------------------
 

@@ -1,49 +1,80 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# signoff.sh  Sign-off runs and own checks on both built levels
+# signoff.sh  Top build, sign-off runs and own checks after the partition
 # ---------------------------------------------------------------------------
+# Called by `make signoff` once the partition is built. The partition's
+# sign-off runs while the top is built, and the top's sign-off, its shift
+# run and the simulations run side by side, so that a clean run fits in a
+# working day. Every step runs, and the script fails if any step failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+threads=${THREADS:-8}
 out=build/signoff
 mkdir -p "$out"
-failures=()
+rm -f "$out"/*.status
 
 # ------------------------------- Steps -------------------------------------
 
+# A step's log goes to build/signoff/NAME.log, its exit status to
+# NAME.status, and its last line to the console.
 step() {
   local name=$1
   shift
-  echo "== $name: $*"
+  echo "== $(date +%H:%M) start $name: $*"
   "$@" >"$out/$name.log" 2>&1
   local status=$?
-  tail -n 1 "$out/$name.log"
-  if [ $status -ne 0 ]; then
-    failures+=("$name")
-  fi
+  echo "$status" >"$out/$name.status"
+  echo "== $(date +%H:%M) end $name ($status): $(tail -n 1 "$out/$name.log")"
 }
 
-# The partition first: the top's check of levels reads its run. The top's
-# gate-level runs take the partition's final netlist.
+# The top's gate-level runs take the partition's final netlist, which its
+# sign-off run writes.
 part_model=(-D part_model=build/signoff/swa_part/layout/final.v)
-step swa_part       signoff run signoff/swa_part.toml --out "$out/swa_part"
-step swa_top        signoff run signoff/swa_top.toml "${part_model[@]}" --out "$out/swa_top"
 
-# Shift with random data, for power and IR only
-step swa_part_shift signoff run signoff/swa_part_shift.toml --only power,ir --out "$out/swa_part_shift"
-step swa_top_shift  signoff run signoff/swa_top_shift.toml "${part_model[@]}" --only power,ir --out "$out/swa_top_shift"
+# ------------------------------- Partition, and the top's build ------------
 
-# ------------------------------- Own checks --------------------------------
+(
+  step swa_part       signoff run signoff/swa_part.toml -j 6 --out "$out/swa_part"
+  # Shift with random data, for power and IR only
+  step swa_part_shift signoff run signoff/swa_part_shift.toml -j 6 --only power,ir --out "$out/swa_part_shift"
+) &
+step swa_top_build make --no-print-directory swa_top THREADS="$threads"
+wait
 
-step checks         make checks
-step checks-bad     make checks-bad
-step scan-sim       make scan-sim
-step scan-sim-bad   make scan-sim-bad
-step xcheck         make xcheck
-step xcheck-bad     make xcheck-bad
+# ------------------------------- Top, shift and simulations ----------------
+
+# The top's check of levels reads the partition's run, finished above. The
+# own layout checks read the top's sign-off run.
+if [ "$(cat "$out/swa_top_build.status")" = 0 ]; then
+  (
+    step swa_top     signoff run signoff/swa_top.toml -j 8 "${part_model[@]}" --out "$out/swa_top"
+    step checks      make checks
+    step checks-bad  make checks-bad
+  ) &
+  (
+    step swa_top_shift signoff run signoff/swa_top_shift.toml -j 2 "${part_model[@]}" --only power,ir --out "$out/swa_top_shift"
+  ) &
+  (
+    step scan-sim     make scan-sim
+    step scan-sim-bad make scan-sim-bad
+    step xcheck       make xcheck
+    step xcheck-bad   make xcheck-bad
+  ) &
+  wait
+fi
 
 # ------------------------------- Result ------------------------------------
 
+failures=()
+for name in swa_part swa_part_shift swa_top_build swa_top checks checks-bad swa_top_shift \
+            scan-sim scan-sim-bad xcheck xcheck-bad; do
+  if [ ! -f "$out/$name.status" ]; then
+    failures+=("$name (not run)")
+  elif [ "$(cat "$out/$name.status")" != 0 ]; then
+    failures+=("$name")
+  fi
+done
 if [ ${#failures[@]} -ne 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
   exit 1
