@@ -5,7 +5,6 @@
 source flow/common.tcl
 source flow/corners.tcl
 load_corners $out_dir/5_2_route.odb
-load_tree_constraints
 file mkdir $out_dir/reports
 
 set block [ord::get_db_block]
@@ -59,8 +58,13 @@ proc worst_load_slew {net} {
 
 # ------------------------------- Extracted parasitics ----------------------
 
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, chosen when the SDC is read, with the parasitics present then.
+# Read with none, the choice ignored every wire of the tree, so the
+# constraints are read after the routed block is extracted.
 define_process_corner -ext_model_index 0 X
 extract_corners $out_dir/reports/6_eco_before.spef
+load_tree_constraints
 
 utl::redirectFileBegin $out_dir/reports/6_eco_before.rpt
 report_corners 5_2_route
@@ -241,6 +245,76 @@ dict for {net pins} $late_nets {
   lappend changed_insts [$driver getName]
 }
 
+# ------------------------------- Hold mend ---------------------------------
+
+# Each endpoint under the margin at FF gets a delay cell beside its pin, or
+# beside its port for an output, before the one full reroute below, which
+# moves hold at FF by a few ps (R12: -4.0 ps on one scan hop); the margin
+# covers that. The margin is in the library's unit, ps: until R14 it was
+# given in seconds, which made it zero, and the clean rebuild missed output
+# hold by 1.3 ps. R14's mend after the reroute, routed incrementally, left
+# one new net open at its load's pin with no violation reported.
+set mend_paths [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+  -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN_PS)]
+set mend_pins {}
+foreach path $mend_paths {
+  lappend mend_pins [get_full_name [get_property $path endpoint]]
+}
+set mend_pins [lsort -unique $mend_pins]
+puts "hold endpoints under [set ::env(ECO_HOLD_MARGIN_PS)] ps at FF: [llength $mend_pins]"
+set index 0
+set guarded 0
+foreach name $mend_pins {
+  set port [get_ports -quiet $name]
+  # A delay cell costs about 20 ps of setup at SS, so an endpoint with less
+  # setup slack than the guard is left for the report.
+  set target [expr {[llength $port] ? $port : [get_pins $name]}]
+  set setup_path [find_timing_paths -path_delay max -scenes slow -to $target]
+  if {[llength $setup_path] && [get_property [lindex $setup_path 0] slack] < $::env(ECO_SETUP_GUARD_PS)} {
+    incr guarded
+    continue
+  }
+  if {[llength $port]} {
+    # An output port is mended at the input of its driver, the buffer or
+    # inverter beside it.
+    set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+    set inputs {}
+    if {$driver ne "NULL"} {
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+    }
+    if {[llength $inputs] != 1} {
+      puts "hold mend: $name left, its driver has no single input"
+      continue
+    }
+    set input [lindex $inputs 0]
+    set name "[[$input getInst] getName]/[[$input getMTerm] getName]"
+    lassign [pin_centre $input] x y
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(ECO_HOLD_CELL) \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_eco_$index -net_name hold_eco_${index}_net
+  } else {
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    if {$pin eq "NULL"} {
+      error "hold mend: no pin $name"
+    }
+    lassign [pin_centre $pin] x y
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(ECO_HOLD_CELL) \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_eco_$index -net_name hold_eco_${index}_net
+  }
+  incr index
+}
+foreach inst [$block getInsts] {
+  if {[string match *hold_eco_* [$inst getName]]} {
+    lappend changed_insts [$inst getName]
+  }
+}
+puts "hold delay cells added: $index, endpoints left under the setup guard: $guarded"
+
 # ------------------------------- Legalize ----------------------------------
 
 # Only the resized cells may move, so every other cell is locked around the
@@ -299,65 +373,6 @@ detailed_route \
   -droute_end_iter      $::env(DETAIL_ROUTE_ITERATIONS) \
   -verbose 1
 check_antennas -report_file $out_dir/reports/6_eco_antenna.rpt
-
-# ------------------------------- Hold mend ---------------------------------
-
-# The full reroute moves hold at FF by a few ps (R12: -4.0 ps on one scan
-# hop). Each endpoint still under the margin gets a delay cell beside its
-# pin, and only the nets that changed are routed again.
-extract_corners $out_dir/reports/6_eco_routed.spef
-set mend_paths [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
-  -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]]
-set mend_pins {}
-foreach path $mend_paths {
-  lappend mend_pins [get_full_name [get_property $path endpoint]]
-}
-set mend_pins [lsort -unique $mend_pins]
-puts "hold endpoints under [set ::env(ECO_HOLD_MARGIN_PS)] ps at FF: [llength $mend_pins]"
-if {[llength $mend_pins]} {
-  set mended {}
-  set index 0
-  foreach name $mend_pins {
-    set pin [sta::sta_to_db_pin [get_pins $name]]
-    if {$pin eq "NULL"} {
-      continue
-    }
-    lassign [pin_centre $pin] x y
-    insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(ECO_HOLD_CELL) \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name hold_eco_$index -net_name hold_eco_${index}_net
-    set driver [[[$pin getNet] getFirstOutput] getInst]
-    lappend mended [$driver getName] [[$pin getInst] getName]
-    incr index
-  }
-  global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![string match hold_eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name $mended {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  detailed_route \
-    -output_drc      $out_dir/reports/6_eco_hold_drc.rpt \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-    -verbose 1
-  check_antennas -report_file $out_dir/reports/6_eco_hold_antenna.rpt
-  puts "hold delay cells added: $index"
-}
 
 save_stage 6_eco
 

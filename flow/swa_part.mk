@@ -114,9 +114,12 @@ ECO_SLEW_MARGIN_PCT = 10
 ECO_PORT_SKEW_PS  = 45
 ECO_LEAF_MARGIN_PS = 15
 ECO_LEAF_REACH_UM = 30
-# Hold endpoints under this margin at FF after the reroute get a delay cell.
-ECO_HOLD_MARGIN_PS = 3
+# Hold endpoints under this margin at FF get a delay cell before the full
+# reroute, which moved hold at FF by up to 4 ps (R12).
+ECO_HOLD_MARGIN_PS = 8
 ECO_HOLD_CELL     = HB1xp67_ASAP7_75t_R
+ECO_SETUP_GUARD_PS = 25
+ECO_EXTRA_SETTINGS = ECO_SETUP_GUARD_PS
 
 # ------------------------------- Picture -----------------------------------
 
