@@ -40,24 +40,48 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 source flow/scan_enable_top.tcl
 detailed_placement
 
-# ------------------------------- Host port buffers ------------------------
+# ------------------------------- Input port buffers -----------------------
 
 # The AHB-Lite inputs reached the register file's logic straight from their
-# pins (R11). Each input with loads gets a buffer beside its pin.
+# pins (R11). Each input with loads gets a buffer beside its pin. The other
+# inputs that meet logic there (in_valid, rst_n, scan_in) took theirs only
+# in R13's ECO, after the last setup repair, and in_valid's path to the
+# sequencer missed by 29 ps at SS: they take it here, ahead of the tree
+# stage's repair. Nets held by the test enable tree and inputs whose loads
+# are all buffers or delay cells are left as they are.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || ![string match $::env(HOST_INPUT_PORTS) $name] || $name eq "hclk"} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+      || $name eq $::env(CLOCK_PORT) || $name eq "hclk"} {
     continue
   }
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
+  if {[string match $::env(HOST_INPUT_PORTS) $name]} {
+    if {[llength [$net getITerms]] == 0} {
+      continue
+    }
+    set master $::env(HOST_INPUT_BUFFER)
+  } else {
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    set master $::env(CORE_INPUT_BUFFER)
   }
   set box [$bterm getBBox]
-  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu + 1.0}]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(HOST_INPUT_BUFFER) -location [list $x $y] \
+  set core_box [$block getCoreArea]
+  set x [expr {min(max($x, double([$core_box xMin]) / $dbu + 1.0), double([$core_box xMax]) / $dbu - 2.0)}]
+  set y [expr {min(max($y, double([$core_box yMin]) / $dbu), double([$core_box yMax]) / $dbu - 1.0)}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $master -location [list $x $y] \
     -buffer_name "host_input_[$bterm getId]"
+  puts "input port buffer: $name ($master)"
 }
 detailed_placement
 
@@ -265,7 +289,22 @@ foreach inst [$block getInsts] {
   }
 }
 set merged 0
+set kept 0
 foreach {inst original_name} $copies {
+  # The hclk multiplexer's copy stays, under its original's name with a
+  # suffix, so that the SDC's test_mode case analysis (cells named
+  # u_hclk_mux/*) reaches its select too. Merged back in R13, it put the
+  # register file's subtree behind a 310 um repeated run, 154 ps from the
+  # mean of the hclk port registers at SS against 125.
+  set plain_name [string map {"\\" ""} $original_name]
+  if {[string match $::env(HOST_CLOCK_MUX)/* $plain_name]} {
+    if {![$inst rename "${plain_name}_copy"]} {
+      error "the copy [$inst getName] cannot take the name ${plain_name}_copy"
+    }
+    puts "[$inst getName]: kept beside $plain_name"
+    incr kept
+    continue
+  }
   set original [$block findInst $original_name]
   if {$original eq "NULL"} {
     set original [$block findInst [string map {"\\" ""} $original_name]]
@@ -321,7 +360,7 @@ foreach {inst original_name} $copies {
   }
   incr merged
 }
-puts "tree copies merged: $merged"
+puts "tree copies merged: $merged, kept: $kept"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -394,24 +433,42 @@ estimate_parasitics -placement
 # broke hold on the chain hops between them (R10, -0.96 ns at SS). The
 # chain is removed, so the host registers take group 0's clock with their
 # own tree.
+# The multiplexer's copy (kept above) shares the original's input nets, so a
+# net of the chain may feed both.
+set mux_cells {}
 foreach inst [$block getInsts] {
-  if {![string match $::env(HOST_CLOCK_MUX)/* [$inst getName]]} {
-    continue
+  if {[string match $::env(HOST_CLOCK_MUX)/* [$inst getName]]} {
+    lappend mux_cells $inst
   }
+}
+foreach inst $mux_cells {
   foreach input [$inst getITerms] {
     if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
       continue
     }
-    # Buffers that each drive one load, back from the mux's input
+    # Buffers back from the mux's input whose output feeds only the next
+    # buffer of the chain or the multiplexer's cells
     set chain {}
     set net [$input getNet]
-    while {[llength [$net getITerms]] == 2} {
+    set previous $inst
+    while {1} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         break
       }
-      lappend chain [$driver getInst]
-      set net [[[$driver getInst] findITerm A] getNet]
+      set others 0
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && $load ne $previous && [lsearch -exact $mux_cells $load] < 0} {
+          incr others
+        }
+      }
+      if {$others} {
+        break
+      }
+      set previous [$driver getInst]
+      lappend chain $previous
+      set net [[$previous findITerm A] getNet]
     }
     set removed 0
     foreach buffer $chain {
@@ -420,15 +477,17 @@ foreach inst [$block getInsts] {
       }
       set net_ahead [[$buffer findITerm A] getNet]
       set net_after [[$buffer getFirstOutput] getNet]
+      set loads {}
       foreach iterm [$net_after getITerms] {
         if {[$iterm isInputSignal]} {
-          set load $iterm
+          lappend loads $iterm
         }
       }
-      $load disconnect
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net_after
-      $load connect $net_ahead
+      foreach load $loads {
+        $load connect $net_ahead
+      }
       incr removed
     }
     if {$removed} {

@@ -325,6 +325,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach name $slew_drivers {
       set cell [get_cells $name]
       set master [get_property $cell ref_name]
+      # A port's buffer stays as it is: its input is the port's load, which
+      # the SDC's driving cell sees. Upsized to BUFx24, three of them took
+      # func setup at SS from -8.3 to -332.2 ps in R14.
+      set port_fed 0
+      foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+          set port_fed 1
+        }
+      }
+      if {$port_fed} {
+        puts "round 2: slew driver $name, $master, is a port's buffer and stays"
+        continue
+      }
       if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(.*)$} $master all base size flavor]} {
         puts "round 2: slew driver $name, $master, has no stronger size"
         continue
