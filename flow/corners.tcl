@@ -18,8 +18,17 @@ proc load_corners {database} {
 }
 
 # The port budgets count from the mean register arrival once the tree is
-# built, so the SDC is read with the flag set.
-proc load_tree_constraints {} {
+# built, so the SDC is read with the flag set. The SDC picks its reference
+# register, the one nearest the mean, with the parasitics present when it
+# is read. Read before any existed, the choice ignored every wire of the
+# tree: at the top the chosen register sat 198 ps after the mean at SS once
+# the wires were counted (R14), so every stage before the ECO timed the
+# north and south ports against the wrong edge. The wires are estimated
+# first, unless the stage has read extracted parasitics already.
+proc load_tree_constraints {{estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set ::clock_tree_built 1
   load_constraints
   set_propagated_clock [all_clocks]

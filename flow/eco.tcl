@@ -64,7 +64,7 @@ proc worst_load_slew {net} {
 # constraints are read after the routed block is extracted.
 define_process_corner -ext_model_index 0 X
 extract_corners $out_dir/reports/6_eco_before.spef
-load_tree_constraints
+load_tree_constraints 0
 
 utl::redirectFileBegin $out_dir/reports/6_eco_before.rpt
 report_corners 5_2_route
