@@ -169,13 +169,13 @@ CR-2   serious   open      With the north strip spread over 179 ps at    The lea
                            ps puts north port registers past the 50 ps   arrivals, and leaves longer than 40 um
                            window.                                       are split, before the strip offset is
                                                                          applied.
-CR-3   serious   open      An input delay with a reference pin gets no   About one delay cell stays on each        own hold-buffer script of the top and
+CR-3   serious   covered   An input delay with a reference pin gets no   About one delay cell stays on each        own hold-buffer script of the top and
                            reconvergence credit, so 5% derate on both    in_data bit at the top (about 2.4% of     sign-off hold at SS and FF in all modes
                            latencies counts: 45 ps at FF and 77 ps at    the top's cell area), planned rather
                            SS. An in_data bit without delay still        than avoided.
                            misses hold by 27 to 40 ps at FF with the
                            north 18 ps early.
-CR-4   serious   open      The early north costs setup on in_valid to    Only the north strip's input registers    sign-off setup in func at SS on in_valid
+CR-4   serious   covered   The early north costs setup on in_valid to    Only the north strip's input registers    sign-off setup in func at SS on in_valid
                            lane 0's valid register, which had -1.1 ps    (lane data, tags, configuration, BIST     to the lane valid registers
                            with ideal clocks (R03): about -31 ps with    start) are early. The lane valid
                            the lane register 30 ps early.                registers and in_ready are clocked late
@@ -191,3 +191,17 @@ its cell area, 576 of them on in_data as CR-3 expects and about 1,100 on
 scan hops in the south strip, and no setup miss at the top ended on a
 lane valid register (CR-4). The status column above is kept as open until
 a clean rebuild covers each row in full.
+
+Run R14 rebuilt both levels from an empty build folder. At the top, every
+hold and removal item of the sign-off run passed in func, shift and
+capture at SS and FF (worst +8.3 ps at FF), and the hold buffers took
+7.03% of the top's cell area (checks/hold_buffers.py), which covers CR-3.
+No setup miss ended on a lane valid register or on in_ready (the only
+misses were scan_in[3] into u_part7), which covers CR-4. Port skew of clk
+was 54.3 ps at SS on nine sequencer registers, so CR-1 and CR-2 stay open.
+The same run found that the flow chose the reference register of the
+port budgets before any wire was estimated (198 ps after the mean at the
+top). The tree's offsets are measured against the registers' own mean
+and were not affected, but every repair before the ECO timed the north
+and south ports against that register, so the next rebuild is the first
+whose repairs see the port budgets as the sign-off command does.

@@ -27,6 +27,11 @@ R10    swa_top   19ba1e6      routed, sign-off   -3,715   -30.2       -16.3 FF  
 R11    swa_top   18f3759      routed, sign-off   -3,486   -28.2       -0.8 FF   0         0      2,451
 R12    swa_part  93d078a      ECO, sign-off      +0.2     0           +0.5 FF   0         0      6,390
 R12    swa_top   d72ac18      routed, sign-off   -1,207   -8.6        -38.1 FF  0         0      2,356
+R13e   swa_top   6815a5b      ECO, sign-off      -29.0    -0.15       +7.1 FF   0         --     2,349
+R14    swa_part  72f674f      ECO, sign-off      -1.2     -0.002      -1.3 FF   0         0      6,390
+R14    swa_top   72f674f      ECO, sign-off      -332.2   -0.69       +8.3 FF   0         --     2,350
+R14a   swa_top   62d4c9a      global route       -74.9    -1.5        +10.1 FF  0         --     2,409
+R14b   swa_part  8611c83      ECO, stopped       --       --          --        --        --     --
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add

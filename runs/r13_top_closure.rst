@@ -25,7 +25,8 @@ R13d   ECO with that step, to sign-off                structure, equivalence and
 R13e   port nets renamed in the ECO, full sign-off    below
 R13f   input port buffers, slew step and a setup      the setup repair removed five buffers whose
        repair in the ECO's second round, stopped      nets it did not hand to the reroute
-R13    as R13f without the setup repair               final, below
+R13    as R13f without the setup repair               did not finish: the machine was replaced;
+                                                      rebuilt as R14
 =====  =============================================  ===========================================
 
 Causes and fixes by class
@@ -154,4 +155,24 @@ fixes (see the commit message).
 Sign-off
 ========
 
-To be completed from the sign-off runs.
+R13e's sign-off of the top (commit 6815a5b) passed structure, equiv,
+gatesim (24 runs), bench, coverage, power, lvs, crossings, routing, sdc,
+constrained, exceptions, corners, grid and ir (VDD about 1.67%, VSS
+1.885% at about 309 mW; their rows in signoff/pending were stale). It
+failed on:
+
+- slack: "setup/func/SS -29.0 ps", in_valid to u_sequencer/tile_row[4],
+  12 endpoints, TNS -148.6 ps. Every hold and removal item passed in all
+  three modes at both corners.
+- clocks: port skew of clk 58.8 ps at SS (u_sequencer/tile[1], 13 port
+  registers over 50) and of hclk 153.8 ps at SS and 135.7 ps at TT
+  (u_regs/error_second, 12 of 200 over 125), the second from the hclk
+  multiplexer's copy merged back; clock-pin slew passed.
+- electrical: five slew pins (wire3123/A 0.60 ns, 200 um runs along the
+  west and east core edges) and the input ports in_valid, rst_n and
+  scan_in without a port buffer.
+
+drc, mutants and levels had not reported when the session ended. The
+final R13 ECO (input port buffers and the slew step, commit dbb8664) was
+running when the machine was replaced; its design was rebuilt from an
+empty build folder as run R14.

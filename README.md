@@ -16,37 +16,72 @@ scoreboard against the reference model's vectors in tests/cases.
 
 ## Status
 
-The figures below come from commit d72ac18 (run R12), except where a row
-names another run; runs/index.rst gives the commit of each run. RTL freeze
-was declared at commit 041cde4; the one RTL change since, at d1b4255 (the
-core reset asserted asynchronously through its distribution registers,
-in_ready and out_valid cleared without a clock edge), gives its reason in
-its commit message.
+Neither level is signed off at the current commit. The figures below come
+from run R14, a rebuild of both levels from an empty build folder by
+`make signoff` at commit 72f674f, except where a row names another run;
+runs/index.rst gives the commit of each run and runs/r14_clean_rebuild.rst
+the record. RTL freeze was declared at commit 041cde4; the one RTL change
+since, at d1b4255 (the core reset asserted asynchronously through its
+distribution registers, in_ready and out_valid cleared without a clock
+edge), gives its reason in its commit message.
 
-The partition is signed off. `signoff run signoff/swa_part.toml` printed
-SIGNOFF PASS (28 checks passed, the rest not applicable) on the layout of
-run R12, with the boundary budgets of the new port-register arrival plan.
-The top level is routed to GDS with no global-route overflow, but is not
-signed off: its sign-off run of R12 (DRC, coverage and mutants left out)
-printed SIGNOFF FAIL, with grid and ir failing on one cause (the cells of
-the new scan_en tree stand on no supply net, since global_connect skips
-dont_touch cells; the script is mended and not yet rebuilt) and slack,
-clocks and electrical open. The top's gate-level runs now take each
-partition as its final netlist and pass all twelve runs on both netlists.
-Every open item stands in signoff/pending with its figure and cause. In
-short: setup misses at the top come from test_mode and scan_en timed at
-the port budget (bounded to half a shift period in the SDC since, not yet
-re-run) and one out_valid register (-89 ps); hold misses by up to 38 ps at
-FF on the status crossing's synchroniser in shift and capture and by
-12.5 ps on 24 in_data bits in func; rst_n's removal at the core reset
-synchroniser misses by 117 ps in test modes; the hclk multiplexer's
-select and one scan_en driver are slow; the top's hold buffers take 9.0%
-of its cell area. The project's flat timing of the top with its eight
-partition netlists (checks/flat_timing.tcl) now finds every partition
-input net with its inner wire, and fails on R12: setup -352.8 ps at SS in
-func on lane 0's tag registers into u_part0, hold +0.8 ps at FF in func,
--102.6 ps in shift on in_data and -43.7 ps in capture on rst_n's removal.
-A clean `make signoff` has not been run yet.
+The partition was signed off on the layout of run R12. Rebuilt in R14 from
+the same inputs, its ECO stage ended differently, and `signoff run
+signoff/swa_part.toml` printed SIGNOFF FAIL: one net left open by the
+ECO's incremental route after its hold mend (routing, lvs and
+parasitics), setup -1.2 ps at SS on in_data[13] and output hold -1.3 ps at
+FF on out_last, the last because the ECO's hold margin was given in
+seconds and so was zero. Every other check passed, gate-level runs,
+mutants, DRC and IR (0.233% at 36.8 mW) among them. flow/eco.tcl is
+mended at commit 8611c83 (hold mend in ps before one full reroute, output
+ports mended, setup guard, constraints read after extraction); its run,
+R14b, had not finished when these figures were taken.
+
+The top is routed to GDS with no global-route overflow and is not signed
+off. Its sign-off run of R14 (DRC left out, the rest in two parts, since
+the first whole run was stopped by the machine running out of memory)
+passed size, structure, equiv, design, rtl and bench (in the first run),
+placement, crossings, grid, power, IR (VDD 1.667%, VSS 1.885% at
+309.3 mW), macros, corners, exceptions, constrained and sdc, and failed
+routing, lvs, parasitics, slack, clocks, electrical and levels (the
+partition's run fails); goals found no bench figures in that part. All
+hold and removal checks pass in func, shift and
+capture at both corners, and the top's hold buffers are 7.03% of its cell
+area. What fails has these causes; the flow at commit 62d4c9a mends the
+setup miss, the opens and the hclk skew, not yet run at the top, while
+the slew pins and the clk skew have no fix yet:
+
+- Setup in func, -332.2 ps at SS on scan_in[3] into u_part7 (5 endpoints):
+  the ECO added the buffer beside the scan_in ports after the last
+  repair, and its slew step then upsized three of them to BUFx24, whose
+  input the port's driving cell drives; an ECO delay cell at u_part7's pin
+  drives 16 fF with 390 ps of slew. The tree stage now buffers the ports
+  ahead of its repair, and the ECO keeps a port buffer's size.
+- Opens (routing, lvs, parasitics): the wires of the port nets in_valid
+  and scan_in[2] do not reach the buffer that the ECO put beside each
+  port; the ECO routes these nets incrementally after renaming them.
+- Slew on five pins (u_retime/wire699/A 0.63 ns at SS), long wire-buffer
+  runs of the route stage's repair.
+- Port-register skew: clk 54.3 ps at SS (9 sequencer registers, clocked
+  late to help in_valid's setup) and hclk 152.8 ps against its 125 ps
+  (the register file's subtree behind the 310 um run that replaced the
+  hclk multiplexer's copy; the copy is kept since commit 62d4c9a).
+
+A cause that reaches every stage before the ECO was found in R14: the SDC
+picks the reference register of the port budgets (the one nearest the
+mean clock arrival) when it is read, and the flow read it before any
+parasitics existed, so the choice ignored every wire of the tree; at the
+top it sat 198 ps after the mean at SS. The flow's own setup and hold
+views of every north and south port were off by that much, while the ECO
+and the sign-off command, which read parasitics first, were not. The
+flow reads the SDC after estimating the wires since commit e0f506d,
+not yet run.
+
+The project's flat timing of the top with its eight partition netlists
+(checks/flat_timing.tcl) fails on R14: every partition netlist carries the
+open net above, and the top two port nets without wire (in_valid,
+scan_in[2]); setup in func at SS -456.1 ps on the scan_in[3] path, hold
+at FF -13.0 ps in func and capture and -1.1 ps in shift.
 
 The table gives each target of the specification against its measured
 figure and the run that gave it (records in runs/). Slack is sign-off's,
@@ -54,26 +89,27 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +0.2 ps; swa_top -547 ps (test_mode to the group gates, bound since), -89 ps on out_valid[7] | R12 | closed in the partition, open at the top |
-| Hold at FF, func | 10 ps uncertainty | swa_part +0.5 ps; swa_top -12.5 ps on 24 in_data bits | R12 | closed in the partition, open at the top |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +0.5 ps at FF; swa_top -38 ps at FF on the status synchroniser, removal -117 ps at SS on rst_n | R12 | closed in the partition, open at the top |
-| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL, and on the final netlists of both levels together (top gatesim with the partitions' netlists) | R12 | closed |
-| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | bench, +test=workload | closed on RTL |
-| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | bench, +test=sparse | closed on RTL |
-| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R12 | closed |
-| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R12 | measured, 20% over |
-| Top size | about 16,000 cells of its own | 7,914 logic cells | R12 | measured |
-| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R12 | closed |
-| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | 891.2 x 220.3 um (4.05:1), channels 11.66 um, die 196,353 um2 | R12 | closed |
-| Port register skew | within 50 ps of the mean | swa_part 34.5 ps; swa_top 68 ps at SS (one sequencer register; the port strips within -39 to +48 ps) | R12 | closed in the partition, open at the top |
-| Clock-pin slew | at most 60 ps at TT | swa_part 51.7 ps; swa_top 136 ps on 87 pins | R12 | closed in the partition, open at the top |
-| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.233% at 36.8 mW; swa_top not counted in R12 (R11: 2.07% VDD, 4.81% VSS) | R12, R11 | closed in the partition, open at the top |
-| Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW with the idle SRAM figure; the top's shift workload runs (3.6 mW of its own cells), its IR is not counted | R12 | closed in the partition, open at the top |
-| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.74% (checks/vt_mix.py) | R12 | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.75%; swa_top 9.01% (checks/hold_buffers.py) | R12 | open at the top |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits and 878,828 group clock checks | R12 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_part 29/30 and 19/20 | R12 | closed |
-| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9% | R12 | closed |
+| Core clock, setup at SS | 1.0 GHz | swa_part -1.2 ps (in_data[13], 2 endpoints; +0.2 ps in R12); swa_top -332.2 ps on scan_in[3] into u_part7 (5 endpoints), shift +172.0 ps, capture +3,020.8 ps | R14 | open at both levels |
+| Hold at FF, func | 10 ps uncertainty | swa_part -1.3 ps on out_last (output hold); swa_top +8.3 ps | R14 | closed at the top, open in the partition |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part as func; swa_top +8.3 ps at FF, shift +25.2 ps at SS, every removal check passing | R14 | closed at the top, open in the partition |
+| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL, and on the final netlists of both levels together (top gatesim with the partitions' netlists) | R12 | closed in R12; R14's top gatesim had not reported |
+| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R14 (partition bench) | closed on RTL |
+| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R14 (partition bench) | closed on RTL |
+| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R12 | closed in R12 |
+| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R14 | measured, 20% over |
+| Top size | about 16,000 cells of its own | 14,423 placed cells, 2,350 um2 | R14 | measured |
+| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R14 | closed |
+| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | 891.2 x 220.3 um (4.05:1), channels 11.66 um, die 196,353 um2 | R14 | closed |
+| Port register skew | within 50 ps of the mean | swa_part 34.3 ps; swa_top clk 54.3 ps at SS (9 sequencer registers over), hclk 152.8 ps against its 125 | R14 | closed in the partition, open at the top |
+| Clock-pin slew | at most 60 ps at TT | swa_part 50.5 ps; swa_top 28.7 ps | R14 | closed |
+| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.233% at 36.8 mW; swa_top VDD 1.667%, VSS 1.885% at 309.3 mW | R14 | closed |
+| Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW; swa_top @@TOPSHIFT@@ | R14 | @@TOPSHIFTSTATE@@ |
+| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.84% (checks/vt_mix.py) | R14 | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.75%; swa_top 7.03% (checks/hold_buffers.py) | R14 | closed |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits and 878,828 group clock checks | R14 | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top @@TOPMUT@@ | R14 | closed in the partition |
+| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9% | R14 | closed |
+| DRC | no violations | swa_part 0 (R14); swa_top 0 in R12, not run in R14 | R14, R12 | closed in the partition |
 
 The partition picture above is drawn by flow/unit_picture.py from the
 routed database, each unit's cells in its own colour.
@@ -100,15 +136,18 @@ case), `signoff run --early` on the placed partition and the synthesized
 top, and the four-state check with its planted fault.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, the ECO
-stage of each level included, then runs flow/signoff.sh: the sign-off command
-on both levels, the shift-power configurations, the project's own checks
-and the scan shift simulation. The top's sign-off and shift runs are given
-`-D part_model=build/signoff/swa_part/layout/final.v`, so that its
+stage of each level included, then runs flow/signoff.sh: the partition's
+sign-off and its shift-power run while the top is built, then the top's
+sign-off followed by the project's own checks, the top's shift-power run,
+and the scan shift and four-state simulations side by side. Each step
+writes its log and exit status to build/signoff, and the target fails if
+any step failed or did not run. The top's sign-off and shift runs are
+given `-D part_model=build/signoff/swa_part/layout/final.v`, so that its
 gate-level runs simulate each partition as its final netlist; without it
 (as in CI, where no partition is built) the partition's RTL stands in. It
-takes several hours and runs outside CI. It has not yet been run in one
-piece from a clean checkout: its steps were run one by one in runs R09 to
-R12.
+runs outside CI. Run R14 built both levels this way from an empty build
+folder; its sign-off steps were run by hand in the same grouping (see
+Status), so a `make signoff` in one piece is still to be run.
 
 Other targets:
 
@@ -151,9 +190,11 @@ judges hold and removal with the sign-off SDC of each mode, func, shift
 and capture, one mode and corner a session. It takes the flow's hold cells
 off the worst paths of setup misses, mends every endpoint under 8 ps with
 delay cells beside its pin under a setup guard in all modes, routes the
-block again, and in a second round repairs setup in the func view and
-mends what is left. The partition's ECO (flow/eco.tcl) mends slew, late
-port registers and hold after its reroute.
+block again, and in a second round upsizes slew drivers and mends what is
+left (its setup repair is off, ECO_SETUP_PASSES = 0, after it failed on
+R13's routed top). The partition's ECO (flow/eco.tcl) mends slew, late port
+registers and every hold endpoint under 8 ps at FF with at least 25 ps of
+setup slack, then routes the whole block again on its guides.
 
 Each stage saves its database under build/LEVEL/ and reruns only when the
 content of its inputs changes. THREADS (default 8) pins the thread count,
