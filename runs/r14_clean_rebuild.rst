@@ -13,7 +13,10 @@ since its steps would have ended past the working session, and the
 sign-off steps were run by hand on that build in the grouping that commit
 fea7cf2 gives flow/signoff.sh: the partition's sign-off while the top was
 built, then the top's sign-off, its shift run and the simulations side by
-side. A `make signoff` in one piece is therefore still to be run.
+side. A `make signoff` in one piece is therefore still to be run. The
+build of both levels took 4 h 24 min, 11:46 to 16:10 (partition 2 h 06
+min, top 2 h 18 min); the partition's sign-off took 38 min beside the
+top's build.
 
 Two further runs started from R14's databases:
 
@@ -131,8 +134,11 @@ two parts, DRC left out:
   u_retime/wire699/A 0.6258 ns), levels (the partition's run fails) and
   goals (no bench figures in this part). Ten pending rows of R12 had
   nothing left under them and are removed.
-- part b (-j 4): lvs failed on the same two opens; coverage passed;
-  @@PARTB@@
+- part b (-j 4): lvs failed on the same two opens; coverage passed
+  (99.7% of lines, 98.3% of branches), gatesim passed all 24 runs (12
+  on the synthesized and 12 on the final netlist, the partitions as their
+  final netlists; latency, bist and bist_fault among them), mutants
+  passed (29 of 30, 20 of 20).
 
 The func setup miss at SS, traced on the final database with the
 extracted parasitics read before the SDC: scan_in[3] reaches its ECO port
@@ -142,6 +148,10 @@ hold mend at u_part7's pin, which drives 16.2 fF at 390 ps of slew
 (230.6 ps). In func, u_part7's scan_in reaches only scan-flop SI pins,
 but the partition's timing model keeps the arc and the SDC times the
 port at the 500 ps budget.
+
+Top shift run (power, IR, with the partition's shift run): 3.45 mW of
+the top's own cells, VDD 0.176% and VSS 0.116%; its pending row is
+removed.
 
 Own checks on R14: vt_mix (swa_part SLVT 0.25%, swa_top 0.84%),
 hold_buffers (6.75%, 7.03%) and outline passed; flat timing failed in all

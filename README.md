@@ -42,7 +42,9 @@ off. Its sign-off run of R14 (DRC left out, the rest in two parts, since
 the first whole run was stopped by the machine running out of memory)
 passed size, structure, equiv, design, rtl and bench (in the first run),
 placement, crossings, grid, power, IR (VDD 1.667%, VSS 1.885% at
-309.3 mW), macros, corners, exceptions, constrained and sdc, and failed
+309.3 mW), macros, corners, exceptions, constrained, sdc, coverage,
+gatesim (all 24 runs, the partitions as their final netlists) and mutants
+(29 of 30, 20 of 20), and failed
 routing, lvs, parasitics, slack, clocks, electrical and levels (the
 partition's run fails); goals found no bench figures in that part. All
 hold and removal checks pass in func, shift and
@@ -81,7 +83,11 @@ The project's flat timing of the top with its eight partition netlists
 (checks/flat_timing.tcl) fails on R14: every partition netlist carries the
 open net above, and the top two port nets without wire (in_valid,
 scan_in[2]); setup in func at SS -456.1 ps on the scan_in[3] path, hold
-at FF -13.0 ps in func and capture and -1.1 ps in shift.
+at FF -13.0 ps in func and capture (u_fanout/lane_data[173] into
+u_part2's input register, across the boundary) and -1.1 ps in shift. The
+scan shift simulation through all eight chains on the final netlists of
+both levels passes, and every open item stands in signoff/pending with
+its figure and cause. No release has been made.
 
 The table gives each target of the specification against its measured
 figure and the run that gave it (records in runs/). Slack is sign-off's,
@@ -92,10 +98,10 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 | Core clock, setup at SS | 1.0 GHz | swa_part -1.2 ps (in_data[13], 2 endpoints; +0.2 ps in R12); swa_top -332.2 ps on scan_in[3] into u_part7 (5 endpoints), shift +172.0 ps, capture +3,020.8 ps | R14 | open at both levels |
 | Hold at FF, func | 10 ps uncertainty | swa_part -1.3 ps on out_last (output hold); swa_top +8.3 ps | R14 | closed at the top, open in the partition |
 | Hold in shift and capture | as func, with the stagger offsets | swa_part as func; swa_top +8.3 ps at FF, shift +25.2 ps at SS, every removal check passing | R14 | closed at the top, open in the partition |
-| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL, and on the final netlists of both levels together (top gatesim with the partitions' netlists) | R12 | closed in R12; R14's top gatesim had not reported |
+| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | R14 | closed |
 | Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R14 (partition bench) | closed on RTL |
 | Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R14 (partition bench) | closed on RTL |
-| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R12 | closed in R12 |
+| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R14 | closed |
 | Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R14 | measured, 20% over |
 | Top size | about 16,000 cells of its own | 14,423 placed cells, 2,350 um2 | R14 | measured |
 | Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R14 | closed |
@@ -103,12 +109,12 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 | Port register skew | within 50 ps of the mean | swa_part 34.3 ps; swa_top clk 54.3 ps at SS (9 sequencer registers over), hclk 152.8 ps against its 125 | R14 | closed in the partition, open at the top |
 | Clock-pin slew | at most 60 ps at TT | swa_part 50.5 ps; swa_top 28.7 ps | R14 | closed |
 | Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.233% at 36.8 mW; swa_top VDD 1.667%, VSS 1.885% at 309.3 mW | R14 | closed |
-| Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW; swa_top @@TOPSHIFT@@ | R14 | @@TOPSHIFTSTATE@@ |
+| Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW; swa_top VDD 0.176%, VSS 0.116% at 3.45 mW of its own cells | R14 | closed |
 | SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.84% (checks/vt_mix.py) | R14 | closed |
 | Hold buffers | under 8% of cell area | swa_part 6.75%; swa_top 7.03% (checks/hold_buffers.py) | R14 | closed |
 | Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits and 878,828 group clock checks | R14 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top @@TOPMUT@@ | R14 | closed in the partition |
-| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9% | R14 | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 and 20/20 | R14 | closed |
+| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R14 | closed |
 | DRC | no violations | swa_part 0 (R14); swa_top 0 in R12, not run in R14 | R14, R12 | closed in the partition |
 
 The partition picture above is drawn by flow/unit_picture.py from the
@@ -146,8 +152,9 @@ given `-D part_model=build/signoff/swa_part/layout/final.v`, so that its
 gate-level runs simulate each partition as its final netlist; without it
 (as in CI, where no partition is built) the partition's RTL stands in. It
 runs outside CI. Run R14 built both levels this way from an empty build
-folder; its sign-off steps were run by hand in the same grouping (see
-Status), so a `make signoff` in one piece is still to be run.
+folder in 4 h 24 min at THREADS = 8; its sign-off steps were run by hand
+in the same grouping (see Status), so a `make signoff` in one piece is
+still to be run, and `make handoff` was not run on R14.
 
 Other targets:
 
