@@ -20,7 +20,11 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $out_dir/final.spef
 
-# The top derates the model's arcs itself.
+# write_timing_model leaves derates out (the views of R14's partition came
+# out byte for byte the same with the SDC's 5% derates on), so the model's
+# arcs are nominal. The top derates the delay arcs itself, and its SDC adds
+# the part that a setup or hold arc misses, the derate of the paths inside
+# the partition, as clock uncertainty at the partitions' clock pins.
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 

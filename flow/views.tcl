@@ -11,7 +11,11 @@ set ::env(STA_LIB_FILES) $::env(VIEW_LIB_FILES)
 load_stage $out_dir/3_3_dplace.odb
 read_sdc $::env(SDC_FILE)
 
-# The top derates the model's arcs itself.
+# write_timing_model leaves derates out (the views of R14's partition came
+# out byte for byte the same with the SDC's 5% derates on), so the model's
+# arcs are nominal. The top derates the delay arcs itself, and its SDC adds
+# the part that a setup or hold arc misses, the derate of the paths inside
+# the partition, as clock uncertainty at the partitions' clock pins.
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)

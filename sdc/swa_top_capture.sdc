@@ -7,8 +7,10 @@
 # Every group gate is open while scan_en is low, so all groups capture on
 # the same clk edge.
 create_clock -name clk -period 10000 [get_ports clk]
-set_clock_uncertainty -setup 300 [get_clocks clk]
-set_clock_uncertainty -hold   10 [get_clocks clk]
+set core_setup_uncertainty 300
+set core_hold_uncertainty  10
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold  $core_hold_uncertainty [get_clocks clk]
 set host_clock clk
 
 # ------------------------------- Case analysis -----------------------------

@@ -103,6 +103,24 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# A partition's timing view has nominal arcs: write_timing_model leaves the
+# derates out. The top derates its delay arcs with the rest, but a setup or
+# hold arc at a partition input holds the partition's own clock and data
+# paths, whose 5% the top cannot reach, and the top read the boundary's
+# hold 22.6 ps better than flat timing did (u_part2/in_data[29] at FF, run
+# R14: +9.5 ps against -13.0 ps; 5% of the 214 ps inside clock path and of
+# the 124 ps inside data path make 16.9 ps of it, the clock pin's wire the
+# rest). The checks at the partitions' clock pins take 20 ps more
+# uncertainty for it. Where the partitions are read as netlists (flat
+# timing), there is no view, the derates reach every cell, and this stays
+# off.
+set partition_views [get_lib_cells -quiet */swa_part]
+if {[llength $partition_views]} {
+  set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == swa_part"] -filter "lib_pin_name == clk"]
+  set_clock_uncertainty -setup [expr {$core_setup_uncertainty + 20}] $partition_clock_pins
+  set_clock_uncertainty -hold  [expr {$core_hold_uncertainty + 20}] $partition_clock_pins
+}
+
 # ------------------------------- Drivers and loads -------------------------
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

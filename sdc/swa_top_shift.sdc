@@ -15,8 +15,10 @@ create_generated_clock -name shift_g1 -source [get_ports clk] -edges {3 4 11} [g
 create_generated_clock -name shift_g2 -source [get_ports clk] -edges {5 6 13} [get_pins {u_stagger/g_group\[2\].u_gate/u_icg/GCLK}]
 create_generated_clock -name shift_g3 -source [get_ports clk] -edges {7 8 15} [get_pins {u_stagger/g_group\[3\].u_gate/u_icg/GCLK}]
 
-set_clock_uncertainty -setup 300 [all_clocks]
-set_clock_uncertainty -hold   10 [all_clocks]
+set core_setup_uncertainty 300
+set core_hold_uncertainty  10
+set_clock_uncertainty -setup $core_setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold  $core_hold_uncertainty [all_clocks]
 
 # The hclk domain runs on shift_g0 through the multiplexer, and the tester
 # times the AHB-Lite ports against clk.
