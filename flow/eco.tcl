@@ -77,16 +77,26 @@ utl::redirectFileEnd
 set changed_insts {}
 set changed_nets  {}
 
+# The global router follows every netlist edit from here on, so that each
+# net that an edit makes gets guides. Started only after the hold mend in
+# R15, it gave no guides to the mend's new nets, and the full reroute left
+# 77 of them open with no violation reported.
+global_route -start_incremental
+
 # ------------------------------- Slew drivers ------------------------------
 
-# Each driver of a net with a slew miss at the slow corner takes the
-# smallest stronger size of its own cell that leaves the margin. The wire is
-# kept, so the extracted load is still valid for the choice.
+# Each driver of a net whose slew at the slow corner is within the margin of
+# the limit takes the smallest stronger size of its own cell that leaves the
+# margin. The wire is kept, so the extracted load is still valid for the
+# choice. Only nets over the limit were taken until R15, and the full
+# reroute took one from 319 to 320.2 ps against 320. The limit is held
+# tighter by the margin for the report alone.
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+set_max_transition $slew_limit [current_design]
 utl::redirectFileBegin $out_dir/reports/6_eco_slew.rpt
 report_check_types -max_slew -violators -scenes slow
 utl::redirectFileEnd
 set slew_nets {}
-set slew_limit {}
 foreach line [split [read [open $out_dir/reports/6_eco_slew.rpt]] "\n"] {
   if {![string match *VIOLATED* $line]} {
     continue
@@ -94,10 +104,6 @@ foreach line [split [read [open $out_dir/reports/6_eco_slew.rpt]] "\n"] {
   set net [get_nets -of_objects [get_pins [lindex $line 0]]]
   if {[get_full_name $net] ni [lmap known $slew_nets {get_full_name $known}]} {
     lappend slew_nets $net
-  }
-  set limit [expr {[lindex $line 1] * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
-  if {$slew_limit eq "" || $limit < $slew_limit} {
-    set slew_limit $limit
   }
 }
 puts "slew nets: [llength $slew_nets], target below $slew_limit ps"
@@ -319,7 +325,6 @@ puts "hold delay cells added: $index, endpoints left under the setup guard: $gua
 
 # Only the resized cells may move, so every other cell is locked around the
 # legalizer and placed again after it.
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getName] ni $changed_insts && [$inst getPlacementStatus] eq "PLACED"} {

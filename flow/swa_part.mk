@@ -108,6 +108,8 @@ GDS_ALLOW_EMPTY   = fakeram.*
 
 ECO_SCRIPT        = flow/eco.tcl
 ECO_SLEW_MARGIN_PCT = 10
+# The kit's Liberty limit at SS, which sign-off holds
+ECO_SLEW_LIMIT_PS = 320
 # A port register later than this at slow moves to a leaf within the reach
 # whose registers sit inside the bar less the margin. Without such a leaf,
 # its own leaf buffer is upsized.
@@ -119,7 +121,7 @@ ECO_LEAF_REACH_UM = 30
 ECO_HOLD_MARGIN_PS = 8
 ECO_HOLD_CELL     = HB1xp67_ASAP7_75t_R
 ECO_SETUP_GUARD_PS = 25
-ECO_EXTRA_SETTINGS = ECO_SETUP_GUARD_PS
+ECO_EXTRA_SETTINGS = ECO_SETUP_GUARD_PS ECO_SLEW_LIMIT_PS
 
 # ------------------------------- Picture -----------------------------------
 
