@@ -138,6 +138,16 @@ proc cell_place {iterm} {
   return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
+# ------------------------------- Incremental route -------------------------
+
+# The global router follows every netlist edit of the first round from
+# here on, the port buffers and the hold cells taken off setup paths too,
+# so that each net an edit makes or merges gets guides. In the partition's
+# ECO of R15, new nets made before the router was started got none, and
+# the full reroute left 77 of them open with no violation reported; R14's
+# two open port nets here had been made the same way.
+global_route -start_incremental
+
 # ------------------------------- Port nets ---------------------------------
 
 # The tree stage's output buffers leave each port on a new net, while the
@@ -220,6 +230,9 @@ set antenna_violations 0
 for {set round 1} {$round <= $rounds} {incr round} {
   set work $out_dir/reports/6_eco/round$round
   file mkdir $work
+  if {$round > 1} {
+    global_route -start_incremental
+  }
   if {$round == 1} {
     set database $out_dir/5_2_route.odb
     if {[llength $port_buffers]} {
@@ -413,7 +426,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # Insert
-  global_route -start_incremental
   set_dont_use $::env(SYNTH_DONT_USE)
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   set added {}
