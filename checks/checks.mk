@@ -37,7 +37,7 @@ $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS):
 
 # Each expands to one shell line that adds the name of a failed check to
 # $failed, so that every check runs before the target fails.
-level_checks = for script in vt_mix hold_buffers outline; do \
+level_checks = for script in vt_mix hold_buffers outline scan_in_select; do \
                  $(CHECK_PYTHON) checks/$$script.py $(1) || failed="$$failed $$script"; \
                done;
 
@@ -142,6 +142,7 @@ checks-bad: $(PART_ODB) $(TOP_DEVELOPMENT_ODB) $(DEVELOPMENT)/layout/final.v $(C
 	$(call expect_failure,vt_mix,$(CHECK_PYTHON) checks/vt_mix.py $(PART_ODB) $(CHECK_CASES)/slvt_bar.mk,FAIL SLVT .* bar 0.1%)
 	$(call expect_failure,loose_bar,$(CHECK_PYTHON) checks/vt_mix.py $(PART_ODB) $(CHECK_CASES)/loose_bar.mk,FAIL settings: SLVT_MAX_PCT)
 	$(call expect_failure,hold_buffers,$(CHECK_PYTHON) checks/hold_buffers.py $(PART_ODB) $(CHECK_CASES)/hold_bar.mk,FAIL hold buffers .* bar under 1%)
+	$(call expect_failure,scan_in_select,$(CHECK_PYTHON) checks/scan_in_select.py $(PART_ODB) $(CHECK_CASES)/scan_select_swapped,FAIL SDFHx1_ASAP7_75t_R: next_state .* depends on SI with SE low)
 	$(call expect_failure,outline_part,$(CHECK_PYTHON) checks/outline.py $(PART_ODB) $(CHECK_CASES)/outline_bar.mk,FAIL (utilization|core height))
 	$(call expect_failure,outline_top,$(CHECK_PYTHON) checks/outline.py $(TOP_DEVELOPMENT_ODB) $(CHECK_CASES)/outline_bar.mk,FAIL channel u_part)
 	$(call expect_failure,flat_timing,$(call flat_command,$(DEVELOPMENT),0,func),FAILED: func. missing $(DEVELOPMENT)/parasitics/SS.spef)

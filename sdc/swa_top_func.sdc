@@ -46,4 +46,18 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # the port's own 1.1 ns budget, in place of the clk period above.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
+# ------------------------------- Scan input --------------------------------
+
+# scan_in carries data only in shift, where each group's period is 10 ns.
+# In this mode the tester holds scan_en low, so no scan flop samples SI, and
+# the paths from scan_in, which reach only scan flops' SI pins here and in
+# the partitions, carry nothing that a register takes. checks/scan_in_select.py
+# proves it on each level's routed database: every load of scan_in, the
+# source of each such flop's SE, and the flop's Liberty function with SE low.
+# The partitions' timing views keep their scan_in arcs, since they are
+# written with scan_en free, and at the core period the hop into u_part7
+# missed setup by 332 ps at SS behind the hold delay that shift needs (R14).
+# The paths keep a bound and their hold checks, as scan_en and test_mode do.
+set_max_delay 5000 -from [get_ports scan_in*]
+
 source sdc/swa_top_common.sdc
