@@ -5,6 +5,10 @@
 
 set -o pipefail
 
+# The flow's own default, for a shell that does not set it (make signoff of
+# R15 ran without it, and the scan simulation found no cell models).
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
 level=$1
 map=$2
 shift 2
