@@ -41,11 +41,7 @@ proc repair_hold {margin} {
   }
 }
 
-# Wire buffers of this repair drove two runs of 200 um along the core's
-# west and east edges, which read 0.63 and 0.56 ns of slew at SS in
-# sign-off's extraction against 0.32 (R14), while the global route's
-# estimate passed them. No run is left longer than ROUTE_MAX_WIRE_UM.
-set design_margins [list -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -max_wire_length $::env(ROUTE_MAX_WIRE_UM)]
+set design_margins [list -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT)]
 repair_design {*}$design_margins
 reroute_moved
 if {$::env(ROUTE_SETUP_PASSES) > 0} {

@@ -197,7 +197,7 @@ HOLD_DELAY_CELLS  = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_
 
 GRT_SCRIPT        = flow/global_route_top.tcl
 GRT_INPUTS        = flow/clock_report_top.tcl
-GRT_EXTRA_SETTINGS = HOLD_DELAY_CELLS ROUTE_SETUP_PASSES ROUTE_MAX_WIRE_UM
+GRT_EXTRA_SETTINGS = HOLD_DELAY_CELLS ROUTE_SETUP_PASSES
 # The setup repair on the routed top ran single-threaded for over 15
 # minutes without ending, on 34 endpoints in R07 and on 83 with its passes
 # bounded to 100 in R09. It is left out here, and the routed top's setup
@@ -205,9 +205,6 @@ GRT_EXTRA_SETTINGS = HOLD_DELAY_CELLS ROUTE_SETUP_PASSES ROUTE_MAX_WIRE_UM
 ROUTE_SETUP_PASSES = 0
 ROUTING_ADJUSTMENT = 0.25
 ROUTE_SLEW_MARGIN_PCT = 20
-# 200 um runs read 0.6 ns of slew at SS in sign-off (R14); at 120 um the
-# same wire's RC takes about a third of that.
-ROUTE_MAX_WIRE_UM = 120
 ROUTE_LAST_HOLD_MARGIN_PS = 10
 DETAIL_ROUTE_ITERATIONS = 64
 FILL_CELLS        = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
