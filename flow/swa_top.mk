@@ -167,11 +167,7 @@ SCAN_ENABLE_COLUMN_STEP_UM = 60
 CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 GROUP_GATE_CELL   = ICGx4_ASAP7_75t_R
 LEAF_ROUNDS       = 4
-# With a tolerance of 15 ps and 20 ps steps the leaves ended between 738
-# and 772 ps at SS, and the port registers spread over 98.8 ps, -52.0 to
-# +46.8 ps about the mean against 50 (trial T15). A tolerance of 5 ps leaves
-# at most one step, about 25 ps, between the leaves.
-LEAF_TOLERANCE_PS = 5
+LEAF_TOLERANCE_PS = 15
 LEAF_STEP_PS      = 20
 TREE_DELAY_LIMIT  = 30
 # Every leaf but those of the north strip's input registers is clocked
