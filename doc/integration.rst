@@ -66,7 +66,10 @@ an h* output in one hclk cycle. rst_n has no budget in functional mode,
 because it is asserted asynchronously and reaches only the reset
 synchronizer, within one clk period. In shift and capture every port,
 the AHB-Lite ports included, is timed against the tester's clk with the
-budgets above, and rst_n is then an ordinary input of 0.5 ns.
+budgets above, and rst_n is then an ordinary input of 0.5 ns. In
+functional mode scan_in keeps its minimum of 0 and is bounded at 5 ns in
+place of its 0.5 ns, since with scan_en low no scan flop samples SI;
+checks/scan_in_select.py proves that on each level's routed database.
 
 The clock reaches the port registers through the top's tree. In run R11
 the latency from the clk port was 792 ps at SS, and the port registers sat
@@ -295,7 +298,16 @@ Each corner is written in its own session, because with several corners
 loaded every view takes the slow corner's clock-to-output. The session
 reads the partition's flow constraints without the SDC's driving cell,
 which the model would otherwise count into every arc, about 25 ps on each.
-The derates are set to 1.0, because the top applies its own 5%. The model
+The derates are set to 1.0: write_timing_model leaves them out in any case
+(the views of R14 came out byte for byte the same with the SDC's 5% on).
+The top derates the model's delay arcs with its own 5%, but a setup or
+hold arc at an input holds the partition's inside clock and data paths,
+which no derate at the top reaches. On R14 the top read the hold of
+u_part2/in_data[29] at FF 22.6 ps better than flat timing did (+9.5
+against -13.0 ps). The top's SDC therefore gives the hold checks at the
+partitions' clock pins 20 ps more uncertainty; an integrator using the
+model elsewhere needs the same. Setup at the boundary misses the same
+derate, about 20 ps at SS, and is covered by flat timing. The model
 holds setup and hold arcs at the registered inputs, clock-to-output arcs
 and the clock tree latency. The earliest latency is at the macro clock
 pins, which are tapped ahead of the registers.
@@ -305,7 +317,11 @@ The model leaves out the points below.
 * Paths inside the partition, which are signed off on the partition
   itself (R09).
 * Crosstalk delay, which OpenSTA does not compute at either level.
-* On-chip variation, which the top applies as its derates.
+* On-chip variation on the paths inside the partition (see above).
+* The case analysis of each mode. The model is written with scan_en free,
+  so it keeps the arcs from scan_in to the first scan flop of each chain,
+  which func mode does not need; the top bounds scan_in at 5 ns in func
+  (checks/scan_in_select.py proves that no register samples it there).
 * Power, pin limits (maximum slew and capacitance) and minimum pulse width.
 * Separate modes. One set of arcs serves func, shift and capture.
 

@@ -16,78 +16,71 @@ scoreboard against the reference model's vectors in tests/cases.
 
 ## Status
 
-Neither level is signed off at the current commit. The figures below come
-from run R14, a rebuild of both levels from an empty build folder by
-`make signoff` at commit 72f674f, except where a row names another run;
-runs/index.rst gives the commit of each run and runs/r14_clean_rebuild.rst
-the record. RTL freeze was declared at commit 041cde4; the one RTL change
-since, at d1b4255 (the core reset asserted asynchronously through its
-distribution registers, in_ready and out_valid cleared without a clock
-edge), gives its reason in its commit message.
+The partition is signed off: `signoff run signoff/swa_part.toml` printed
+SIGNOFF PASS (28 passed) on run P16, the ECO stage of commit 0cd7e66 run
+on the routed partition of R15, with the sign-off's pending list empty
+for the partition. The top is not signed off. runs/index.rst gives the
+commit of each run and runs/r15_clean_signoff.rst the record. RTL freeze
+was declared at commit 041cde4; the one RTL change since, at d1b4255
+(the core reset asserted asynchronously through its distribution
+registers, in_ready and out_valid cleared without a clock edge), gives
+its reason in its commit message.
 
-The partition was signed off on the layout of run R12. Rebuilt in R14 from
-the same inputs, its ECO stage ended differently, and `signoff run
-signoff/swa_part.toml` printed SIGNOFF FAIL: one net left open by the
-ECO's incremental route after its hold mend (routing, lvs and
-parasitics), setup -1.2 ps at SS on in_data[13] and output hold -1.3 ps at
-FF on out_last, the last because the ECO's hold margin was given in
-seconds and so was zero. Every other check passed, gate-level runs,
-mutants, DRC and IR (0.233% at 36.8 mW) among them. flow/eco.tcl is
-mended at commit 8611c83 (hold mend in ps before one full reroute, output
-ports mended, setup guard, constraints read after extraction); its run,
-R14b, had not finished when these figures were taken.
+Run R15 is one `make signoff THREADS=8` from a fresh clone of commit
+8c783d2 with an empty build folder, in a shell with only PATH and an
+empty HOME, started at 17:36. Both levels were built to GDS, views and
+pictures in 3 h 42 min (partition 1 h 38 min, top 2 h 04 min, the
+partition's sign-off and shift run beside the top's build). Its results:
 
-The top is routed to GDS with no global-route overflow and is not signed
-off. Its sign-off run of R14 (DRC left out, the rest in two parts, since
-the first whole run was stopped by the machine running out of memory)
-passed size, structure, equiv, design, rtl and bench (in the first run),
-placement, crossings, grid, power, IR (VDD 1.667%, VSS 1.885% at
-309.3 mW), macros, corners, exceptions, constrained, sdc, coverage,
-gatesim (all 24 runs, the partitions as their final netlists) and mutants
-(29 of 30, 20 of 20), and failed
-routing, lvs, parasitics, slack, clocks, electrical and levels (the
-partition's run fails); goals found no bench figures in that part. All
-hold and removal checks pass in func, shift and
-capture at both corners, and the top's hold buffers are 7.03% of its cell
-area. What fails has these causes; the flow at commit 62d4c9a mends the
-setup miss, the opens and the hclk skew, not yet run at the top, while
-the slew pins and the clk skew have no fix yet:
+- Partition: SIGNOFF FAIL. The ECO's hold mend made its 208 new nets
+  before the incremental global route was started, so they got no
+  guides and the full reroute left 77 open with no violation reported
+  (routing, lvs, parasitics), and one pin read 0.3202 ns of slew against
+  0.32 at SS (electrical). Setup (+7.9 ps at SS) and hold (+6.25 ps at FF)
+  passed in every mode. Both causes are mended at 0cd7e66, and P16 above
+  is that ECO stage on R15's database.
+- Top: every hold and removal check passes, and no net is open. What
+  fails: setup in func at SS, -126.8 ps on scan_in[0] into u_part7 (4
+  endpoints; TT +34.3 ps, shift +81.3 ps, capture +3,008 ps); the port
+  registers of clk, 57.2 ps from the mean at SS (8 of 2,593 over 50; hclk
+  passes); slew on 5 pins, up to 0.61 ns at SS; and levels, since the
+  partition's run of R15 fails. The top's DRC (414 windows) had not ended
+  when these figures were taken, so R15's top verdict is not given here.
+- The scan shift simulation failed to start in the run, because its
+  script took the kit's path from FLOW_HOME, which that shell did not
+  set; it defaults to the flow's path since 331d6cb, and the simulation
+  run again by hand on R15's netlists passes (8 chains, 952,051 bits).
+  The four-state check and its bad case passed in the run.
 
-- Setup in func, -332.2 ps at SS on scan_in[3] into u_part7 (5 endpoints):
-  the ECO added the buffer beside the scan_in ports after the last
-  repair, and its slew step then upsized three of them to BUFx24, whose
-  input the port's driving cell drives; an ECO delay cell at u_part7's pin
-  drives 16 fF with 390 ps of slew. The tree stage now buffers the ports
-  ahead of its repair, and the ECO keeps a port buffer's size.
-- Opens (routing, lvs, parasitics): the wires of the port nets in_valid
-  and scan_in[2] do not reach the buffer that the ECO put beside each
-  port; the ECO routes these nets incrementally after renaming them.
-- Slew on five pins (u_retime/wire699/A 0.63 ns at SS), long wire-buffer
-  runs of the route stage's repair.
-- Port-register skew: clk 54.3 ps at SS (9 sequencer registers, clocked
-  late to help in_valid's setup) and hclk 152.8 ps against its 125 ps
-  (the register file's subtree behind the 310 um run that replaced the
-  hclk multiplexer's copy; the copy is kept since commit 62d4c9a).
+Causes and mends of the top's misses:
 
-A cause that reaches every stage before the ECO was found in R14: the SDC
-picks the reference register of the port budgets (the one nearest the
-mean clock arrival) when it is read, and the flow read it before any
-parasitics existed, so the choice ignored every wire of the tree; at the
-top it sat 198 ps after the mean at SS. The flow's own setup and hold
-views of every north and south port were off by that much, while the ECO
-and the sign-off command, which read parasitics first, were not. The
-flow reads the SDC after estimating the wires since commit e0f506d,
-not yet run.
+- scan_in carries data only in shift. Its hop into u_part7 carries the
+  hold delay that shift needs at the partition pin (two delay cells, 219
+  ps at SS, in T16's global route), and the
+  0.5 ns port budget at the core period then leaves no setup. The func
+  SDC bounds scan_in at 5 ns since 1fbba4e, and checks/scan_in_select.py
+  proves on each level's routed database that no register samples it
+  while scan_en is low (it passes on R15 at both levels and on P16, and
+  fails on its bad case). Not yet run through a top build.
+- The slew pins are the far ends of 200 um runs between the north and
+  south strips at the core's west and east ends, where the partitions
+  reach the core's edges and the channels are blocked, so no repeater
+  finds a site. A 120 um wire limit (trial T16) could not split them and
+  was reverted. Open, with no fix yet.
+- Port skew: the lane valid registers and in_ready are clocked late for
+  in_valid's setup (CR-4 of the review); 7 ps over at SS. Trial T16's
+  tighter leaf balance read better after the tree stage and worse once
+  routed (74.3 ps), and was reverted. Open.
 
-The project's flat timing of the top with its eight partition netlists
-(checks/flat_timing.tcl) fails on R14: every partition netlist carries the
-open net above, and the top two port nets without wire (in_valid,
-scan_in[2]); setup in func at SS -456.1 ps on the scan_in[3] path, hold
-at FF -13.0 ps in func and capture (u_fanout/lane_data[173] into
-u_part2's input register, across the boundary) and -1.1 ps in shift. The
-scan shift simulation through all eight chains on the final netlists of
-both levels passes, and every open item stands in signoff/pending with
-its figure and cause. No release has been made.
+The partition's timing view leaves the derates of its inside paths out
+(write_timing_model writes no derate), so the top read boundary hold up
+to 22.6 ps better than flat timing (R14). The top's SDC gives the hold
+checks at the partitions' clock pins 20 ps more uncertainty since
+f59db57; setup across the boundary is left to flat timing. The project's
+flat timing of R15 (checks/flat_timing.tcl, func only by hand) fails on
+the partition's 77 open nets, on the scan_in hop (-277.6 ps at SS) and on
+hold at FF, -11.4 ps across the boundary; shift and capture were not run
+on R15.
 
 The table gives each target of the specification against its measured
 figure and the run that gave it (records in runs/). Slack is sign-off's,
@@ -95,27 +88,27 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part -1.2 ps (in_data[13], 2 endpoints; +0.2 ps in R12); swa_top -332.2 ps on scan_in[3] into u_part7 (5 endpoints), shift +172.0 ps, capture +3,020.8 ps | R14 | open at both levels |
-| Hold at FF, func | 10 ps uncertainty | swa_part -1.3 ps on out_last (output hold); swa_top +8.3 ps | R14 | closed at the top, open in the partition |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part as func; swa_top +8.3 ps at FF, shift +25.2 ps at SS, every removal check passing | R14 | closed at the top, open in the partition |
-| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | R14 | closed |
-| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R14 (partition bench) | closed on RTL |
-| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R14 (partition bench) | closed on RTL |
-| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R14 | closed |
-| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R14 | measured, 20% over |
-| Top size | about 16,000 cells of its own | 14,423 placed cells, 2,350 um2 | R14 | measured |
-| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R14 | closed |
-| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | 891.2 x 220.3 um (4.05:1), channels 11.66 um, die 196,353 um2 | R14 | closed |
-| Port register skew | within 50 ps of the mean | swa_part 34.3 ps; swa_top clk 54.3 ps at SS (9 sequencer registers over), hclk 152.8 ps against its 125 | R14 | closed in the partition, open at the top |
-| Clock-pin slew | at most 60 ps at TT | swa_part 50.5 ps; swa_top 28.7 ps | R14 | closed |
-| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.233% at 36.8 mW; swa_top VDD 1.667%, VSS 1.885% at 309.3 mW | R14 | closed |
-| Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW; swa_top VDD 0.176%, VSS 0.116% at 3.45 mW of its own cells | R14 | closed |
-| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.84% (checks/vt_mix.py) | R14 | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.75%; swa_top 7.03% (checks/hold_buffers.py) | R14 | closed |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits and 878,828 group clock checks | R14 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 and 20/20 | R14 | closed |
-| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R14 | closed |
-| DRC | no violations | swa_part 0 (R14); swa_top 0 in R12, not run in R14 | R14, R12 | closed in the partition |
+| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps (shift +6.50 ns, capture +8.74 ns); swa_top -126.8 ps on scan_in[0] into u_part7 (4 endpoints), shift +81.3 ps, capture +3,008 ps | P16; R15 | closed in the partition, open at the top |
+| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps; swa_top +6.7 ps | P16; R15 | closed |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF in both; swa_top +8.4 ps (shift) and +6.5 ps (capture) at FF, shift +26.3 ps at SS, every removal check passing | P16; R15 | closed |
+| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | R15 | closed |
+| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | P16 (partition bench) | closed on RTL |
+| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | P16 (partition bench) | closed on RTL |
+| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R15 | closed |
+| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | P16 | measured, 20% over |
+| Top size | about 16,000 cells of its own | 14,736 placed cells, 2,365 um2 | R15 | measured |
+| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | P16 | closed |
+| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | 891.2 x 220.3 um (4.05:1), channels 11.66 um, die 196,353 um2 | R15 | closed |
+| Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 57.2 ps at SS (8 registers over), hclk within its 125 ps | P16; R15 | closed in the partition, open at the top |
+| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top passes | P16; R15 | closed |
+| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.232% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% | P16; R15 | closed |
+| Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW; swa_top 0.175% at 3.44 mW of its own cells | R15 | closed |
+| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 1.06% (checks/vt_mix.py) | R15 | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 6.06% (checks/hold_buffers.py) | R15 | closed |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | R15 (by hand) | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top passes in R15 | P16; R15 | closed |
+| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top passes in R15 | P16; R15 | closed |
+| DRC | no violations | swa_part 0; swa_top 0 in R12, R15's not finished | P16; R12 | closed in the partition |
 
 The partition picture above is drawn by flow/unit_picture.py from the
 routed database, each unit's cells in its own colour.
@@ -151,10 +144,12 @@ any step failed or did not run. The top's sign-off and shift runs are
 given `-D part_model=build/signoff/swa_part/layout/final.v`, so that its
 gate-level runs simulate each partition as its final netlist; without it
 (as in CI, where no partition is built) the partition's RTL stands in. It
-runs outside CI. Run R14 built both levels this way from an empty build
-folder in 4 h 24 min at THREADS = 8; its sign-off steps were run by hand
-in the same grouping (see Status), so a `make signoff` in one piece is
-still to be run, and `make handoff` was not run on R14.
+runs outside CI. Run R15 ran it in one piece from a fresh clone of commit
+8c783d2 with an empty build folder at THREADS = 8: both levels built in 3
+h 42 min, the partition's sign-off (35 min) and shift run beside the top's
+build, and the top's sign-off had not ended 1 h 35 min later, its DRC at
+212 of 414 windows after 70 min (see Status). `make handoff` was
+not run on R15.
 
 Other targets:
 
