@@ -205,3 +205,16 @@ top). The tree's offsets are measured against the registers' own mean
 and were not affected, but every repair before the ECO timed the north
 and south ports against that register, so the next rebuild is the first
 whose repairs see the port budgets as the sign-off command does.
+
+Run R15, one `make signoff` from an empty build folder, repeated R14's
+picture at the top: every hold and removal item passed (worst +6.5 ps at
+FF), the hold buffers took 6.06% of the top's cell area (CR-3), no setup
+miss ended on a lane valid register or on in_ready (CR-4), and port skew
+of clk was 57.2 ps at SS, now on the lane valid registers, so CR-1 and
+CR-2 stay open. Flat timing of R15 read -11.4 ps of hold at FF across the
+partition boundary, so DR-9 stays open. Its cause is outside the plan:
+the partition's timing view has nominal hold arcs, since
+write_timing_model writes no derate, and the top's view read the boundary
+up to 22.6 ps better than flat timing (R14). The top's SDC has given the
+hold checks at the partitions' clock pins 20 ps more uncertainty since
+commit f59db57, not yet run through a top build.
