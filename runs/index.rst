@@ -33,7 +33,7 @@ R14    swa_top   72f674f      ECO, sign-off      -332.2   -0.69       +8.3 FF   
 R14a   swa_top   62d4c9a      global route       -74.9    -1.5        +10.1 FF  0         --     2,409
 R14b   swa_part  8611c83      ECO, stopped       --       --          --        --        --     --
 R15    swa_part  8c783d2      ECO, sign-off      +7.9     0           +6.3 FF   0         0      6,398
-R15    swa_top   8c783d2      ECO, sign-off      -126.8   -0.25       +6.5 FF   0         --     2,365
+R15    swa_top   8c783d2      ECO, sign-off      -126.8   -0.25       +6.5 FF   0         0      2,368
 T15    swa_top   8c783d2      tree, stopped      --       --          --        --        --     --
 T16    swa_top   82384e0      ECO, some checks   -43.4    -0.13       -18.2 FF  0         --     2,409
 P16    swa_part  0cd7e66      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398

@@ -22,7 +22,7 @@ top build              19:14   21:18   2 h 04 min
 top shift run          21:18   21:42   power and IR, both pass
 scan shift simulation  21:18   21:18   failed to start: no cell models
 four-state check       21:18   21:19   XCHECK PASSED, and its bad case fails
-top sign-off           21:18   --      not ended; DRC at 212 of 414 windows at 22:53
+top sign-off           21:18   23:10   SIGNOFF FAIL (see below)
 =====================  ======  ======  ==========================================
 
 The scan shift simulation found no cell models because tests/scan/run_scan.sh
@@ -96,9 +96,13 @@ cells, 6,397.7 um2, 52.2%. checks/scan_in_select.py passes on it.
 Top
 ===
 
-R15's top: sign-off not ended when this record was written (DRC, the
-levels check and the figures record were left); every other check had
-ended. Passed: size, structure, equiv, design, rtl, placement, bench,
+R15's top: SIGNOFF FAIL, 21 passed; failed routing, lvs, parasitics and
+record; open slack, clocks, electrical and levels (the partition's run of
+R15 fails). Routing, lvs and parasitics failed only on R14's pending rows
+of open nets, which nothing failed; record, because the top's row in
+runs/signoff.csv is an old run's (setup -3.4858 ns, hold -0.073 ns
+recorded), to be refreshed with --record. DRC passed, 0 violations on
+414 windows in 1 h 50 min; dense power 309.4 mW. Passed also: size, structure, equiv, design, rtl, placement, bench,
 crossings, coverage, grid, corners, power, exceptions, constrained, sdc,
 macros, IR (VDD 1.67%, VSS 1.89% in the analysis logs), gatesim (24 of
 24, the partitions as their final netlists) and mutants. The rest:

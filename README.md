@@ -44,8 +44,12 @@ partition's sign-off and shift run beside the top's build). Its results:
   endpoints; TT +34.3 ps, shift +81.3 ps, capture +3,008 ps); the port
   registers of clk, 57.2 ps from the mean at SS (8 of 2,593 over 50; hclk
   passes); slew on 5 pins, up to 0.61 ns at SS; and levels, since the
-  partition's run of R15 fails. The top's DRC (414 windows) had not ended
-  when these figures were taken, so R15's top verdict is not given here.
+  partition's run of R15 fails. Its verdict: SIGNOFF FAIL, 21 passed
+  (DRC among them, 0 violations on 414 windows, 1 h 50 min); routing, lvs
+  and parasitics failed only on R14's pending rows of open nets, which
+  nothing failed (removed since); record failed because the top's row in
+  runs/signoff.csv is an old run's (setup -3.4858 ns recorded), to be
+  refreshed by a run with --record. Dense power 309.4 mW.
 - The scan shift simulation failed to start in the run, because its
   script took the kit's path from FLOW_HOME, which that shell did not
   set; it defaults to the flow's path since 331d6cb, and the simulation
@@ -101,14 +105,14 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 | Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | 891.2 x 220.3 um (4.05:1), channels 11.66 um, die 196,353 um2 | R15 | closed |
 | Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 57.2 ps at SS (8 registers over), hclk within its 125 ps | P16; R15 | closed in the partition, open at the top |
 | Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top passes | P16; R15 | closed |
-| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.232% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% | P16; R15 | closed |
+| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.232% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% at 309.4 mW | P16; R15 | closed |
 | Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW; swa_top 0.175% at 3.44 mW of its own cells | R15 | closed |
 | SLVT share | at most 32% per level | swa_part 0.25%, swa_top 1.06% (checks/vt_mix.py) | R15 | closed |
 | Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 6.06% (checks/hold_buffers.py) | R15 | closed |
 | Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | R15 (by hand) | closed |
 | Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top passes in R15 | P16; R15 | closed |
 | Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top passes in R15 | P16; R15 | closed |
-| DRC | no violations | swa_part 0; swa_top 0 in R12, R15's not finished | P16; R12 | closed in the partition |
+| DRC | no violations | swa_part 0; swa_top 0 | P16; R15 | closed |
 
 The partition picture above is drawn by flow/unit_picture.py from the
 routed database, each unit's cells in its own colour.
@@ -147,8 +151,9 @@ gate-level runs simulate each partition as its final netlist; without it
 runs outside CI. Run R15 ran it in one piece from a fresh clone of commit
 8c783d2 with an empty build folder at THREADS = 8: both levels built in 3
 h 42 min, the partition's sign-off (35 min) and shift run beside the top's
-build, and the top's sign-off had not ended 1 h 35 min later, its DRC at
-212 of 414 windows after 70 min (see Status). `make handoff` was
+build, and the top's sign-off took 1 h 52 min (21:18 to 23:10), most of
+it DRC; the project's own checks that follow it had not ended when the
+figures were taken (see Status). `make handoff` was
 not run on R15.
 
 Other targets:
