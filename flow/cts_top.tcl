@@ -11,6 +11,22 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Where a load sits: the pin's own place for a partition pin, whose
+# instance origin is the partition's south-west corner, else the cell's.
+# The select run to u_part0's test_mode pin went to that corner and back up
+# the core's west edge, 200 um with no repeater site (R15, 0.61 ns of slew).
+proc load_location {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] has no pin shape"
+    }
+    return [list $x $y]
+  }
+  return [$inst getLocation]
+}
+
 # A driver left without loads goes, and so does the run of buffers ahead of it.
 proc remove_unloaded_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -72,6 +88,18 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set master $::env(CORE_INPUT_BUFFER)
+    # scan_in[0] enters at the north end of the east edge and its load, a
+    # pin of u_part7, sits 188 um further south: one BUFx2 drove that run
+    # with 0.324 ns of slew at SS (R15).
+    set port_box [$bterm getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      lassign [load_location $iterm] load_x load_y
+      if {abs($load_x - $port_x) + abs($load_y - $port_y) > $::env(CORE_INPUT_FAR_UM) * $dbu} {
+        set master $::env(CORE_INPUT_FAR_BUFFER)
+      }
+    }
   }
   set box [$bterm getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
@@ -321,7 +349,7 @@ foreach {inst original_name} $copies {
       continue
     }
     $load disconnect
-    lassign [[$load getInst] getLocation] x1 y1
+    lassign [load_location $load] x1 y1
     set across [expr {abs($x1 - $x0)}]
     set length [expr {$across + abs($y1 - $y0)}]
     set stages [expr {int(floor(double($length) / $copy_step))}]
@@ -746,6 +774,107 @@ detailed_placement
 estimate_parasitics -placement
 report_top_clock
 
+# ------------------------------- Port register window ----------------------
+
+# The strip offset moves whole leaves, and the spread that the balance leaves
+# among them (up to the tolerance and a step) comes on top of it. In R15 the
+# leaf of lane 7's valid, tag and busy registers sat 45.9 ps after the mean
+# here and 57.2 ps after the port registers' mean at SS once routed, against
+# 50. A leaf with a port register more than the late window after the mean
+# at either corner loses the last delay buffer ahead of it, and one with a
+# port register more than the early window before it gains one.
+proc port_register_pins {} {
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni [list $::env(SCAN_ENABLE_PORT) $::env(TEST_MODE_PORT)]} {
+      lappend data_inputs $port
+    }
+  }
+  set pins {}
+  foreach pin [concat [clock_pins_of [get_fanout -from $data_inputs -endpoints_only -flat]] \
+                 [clock_pins_of [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock] && [dict size [corner_arrivals $pin]]} {
+      dict set pins [$inst getName] $pin
+    }
+  }
+  return [dict values $pins]
+}
+
+sta::worst_slack_cmd max
+set port_pins [port_register_pins]
+set port_means {}
+foreach corner $::env(CORNERS) {
+  set times {}
+  foreach pin $port_pins {
+    set pin_times [corner_arrivals $pin]
+    if {[dict exists $pin_times $corner]} {
+      lappend times [dict get $pin_times $corner]
+    }
+  }
+  dict set port_means $corner [lindex [spread $times] 1]
+}
+set late_leaves {}
+set early_leaves {}
+foreach pin $port_pins {
+  set pin_times [corner_arrivals $pin]
+  set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  foreach corner $::env(CORNERS) {
+    if {![dict exists $pin_times $corner]} {
+      continue
+    }
+    set offset [expr {[dict get $pin_times $corner] - [dict get $port_means $corner]}]
+    if {$offset > $::env(PORT_WINDOW_LATE_PS)} {
+      dict set late_leaves [$leaf getName] $leaf
+    } elseif {$offset < -$::env(PORT_WINDOW_EARLY_PS)} {
+      dict set early_leaves [$leaf getName] $leaf
+    }
+  }
+}
+set trimmed 0
+dict for {name leaf} $late_leaves {
+  if {[dict exists $early_leaves $name]} {
+    continue
+  }
+  set input [$leaf findITerm A]
+  set ahead_net [$input getNet]
+  set ahead [$ahead_net getFirstOutput]
+  if {$ahead eq "NULL" || ![regexp {^(strip_skew|leaf_delay)_} [[$ahead getInst] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$ahead_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1} {
+    continue
+  }
+  set ahead [$ahead getInst]
+  set source [[$ahead findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $ahead
+  odb::dbNet_destroy $ahead_net
+  $input connect $source
+  incr trimmed
+}
+set padded 0
+dict for {name leaf} $early_leaves {
+  if {[dict exists $late_leaves $name]} {
+    continue
+  }
+  lassign [$leaf getLocation] x y
+  buffer_ahead [list [$leaf findITerm A]] $::env(TREE_DELAY_BUFFER) "port_window_[$leaf getId]" $x $y
+  incr padded
+}
+puts [format "port register window: mean %s ps; %d of %d late leaves one buffer earlier, %d of %d early leaves one later" \
+  [join [lmap corner $::env(CORNERS) {format "%s %.1f" $corner [dict get $port_means $corner]}] ", "] \
+  $trimmed [dict size $late_leaves] $padded [dict size $early_leaves]]
+detailed_placement
+estimate_parasitics -placement
+report_top_clock
+
 # ------------------------------- Partition latency -------------------------
 
 set partition_latency [partition_latency_at slow]
@@ -968,7 +1097,7 @@ puts [format "host registers in test mode: %d pins, %d pad buffers, mean %.1f ps
 proc repeat_to_load {net load master step name} {
   set block [ord::get_db_block]
   lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
-  lassign [[$load getInst] getLocation] x1 y1
+  lassign [load_location $load] x1 y1
   set across [expr {abs($x1 - $x0)}]
   set length [expr {$across + abs($y1 - $y0)}]
   set stages [expr {max(1, int(ceil(double($length) / $step)))}]
@@ -1021,7 +1150,7 @@ foreach net $select_nets {
     if {![$load isInputSignal]} {
       continue
     }
-    lassign [[$load getInst] getLocation] x1 y1
+    lassign [load_location $load] x1 y1
     if {abs($x1 - $x0) + abs($y1 - $y0) <= $select_reach} {
       continue
     }
@@ -1038,6 +1167,145 @@ report_top_clock
 # ------------------------------- Scan chains by leaf -----------------------
 
 source flow/scan_reorder_top.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------- Group gate enables ------------------------
+
+# Gate 0 sits by the clock root, 93 um from the stagger counter's enable
+# logic, and its enable arrived with 152 ps of slew, which raised the gate's
+# setup time to 92 ps: -10.4 ps at SS in func (R15). A gate whose enable
+# driver is beyond the reach gets a buffer beside it.
+set enable_buffers 0
+for {set group 0} {$group < 4} {incr group} {
+  foreach cell [group_gates $group] {
+    set gate [sta::sta_to_db_inst $cell]
+    set enable [$gate findITerm ENA]
+    set net [$enable getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [$gate getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= $::env(GATE_ENABLE_REACH_UM) * $dbu} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(GATE_ENABLE_BUFFER)] \
+      "gate_enable_[$gate getId]"]
+    $buffer setLocation $x1 $y1
+    $buffer setPlacementStatus PLACED
+    set enable_net [odb::dbNet_create $block "gate_enable_[$gate getId]_net"]
+    $enable disconnect
+    $enable connect $enable_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $enable_net
+    incr enable_buffers
+  }
+}
+puts "group gate enable buffers: $enable_buffers"
+
+# ------------------------------- Strip crossings ---------------------------
+
+# The partitions fill the row from the core's west edge to its east edge. A
+# net between the strips whose pins all lie far from a channel crossed the
+# row over a partition, where no repeater finds a site: in R15 two scan hops
+# and a select run along the west edge and lane 7's valid along the east
+# edge ran 200 um, with up to 0.61 ns of slew at SS. Such a net gets a buffer
+# in the nearest channel, which takes the loads on the far strip, so that
+# the wire crosses the row in the channel, where the later repairs find
+# sites for repeaters. The buffer is held, so that no repair removes it.
+set part_boxes {}
+foreach name $::env(PARTITION_ROW) {
+  set box [[$block findInst $name] getBBox]
+  lappend part_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set part_boxes [lsort -integer -index 0 $part_boxes]
+set row_south [lindex $part_boxes 0 1]
+set row_north [lindex $part_boxes 0 3]
+set channels {}
+foreach left [lrange $part_boxes 0 end-1] right [lrange $part_boxes 1 end] {
+  lappend channels [list [lindex $left 2] [lindex $right 0]]
+}
+set ::crossing_rows [list $row_south $row_north $dbu]
+proc strip_of {y} {
+  lassign $::crossing_rows south north dbu
+  if {$y >= $north - $dbu} {
+    return north
+  } elseif {$y <= $south + $dbu} {
+    return south
+  }
+  return side
+}
+set crossing_master [[ord::get_db] findMaster $::env(CROSSING_BUFFER)]
+set crossings 0
+set crossing_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [load_location $driver] driver_x driver_y
+  set home [strip_of $driver_y]
+  if {$home eq "side"} {
+    continue
+  }
+  set far {}
+  set xs [list $driver_x]
+  set side 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [load_location $iterm] x y
+    set strip [strip_of $y]
+    if {$strip eq "side"} {
+      set side 1
+    } elseif {$strip ne $home} {
+      lappend far $iterm
+      lappend xs $x
+    }
+  }
+  if {$side || ![llength $far]} {
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
+  set best ""
+  foreach channel $channels {
+    lassign $channel c0 c1
+    set distance [expr {max(0, $c0 - $high, $low - $c1)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $c0 $c1]
+    }
+  }
+  lassign $best distance c0 c1
+  if {$distance <= $::env(CROSSING_REACH_UM) * $dbu} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $crossing_master "strip_crossing_$crossings"]
+  $buffer setLocation [expr {($c0 + $c1 - [$crossing_master getWidth]) / 2}] [expr {($row_south + $row_north) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend crossing_buffers $buffer
+  set crossing_net [odb::dbNet_create $block "strip_crossing_${crossings}_net"]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $crossing_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $crossing_net
+  puts [format "strip crossing: %s from %s at x %.1f to %d loads, through the channel at x %.1f" [$net getName] $home \
+    [expr {double($driver_x) / $dbu}] [llength $far] [expr {($c0 + $c1) / 2.0 / $dbu}]]
+  incr crossings
+}
+puts "strip crossings through channels: $crossings"
+# global_connect skips cells that are held, so the supplies are joined first.
+global_connect
+foreach buffer $crossing_buffers {
+  $buffer setDoNotTouch 1
+}
 detailed_placement
 estimate_parasitics -placement
 

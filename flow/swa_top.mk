@@ -118,7 +118,8 @@ CTS_EXTRA_SETTINGS = PARTITION_ROW PARTITION_CLOCK_PIN PARTITION_CLOCK_DRIVER PA
                     SCAN_ENABLE_PORT SCAN_ENABLE_ROOT_BUFFER SCAN_ENABLE_BUFFER SCAN_ENABLE_LEAF_BUFFER \
                     SCAN_ENABLE_LEAF_LOADS SCAN_ENABLE_STEP_UM SCAN_ENABLE_COLUMN_STEP_UM LEAF_SPAN_UM \
                     OUTPUT_PORT_BUFFER OUTPUT_PORT_REACH_UM SELECT_REPEATER SELECT_REACH_UM SELECT_STEP_UM \
-                    COPY_RUN_BUFFER COPY_RUN_STEP_UM
+                    COPY_RUN_BUFFER COPY_RUN_STEP_UM CORE_INPUT_FAR_BUFFER CORE_INPUT_FAR_UM PORT_WINDOW_LATE_PS PORT_WINDOW_EARLY_PS \
+                    GATE_ENABLE_BUFFER GATE_ENABLE_REACH_UM CROSSING_BUFFER CROSSING_REACH_UM
 CORNERS           = slow fast
 CLOCK_WIRE_LAYER  = M5
 CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
@@ -142,6 +143,17 @@ TEST_MODE_PORT    = test_mode
 HOST_INPUT_PORTS  = h*
 HOST_INPUT_BUFFER = BUFx2_ASAP7_75t_R
 CORE_INPUT_BUFFER = BUFx2_ASAP7_75t_R
+# An input with a load farther than this from its pin takes the larger buffer.
+CORE_INPUT_FAR_UM = 100
+CORE_INPUT_FAR_BUFFER = BUFx4f_ASAP7_75t_R
+# A group gate whose enable driver is farther than the reach gets a buffer
+# beside it.
+GATE_ENABLE_REACH_UM = 20
+GATE_ENABLE_BUFFER = BUFx4f_ASAP7_75t_R
+# A net between the strips whose pins lie farther than the reach from every
+# channel crosses the row through a buffer in the nearest channel.
+CROSSING_REACH_UM = 40
+CROSSING_BUFFER   = BUFx4f_ASAP7_75t_R
 OUTPUT_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 OUTPUT_PORT_REACH_UM = 20
 # The hclk multiplexer's select runs, held by case analysis in sign-off
@@ -180,6 +192,12 @@ TREE_DELAY_LIMIT  = 30
 STRIP_EARLY_REGISTERS = u_fanout/lane_data* u_fanout/g_lane*tag_q* g_part_config* u_bist_ctrl/g_start*
 STRIP_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 STRIP_SKEW_BUFFERS = 2
+# After the strip offset, a leaf with a port register farther than these from
+# the port registers' mean is moved one delay buffer towards it. The routed
+# top read up to 11 ps more than the tree stage (R15), against 50. The early
+# side is wider, since each buffer there costs hold buffers on in_data.
+PORT_WINDOW_LATE_PS  = 35
+PORT_WINDOW_EARLY_PS = 40
 
 # The tree stage repairs setup with this margin on placement parasitics. At
 # 0, in_valid's path to the sequencer read -5.1 ps on the routed top and
