@@ -26,6 +26,16 @@ report_corners routed
 
 # ------------------------------- Repair ------------------------------------
 
+# The tree stage holds its strip crossing buffers through its setup repair,
+# which may remove buffers. Held, their input pins stop repair_design from
+# buffering the nets into them (RSZ-3006, first trial of T18), so they are
+# released here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match strip_crossing_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 proc reroute_moved {} {
   global_route -start_incremental
   detailed_placement
