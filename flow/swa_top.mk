@@ -106,7 +106,7 @@ PARTITION_VIEWS   = build/swa_part/views
 override SLOW_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT,SS) $(PARTITION_VIEWS)/swa_part_slow.lib
 override FAST_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT,FF) $(PARTITION_VIEWS)/swa_part_fast.lib
 export SLOW_LIB_FILES FAST_LIB_FILES PARTITION_VIEWS
-$(OUT)/4_1_cts.odb $(OUT)/5_1_grt.odb $(OUT)/6_eco.odb $(OUT)/final.odb: private EXTRA_LIBS =
+$(OUT)/4_1_cts.odb $(OUT)/5_1_grt.odb $(OUT)/6_eco.odb $(OUT)/6_trim.odb $(OUT)/final.odb: private EXTRA_LIBS =
 
 CTS_SCRIPT        = flow/cts_top.tcl
 CTS_INPUTS        = flow/clock_report_top.tcl flow/scan_enable_top.tcl flow/scan_reorder_top.tcl $(PARTITION_VIEWS)/swa_part_slow.lib $(PARTITION_VIEWS)/swa_part_fast.lib
@@ -247,6 +247,17 @@ ECO_ROUNDS           = 2
 ECO_SETUP_MARGIN_PS  = 5
 ECO_SETUP_PASSES     = 0
 ECO_INPUT_BUFFER     = BUFx6f_ASAP7_75t_R
+
+# ------------------------------- Trim --------------------------------------
+
+# Port registers later than the limit after the mean at either corner have
+# the delay buffers ahead of their leaf swapped to a faster Vt, one a round.
+TRIM_SCRIPT          = flow/trim_top.tcl
+TRIM_LATE_PS         = 45
+TRIM_ROUNDS          = 6
+TRIM_VT_STEPS        = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+TRIM_SETTINGS        = TRIM_LATE_PS TRIM_ROUNDS TRIM_VT_STEPS SCAN_ENABLE_PORT TEST_MODE_PORT
+export TRIM_SETTINGS $(TRIM_SETTINGS)
 
 # ------------------------------- Picture -----------------------------------
 
