@@ -278,9 +278,39 @@ if {[catch {
 
   # ------------------------------- Constraints -----------------------------
 
-  # The port budgets count from the mean register arrival on the built tree.
-  # A warning while reading, such as a name that matches nothing, fails the
-  # check.
+  # The port budgets count from the mean clock arrival at the top's own
+  # registers (the integration notes' port section). Linked flat, the
+  # partitions' 345,000 registers would set that mean: on T18 it came about
+  # 30 ps later at SS and read -26.0 ps of setup on in_data, where the top's
+  # sign-off read +10.3 ps. The reference register of each clock is taken
+  # from the top's sign-off run of the same mode and corner, and the SDC
+  # uses it in place of its own mean. A development run, before the top has
+  # a sign-off run, takes the SDC's own mean over every register, with a
+  # note. A warning while reading the SDC, such as a name that matches
+  # nothing, fails the check.
+  set effective $top_out/timing/$mode/[dict get $corner_files $corner]/effective.sdc
+  set effective_text ""
+  if {$allow_missing_top_spef && ![file isfile $effective]} {
+    lappend notes "no $effective: port budgets from the mean over every register"
+  } else {
+    require $effective
+    set channel [open $effective]
+    set effective_text [read $channel]
+    close $channel
+  }
+  foreach {match clock pin} [regexp -all -inline -- \
+      {-clock \[get_clocks \{([^\}]+)\}\] -m(?:ax|in) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]} $effective_text] {
+    if {[info exists ::port_reference($clock)] && $::port_reference($clock) ne $pin} {
+      stop "$effective names two reference registers for $clock"
+    }
+    set ::port_reference($clock) $pin
+  }
+  if {$effective_text ne "" && ![info exists ::port_reference(clk)]} {
+    stop "$effective names no reference register for clk"
+  }
+  foreach clock [lsort [array names ::port_reference]] {
+    lappend notes "port budgets of $clock from $::port_reference($clock)"
+  }
   set ::clock_tree_built 1
   sta::redirect_string_begin
   set status [catch {read_sdc $sdc_file} error]

@@ -131,8 +131,20 @@ set_load 5 [all_outputs]
 # ------------------------------- Port budgets ------------------------------
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set host_outside [at_mean_arrival $host_clock]
+# The budgets count from the mean clock arrival at the top's own registers.
+# Flat timing (checks/flat_timing.tcl) links the partitions' netlists, whose
+# registers would set that mean instead, so it names the reference register
+# that the top's sign-off chose for each clock in ::port_reference.
+if {[info exists ::port_reference(clk)]} {
+  set core_outside [list -clock clk -reference_pin [get_pins $::port_reference(clk)]]
+} else {
+  set core_outside [at_mean_arrival clk]
+}
+if {[info exists ::port_reference($host_clock)]} {
+  set host_outside [list -clock $host_clock -reference_pin [get_pins $::port_reference($host_clock)]]
+} else {
+  set host_outside [at_mean_arrival $host_clock]
+}
 
 set north_inputs  [get_ports {in_valid in_data*}]
 set north_outputs [get_ports in_ready]
