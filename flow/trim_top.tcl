@@ -19,12 +19,12 @@ set block [ord::get_db_block]
 
 # ------------------------------- Parasitics --------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $out_dir/reports
-write_spef $out_dir/reports/6_trim.spef
+# The ECO stage extracted its saved database. Extraction in this session
+# would drop the router's patches from the database saved below, and the
+# GDS then lacked 11 of them (T19, sign-off's lvs gds/wires). A Vt swap
+# changes no wire, so that SPEF stands for this stage too.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $out_dir/reports/6_trim.spef
+  read_spef -corner $corner $out_dir/reports/6_eco_after.spef
 }
 load_tree_constraints 0
 
