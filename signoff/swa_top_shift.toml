@@ -110,6 +110,13 @@ modes  = ["func"]
 reason = "the fabric's reset reaches the clk domain only through the status word's reset synchroniser"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_part7.scan_in"]
+modes  = ["func"]
+reason = "scan_in carries data only in shift; in func the tester holds scan_en low, so no scan flop of either level samples SI (checks/scan_in_select.py proves it on each level's routed database), and the func SDC bounds the paths at 5 ns"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 reason = "the core reset reaches the hclk domain only through the register file's reset synchroniser"
