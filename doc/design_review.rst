@@ -218,3 +218,21 @@ write_timing_model writes no derate, and the top's view read the boundary
 up to 22.6 ps better than flat timing (R14). The top's SDC has given the
 hold checks at the partitions' clock pins 20 ps more uncertainty since
 commit f59db57, not yet run through a top build.
+
+Runs T18 to T20 built the top again on run P16's partition (staged runs,
+not a clean rebuild; runs/t18_top_closure.rst). The tree stage now moves
+a leaf whose port registers sit over 35 ps after or 40 ps before their
+mean one delay buffer towards it, and a trim stage after the ECO swaps
+the delay buffers ahead of a leaf still over 45 ps late to a faster Vt,
+a few ps each, so the sequencer's leaf (54.5 ps at SS in T18, with
+in_valid's setup to it at +12.7 ps) came within the window without losing
+that setup. T20's sign-off passed clocks at SS, TT and FF, which covers
+CR-1 and CR-2 for that run; a clean rebuild has still to repeat it. Hold
+and removal passed in every mode at SS and FF (CR-3) and no setup miss
+ended on a lane valid register or on in_ready (CR-4). Flat timing of T19
+and T20 passed hold at FF across the boundary (+6.1 ps) with the 20 ps of
+hold uncertainty at the partitions' clock pins, and failed setup at SS by
+11.9 ps on one boundary path, u_fanout/g_lane[7].valid_q into u_part7's
+loader: the view's setup arcs lack the partition's inner derate as its
+hold arcs do, and the top's SDC covers only hold. DR-9 stays open for
+setup.

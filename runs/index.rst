@@ -37,6 +37,9 @@ R15    swa_top   8c783d2      ECO, sign-off      -126.8   -0.25       +6.5 FF   
 T15    swa_top   8c783d2      tree, stopped      --       --          --        --        --     --
 T16    swa_top   82384e0      ECO, some checks   -43.4    -0.13       -18.2 FF  0         --     2,409
 P16    swa_part  0cd7e66      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+T18    swa_top   505ba9b      ECO, sign-off      +10.3    0           +6.7 FF   0         0      2,385
+T19    swa_top   f092668      trim, stopped      --       --          --        --        --     --
+T20    swa_top   df866fb      trim, sign-off     +5.0     0           +6.7 FF   0         0      2,385
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add

@@ -16,75 +16,63 @@ scoreboard against the reference model's vectors in tests/cases.
 
 ## Status
 
-The partition is signed off: `signoff run signoff/swa_part.toml` printed
-SIGNOFF PASS (28 passed) on run P16, the ECO stage of commit 0cd7e66 run
-on the routed partition of R15, with the sign-off's pending list empty
-for the partition. The top is not signed off. runs/index.rst gives the
-commit of each run and runs/r15_clean_signoff.rst the record. RTL freeze
-was declared at commit 041cde4; the one RTL change since, at d1b4255
-(the core reset asserted asynchronously through its distribution
-registers, in_ready and out_valid cleared without a clock edge), gives
-its reason in its commit message.
+Neither the current commit nor release 1.0 has been through one clean
+`make signoff`; the last one is run R15 (commit 8c783d2), whose top
+failed. Since then each level was signed off in staged runs:
 
-Run R15 is one `make signoff THREADS=8` from a fresh clone of commit
-8c783d2 with an empty build folder, in a shell with only PATH and an
-empty HOME, started at 17:36. Both levels were built to GDS, views and
-pictures in 3 h 42 min (partition 1 h 38 min, top 2 h 04 min, the
-partition's sign-off and shift run beside the top's build). Its results:
+- The partition is signed off: `signoff run signoff/swa_part.toml`
+  printed SIGNOFF PASS (28 passed) on run P16, the ECO stage of commit
+  0cd7e66 on R15's routed partition. No input of the partition's stages
+  has changed since.
+- The top: run T20, on P16's partition, built at commits 505ba9b and
+  d83448b (tree and route stages), df866fb (the new trim stage) and
+  signed off with the configuration of 2e8f82e and the SDC of 2f42277:
+  SIGNOFF PASS swa_top, 28 passed (DRC 0 on 414 windows), the
+  partition's run passing under levels. Its figures are in runs/signoff.csv.
 
-- Partition: SIGNOFF FAIL. The ECO's hold mend made its 208 new nets
-  before the incremental global route was started, so they got no
-  guides and the full reroute left 77 open with no violation reported
-  (routing, lvs, parasitics), and one pin read 0.3202 ns of slew against
-  0.32 at SS (electrical). Setup (+7.9 ps at SS) and hold (+6.25 ps at FF)
-  passed in every mode. Both causes are mended at 0cd7e66, and P16 above
-  is that ECO stage on R15's database.
-- Top: every hold and removal check passes, and no net is open. What
-  fails: setup in func at SS, -126.8 ps on scan_in[0] into u_part7 (4
-  endpoints; TT +34.3 ps, shift +81.3 ps, capture +3,008 ps); the port
-  registers of clk, 57.2 ps from the mean at SS (8 of 2,593 over 50; hclk
-  passes); slew on 5 pins, up to 0.61 ns at SS; and levels, since the
-  partition's run of R15 fails. Its verdict: SIGNOFF FAIL, 21 passed
-  (DRC among them, 0 violations on 414 windows, 1 h 50 min); routing, lvs
-  and parasitics failed only on R14's pending rows of open nets, which
-  nothing failed (removed since); record failed because the top's row in
-  runs/signoff.csv is an old run's (setup -3.4858 ns recorded), to be
-  refreshed by a run with --record. Dense power 309.4 mW.
-- The scan shift simulation failed to start in the run, because its
-  script took the kit's path from FLOW_HOME, which that shell did not
-  set; it defaults to the flow's path since 331d6cb, and the simulation
-  run again by hand on R15's netlists passes (8 chains, 952,051 bits).
-  The four-state check and its bad case passed in the run.
+runs/index.rst gives the commit of each run, runs/t18_top_closure.rst the
+record of T18 to T20 and runs/r15_clean_signoff.rst that of R15. RTL
+freeze was declared at commit 041cde4; the one RTL change since, at
+d1b4255 (the core reset asserted asynchronously through its distribution
+registers, in_ready and out_valid cleared without a clock edge), gives its
+reason in its commit message.
 
-Causes and mends of the top's misses:
+R15's top misses and what closed them (details in the T18 record):
 
-- scan_in carries data only in shift. Its hop into u_part7 carries the
-  hold delay that shift needs at the partition pin (two delay cells, 219
-  ps at SS, in T16's global route), and the
-  0.5 ns port budget at the core period then leaves no setup. The func
-  SDC bounds scan_in at 5 ns since 1fbba4e, and checks/scan_in_select.py
-  proves on each level's routed database that no register samples it
-  while scan_en is low (it passes on R15 at both levels and on P16, and
-  fails on its bad case). Not yet run through a top build.
-- The slew pins are the far ends of 200 um runs between the north and
-  south strips at the core's west and east ends, where the partitions
-  reach the core's edges and the channels are blocked, so no repeater
-  finds a site. A 120 um wire limit (trial T16) could not split them and
-  was reverted. Open, with no fix yet.
-- Port skew: the lane valid registers and in_ready are clocked late for
-  in_valid's setup (CR-4 of the review); 7 ps over at SS. Trial T16's
-  tighter leaf balance read better after the tree stage and worse once
-  routed (74.3 ps), and was reverted. Open.
+- Slew up to 0.61 ns at SS on four 200 um runs along the core's west and
+  east edges and one port run: test_mode's run to u_part0 now goes to its
+  pin rather than the partition's origin; a net between the strips whose
+  pins lie far from a channel crosses the row through a buffer in the
+  nearest channel, where repeaters find sites; a far input takes a BUFx4f
+  port buffer. T20: no pin over the limit.
+- Setup in func at SS: scan_in into u_part7 (-126.8 ps) is bounded at 5
+  ns in func, proven by checks/scan_in_select.py, and listed as a
+  crossing in func with that proof; group gate 0's enable (-10.4 ps) gets
+  a buffer beside the gate. T20: +5.0 ps at SS in func, no gating or crossing miss.
+- clk port skew, 57.2 ps at SS: the tree stage moves leaves with a port
+  register over 35 ps late or 40 ps early one delay buffer towards the
+  mean, and a trim stage after the ECO swaps the delay buffers ahead of
+  any leaf still over 45 ps late to a faster Vt, which moves it a few ps
+  without a new route. T20: 42.3 ps at SS, 37.0 ps at TT and 34.7 ps at FF, none over.
+
+Still open, in signoff/pending with figures: flat timing in func at SS,
+-11.9 ps on a boundary path (u_fanout/g_lane[7].valid_q into u_part7's
+loader, T19), since the partition's view carries its setup arcs without
+the inner derate and the top's SDC adds uncertainty for hold only; and
+nothing of the top's sign-off. Not done: the clean `make signoff` of the current commit,
+`make handoff` from it, and release 1.0.
 
 The partition's timing view leaves the derates of its inside paths out
 (write_timing_model writes no derate), so the top read boundary hold up
 to 22.6 ps better than flat timing (R14). The top's SDC gives the hold
 checks at the partitions' clock pins 20 ps more uncertainty since
-f59db57; setup across the boundary is left to flat timing. The project's
-flat timing of R15 (checks/flat_timing.tcl, func only by hand) fails on
-the partition's 77 open nets, on the scan_in hop (-277.6 ps at SS) and on
-hold at FF, -11.4 ps across the boundary; shift and capture were not run
-on R15.
+f59db57, and flat timing of T19 at FF passed (+6.1 ps); setup across the
+boundary is left to flat timing, which fails by 11.9 ps at SS. Flat
+timing takes the port budgets' reference registers from the top's
+sign-off since 2f42277, as the integration notes count the budgets from
+the top's own clk registers; with the SDC's mean over every register of
+the flat netlist, T18's flat timing read port paths up to 36 ps worse
+than the top's sign-off.
 
 The table gives each target of the specification against its measured
 figure and the run that gave it (records in runs/). Slack is sign-off's,
@@ -92,27 +80,27 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps (shift +6.50 ns, capture +8.74 ns); swa_top -126.8 ps on scan_in[0] into u_part7 (4 endpoints), shift +81.3 ps, capture +3,008 ps | P16; R15 | closed in the partition, open at the top |
-| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps; swa_top +6.7 ps | P16; R15 | closed |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF in both; swa_top +8.4 ps (shift) and +6.5 ps (capture) at FF, shift +26.3 ps at SS, every removal check passing | P16; R15 | closed |
-| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | R15 | closed |
+| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps (shift +6.50 ns, capture +8.74 ns); swa_top +5.0 ps in func (TT +101.3 ps, FF +136.6 ps), shift +116.5 ps, capture +3,016 ps | P16; T20 | closed at each level; flat timing of the whole block -11.9 ps in func (T20), open |
+| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps; swa_top +7.6 ps (+5.5 ps at SS); flat timing +6.1 ps | P16; T20 | closed |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF in both; swa_top +6.7 ps at FF in both, shift +22.1 ps at SS, every removal check passing; flat timing passes in both at both corners | P16; T20 | closed |
+| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | T20 | closed |
 | Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | P16 (partition bench) | closed on RTL |
 | Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | P16 (partition bench) | closed on RTL |
-| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R15 | closed |
+| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | T20 | closed |
 | Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | P16 | measured, 20% over |
-| Top size | about 16,000 cells of its own | 14,736 placed cells, 2,365 um2 | R15 | measured |
+| Top size | about 16,000 cells of its own | 14,915 placed cells, 2,385.0 um2 | T20 | measured |
 | Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | P16 | closed |
-| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | 891.2 x 220.3 um (4.05:1), channels 11.66 um, die 196,353 um2 | R15 | closed |
-| Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 57.2 ps at SS (8 registers over), hclk within its 125 ps | P16; R15 | closed in the partition, open at the top |
-| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top passes | P16; R15 | closed |
-| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.232% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% at 309.4 mW | P16; R15 | closed |
-| Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW; swa_top 0.175% at 3.44 mW of its own cells | R15 | closed |
-| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 1.06% (checks/vt_mix.py) | R15 | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 6.06% (checks/hold_buffers.py) | R15 | closed |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | R15 (by hand) | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top passes in R15 | P16; R15 | closed |
-| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top passes in R15 | P16; R15 | closed |
-| DRC | no violations | swa_part 0; swa_top 0 | P16; R15 | closed |
+| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | 891.2 x 220.3 um (4.05:1), channels 11.66 um, die 196,353 um2 | T20 | closed |
+| Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 42.3 ps at SS, 37.0 ps at TT, 34.7 ps at FF; hclk within its 125 ps | P16; T20 | closed |
+| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 28.6 ps | P16; T20 | closed |
+| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.232% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% at 309.5 mW | P16; T20 | closed |
+| Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW; swa_top VDD 0.176%, VSS 0.117% at 3.45 mW of its own cells | T18 (partition, P16's database); T20 | closed |
+| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.99% (checks/vt_mix.py) | P16; T20 | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 6.45% (checks/hold_buffers.py) | P16; T20 | closed |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | T20 | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 96.7% (control 100%) | P16; T20 | closed |
+| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | P16; T20 | closed |
+| DRC | no violations | swa_part 0; swa_top 0 (414 windows) | P16; T20 | closed |
 
 The partition picture above is drawn by flow/unit_picture.py from the
 routed database, each unit's cells in its own colour.
@@ -180,7 +168,9 @@ partition's routed utilization (53% within 3 points), the core aspect
 ratio of both levels and the top's channels of at most 12 um.
 flat_timing.tcl links swa_top with the routed netlists of its eight
 partitions, reads each level's SPEF and the mode's SDC, one corner a
-session, and fails on negative setup slack at the slow corner or hold slack
+session, with the port budgets counted from the reference register that
+the top's sign-off chose for each clock (the top's own clk registers, as
+the integration notes define them), and fails on negative setup slack at the slow corner or hold slack
 at the fast corner in func, shift and capture, on any loaded net without
 wire and on any load that its driver's extracted network does not reach (it
 is shown failing with one partition's SPEF missing or cut).
@@ -199,7 +189,11 @@ off the worst paths of setup misses, mends every endpoint under 8 ps with
 delay cells beside its pin under a setup guard in all modes, routes the
 block again, and in a second round upsizes slew drivers and mends what is
 left (its setup repair is off, ECO_SETUP_PASSES = 0, after it failed on
-R13's routed top). The partition's ECO (flow/eco.tcl) mends slew, late port
+R13's routed top). A trim stage (flow/trim_top.tcl) then reads the ECO's
+SPEF and swaps the delay buffers ahead of each clock leaf whose port
+registers sit over 45 ps after their mean at either corner from RVT to
+LVT, then SLVT, a few ps each, which needs no new route. The partition's
+ECO (flow/eco.tcl) mends slew, late port
 registers and every hold endpoint under 8 ps at FF with at least 25 ps of
 setup slack, then routes the whole block again on its guides.
 
