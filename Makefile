@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 THREADS ?= 8
+RELEASE ?= 0
 LEVELS   = swa_part swa_top
 STAGES   = synth floorplan grid scan gplace resize dplace timing views image stitch cts groute route eco final gds handoff picture
 FLOW     = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS)
@@ -25,9 +26,9 @@ swa_top: swa_part swa_top-timing swa_top-image swa_top-gds swa_top-picture
 # Both levels from a clean checkout to GDS, the sign-off command and the
 # project's own checks. flow/signoff.sh builds the top while the
 # partition's sign-off runs. Every step runs, and the target fails if any
-# of them failed.
+# of them failed. RELEASE=1 applies the release bars to both levels.
 signoff: swa_part
-	THREADS=$(THREADS) bash flow/signoff.sh
+	THREADS=$(THREADS) RELEASE=$(RELEASE) bash flow/signoff.sh
 
 # ------------------------------- CI ----------------------------------------
 

@@ -11,6 +11,14 @@ cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 out=build/signoff
+
+# RELEASE=1 runs both levels' sign-off with the release bars (--release),
+# under which nothing may stand open. The shift runs judge power and IR
+# only, which --release does not allow, so they stay as they are.
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
 mkdir -p "$out"
 rm -f "$out"/*.status
 
@@ -35,7 +43,7 @@ part_model=(-D part_model=build/signoff/swa_part/layout/final.v)
 # ------------------------------- Partition, and the top's build ------------
 
 (
-  step swa_part       signoff run signoff/swa_part.toml -j 6 --out "$out/swa_part"
+  step swa_part       signoff run signoff/swa_part.toml -j 6 "${release[@]}" --out "$out/swa_part"
   # Shift with random data, for power and IR only
   step swa_part_shift signoff run signoff/swa_part_shift.toml -j 6 --only power,ir --out "$out/swa_part_shift"
 ) &
@@ -45,10 +53,12 @@ wait
 # ------------------------------- Top, shift and simulations ----------------
 
 # The top's check of levels reads the partition's run, finished above. The
-# own layout checks read the top's sign-off run.
+# own layout checks read the top's sign-off run. The top's design rule
+# check is most of its run and takes 12 jobs: the shift run and the
+# simulations end within its first half hour.
 if [ "$(cat "$out/swa_top_build.status")" = 0 ]; then
   (
-    step swa_top     signoff run signoff/swa_top.toml -j 8 "${part_model[@]}" --out "$out/swa_top"
+    step swa_top     signoff run signoff/swa_top.toml -j 12 "${release[@]}" "${part_model[@]}" --out "$out/swa_top"
     step checks      make checks
     step checks-bad  make checks-bad
   ) &
