@@ -56,6 +56,40 @@ proc worst_load_slew {net} {
   return $worst
 }
 
+# Drive strength of a library cell's name: x2 is 2, xp5 is 0.5, xp33 is
+# 0.33, x1p5 is 1.5; the f suffix is the same strength.
+proc cell_size {name} {
+  if {![regexp {^(.*?)x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_(.*)$} $name all base size flavor]} {
+    return {}
+  }
+  if {[string index $size 0] eq "p"} {
+    set value "0.[string range $size 1 end]"
+  } else {
+    set value [string map {p .} $size]
+  }
+  return [list $base $value $flavor]
+}
+
+# The stronger sizes of a cell's own function and threshold voltage, weakest
+# first. Until R16 the sizes were read as whole numbers only, so a driver of
+# size xp33, xp5 or xp67 had no stronger size.
+proc stronger_sizes {master} {
+  set parsed [cell_size $master]
+  if {![llength $parsed]} {
+    return {}
+  }
+  lassign $parsed base size flavor
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_${flavor}] {
+    set other [cell_size [get_name $cell]]
+    if {[llength $other] && [lindex $other 0] eq $base && [lindex $other 2] eq $flavor
+        && [lindex $other 1] > $size} {
+      lappend sizes [list [lindex $other 1] [get_name $cell]]
+    }
+  }
+  return [lsort -real -index 0 -unique $sizes]
+}
+
 # ------------------------------- Extracted parasitics ----------------------
 
 # The SDC's port budgets count from the register nearest the mean clock
@@ -96,36 +130,53 @@ set_max_transition $slew_limit [current_design]
 utl::redirectFileBegin $out_dir/reports/6_eco_slew.rpt
 report_check_types -max_slew -violators -scenes slow
 utl::redirectFileEnd
+# The nets are taken from the timing graph rather than from the report's
+# text, and the log gives the report's count of pins beside the count of
+# load pins on the taken nets. In the clean run R16 the register pin
+# u_compactor/window_q[414]$_DFF_P_/D ended at 333 ps against 320 without
+# a repair; its log was lost with the machine. A driver of size xp33, xp5
+# or xp67 had no stronger size under the old whole-number parse (fixed in
+# stronger_sizes below); a name with brackets and a dollar sign read back
+# from the report was found by get_pins in a probe, so that was not it.
 set slew_nets {}
-foreach line [split [read [open $out_dir/reports/6_eco_slew.rpt]] "\n"] {
-  if {![string match *VIOLATED* $line]} {
-    continue
-  }
-  set net [get_nets -of_objects [get_pins [lindex $line 0]]]
-  if {[get_full_name $net] ni [lmap known $slew_nets {get_full_name $known}]} {
+foreach net [get_nets -hierarchical *] {
+  if {[worst_load_slew $net] >= $slew_limit} {
     lappend slew_nets $net
   }
 }
+set reported 0
+foreach line [split [read [open $out_dir/reports/6_eco_slew.rpt]] "\n"] {
+  if {[string match *VIOLATED* $line]} {
+    incr reported
+  }
+}
+set load_pins 0
+foreach net $slew_nets {
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] >= $slew_limit} {
+      incr load_pins
+    }
+  }
+}
+puts "slew report: $reported pins over the target; load pins over it on the taken nets: $load_pins"
 puts "slew nets: [llength $slew_nets], target below $slew_limit ps"
 
 foreach net $slew_nets {
   set name [get_full_name $net]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    puts "slew net $name: driven by a port, no cell to size"
+    continue
+  }
   set inst [get_cells -of_objects $driver]
   set master [get_property $inst ref_name]
-  if {![regexp {^(.*)x([0-9]+)f?_ASAP7_75t_(.*)$} $master all base size flavor]} {
+  set sizes [stronger_sizes $master]
+  if {![llength $sizes]} {
     puts "slew net $name: driver $master has no stronger size"
     continue
   }
-  set sizes {}
-  foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_${flavor}] {
-    set cell_name [get_name $cell]
-    if {[regexp "^${base}x(\[0-9\]+)f?_ASAP7_75t_${flavor}\$" $cell_name all other] && $other > $size} {
-      lappend sizes [list $other $cell_name]
-    }
-  }
   set before [worst_load_slew $net]
-  foreach candidate [lsort -integer -index 0 $sizes] {
+  foreach candidate $sizes {
     replace_cell $inst [lindex $candidate 1]
     if {[worst_load_slew $net] < $slew_limit} {
       break
