@@ -358,6 +358,35 @@ def add_output_inverters(fences, assigned):
                     assigned.add(load.getName())
 
 
+def add_lane_chains(fences, lane_parts, assigned):
+    """Buffers and inverters that a lane's cells drive, directly or through
+    others, join the lane's fence when every load they have is in the fence
+    or on the lane's own partition. Synthesis puts such a buffer between a
+    lane register's output inverter and its partition's pin, and left in a
+    shared fence it turns a short net into a run to the middle and back."""
+    for name, (_, group) in fences.items():
+        part = lane_parts.get(name)
+        if part is None:
+            continue
+        members = {inst.getName() for inst in group}
+        pending = list(group)
+        while pending:
+            inst = pending.pop()
+            for load in single_input_loads(inst):
+                if load.getName() in assigned:
+                    continue
+                outside = [other for output in load.getITerms() if output.isOutputSignal() and output.getNet()
+                           for other in output.getNet().getITerms()
+                           if other.getInst() != load and other.getInst().getName() not in members
+                           and other.getInst().getName() != part]
+                if outside:
+                    continue
+                group.append(load)
+                members.add(load.getName())
+                assigned.add(load.getName())
+                pending.append(load)
+
+
 def make_fence(name, boxes, members):
     region = odb.dbRegion_create(block, name)
     region.setRegionType("EXCLUSIVE")
@@ -391,6 +420,7 @@ if partitions:
                 widths[found[0]] = max(widths.get(found[0], 0), found[1] + 1)
 
     fences = {}
+    lane_parts = {}
     members = {}
     for inst in cells:
         if not is_sequential(inst):
@@ -405,10 +435,13 @@ if partitions:
         x0, _, x1, _ = part_boxes[lane]
         box = (x0, north_y0, x1, north_y1) if side == "north" else (x0, core_y0, x1, south_y1)
         fences[f"{side}_lane{lane}"] = (box, group)
-    # A flop's output inverter and the logic that feeds only its fence join it
+        lane_parts[f"{side}_lane{lane}"] = partitions[lane]
+    # A flop's output inverter and the logic that feeds only its fence join
+    # it, and so do the buffers between the lane and its partition's pins
     assigned = {inst.getName() for _, group in fences.values() for inst in group}
     add_output_inverters(fences, assigned)
     add_input_cones(fences, assigned)
+    add_lane_chains(fences, lane_parts, assigned)
 
     # Shared logic above the lane registers, past a free band for buffers
     upper_y0 = north_y1 + number("NORTH_FREE_BAND_UM")
