@@ -40,7 +40,15 @@ P16    swa_part  0cd7e66      ECO, sign-off      +8.2     0           +6.6 FF   
 T18    swa_top   505ba9b      ECO, sign-off      +10.3    0           +6.7 FF   0         0      2,385
 T19    swa_top   f092668      trim, stopped      --       --          --        --        --     --
 T20    swa_top   df866fb      trim, sign-off     +5.0     0           +6.7 FF   0         0      2,385
+P16r   swa_part  0cd7e66      release sign-off   +8.2     0           +6.6 FF   0         0      6,398
+R16    swa_part  7066bdd      ECO, sign-off      +6.7     0           +6.2 FF   0         0      --
+T21    swa_top   7066bdd+     global route       -47.9    -1.05       +10.0 FF  0         --     --
+R17    swa_part  eec20cc      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R17    swa_top   eec20cc      trim, sign-off     -9.3     -0.028      +3.2 FF   0         0      2,326
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
-3,210 um2.
+3,210 um2. R16's slack and hold are its ECO stage's readings (its
+sign-off log was lost with the machine); T21 is 7066bdd with the
+floorplan change that eec20cc committed. P16r, R16, T21 and R17 are
+recorded in r16_r17_clean.rst.

@@ -21,7 +21,7 @@ swa_top,bench_dense_tile_cycles,960
 swa_top,bench_final_pass_cycles,96
 swa_top,bench_sparse_tile_cycles,192
 swa_top,bench_window_latency,8
-swa_top,cell_area_um2,2384.98
+swa_top,cell_area_um2,2326.43
 swa_top,core_area_um2,191570
 swa_top,die_area_um2,196353
 swa_top,excepted_endpoints,828

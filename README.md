@@ -16,63 +16,60 @@ scoreboard against the reference model's vectors in tests/cases.
 
 ## Status
 
-Neither the current commit nor release 1.0 has been through one clean
-`make signoff`; the last one is run R15 (commit 8c783d2), whose top
-failed. Since then each level was signed off in staged runs:
+**The top level is not signed off, and release 1.0 is not made.** The
+last clean `make signoff` is run R17: commit eec20cc, `make signoff
+THREADS=10 RELEASE=1` from a fresh clone with an empty build folder and an
+empty HOME, 1 h 47 min from start to end, both levels built from RTL to
+GDS with their hand-off views.
 
-- The partition is signed off: `signoff run signoff/swa_part.toml`
-  printed SIGNOFF PASS (28 passed) on run P16, the ECO stage of commit
-  0cd7e66 on R15's routed partition. No input of the partition's stages
-  has changed since.
-- The top: run T20, on P16's partition, built at commits 505ba9b and
-  d83448b (tree and route stages), df866fb (the new trim stage) and
-  signed off with the configuration of 2e8f82e and the SDC of 2f42277:
-  SIGNOFF PASS swa_top, 28 passed (DRC 0 on 414 windows), the
-  partition's run passing under levels. Its figures are in runs/signoff.csv.
+- swa_part: SIGNOFF PASS, 29 passed, under the release bars (the lock
+  comparison judged). Its figures are those of the staged run P16 to the
+  last digit.
+- swa_top: SIGNOFF FAIL, 28 passed; failed: slack and record.
+  Setup in func at SS misses by 9.3 ps on in_valid into
+  u_fanout/g_lane[0].valid_q (5 of 7,360 endpoints, TNS -27.5 ps; TT
+  +67.5 ps, FF +113.0 ps). The record check failed because the cell area
+  moved from 2,385.0 to 2,326.4 um2 with the floorplan change of eec20cc;
+  runs/signoff.csv now holds R17's figure (`--only placement --record` on
+  R17's database). Every other check passed, DRC 0 on 414 windows among
+  them, and the top's run read the partition's release run under levels.
+- The project's own checks on R17: flat timing fails in func at SS on the
+  same path (-9.3 ps) and passes in func at FF and in shift and capture at
+  both corners; four-state check, scan shift simulation through the eight
+  chains on the final netlists (952,051 bits), Vt mix, hold-buffer share,
+  outline and channels pass.
 
-runs/index.rst gives the commit of each run, runs/t18_top_closure.rst the
-record of T18 to T20 and runs/r15_clean_signoff.rst that of R15. RTL
-freeze was declared at commit 041cde4; the one RTL change since, at
+The top last passed sign-off on the staged run T20 (SIGNOFF PASS, 28
+passed) at the commits before 5dd3288; the two commits since change the
+partition's ECO slew step (the clean run R16 of 7066bdd had failed the
+partition's electrical check by one pin, 333 ps against 320 at SS, on a
+net whose driver size the step could not parse) and put each lane's
+buffer chain in its lane fence (T20's flat timing miss, lane 7's valid
+into u_part7 at -11.9 ps, is gone in R17). The in_valid path to lane 0,
+which T20 met by +5.0 ps, is open in signoff/pending with its cause: the
+port sits in the middle of the north edge and lane 0 at the west end, and
+the 348 ps of data path across about 400 um is mostly wire through cells
+that are already SLVT and sized up. An STA session on R17's database
+shows the way for the next run: the 19 registers of lane 0's valid leaf
+have at least 94 ps of hold slack at their D pins at FF and at least
+244 ps of setup slack from their outputs at SS, so that leaf can be
+clocked one delay buffer later within the port window.
+
+runs/index.rst gives the commit of each run, runs/r16_r17_clean.rst the
+record of R16, T21 and R17, runs/t18_top_closure.rst that of T18 to T20.
+RTL freeze was declared at commit 041cde4; the one RTL change since, at
 d1b4255 (the core reset asserted asynchronously through its distribution
 registers, in_ready and out_valid cleared without a clock edge), gives its
 reason in its commit message.
 
-R15's top misses and what closed them (details in the T18 record):
-
-- Slew up to 0.61 ns at SS on four 200 um runs along the core's west and
-  east edges and one port run: test_mode's run to u_part0 now goes to its
-  pin rather than the partition's origin; a net between the strips whose
-  pins lie far from a channel crosses the row through a buffer in the
-  nearest channel, where repeaters find sites; a far input takes a BUFx4f
-  port buffer. T20: no pin over the limit.
-- Setup in func at SS: scan_in into u_part7 (-126.8 ps) is bounded at 5
-  ns in func, proven by checks/scan_in_select.py, and listed as a
-  crossing in func with that proof; group gate 0's enable (-10.4 ps) gets
-  a buffer beside the gate. T20: +5.0 ps at SS in func, no gating or crossing miss.
-- clk port skew, 57.2 ps at SS: the tree stage moves leaves with a port
-  register over 35 ps late or 40 ps early one delay buffer towards the
-  mean, and a trim stage after the ECO swaps the delay buffers ahead of
-  any leaf still over 45 ps late to a faster Vt, which moves it a few ps
-  without a new route. T20: 42.3 ps at SS, 37.0 ps at TT and 34.7 ps at FF, none over.
-
-Still open, in signoff/pending with figures: flat timing in func at SS,
--11.9 ps on a boundary path (u_fanout/g_lane[7].valid_q into u_part7's
-loader, T19), since the partition's view carries its setup arcs without
-the inner derate and the top's SDC adds uncertainty for hold only; and
-nothing of the top's sign-off. Not done: the clean `make signoff` of the current commit,
-`make handoff` from it, and release 1.0.
-
 The partition's timing view leaves the derates of its inside paths out
-(write_timing_model writes no derate), so the top read boundary hold up
-to 22.6 ps better than flat timing (R14). The top's SDC gives the hold
-checks at the partitions' clock pins 20 ps more uncertainty since
-f59db57, and flat timing of T19 at FF passed (+6.1 ps); setup across the
-boundary is left to flat timing, which fails by 11.9 ps at SS. Flat
-timing takes the port budgets' reference registers from the top's
-sign-off since 2f42277, as the integration notes count the budgets from
-the top's own clk registers; with the SDC's mean over every register of
-the flat netlist, T18's flat timing read port paths up to 36 ps worse
-than the top's sign-off.
+(write_timing_model writes no derate), so the top reads boundary hold
+better than flat timing (22.6 ps in R14). The top's SDC gives the hold
+checks at the partitions' clock pins 20 ps more uncertainty, and flat
+timing of R17 at FF passes with +0.4 ps; setup across the boundary is
+left to flat timing. Flat timing takes the port budgets' reference
+registers from the top's sign-off, as the integration notes count the
+budgets from the top's own clk registers.
 
 The table gives each target of the specification against its measured
 figure and the run that gave it (records in runs/). Slack is sign-off's,
@@ -80,27 +77,27 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps (shift +6.50 ns, capture +8.74 ns); swa_top +5.0 ps in func (TT +101.3 ps, FF +136.6 ps), shift +116.5 ps, capture +3,016 ps | P16; T20 | closed at each level; flat timing of the whole block -11.9 ps in func (T20), open |
-| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps; swa_top +7.6 ps (+5.5 ps at SS); flat timing +6.1 ps | P16; T20 | closed |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF in both; swa_top +6.7 ps at FF in both, shift +22.1 ps at SS, every removal check passing; flat timing passes in both at both corners | P16; T20 | closed |
-| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | T20 | closed |
-| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | P16 (partition bench) | closed on RTL |
-| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | P16 (partition bench) | closed on RTL |
-| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | T20 | closed |
-| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | P16 | measured, 20% over |
-| Top size | about 16,000 cells of its own | 14,915 placed cells, 2,385.0 um2 | T20 | measured |
-| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | P16 | closed |
-| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | 891.2 x 220.3 um (4.05:1), channels 11.66 um, die 196,353 um2 | T20 | closed |
-| Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 42.3 ps at SS, 37.0 ps at TT, 34.7 ps at FF; hclk within its 125 ps | P16; T20 | closed |
-| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 28.6 ps | P16; T20 | closed |
-| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part 0.232% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% at 309.5 mW | P16; T20 | closed |
-| Static IR, scan shift | as above | swa_part 0.034% at 9.6 mW; swa_top VDD 0.176%, VSS 0.117% at 3.45 mW of its own cells | T18 (partition, P16's database); T20 | closed |
-| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.99% (checks/vt_mix.py) | P16; T20 | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 6.45% (checks/hold_buffers.py) | P16; T20 | closed |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | T20 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 96.7% (control 100%) | P16; T20 | closed |
-| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | P16; T20 | closed |
-| DRC | no violations | swa_part 0; swa_top 0 (414 windows) | P16; T20 | closed |
+| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps (shift +6.50 ns, capture +8.74 ns); swa_top -9.3 ps in func on in_valid to lane 0, 5 endpoints, TNS -27.5 ps (TT +67.5 ps, FF +113.0 ps), shift +92.3 ps, capture +2,984.7 ps; flat timing -9.3 ps in func on the same path | R17 | partition closed; top open (passed with +5.0 ps on T20 before eec20cc) |
+| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps; swa_top +3.2 ps (+8.2 ps at SS); flat timing +0.4 ps | R17 | closed |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF in both; swa_top +3.2 ps at FF and +10.3 ps at SS in both, every removal check passing; flat timing passes in both at both corners | R17 | closed |
+| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | R17 | closed |
+| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R17 (partition bench) | closed on RTL |
+| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R17 (partition bench) | closed on RTL |
+| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R17 | closed |
+| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R17 | measured, 20% over |
+| Top size | about 16,000 cells of its own | 14,751 placed cells, 2,326.4 um2 | R17 | measured |
+| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R17 | closed |
+| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2 | R17 | closed |
+| Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 40.2 ps at SS, 31.5 ps at TT, 36.9 ps at FF; hclk 47.6 ps within its 125 ps | R17 | closed |
+| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 30.6 ps | R17 | closed |
+| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% at 309.2 mW | R17 | closed |
+| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.180%, VSS 0.118% at 3.33 mW of its own cells | R17 | closed |
+| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.89% (checks/vt_mix.py) | R17 | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 6.99% (checks/hold_buffers.py) | R17 | closed |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | R17 | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 (96.7%) and 20/20 | R17 | closed |
+| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R17 | closed |
+| DRC | no violations | swa_part 0 (44 windows); swa_top 0 (414 windows) | R17 | closed |
 
 The partition picture above is drawn by flow/unit_picture.py from the
 routed database, each unit's cells in its own colour.
