@@ -240,8 +240,10 @@ $(OUT)/5_2_route.odb: $(OUT)/5_2_route.hash
 ECO_SCRIPT   ?=
 ECO_SETTINGS = ECO_SLEW_MARGIN_PCT ECO_PORT_SKEW_PS ECO_LEAF_MARGIN_PS ECO_LEAF_REACH_UM ECO_HOLD_MARGIN_PS ECO_HOLD_CELL
 export $(ECO_SETTINGS) $(ECO_EXTRA_SETTINGS)
-# A level that names a trim script takes it after the ECO stage.
+# A level that names a trim script takes it after the ECO stage: the top's
+# port-register trim, the partition's slew pass.
 TRIM_SCRIPT  ?=
+TRIM_INPUTS  ?=
 export ROUTED_STAGE = $(if $(TRIM_SCRIPT),6_trim,$(if $(ECO_SCRIPT),6_eco,5_2_route))
 
 $(OUT)/6_eco.hash: $(OUT)/5_2_route.odb FORCE
@@ -251,7 +253,7 @@ $(OUT)/6_eco.odb: $(OUT)/6_eco.hash
 	$(OPENROAD) -log $(OUT)/logs/6_eco.log $(ECO_SCRIPT)
 
 $(OUT)/6_trim.hash: $(OUT)/6_eco.odb FORCE
-	$(call stamp,$(OUT)/6_eco.odb $(SDC_SOURCES) $(TRIM_SCRIPT) flow/corners.tcl flow/common.tcl,$(call VALUES,CORNERS CLOCK_PORT $(TRIM_SETTINGS)))
+	$(call stamp,$(OUT)/6_eco.odb $(SDC_SOURCES) $(TRIM_SCRIPT) flow/corners.tcl flow/common.tcl $(TRIM_INPUTS),$(call VALUES,CORNERS CLOCK_PORT $(TRIM_SETTINGS)))
 
 $(OUT)/6_trim.odb: $(OUT)/6_trim.hash
 	$(OPENROAD) -log $(OUT)/logs/6_trim.log $(TRIM_SCRIPT)

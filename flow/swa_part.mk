@@ -122,6 +122,17 @@ ECO_HOLD_MARGIN_PS = 8
 ECO_HOLD_CELL     = HB1xp67_ASAP7_75t_R
 ECO_SETUP_GUARD_PS = 25
 ECO_EXTRA_SETTINGS = ECO_SETUP_GUARD_PS ECO_SLEW_LIMIT_PS
+ECO_INPUTS        = flow/sizes.tcl
+
+# After the ECO's full reroute, the drivers of nets within this margin of
+# the slew limit at SS are sized up and those nets alone routed again. The
+# reroute took u_compactor/window_q[414]$_DFF_P_/D from under 288 ps to
+# 333 ps against 320 in R16 and in T22.
+TRIM_SCRIPT       = flow/slew_part.tcl
+TRIM_INPUTS       = flow/sizes.tcl
+SLEW_PASS_MARGIN_PCT = 5
+TRIM_SETTINGS     = ECO_SLEW_LIMIT_PS SLEW_PASS_MARGIN_PCT DETAIL_ROUTE_ITERATIONS
+export TRIM_SETTINGS $(TRIM_SETTINGS)
 
 # ------------------------------- Picture -----------------------------------
 
