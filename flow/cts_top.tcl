@@ -875,6 +875,113 @@ detailed_placement
 estimate_parasitics -placement
 report_top_clock
 
+# ------------------------------- Late capture ------------------------------
+
+# CR-4 of the design review: in_valid fans out across the whole top, and its
+# budget of 500 ps counts from the mean of the top's clk registers, so its
+# capture registers are clocked late with the rest. The leaf balance can
+# still leave one of their leaves early. In R17, lane 0's valid leaf sat
+# 37 ps before the port registers' mean at SS once routed, and in_valid's
+# path to it (348 ps, mostly wire to the west end, through SLVT cells)
+# missed setup at SS by 9.3 ps. An STA session on R17 found that each of
+# the 19 registers on that leaf had at least 94 ps of hold slack at D at FF
+# and at least 244 ps of setup slack from Q at SS, so one delay buffer
+# (about LEAF_STEP_PS) costs them nothing. A leaf that clocks a register in
+# the fan-out of a LATE_CAPTURE_PORTS input and sits more than
+# LATE_CAPTURE_EARLY_PS before the port registers' mean at either corner
+# gains one delay buffer a round, while each of its port registers stays
+# within PORT_WINDOW_LATE_PS after the mean at every corner with one step
+# (LEAF_STEP_PS) added.
+# Hold that a move leaves is mended by the ECO stage, as for every leaf.
+proc port_register_means {pins} {
+  sta::worst_slack_cmd max
+  set means {}
+  foreach corner $::env(CORNERS) {
+    set times {}
+    foreach pin $pins {
+      set pin_times [corner_arrivals $pin]
+      if {[dict exists $pin_times $corner]} {
+        lappend times [dict get $pin_times $corner]
+      }
+    }
+    dict set means $corner [lindex [spread $times] 1]
+  }
+  return $means
+}
+
+set capture_pins [clock_pins_of [get_fanout -from [get_ports $::env(LATE_CAPTURE_PORTS)] -endpoints_only -flat]]
+set capture_leaves {}
+foreach pin $capture_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "late capture: no clock driver at [get_full_name $pin]"
+  }
+  dict lappend capture_leaves [[$driver getInst] getName] $pin
+}
+if {![dict size $capture_leaves]} {
+  error "late capture: no register clocked in the fan-out of $::env(LATE_CAPTURE_PORTS)"
+}
+set late_added 0
+for {set round 0} {$round < $::env(LATE_CAPTURE_ROUNDS)} {incr round} {
+  set means [port_register_means $port_pins]
+  # Latest offset of each leaf's port registers at each corner
+  set leaf_latest {}
+  foreach pin $port_pins {
+    set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    dict for {corner time} [corner_arrivals $pin] {
+      set offset [expr {$time - [dict get $means $corner]}]
+      set key [$leaf getName],$corner
+      if {![dict exists $leaf_latest $key] || $offset > [dict get $leaf_latest $key]} {
+        dict set leaf_latest $key $offset
+      }
+    }
+  }
+  set moved 0
+  dict for {name pins} $capture_leaves {
+    set earliest {}
+    foreach pin $pins {
+      dict for {corner time} [corner_arrivals $pin] {
+        set offset [expr {$time - [dict get $means $corner]}]
+        if {$earliest eq "" || $offset < [lindex $earliest 0]} {
+          set earliest [list $offset $corner]
+        }
+      }
+    }
+    if {$earliest eq "" || [lindex $earliest 0] >= -$::env(LATE_CAPTURE_EARLY_PS)} {
+      continue
+    }
+    set room 1
+    foreach corner $::env(CORNERS) {
+      if {[dict exists $leaf_latest $name,$corner] &&
+          [dict get $leaf_latest $name,$corner] + $::env(LEAF_STEP_PS) > $::env(PORT_WINDOW_LATE_PS)} {
+        set room 0
+      }
+    }
+    if {!$room} {
+      puts [format "late capture round %d: %s, %.1f ps at %s, has no room in the late window" $round $name {*}$earliest]
+      continue
+    }
+    set leaf [$block findInst $name]
+    lassign [$leaf getLocation] x y
+    buffer_ahead [list [$leaf findITerm A]] $::env(TREE_DELAY_BUFFER) "late_capture_[$leaf getId]_$round" $x $y
+    puts [format "late capture round %d: %s, %.1f ps at %s, one delay buffer later" $round $name {*}$earliest]
+    incr moved
+  }
+  incr late_added $moved
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "late capture: %d leaves clock the fan-out of %s, %d delay buffers added" \
+  [dict size $capture_leaves] $::env(LATE_CAPTURE_PORTS) $late_added]
+report_top_clock
+
 # ------------------------------- Partition latency -------------------------
 
 set partition_latency [partition_latency_at slow]

@@ -273,9 +273,44 @@ for {set round 1} {$round <= $rounds} {incr round} {
         error "no hold cell $name in the database"
       }
     }
-    # remove_buffers with no names would strip every buffer, the tree too.
+    # Each cell comes out by hand: its loads join the net that drives it,
+    # or, where the load side holds a port, the driver side joins that net.
+    # The merged net's routed wire goes too, and the round's full reroute
+    # lays it again on the incremental router's guides. remove_buffers
+    # stopped the stage with GRT-0703 (no segment at the pin position) on
+    # the first build that had hold cells to take off (T22): the router
+    # rebuilt the merged net from a wire that did not reach its new pins.
     if {[llength $unhold]} {
-      remove_buffers {*}$unhold
+      foreach name $unhold {
+        set inst [$block findInst $name]
+        set in_net  [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        if {$in_net eq "NULL" || $out_net eq "NULL"} {
+          error "hold cell $name has an open pin"
+        }
+        if {![llength [$out_net getBTerms]]} {
+          set keep $in_net
+          set gone $out_net
+        } elseif {![llength [$in_net getBTerms]]} {
+          set keep $out_net
+          set gone $in_net
+        } else {
+          error "hold cell $name joins two ports"
+        }
+        foreach net [list $keep $gone] {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        foreach iterm [$gone getITerms] {
+          $iterm disconnect
+          $iterm connect $keep
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $gone
+      }
       foreach name $unhold {
         if {[$block findInst $name] ne "NULL"} {
           error "hold cell $name was not removed"
@@ -373,6 +408,164 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
       puts "round 2: slew driver $name $master -> [get_property $cell ref_name]"
     }
+    # Late capture (CR-4 of the review). The tree stage clocks the registers
+    # that in_valid reaches at or after the port registers' mean on placement
+    # parasitics, but routing moved lane 0's valid leaf 25 to 30 ps earlier
+    # (R17, T22), and the first round's full reroute took in_valid's path to
+    # it from +3.1 to -22.1 ps at SS in T22. Here, on the extracted rerouted
+    # block, a leaf whose in_valid endpoint has less than
+    # ECO_LATE_CAPTURE_MARGIN_PS of setup gains one delay buffer ahead of it,
+    # up to ECO_LATE_CAPTURE_BUFFERS, while every register on the leaf keeps
+    # ECO_LATE_CAPTURE_HOLD_PS of hold at its inputs and as much setup from
+    # its output with the buffer in, and its port registers stay within
+    # ECO_LATE_CAPTURE_WINDOW_PS after the port registers' mean. A buffer that breaks one of these is taken
+    # out again. The survey and mend below then see the new arrival in every
+    # mode and corner, and the buffer is legalized and routed with the
+    # round's cells.
+    proc eco_port_register_pins {} {
+      sta::worst_slack_cmd max
+      set data_inputs {}
+      foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ni [list $::env(SCAN_ENABLE_PORT) $::env(TEST_MODE_PORT)]} {
+          lappend data_inputs $port
+        }
+      }
+      set pins {}
+      foreach pin [concat [clock_pins_of [get_fanout -from $data_inputs -endpoints_only -flat]] \
+                     [clock_pins_of [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![[$inst getMaster] isBlock] && [dict size [corner_arrivals $pin]]} {
+          dict set pins [$inst getName] $pin
+        }
+      }
+      return [dict values $pins]
+    }
+    # Latest offset after the port registers' mean, ps, of the given clock
+    # pins at any corner. Only the late side is bounded: a later leaf can
+    # only come nearer the mean from the early side. The offsets are those
+    # of a session with both corners, as in the trim stage, whose bound of
+    # TRIM_LATE_PS (45 ps) kept sign-off's port skew within 50 ps (R17).
+    proc eco_window_offset {port_pins pins} {
+      sta::worst_slack_cmd max
+      set worst -1e9
+      foreach corner $::env(CORNERS) {
+        set times {}
+        foreach pin $port_pins {
+          set pin_times [corner_arrivals $pin]
+          if {[dict exists $pin_times $corner]} {
+            lappend times [dict get $pin_times $corner]
+          }
+        }
+        set mean [lindex [spread $times] 1]
+        foreach pin $pins {
+          set pin_times [corner_arrivals $pin]
+          if {[dict exists $pin_times $corner]} {
+            set worst [expr {max($worst, [dict get $pin_times $corner] - $mean)}]
+          }
+        }
+      }
+      return $worst
+    }
+    # Hold slack at the inputs and setup slack at the outputs of a leaf's
+    # registers, ps, worst over the corners.
+    proc eco_leaf_margins {leaf} {
+      set hold 1e9
+      set setup 1e9
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+          continue
+        }
+        set cell [get_cells [$inst getName]]
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+          if {[get_property $pin is_clock]} {
+            continue
+          }
+          set slack [get_property $pin slack_min]
+          if {[string is double -strict $slack]} {
+            set hold [expr {min($hold, $slack)}]
+          }
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack]} {
+            set setup [expr {min($setup, $slack)}]
+          }
+        }
+      }
+      return [list $hold $setup]
+    }
+    set late_capture {}
+    set capture_port_pins [eco_port_register_pins]
+    if {![llength $capture_port_pins]} {
+      error "late capture: no port register with a clk arrival"
+    }
+    foreach pin [get_fanout -from [get_ports $::env(LATE_CAPTURE_PORTS)] -endpoints_only -flat] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+      if {[llength $clock_pin] != 1} {
+        error "late capture: no single clock pin on [$inst getName]"
+      }
+      set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
+      if {$clock_net eq "NULL" || [$clock_net getFirstOutput] eq "NULL"} {
+        error "late capture: no clock driver at [get_full_name $clock_pin]"
+      }
+      set leaf [[$clock_net getFirstOutput] getInst]
+      for {set step 0} {$step < $::env(ECO_LATE_CAPTURE_BUFFERS)} {incr step} {
+        set slack [get_property $pin slack_max]
+        if {$slack >= $::env(ECO_LATE_CAPTURE_MARGIN_PS)} {
+          break
+        }
+        set leaf_pins {}
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+          if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend leaf_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          }
+        }
+        lassign [$leaf getLocation] x y
+        set name "late_capture_eco_[$leaf getId]_$step"
+        set input [$leaf findITerm A]
+        set source [$input getNet]
+        # The tree's nets are dont_touch against the later repairs: lifted
+        # for the edit and set again on both nets.
+        set held [$source isDoNotTouch]
+        $source setDoNotTouch 0
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TREE_DELAY_BUFFER)] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block "${name}_net"]
+        $new_net setSigType CLOCK
+        $input disconnect
+        $input connect $new_net
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $new_net
+        lassign [eco_leaf_margins $leaf] hold setup
+        set window [eco_window_offset $capture_port_pins $leaf_pins]
+        set after [get_property $pin slack_max]
+        if {$hold < $::env(ECO_LATE_CAPTURE_HOLD_PS) || $setup < $::env(ECO_LATE_CAPTURE_HOLD_PS)
+            || $window > $::env(ECO_LATE_CAPTURE_WINDOW_PS)} {
+          $input disconnect
+          [$buffer findITerm A] disconnect
+          [$buffer findITerm Y] disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $new_net
+          $input connect $source
+          $source setDoNotTouch $held
+          puts [format "round 2: late capture %s on %s: %.1f ps of setup; taken back, hold %.1f ps, setup from Q %.1f ps, window %.1f ps" \
+            [get_full_name $pin] [$leaf getName] $slack $hold $setup $window]
+          break
+        }
+        $source setDoNotTouch $held
+        $new_net setDoNotTouch $held
+        lappend late_capture $name
+        puts [format "round 2: late capture %s on %s: setup %.1f -> %.1f ps; hold %.1f ps, setup from Q %.1f ps, window %.1f ps" \
+          [get_full_name $pin] [$leaf getName] $slack $after $hold $setup $window]
+      }
+    }
+    puts "round 2: late capture buffers: [llength $late_capture]"
     if {$::env(ECO_SETUP_PASSES) > 0 && [catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
           -skip_last_gasp -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -max_passes $::env(ECO_SETUP_PASSES)} message]} {
       puts "round 2: setup repair stopped: $message"
