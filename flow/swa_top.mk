@@ -119,7 +119,6 @@ CTS_EXTRA_SETTINGS = PARTITION_ROW PARTITION_CLOCK_PIN PARTITION_CLOCK_DRIVER PA
                     SCAN_ENABLE_LEAF_LOADS SCAN_ENABLE_STEP_UM SCAN_ENABLE_COLUMN_STEP_UM LEAF_SPAN_UM \
                     OUTPUT_PORT_BUFFER OUTPUT_PORT_REACH_UM SELECT_REPEATER SELECT_REACH_UM SELECT_STEP_UM \
                     COPY_RUN_BUFFER COPY_RUN_STEP_UM CORE_INPUT_FAR_BUFFER CORE_INPUT_FAR_UM PORT_WINDOW_LATE_PS PORT_WINDOW_EARLY_PS \
-                    LATE_CAPTURE_PORTS LATE_CAPTURE_EARLY_PS LATE_CAPTURE_ROUNDS \
                     GATE_ENABLE_BUFFER GATE_ENABLE_REACH_UM CROSSING_BUFFER CROSSING_REACH_UM
 CORNERS           = slow fast
 CLOCK_WIRE_LAYER  = M5
@@ -199,12 +198,6 @@ STRIP_SKEW_BUFFERS = 2
 # side is wider, since each buffer there costs hold buffers on in_data.
 PORT_WINDOW_LATE_PS  = 35
 PORT_WINDOW_EARLY_PS = 40
-# The registers that in_valid reaches are kept at or after the port
-# registers' mean (CR-4 of the review): in R17 lane 0's valid leaf, 37 ps
-# early once routed, missed setup at SS by 9.3 ps.
-LATE_CAPTURE_PORTS    = in_valid
-LATE_CAPTURE_EARLY_PS = 0
-LATE_CAPTURE_ROUNDS   = 2
 
 # The tree stage repairs setup with this margin on placement parasitics. At
 # 0, in_valid's path to the sequencer read -5.1 ps on the routed top and
@@ -240,9 +233,7 @@ GDS_ALLOW_EMPTY   = fakeram.*
 ECO_SCRIPT           = flow/eco_top.tcl
 ECO_INPUTS           = flow/eco_top_mode.tcl sdc/swa_top_func.sdc sdc/swa_top_shift.sdc sdc/swa_top_capture.sdc
 ECO_EXTRA_SETTINGS   = ECO_HOLD_LARGE_CELLS ECO_HOLD_CHAIN ECO_SETUP_GUARD_PS ECO_ROUNDS HOLD_DELAY_CELLS \
-                       ECO_SETUP_MARGIN_PS ECO_SETUP_PASSES ECO_INPUT_BUFFER LATE_CAPTURE_PORTS TREE_DELAY_BUFFER \
-                       ECO_LATE_CAPTURE_MARGIN_PS ECO_LATE_CAPTURE_BUFFERS ECO_LATE_CAPTURE_HOLD_PS ECO_LATE_CAPTURE_WINDOW_PS \
-                       SCAN_ENABLE_PORT TEST_MODE_PORT
+                       ECO_SETUP_MARGIN_PS ECO_SETUP_PASSES ECO_INPUT_BUFFER
 ECO_HOLD_MARGIN_PS   = 8
 ECO_HOLD_CELL        = HB1xp67_ASAP7_75t_R
 ECO_HOLD_LARGE_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -256,17 +247,6 @@ ECO_ROUNDS           = 2
 ECO_SETUP_MARGIN_PS  = 5
 ECO_SETUP_PASSES     = 0
 ECO_INPUT_BUFFER     = BUFx6f_ASAP7_75t_R
-# After the first round's reroute, a leaf whose in_valid endpoint has less
-# setup than the margin at SS is clocked one or two delay buffers later, if
-# its registers keep the hold and setup bound with the buffer in (what hold
-# is left under the ECO's margin in any mode is mended after it) and its
-# port registers stay within the window after the mean (sign-off's limit is
-# 50 ps; the trim stage acts above 45). In T22 the register of lane 0 kept
-# 24.7 ps of hold at FF in func with one buffer in.
-ECO_LATE_CAPTURE_MARGIN_PS = 15
-ECO_LATE_CAPTURE_BUFFERS   = 2
-ECO_LATE_CAPTURE_HOLD_PS   = 10
-ECO_LATE_CAPTURE_WINDOW_PS = 40
 
 # ------------------------------- Trim --------------------------------------
 

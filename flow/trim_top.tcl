@@ -95,7 +95,7 @@ proc delay_chain {leaf} {
       break
     }
     set driver [$driver getInst]
-    if {![regexp {^(leaf_delay|strip_skew|port_window|late_capture)_} [$driver getName]]} {
+    if {![regexp {^(leaf_delay|strip_skew|port_window)_} [$driver getName]]} {
       break
     }
     set loads 0
