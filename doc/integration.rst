@@ -239,17 +239,17 @@ measured drops are listed below.
 =========  ==========================  ==========================  ======  ====
 Level      Workload                    Drop                        Bar     Run
 =========  ==========================  ==========================  ======  ====
-swa_part   dense tiles, 36.5 mW        0.239%                      0.4%    R09
-swa_part   scan shift, 16.5 mW         0.07% VDD, 0.08% VSS        0.4%    R11
-swa_top    dense tiles, 304 mW         2.07% VDD, 4.81% VSS        2.0%    R11
-swa_top    scan shift                  not measured                2.0%    \-
+swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R18
+swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R18
+swa_top    dense tiles, 309.2 mW       1.668% VDD, 1.885% VSS      2.0%    R18
+swa_top    scan shift, 3.33 mW         0.180% VDD, 0.118% VSS      2.0%    R18
 =========  ==========================  ==========================  ======  ====
 
-The top's drop misses its bar at the east end of the north strip, where
-the VSS M8 strap stops 8 um short of the core edge (R11). The partition's
-drop at dense tiles in R09, with the specification's macro power added,
-equals that of R06 at 29.2 mW, so the macro current may not be drawn from
-the grid in that analysis. This has not been checked further.
+Both levels meet their bars in both workloads. At the top the worst VDD
+point lies in u_part0 at the west end and the worst VSS point in u_part7
+at the east end (R18). The top's shift figure counts its own cells; the
+partitions' shift power is the partition's row. The IR maps of these
+runs are in doc/images (ir_LEVEL_WORKLOAD_NET.png).
 
 
 6 Partition Abstract
@@ -395,22 +395,22 @@ goes to an earlier one. Every scan flop is an SDFHx1 with only QN, so a
 chain returns scan_in inverted when its length is odd. The lengths are
 listed below.
 
+Chain lengths of run R18, from the stitch reports (doc/scan_tables.rst
+gives every segment):
+
 =====================  ==============  ===========  =====
-Segment                Chains          Flops        Run
+Chain                  Chains          Flops        Run
 =====================  ==============  ===========  =====
-partition chain        0 to 2          1,095        R09
-partition chain        3 to 7          1,094        R09
-top segment            0 to 7          399 to 407   R11
-block chain            0 to 6          9,159        R11
-block chain            7               9,158        R11
+block chain            0 to 4          9,154        R18
+block chain            5 to 7          9,153        R18
 =====================  ==============  ===========  =====
 
-A full load takes 4 x 9,159 = 36,636 clk pulses, 91.6 us at 2.5 ns. The
+A full load takes 4 x 9,154 = 36,616 clk pulses, 91.5 us at 2.5 ns. The
 stagger counter, the two flops of the reset synchronizer and the other
 registers with an asynchronous reset (specification, section 6) are not
 scanned. The document SWA Scan Chains and Shift Groups gives each segment
 in shift order. The scan shift simulation on the final netlists of
-both levels passed in R11, with 952,585 bits and 879,308 group clock checks.
+both levels passed in R18, with 952,051 bits and 878,828 group clock checks.
 
 9.3 Memory BIST
 ---------------
@@ -438,9 +438,7 @@ crossings and its polling (R09). rst_n during a run stops it with done 0.
 9.4 Shift power
 ---------------
 
-The partition's shift power was 16.5 mW in run R11, with 10.1 mW of it in
-the macros. This figure is overstated, because the specification's SRAM
-figures were added at one access a cycle, while the macros are idle in
-shift. The corrected figure is pending. The top's shift power has not been
-measured, because the shift workload stopped on a partition assertion on
-the top's netlist (R11).
+The partition's shift power is 9.6 mW in run R18 (the testbench's shift
+run of 1,200 shifts at 2.5 ns), 3.1 mW of it in the macros, which their
+wrappers hold idle in shift. The top's own cells take 3.33 mW in the same
+workload (R18), so the whole block shifts at about 8 x 9.6 + 3.3 = 80 mW.

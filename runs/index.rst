@@ -45,10 +45,18 @@ R16    swa_part  7066bdd      ECO, sign-off      +6.7     0           +6.2 FF   
 T21    swa_top   7066bdd+     global route       -47.9    -1.05       +10.0 FF  0         --     --
 R17    swa_part  eec20cc      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
 R17    swa_top   eec20cc      trim, sign-off     -9.3     -0.028      +3.2 FF   0         0      2,326
+P18    swa_part  c29f8ae      ECO, sign-off      +7.8     0           +5.1 FF   0         0      6,398
+P18s   swa_part  b680195      slew, sign-off     +7.8     0           +5.1 FF   0         0      6,398
+T22    swa_top   aaee080      trim, STA          -22.1    --          +1.8 FF   0         --     --
+T22b   swa_top   aaee080      ECO, stopped       -21.5    --          --        --        --     --
+R18    swa_part  274982d      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R18    swa_top   274982d      trim, sign-off     -12.4    -0.032      +6.3 FF   0         0      2,326
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
 3,210 um2. R16's slack and hold are its ECO stage's readings (its
 sign-off log was lost with the machine); T21 is 7066bdd with the
 floorplan change that eec20cc committed. P16r, R16, T21 and R17 are
-recorded in r16_r17_clean.rst.
+recorded in r16_r17_clean.rst; P18, P18s, T22, T22b and R18 in
+r18_clean.rst. T22's slack is an STA session's on its trimmed database
+and its hold the ECO stage's reading; T22b was stopped in its ECO stage.

@@ -132,7 +132,10 @@ SIGNOFF FAIL swa_top, 28 passed; failed: slack, record.
   of the north edge 500 ps after the reference register, and crosses to
   lane 0 at the west end: 348 ps of data path, of which most is wire,
   through an AND3x4 and five buffers, all SLVT already; the capturing
-  register's clock is 37 ps before the mean, inside the port window. The
+  register's clock is 37 ps before the mean, inside the port window
+  (corrected in r18_clean.rst: that figure set a derated capture latency
+  against an underated mean; taken alike, the register sits among the
+  latest port registers). The
   ECO stage read -11.1 ps before its reroute and -9.4 ps after; its setup
   repair is left out (ECO_SETUP_PASSES = 0, for the reasons in
   flow/swa_top.mk). T20, at f9bf593 without the lane-chain change, met

@@ -17,56 +17,56 @@ scoreboard against the reference model's vectors in tests/cases.
 ## Status
 
 **The top level is not signed off, and release 1.0 is not made.** The
-last clean `make signoff` is run R17: commit eec20cc, `make signoff
+last clean `make signoff` is run R18: commit 274982d, `make signoff
 THREADS=10 RELEASE=1` from a fresh clone with an empty build folder and an
-empty HOME, 1 h 47 min from start to end, both levels built from RTL to
-GDS with their hand-off views.
+empty HOME, 1 h 52 min from start to end (20:50 to 22:42), both levels
+built from RTL to GDS with their hand-off views.
 
 - swa_part: SIGNOFF PASS, 29 passed, under the release bars (the lock
-  comparison judged). Its figures are those of the staged run P16 to the
-  last digit.
-- swa_top: SIGNOFF FAIL, 28 passed; failed: slack and record.
-  Setup in func at SS misses by 9.3 ps on in_valid into
-  u_fanout/g_lane[0].valid_q (5 of 7,360 endpoints, TNS -27.5 ps; TT
-  +67.5 ps, FF +113.0 ps). The record check failed because the cell area
-  moved from 2,385.0 to 2,326.4 um2 with the floorplan change of eec20cc;
-  runs/signoff.csv now holds R17's figure (`--only placement --record` on
-  R17's database). Every other check passed, DRC 0 on 414 windows among
-  them, and the top's run read the partition's release run under levels.
-- The project's own checks on R17: flat timing fails in func at SS on the
-  same path (-9.3 ps) and passes in func at FF and in shift and capture at
-  both corners; four-state check, scan shift simulation through the eight
-  chains on the final netlists (952,051 bits), Vt mix, hold-buffer share,
-  outline and channels pass.
+  comparison judged). Its figures are those of P16 and R17 to the last
+  digit.
+- swa_top: SIGNOFF FAIL, 29 passed; failed: slack. Setup in func at SS
+  misses by 12.4 ps on in_valid into u_fanout/g_lane[0].valid_q; 5 of
+  7,360 endpoints miss, TNS -31.6 ps: the same register, in_valid into
+  three u_sequencer/tile_row registers (-3.8 to -1.6 ps), and
+  u_config_sync/core_height_tiles[3] into u_fanout/g_lane[7].tag_q[12]
+  (-12.1 ps). TT is +64.4 ps and FF +109.8 ps. Every other check passed,
+  DRC 0, record and levels among them.
+- The project's own checks on R18 are in the table below and in
+  runs/r18_clean.rst.
 
-The top last passed sign-off on the staged run T20 (SIGNOFF PASS, 28
-passed) at the commits before 5dd3288; the two commits since change the
-partition's ECO slew step (the clean run R16 of 7066bdd had failed the
-partition's electrical check by one pin, 333 ps against 320 at SS, on a
-net whose driver size the step could not parse) and put each lane's
-buffer chain in its lane fence (T20's flat timing miss, lane 7's valid
-into u_part7 at -11.9 ps, is gone in R17). The in_valid path to lane 0,
-which T20 met by +5.0 ps, is open in signoff/pending with its cause: the
-port sits in the middle of the north edge and lane 0 at the west end, and
-the 348 ps of data path across about 400 um is mostly wire through cells
-that are already SLVT and sized up. An STA session on R17's database
-shows the way for the next run: the 19 registers of lane 0's valid leaf
-have at least 94 ps of hold slack at their D pins at FF and at least
-244 ps of setup slack from their outputs at SS, so that leaf can be
-clocked one delay buffer later within the port window.
+In_valid to lane 0 is open in signoff/pending, with three attempts
+behind it: the lane fences of eec20cc (R17: -9.3 ps), a later capture
+clock (T22: no room, the register already sits 41.9 ps after the port
+registers' mean against a window of 50), and the ECO stage's setup repair
+(T22b: no buffering move on the path, only Vt swaps). The port stands in
+the middle of the north edge and the register at the west end, about
+400 um away; the path is mostly wire through SLVT cells, and the ECO's
+full reroute moves it by about 25 ps from run to run (T22: +3.1 ps before
+the reroute, -22.1 ps after). The register's output has room (173 ps of
+setup at the top in T22), so the next attempt is to place it nearer the
+port.
 
-runs/index.rst gives the commit of each run, runs/r16_r17_clean.rst the
-record of R16, T21 and R17, runs/t18_top_closure.rst that of T18 to T20.
-RTL freeze was declared at commit 041cde4; the one RTL change since, at
-d1b4255 (the core reset asserted asynchronously through its distribution
-registers, in_ready and out_valid cleared without a clock edge), gives its
-reason in its commit message.
+Since R17 the partition's flow has a slew pass after its ECO stage
+(b680195): on this machine the partition's global route stage placed
+5,842 hold buffers in one build (P18) and 5,840 in the next (R18) from
+the same inputs, and the build with 5,842 ended, as R16 did, with one
+register pin at 333 ps against 320 after the ECO's full reroute. The
+pass sizes such a driver and routes its net again (P18s: SIGNOFF PASS).
+R18 needed no such net.
+
+runs/index.rst gives the commit of each run, runs/r18_clean.rst the
+record of P18, T22 and R18, runs/r16_r17_clean.rst that of R16, T21 and
+R17. RTL freeze was declared at commit 041cde4; the one RTL change since,
+at d1b4255 (the core reset asserted asynchronously through its
+distribution registers, in_ready and out_valid cleared without a clock
+edge), gives its reason in its commit message.
 
 The partition's timing view leaves the derates of its inside paths out
 (write_timing_model writes no derate), so the top reads boundary hold
 better than flat timing (22.6 ps in R14). The top's SDC gives the hold
 checks at the partitions' clock pins 20 ps more uncertainty, and flat
-timing of R17 at FF passes with +0.4 ps; setup across the boundary is
+timing of R18 at FF passes with +4.7 ps; setup across the boundary is
 left to flat timing. Flat timing takes the port budgets' reference
 registers from the top's sign-off, as the integration notes count the
 budgets from the top's own clk registers.
@@ -77,32 +77,32 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps (shift +6.50 ns, capture +8.74 ns); swa_top -9.3 ps in func on in_valid to lane 0, 5 endpoints, TNS -27.5 ps (TT +67.5 ps, FF +113.0 ps), shift +92.3 ps, capture +2,984.7 ps; flat timing -9.3 ps in func on the same path | R17 | partition closed; top open (passed with +5.0 ps on T20 before eec20cc) |
-| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps; swa_top +3.2 ps (+8.2 ps at SS); flat timing +0.4 ps | R17 | closed |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF in both; swa_top +3.2 ps at FF and +10.3 ps at SS in both, every removal check passing; flat timing passes in both at both corners | R17 | closed |
-| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | R17 | closed |
-| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R17 (partition bench) | closed on RTL |
-| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R17 (partition bench) | closed on RTL |
-| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R17 | closed |
-| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R17 | measured, 20% over |
-| Top size | about 16,000 cells of its own | 14,751 placed cells, 2,326.4 um2 | R17 | measured |
-| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R17 | closed |
-| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2 | R17 | closed |
-| Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 40.2 ps at SS, 31.5 ps at TT, 36.9 ps at FF; hclk 47.6 ps within its 125 ps | R17 | closed |
-| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 30.6 ps | R17 | closed |
-| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% at 309.2 mW | R17 | closed |
-| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.180%, VSS 0.118% at 3.33 mW of its own cells | R17 | closed |
-| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.89% (checks/vt_mix.py) | R17 | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 6.99% (checks/hold_buffers.py) | R17 | closed |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | R17 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 (96.7%) and 20/20 | R17 | closed |
-| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R17 | closed |
-| DRC | no violations | swa_part 0 (44 windows); swa_top 0 (414 windows) | R17 | closed |
+| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps (shift +6.50 ns, capture +8.74 ns); swa_top -12.4 ps in func on in_valid to lane 0, 5 endpoints, TNS -31.6 ps (TT +64.4 ps, FF +109.8 ps), shift +98.6 ps, capture +2,985.3 ps; flat timing -12.4 ps in func on the same path | R18 | partition closed; top open (three attempts, runs/r18_clean.rst) |
+| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps; swa_top +6.4 ps (+5.7 ps at SS); flat timing +4.7 ps | R18 | closed |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF in both; swa_top shift +6.3 ps at FF and +11.9 ps at SS, capture +6.3 ps at FF and +8.9 ps at SS, every removal check passing; flat timing passes in both (setup +98.6 ps shift, +2,985.4 ps capture at SS; hold +4.7 ps at FF) | R18 | closed |
+| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | R18 | closed |
+| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R18 (partition bench) | closed on RTL |
+| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R18 (partition bench) | closed on RTL |
+| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R18 | closed |
+| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R18 | measured, 20% over |
+| Top size | about 16,000 cells of its own | 14,746 placed cells, 2,326.1 um2 | R18 | measured |
+| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R18 | closed |
+| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2 | R18 | closed |
+| Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 41.4 ps at SS, 32.5 ps at TT, 36.6 ps at FF; hclk 48.5 ps within its 125 ps | R18 | closed |
+| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 29.8 ps | R18 | closed |
+| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% at 309.2 mW | R18 | closed |
+| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.180%, VSS 0.118% at 3.33 mW of its own cells | R18 | closed |
+| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.91% (checks/vt_mix.py) | R18 | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 6.98% (checks/hold_buffers.py) | R18 | closed |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | R18 | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 (96.7%) and 20/20 | R18 | closed |
+| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R18 | closed |
+| DRC | no violations | swa_part 0 (44 windows); swa_top 0 (414 windows) | R18 | closed |
 
 The partition picture above is drawn by flow/unit_picture.py from the
 routed database, each unit's cells in its own colour.
 IR drop maps of both workloads are kept as pictures in doc/images
-(ir_LEVEL_WORKLOAD_NET.png, drawn by flow/ir_map.py from the sign-off
+(ir_LEVEL_WORKLOAD_NET.png, from run R18, drawn by flow/ir_map.py from the sign-off
 voltage tables).
 
 ## Building and testing
@@ -133,13 +133,14 @@ any step failed or did not run. The top's sign-off and shift runs are
 given `-D part_model=build/signoff/swa_part/layout/final.v`, so that its
 gate-level runs simulate each partition as its final netlist; without it
 (as in CI, where no partition is built) the partition's RTL stands in. It
-runs outside CI. Run R15 ran it in one piece from a fresh clone of commit
-8c783d2 with an empty build folder at THREADS = 8: both levels built in 3
-h 42 min, the partition's sign-off (35 min) and shift run beside the top's
-build, and the top's sign-off took 1 h 52 min (21:18 to 23:10), most of
-it DRC; the project's own checks that follow it had not ended when the
-figures were taken (see Status). `make handoff` was
-not run on R15.
+runs outside CI. Run R18 ran it in one piece from a fresh clone of
+commit 274982d with an empty build folder and an empty HOME at THREADS =
+10 in 1 h 52 min: the partition's build 41 min, its sign-off (18 min)
+and shift run beside the top's build (33 min), the top's sign-off 33
+min, most of it DRC, with the shift run and the simulations beside it,
+then the project's own checks and their bad cases. `make handoff` on
+R18's build folder then gathered 35 files (760 MB) with a manifest of
+commit 274982d.
 
 Other targets:
 
@@ -192,7 +193,10 @@ registers sit over 45 ps after their mean at either corner from RVT to
 LVT, then SLVT, a few ps each, which needs no new route. The partition's
 ECO (flow/eco.tcl) mends slew, late port
 registers and every hold endpoint under 8 ps at FF with at least 25 ps of
-setup slack, then routes the whole block again on its guides.
+setup slack, then routes the whole block again on its guides. A slew
+pass (flow/slew_part.tcl) then reads the ECO's extracted parasitics,
+sizes the driver of each net that the reroute left within 5% of the slew
+limit at SS, and routes only those nets again.
 
 Each stage saves its database under build/LEVEL/ and reruns only when the
 content of its inputs changes. THREADS (default 8) pins the thread count,
