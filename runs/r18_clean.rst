@@ -20,8 +20,9 @@ T22    aaee080      the top on P18's partition, THREADS=10, from 18:14:
 T22b   aaee080      T22's ECO stage again with ECO_SETUP_PASSES=10 and
                     ECO_SETUP_MARGIN_PS=10 on make's command line.
 R18    274982d      `make signoff THREADS=10 RELEASE=1` from a fresh clone
-                    with an empty build folder and an empty HOME, started
-                    20:50.
+                    with an empty build folder and an empty HOME, 20:50 to
+                    22:45 (1 h 55 min); the target failed on the steps
+                    swa_top and checks.
 =====  ===========  ========================================================
 
 P18: the partition's slew miss again
@@ -158,7 +159,7 @@ scan shift simulation  22:04   22:19   passes; its bad case fails
 four-state check       22:22   22:23   passes; its bad case fails
 top sign-off           22:04   22:37   SIGNOFF FAIL: slack
 own checks             22:37   22:41   flat timing fails in func at SS
-bad cases of checks    22:41   END     CHECKSBAD
+bad cases of checks    22:41   22:45   each check fails on its bad case
 =====================  ======  ======  ==========================================
 
 The partition

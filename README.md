@@ -19,7 +19,7 @@ scoreboard against the reference model's vectors in tests/cases.
 **The top level is not signed off, and release 1.0 is not made.** The
 last clean `make signoff` is run R18: commit 274982d, `make signoff
 THREADS=10 RELEASE=1` from a fresh clone with an empty build folder and an
-empty HOME, 1 h 52 min from start to end (20:50 to 22:42), both levels
+empty HOME, 1 h 55 min from start to end (20:50 to 22:45), both levels
 built from RTL to GDS with their hand-off views.
 
 - swa_part: SIGNOFF PASS, 29 passed, under the release bars (the lock
@@ -135,7 +135,7 @@ gate-level runs simulate each partition as its final netlist; without it
 (as in CI, where no partition is built) the partition's RTL stands in. It
 runs outside CI. Run R18 ran it in one piece from a fresh clone of
 commit 274982d with an empty build folder and an empty HOME at THREADS =
-10 in 1 h 52 min: the partition's build 41 min, its sign-off (18 min)
+10 in 1 h 55 min: the partition's build 41 min, its sign-off (18 min)
 and shift run beside the top's build (33 min), the top's sign-off 33
 min, most of it DRC, with the shift run and the simulations beside it,
 then the project's own checks and their bad cases. `make handoff` on
