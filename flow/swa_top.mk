@@ -33,7 +33,15 @@ SOUTH_STRIP_UM    = 8.0
 # logic takes the upper band of the north strip, the sequencer, crossings
 # and controls in the middle next to in_valid and in_ready, the register
 # file at the west end next to the AHB-Lite ports.
-NORTH_LANE_REGISTERS = u_fanout/lane_data u_fanout/space_q u_fanout/g_lane u_bist_ctrl/g_start \
+# The lanes' valid and tag registers (u_fanout/g_lane) are not lane
+# registers: their inputs come from in_valid and the sequencer in the
+# middle, and in a lane band their input paths ran about 400 um to lanes 0
+# and 7 and missed setup in func at SS (R18: in_valid to lane 0's valid
+# -12.4 ps, the sequencer's tag to lane 7's tag_q[12] -12.1 ps), while
+# their outputs into the partitions had 373 to 540 ps of slack. They sit
+# in the middle fence (u_fanout/*), so the long run is on the side that
+# has the slack.
+NORTH_LANE_REGISTERS = u_fanout/lane_data u_fanout/space_q u_bist_ctrl/g_start \
                        g_part_config lane_busy
 SOUTH_LANE_REGISTERS = u_retime/g_lane u_retime/out_last u_retime/out_count \
                        u_retime/out_entry g_retime_reset g_part_reset
@@ -189,7 +197,9 @@ TREE_DELAY_LIMIT  = 30
 # clock arrival, and the partition's SDC budgets the boundary's hold into
 # the partition. With the older budgets, the south late by four raised the
 # top's hold misses from 2,876 to 3,412 endpoints (R07).
-STRIP_EARLY_REGISTERS = u_fanout/lane_data* u_fanout/g_lane*tag_q* g_part_config* u_bist_ctrl/g_start*
+# The tag registers are not input registers and sit in the middle with the
+# sequencer that feeds them, so they are clocked late with it.
+STRIP_EARLY_REGISTERS = u_fanout/lane_data* g_part_config* u_bist_ctrl/g_start*
 STRIP_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 STRIP_SKEW_BUFFERS = 2
 # After the strip offset, a leaf with a port register farther than these from

@@ -46,7 +46,8 @@ module swa_fanout
   end
 
   // Synthesis would merge the eight equal valid and tag registers into one
-  // that drives the whole row. keep holds one set above each partition.
+  // that drives the whole row. keep holds one set for each partition, each
+  // driving only its own partition's pins.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     (* keep *) logic                valid_q;
     (* keep *) logic [TAG_BITS-1:0] tag_q;
