@@ -128,6 +128,14 @@ if {[llength $partition_views]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# A partition's timing view gives its input pins no slew limit, so neither
+# repair nor sign-off held the nets into them: with the lanes' tag registers
+# in the middle, repair left a BUFx3 driving 320 um into u_part7/in_tag[2]
+# with 1.6 ns of slew at the pin (T24), far outside the range over which the
+# view was characterized. The kit's own limit on cell pins (320 ps) is held
+# on every pin of the design, the partitions' pins with the rest.
+set_max_transition 320 [current_design]
+
 # ------------------------------- Port budgets ------------------------------
 
 source /opt/signoff/sdc.tcl
