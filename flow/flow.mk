@@ -131,13 +131,13 @@ PLACE_SETTINGS = ROUTING_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_REPAIR_TIMING S
 export $(PLACE_SETTINGS) INPUT_BUFFER
 
 $(OUT)/3_1_gplace.hash: $(OUT)/2_3_scan.odb FORCE
-	$(call stamp,$(OUT)/2_3_scan.odb $(SDC_FILE) $(EXTRA_LIBS) flow/global_place.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS)))
+	$(call stamp,$(OUT)/2_3_scan.odb $(SDC_SOURCES) $(EXTRA_LIBS) flow/global_place.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS)))
 
 $(OUT)/3_1_gplace.odb: $(OUT)/3_1_gplace.hash $(STA_LIB_FILES)
 	$(OPENROAD) -log $(OUT)/logs/3_1_gplace.log flow/global_place.tcl
 
 $(OUT)/3_2_resize.hash: $(OUT)/3_1_gplace.odb FORCE
-	$(call stamp,$(OUT)/3_1_gplace.odb $(SDC_FILE) flow/resize.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS) INPUT_BUFFER))
+	$(call stamp,$(OUT)/3_1_gplace.odb $(SDC_SOURCES) flow/resize.tcl flow/common.tcl,$(call VALUES,$(PLACE_SETTINGS) INPUT_BUFFER))
 
 $(OUT)/3_2_resize.odb: $(OUT)/3_2_resize.hash
 	$(OPENROAD) -log $(OUT)/logs/3_2_resize.log flow/resize.tcl
@@ -156,7 +156,7 @@ CORNER_typical = TT
 VIEW_CORNERS   = slow fast typical
 
 $(OUT)/views.hash: $(OUT)/3_3_dplace.odb FORCE
-	$(call stamp,$(OUT)/3_3_dplace.odb $(SDC_FILE) flow/views.tcl flow/common.tcl,)
+	$(call stamp,$(OUT)/3_3_dplace.odb $(SDC_SOURCES) flow/views.tcl flow/common.tcl,)
 
 $(OUT)/views/$(LEVEL)_%.lib: $(OUT)/views.hash $(call KIT_LIBS,RVT LVT SLVT,SS) $(call KIT_LIBS,RVT LVT SLVT,FF) $(call KIT_LIBS,RVT LVT SLVT,TT)
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(call KIT_LIBS,RVT LVT SLVT,$(CORNER_$*))" \
@@ -171,7 +171,7 @@ dplace: $(OUT)/3_3_dplace.odb
 # ------------------------------- 3 Timing report ---------------------------
 
 $(OUT)/3_timing.hash: $(OUT)/3_3_dplace.odb FORCE
-	$(call stamp,$(OUT)/3_3_dplace.odb $(SDC_FILE) flow/timing.tcl flow/common.tcl,)
+	$(call stamp,$(OUT)/3_3_dplace.odb $(SDC_SOURCES) flow/timing.tcl flow/common.tcl,)
 
 $(OUT)/3_timing.rpt: $(OUT)/3_timing.hash
 	$(OPENROAD) -log $(OUT)/logs/3_timing.log flow/timing.tcl
