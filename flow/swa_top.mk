@@ -264,9 +264,13 @@ ECO_INPUT_BUFFER     = BUFx6f_ASAP7_75t_R
 # the delay buffers ahead of their leaf swapped to a faster Vt, one a round.
 TRIM_SCRIPT          = flow/trim_top.tcl
 TRIM_LATE_PS         = 45
+# A leaf whose registers have under TRIM_SETUP_GUARD_PS of setup is trimmed
+# only to TRIM_HARD_LATE_PS (trim_top.tcl).
+TRIM_HARD_LATE_PS    = 48
+TRIM_SETUP_GUARD_PS  = 15
 TRIM_ROUNDS          = 6
 TRIM_VT_STEPS        = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-TRIM_SETTINGS        = TRIM_LATE_PS TRIM_ROUNDS TRIM_VT_STEPS SCAN_ENABLE_PORT TEST_MODE_PORT
+TRIM_SETTINGS        = TRIM_LATE_PS TRIM_HARD_LATE_PS TRIM_SETUP_GUARD_PS TRIM_ROUNDS TRIM_VT_STEPS SCAN_ENABLE_PORT TEST_MODE_PORT
 export TRIM_SETTINGS $(TRIM_SETTINGS)
 
 # ------------------------------- Picture -----------------------------------

@@ -113,6 +113,24 @@ proc delay_chain {leaf} {
   return $chain
 }
 
+# The worst setup slack at a data pin of the registers behind a leaf, ps.
+proc leaf_setup {leaf} {
+  set worst 1e9
+  foreach iterm [[[$leaf getFirstOutput] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach name {D SI} {
+      set pin [get_pins -quiet "[$inst getName]/$name"]
+      if {[llength $pin]} {
+        set worst [expr {min($worst, [get_property $pin slack_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
 proc report_slack {label} {
   foreach corner $::env(CORNERS) {
     puts [format "%-10s %-5s setup %8.1f ps, hold %8.1f ps" $label $corner \
@@ -122,8 +140,16 @@ proc report_slack {label} {
 
 # ------------------------------- Trim --------------------------------------
 
+# A swap makes a leaf earlier at both corners, and more so at SS, where
+# its registers take their setup. In T23 a leaf 50.3 ps after the mean at
+# FF alone took three swaps to reach 45, and lane_data[127] behind it went
+# from at least +8.5 ps of setup after the ECO to -12.4 ps. A leaf whose
+# registers have less setup slack than the guard is trimmed only to within
+# the hard limit, a little inside sign-off's window of 50 ps.
 set steps $::env(TRIM_VT_STEPS)
 set limit $::env(TRIM_LATE_PS)
+set hard_limit $::env(TRIM_HARD_LATE_PS)
+set guard $::env(TRIM_SETUP_GUARD_PS)
 report_slack before
 set pins [port_register_pins]
 puts "port registers: [llength $pins]"
@@ -145,8 +171,17 @@ for {set round 0} {$round < $::env(TRIM_ROUNDS)} {incr round} {
     break
   }
   set swapped 0
+  set guarded 0
   foreach entry $late {
     lassign $entry leaf offset corner
+    if {$offset <= $hard_limit} {
+      set setup [leaf_setup $leaf]
+      if {$setup < $guard} {
+        puts [format "  %s kept at %.1f ps at %s: setup %.1f ps behind it" [$leaf getName] $offset $corner $setup]
+        incr guarded
+        continue
+      }
+    }
     # The nearest buffer that has a faster Vt to go to
     foreach inst [delay_chain $leaf] {
       set master [[$inst getMaster] getName]
@@ -164,7 +199,7 @@ for {set round 0} {$round < $::env(TRIM_ROUNDS)} {incr round} {
     }
   }
   if {!$swapped} {
-    puts "trim round $round: no delay buffer left to swap"
+    puts "trim round $round: no swap left ($guarded leaves kept for setup)"
     break
   }
 }
