@@ -278,7 +278,11 @@ for chain in range(chain_count):
         partition_loads = [iterm for iterm in loads if iterm.getInst().getName() in partition_names]
         flop_loads = [iterm for iterm in loads
                       if iterm.getInst().getName() in flop_names and iterm.getMTerm().getName() == "SI"]
-        delay_loads = [iterm for iterm in loads if iterm.getInst().getName().startswith("scan_hop_delay_")]
+        # A hop's delay cells, and the buffers that placement's repair puts
+        # on a long hop between ports and partitions (the slew limit on the
+        # partitions' pins, T25), pass the chain on unchanged.
+        delay_loads = [iterm for iterm in loads if iterm.getInst().getName().startswith("scan_hop_delay_")
+                       or iterm.getInst().getMaster().getName().startswith(("BUF", "HB"))]
         if not partition_loads and not flop_loads and len(delay_loads) == 1:
             net = delay_loads[0].getInst().findITerm("Y").getNet()
             continue
