@@ -605,8 +605,44 @@ proc register_leaves {} {
 # a longer leaf are split into runs along x, each behind a copy of the leaf
 # buffer at its centre. A leaf that also drives further buffers keeps them.
 # Left whole, such leaves gave the slowest clock pins of R12 (136 ps at TT).
+#
+# Each copy takes its clock from the nearest of the leaf buffer and the
+# buffers up to LEAF_RUN_LEVELS above it. The tree builder clustered one
+# register at x = 55 um with three at 190 to 201 um behind a leaf buffer at
+# 53 um, fed from a buffer at 184 um: the clock ran 133 um west and 141 um
+# back east (T23, T25). Wire delay is the same at both corners while cell
+# delay falls by about 45% at FF, so after the balance at SS that run read
+# 43 to 68 ps after its neighbours at FF alone, and the hold cells that FF
+# then asked for on lane_data[127], [128] and [135] broke setup at SS
+# (T23: -12.4 ps). Fed from the buffer at 184 um, the run is early, and
+# the leaf balance below delays it with cells, which scale with the rest.
+proc nearest_tree_net {leaf x y levels} {
+  set best_net [[$leaf getFirstOutput] getNet]
+  lassign [$leaf getLocation] best_x best_y
+  set best [expr {abs($best_x - $x) + abs($best_y - $y)}]
+  set inst $leaf
+  for {set level 0} {$level < $levels} {incr level} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set best_net [$input getNet]
+    }
+  }
+  return $best_net
+}
 set span_limit [expr {$::env(LEAF_SPAN_UM) * $dbu}]
 set split 0
+set moved_runs 0
 foreach leaf [register_leaves] {
   lassign $leaf inst sink registers mixed
   set sorted [lsort -command {apply {{a b} {
@@ -639,13 +675,22 @@ foreach leaf [register_leaves] {
       incr x $inst_x
       incr y $inst_y
     }
-    buffer_ahead $run [[$inst getMaster] getName] "leaf_run_[$inst getId]_$index" \
-      [expr {$x / [llength $run]}] [expr {$y / [llength $run]}]
+    set run_x [expr {$x / [llength $run]}]
+    set run_y [expr {$y / [llength $run]}]
+    set run_net [buffer_ahead $run [[$inst getMaster] getName] "leaf_run_[$inst getId]_$index" $run_x $run_y]
+    set source [nearest_tree_net $inst $run_x $run_y $::env(LEAF_RUN_LEVELS)]
+    if {$source ne [[$inst getFirstOutput] getNet]} {
+      set copy_input [[[$run_net getFirstOutput] getInst] findITerm A]
+      $copy_input disconnect
+      $copy_input connect $source
+      incr moved_runs
+    }
     incr index
   }
+  remove_unloaded_drivers [[$inst getFirstOutput] getNet]
   incr split
 }
-puts "long leaves split: $split"
+puts "long leaves split: $split, runs fed from a nearer tree buffer: $moved_runs"
 detailed_placement
 estimate_parasitics -placement
 
