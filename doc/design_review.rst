@@ -236,3 +236,11 @@ hold uncertainty at the partitions' clock pins, and failed setup at SS by
 loader: the view's setup arcs lack the partition's inner derate as its
 hold arcs do, and the top's SDC covers only hold. DR-9 stays open for
 setup.
+
+From commit 6c50c27 the lanes' valid and tag registers sit in the middle
+fence beside in_valid and the sequencer, not above their partitions, and
+the tag registers are clocked late with the sequencer (runs/r20_clean.rst).
+The lane valid registers stay clocked late, as CR-4 asks. In the clean
+run R20 in_valid to lane 0's valid register failed setup at SS by 8.0 ps
+once the ECO's func hold mend had put a hold cell on its now short path,
+so CR-4's test fails in R20 as it did in R18 (-12.4 ps).

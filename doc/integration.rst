@@ -239,16 +239,17 @@ measured drops are listed below.
 =========  ==========================  ==========================  ======  ====
 Level      Workload                    Drop                        Bar     Run
 =========  ==========================  ==========================  ======  ====
-swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R18
-swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R18
-swa_top    dense tiles, 309.2 mW       1.668% VDD, 1.885% VSS      2.0%    R18
-swa_top    scan shift, 3.33 mW         0.180% VDD, 0.118% VSS      2.0%    R18
+swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R20
+swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R20
+swa_top    dense tiles, 309.1 mW       1.666% VDD, 1.885% VSS      2.0%    R20
+swa_top    scan shift, 3.44 mW         0.191% VDD, 0.128% VSS      2.0%    R20
 =========  ==========================  ==========================  ======  ====
 
 Both levels meet their bars in both workloads. At the top the worst VDD
-point lies in u_part0 at the west end and the worst VSS point in u_part7
-at the east end (R18). The top's shift figure counts its own cells; the
-partitions' shift power is the partition's row. The IR maps of these
+point lies in u_part4 near the middle and the worst VSS point in u_part7
+at the east end (R20; in R18 the worst VDD point was in u_part0). The
+top's shift figure counts its own cells; the partitions' shift power is
+the partition's row. The IR maps of these
 runs are in doc/images (ir_LEVEL_WORKLOAD_NET.png).
 
 
@@ -323,6 +324,12 @@ The model leaves out the points below.
   which func mode does not need; the top bounds scan_in at 5 ns in func
   (checks/scan_in_select.py proves that no register samples it there).
 * Power, pin limits (maximum slew and capacitance) and minimum pulse width.
+  Without a slew limit on the input pins, the top's repair and sign-off
+  left the nets into them unchecked, and one net reached u_part7/in_tag[2]
+  with 1.6 ns of slew (T24). The top's SDC therefore holds every pin of
+  the design, the partitions' pins included, to 320 ps, the limit that
+  the kit's cells carry; an integrator should hold the same limit at the
+  partition's inputs.
 * Separate modes. One set of arcs serves func, shift and capture.
 
 The macros have a typical Liberty view only, which the partition's SDC

@@ -51,6 +51,13 @@ T22    swa_top   aaee080      trim, STA          -22.1    --          +1.8 FF   
 T22b   swa_top   aaee080      ECO, stopped       -21.5    --          --        --        --     --
 R18    swa_part  274982d      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
 R18    swa_top   274982d      trim, sign-off     -12.4    -0.032      +6.3 FF   0         0      2,326
+T23    swa_top   6c50c27      trim, STA          -12.9    --          -4.5 FF   0         --     --
+T24    swa_top   6c50c27+     trim, STA          -1.0     --          -3.2 FF   0         --     --
+T25    swa_top   4beae40      trim, ECO          -0.3     --          -16.6 FF  0         --     --
+R19    swa_part  4beae40      stopped            --       --          --        --        --     --
+T26    swa_top   04093fe      trim, STA          -9.2     --          -11.9 FF  0         --     --
+R20    swa_part  04093fe      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R20    swa_top   04093fe      trim, sign-off     -8.0     -0.013      -12.0 FF  0         0      2,392
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
@@ -58,5 +65,10 @@ Area is the standard-cell area; the partition's seven macros add
 sign-off log was lost with the machine); T21 is 7066bdd with the
 floorplan change that eec20cc committed. P16r, R16, T21 and R17 are
 recorded in r16_r17_clean.rst; P18, P18s, T22, T22b and R18 in
-r18_clean.rst. T22's slack is an STA session's on its trimmed database
-and its hold the ECO stage's reading; T22b was stopped in its ECO stage.
+r18_clean.rst; T23 to T26, R19 and R20 in r20_clean.rst. T22's slack is
+an STA session's on its trimmed database and its hold the ECO stage's
+reading; T22b was stopped in its ECO stage. For T23, T24 and T26 the
+slack is an STA session's on the trimmed database and the hold the ECO
+stage's reading after its reroute (worst mode at FF); for T25 both are
+the ECO stage's, before the trim. T24 ran a tree-stage trial on top of
+6c50c27 that was not committed.

@@ -17,56 +17,76 @@ scoreboard against the reference model's vectors in tests/cases.
 ## Status
 
 **The top level is not signed off, and release 1.0 is not made.** The
-last clean `make signoff` is run R18: commit 274982d, `make signoff
+last clean `make signoff` is run R20: commit 04093fe, `make signoff
 THREADS=10 RELEASE=1` from a fresh clone with an empty build folder and an
-empty HOME, 1 h 55 min from start to end (20:50 to 22:45), both levels
-built from RTL to GDS with their hand-off views.
+empty HOME, from 01:38 to 03:39 (2 h 1 min), both levels built from RTL to GDS with
+their hand-off views.
 
 - swa_part: SIGNOFF PASS, 29 passed, under the release bars (the lock
-  comparison judged). Its figures are those of P16 and R17 to the last
-  digit.
-- swa_top: SIGNOFF FAIL, 29 passed; failed: slack. Setup in func at SS
-  misses by 12.4 ps on in_valid into u_fanout/g_lane[0].valid_q; 5 of
-  7,360 endpoints miss, TNS -31.6 ps: the same register, in_valid into
-  three u_sequencer/tile_row registers (-3.8 to -1.6 ps), and
-  u_config_sync/core_height_tiles[3] into u_fanout/g_lane[7].tag_q[12]
-  (-12.1 ps). TT is +64.4 ps and FF +109.8 ps. Every other check passed,
-  DRC 0, record and levels among them.
-- The project's own checks on R18 are in the table below and in
-  runs/r18_clean.rst.
+  comparison judged), with R18's figures to the last digit.
+- swa_top: SIGNOFF FAIL, 27 passed; failed: slack, electrical, record.
+  - Setup in func at SS: -8.0 ps on in_valid into
+    u_fanout/g_lane[0].valid_q, 4 of 7,362 endpoints, TNS -13.0 ps (the
+    others: in_valid into u_fanout/in_ready and u_sequencer/tile_row[1],
+    in_data[307] into its lane register, -2.0 to -1.5 ps).
+  - Hold in shift at FF: -12.0 ps on in_valid into
+    u_sequencer/image_open, 23 of 7,210 endpoints, TNS -104 ps, most of
+    them lane 4's lane_data registers (lane_data[288] to [307]).
+  - Electrical: 5 pins over the 320 ps slew limit at SS, the worst
+    u_part7/scan_in[5] at 367.9 ps, driven by the ECO's hold cell
+    hold_eco_shift4693 (360.6 ps at its own output). The limit on the
+    partitions' pins is new in R20 (2ec888d); R18 did not check them.
+  - Record: cell area 2,391.7 um2 against 2,326.4 recorded (the buffers
+    that the slew limit asked for, and the ECO's cells), and the
+    exceptions cover 834 endpoints against 828 recorded. The 6 further
+    endpoints have not been examined, so the record was not written
+    again.
+  - Every other check passed, DRC 0 and clocks among them (port skew of
+    clk 49.4 ps at SS against 50).
+- The project's own checks on R20 are in the table below and in
+  runs/r20_clean.rst.
 
-In_valid to lane 0 is open in signoff/pending, with three attempts
-behind it: the lane fences of eec20cc (R17: -9.3 ps), a later capture
-clock (T22: no room, the register already sits 41.9 ps after the port
-registers' mean against a window of 50), and the ECO stage's setup repair
-(T22b: no buffering move on the path, only Vt swaps). The port stands in
-the middle of the north edge and the register at the west end, about
-400 um away; the path is mostly wire through SLVT cells, and the ECO's
-full reroute moves it by about 25 ps from run to run (T22: +3.1 ps before
-the reroute, -22.1 ps after). The register's output has room (173 ps of
-setup at the top in T22), so the next attempt is to place it nearer the
-port.
+R20 is worse than R18, which failed setup alone (-12.4 ps). What changed
+since R18, with the runs that decided it (runs/r20_clean.rst):
 
-Since R17 the partition's flow has a slew pass after its ECO stage
-(b680195): on this machine the partition's global route stage placed
-5,842 hold buffers in one build (P18) and 5,840 in the next (R18) from
-the same inputs, and the build with 5,842 ended, as R16 did, with one
-register pin at 333 ps against 320 after the ECO's full reroute. The
-pass sizes such a driver and routes its net again (P18s: SIGNOFF PASS).
-R18 needed no such net.
+- The lanes' valid and tag registers sit in the middle fence beside
+  in_valid and the sequencer (6c50c27). The 400 um runs to lanes 0 and 7
+  left those paths: in T24 in_valid to lane 0 read +41.3 ps and the tag
+  path +192 ps. In R20 the valid register failed again, now by a hold
+  cell of the ECO's func mend (92 ps at SS) on its short path.
+- The top's SDC holds every pin to 320 ps of slew (2ec888d). A
+  partition's timing view has no slew limit on its inputs, and in T24 a
+  net into u_part7/in_tag[2] had 1.6 ns of slew with nothing reporting
+  it.
+- The tree stage feeds each run of a split leaf from the nearest tree
+  buffer (04093fe), after one run, fed over 274 um of out-and-back wire,
+  read 43 to 68 ps late at FF alone (T23, T25). The fault moved: lane 4's
+  lane_data registers now read up to 29 ps late at FF against their SS
+  offset.
 
-runs/index.rst gives the commit of each run, runs/r18_clean.rst the
-record of P18, T22 and R18, runs/r16_r17_clean.rst that of R16, T21 and
-R17. RTL freeze was declared at commit 041cde4; the one RTL change since,
-at d1b4255 (the core reset asserted asynchronously through its
-distribution registers, in_ready and out_valid cleared without a clock
-edge), gives its reason in its commit message.
+The common cause of the hold and setup misses at the north ports: in an
+STA session on T26, the hold of lane_data[304] in shift at FF reads
++45.1 ps without derates and -9.9 ps with the 5% derates. The reference
+register of the port budgets shares only the clock port and the root
+buffer with the port registers, so 55 ps of the hold budget goes to
+derates on the unshared clock paths. Every lane_data path carries two or
+three HB4xp67 hold cells for it (230 to 330 ps at SS), which leaves its
+setup at SS with tens of ps, and any leaf that sits later at FF than its
+SS offset predicts breaks one or the other.
+
+runs/index.rst gives the commit of each run, runs/r20_clean.rst the
+record of T23 to T26, R19 and R20, runs/r18_clean.rst that of P18, T22
+and R18, runs/r16_r17_clean.rst that of R16, T21 and R17. RTL freeze was
+declared at commit 041cde4; the one RTL change since, at d1b4255 (the
+core reset asserted asynchronously through its distribution registers,
+in_ready and out_valid cleared without a clock edge), gives its reason in
+its commit message. 6c50c27 changed a comment in rtl/swa_fanout.sv only.
 
 The partition's timing view leaves the derates of its inside paths out
 (write_timing_model writes no derate), so the top reads boundary hold
 better than flat timing (22.6 ps in R14). The top's SDC gives the hold
 checks at the partitions' clock pins 20 ps more uncertainty, and flat
-timing of R18 at FF passes with +4.7 ps; setup across the boundary is
+timing of R20 in func at FF passes with +1.2 ps; setup across the boundary is
 left to flat timing. Flat timing takes the port budgets' reference
 registers from the top's sign-off, as the integration notes count the
 budgets from the top's own clk registers.
@@ -77,32 +97,33 @@ with 5% derates and the clock uncertainties, setup at SS and hold at FF.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps (shift +6.50 ns, capture +8.74 ns); swa_top -12.4 ps in func on in_valid to lane 0, 5 endpoints, TNS -31.6 ps (TT +64.4 ps, FF +109.8 ps), shift +98.6 ps, capture +2,985.3 ps; flat timing -12.4 ps in func on the same path | R18 | partition closed; top open (three attempts, runs/r18_clean.rst) |
-| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps; swa_top +6.4 ps (+5.7 ps at SS); flat timing +4.7 ps | R18 | closed |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF in both; swa_top shift +6.3 ps at FF and +11.9 ps at SS, capture +6.3 ps at FF and +8.9 ps at SS, every removal check passing; flat timing passes in both (setup +98.6 ps shift, +2,985.4 ps capture at SS; hold +4.7 ps at FF) | R18 | closed |
-| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | R18 | closed |
-| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R18 (partition bench) | closed on RTL |
-| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R18 (partition bench) | closed on RTL |
-| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R18 | closed |
-| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R18 | measured, 20% over |
-| Top size | about 16,000 cells of its own | 14,746 placed cells, 2,326.1 um2 | R18 | measured |
-| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R18 | closed |
-| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2 | R18 | closed |
-| Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 41.4 ps at SS, 32.5 ps at TT, 36.6 ps at FF; hclk 48.5 ps within its 125 ps | R18 | closed |
-| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 29.8 ps | R18 | closed |
-| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% at 309.2 mW | R18 | closed |
-| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.180%, VSS 0.118% at 3.33 mW of its own cells | R18 | closed |
-| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.91% (checks/vt_mix.py) | R18 | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 6.98% (checks/hold_buffers.py) | R18 | closed |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | R18 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 (96.7%) and 20/20 | R18 | closed |
-| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R18 | closed |
-| DRC | no violations | swa_part 0 (44 windows); swa_top 0 (414 windows) | R18 | closed |
+| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps (shift +6.50 ns, capture +8.74 ns); swa_top -8.0 ps in func on in_valid to lane 0's valid register, 4 endpoints, TNS -13.0 ps (TT +137.1 ps, FF +216.2 ps), shift +55.0 ps, capture +2,971.4 ps; flat timing -8.0 ps in func on the same path | R20 | partition closed; top open (runs/r20_clean.rst) |
+| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps; swa_top +1.2 ps (+13.5 ps at SS); flat timing +1.2 ps | R20 | closed |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF in both; swa_top shift -12.0 ps at FF (23 endpoints, TNS -104 ps, in_valid to u_sequencer/image_open and lane 4's lane_data registers) and +5.2 ps at SS, capture +2.9 ps at FF and +5.2 ps at SS, every removal check passing; flat timing the same (shift -12.0 ps at FF; setup +55.0 ps shift, +2,971.5 ps capture at SS) | R20 | top open in shift |
+| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | R20 | closed |
+| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R20 (partition bench) | closed on RTL |
+| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R20 (partition bench) | closed on RTL |
+| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R20 | closed |
+| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R20 | measured, 20% over |
+| Top size | about 16,000 cells of its own | 15,345 placed cells, 2,391.7 um2 | R20 | measured |
+| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R20 | closed |
+| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2 | R20 | closed |
+| Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 49.4 ps at SS, 39.5 ps at TT, 43.8 ps at FF; hclk 48.0 ps within its 125 ps | R20 | closed, top by 0.6 ps |
+| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 29.7 ps | R20 | closed |
+| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% at 309.1 mW | R20 | closed |
+| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.191%, VSS 0.128% at 3.44 mW of its own cells | R20 | closed |
+| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.59% (checks/vt_mix.py) | R20 | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 8.31% (2,176 cells, 198.6 um2; checks/hold_buffers.py) | R20 | top open |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | R20 | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 (96.7%) and 20/20 | R20 | closed |
+| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R20 | closed |
+| DRC | no violations | swa_part 0 (44 windows); swa_top 0 (414 windows) | R20 | closed |
+| Electrical | the kit's slew and capacitance limits | swa_part passes; swa_top 5 pins over 320 ps at SS, worst u_part7/scan_in[5] 367.9 ps behind the ECO's hold cell hold_eco_shift4693 (the partitions' pins are held to the limit since 2ec888d) | R20 | top open |
 
 The partition picture above is drawn by flow/unit_picture.py from the
 routed database, each unit's cells in its own colour.
 IR drop maps of both workloads are kept as pictures in doc/images
-(ir_LEVEL_WORKLOAD_NET.png, from run R18, drawn by flow/ir_map.py from the sign-off
+(ir_LEVEL_WORKLOAD_NET.png, from run R20, drawn by flow/ir_map.py from the sign-off
 voltage tables).
 
 ## Building and testing
@@ -133,14 +154,14 @@ any step failed or did not run. The top's sign-off and shift runs are
 given `-D part_model=build/signoff/swa_part/layout/final.v`, so that its
 gate-level runs simulate each partition as its final netlist; without it
 (as in CI, where no partition is built) the partition's RTL stands in. It
-runs outside CI. Run R18 ran it in one piece from a fresh clone of
-commit 274982d with an empty build folder and an empty HOME at THREADS =
-10 in 1 h 55 min: the partition's build 41 min, its sign-off (18 min)
-and shift run beside the top's build (33 min), the top's sign-off 33
+runs outside CI. Run R20 ran it in one piece from a fresh clone of
+commit 04093fe with an empty build folder and an empty HOME at THREADS =
+10 in 2 h 1 min: the partition's build 44 min, its sign-off (17 min)
+and shift run beside the top's build (38 min), the top's sign-off 32
 min, most of it DRC, with the shift run and the simulations beside it,
 then the project's own checks and their bad cases. `make handoff` on
-R18's build folder then gathered 35 files (760 MB) with a manifest of
-commit 274982d.
+R18's build folder gathered 35 files (760 MB) with a manifest of
+commit 274982d; on R20's, see runs/r20_clean.rst.
 
 Other targets:
 
@@ -190,7 +211,9 @@ left (its setup repair is off, ECO_SETUP_PASSES = 0, after it failed on
 R13's routed top). A trim stage (flow/trim_top.tcl) then reads the ECO's
 SPEF and swaps the delay buffers ahead of each clock leaf whose port
 registers sit over 45 ps after their mean at either corner from RVT to
-LVT, then SLVT, a few ps each, which needs no new route. The partition's
+LVT, then SLVT, a few ps each, which needs no new route; a leaf whose
+registers have under 15 ps of setup is trimmed only to 48 ps, since a
+swap moves its clock earlier at SS too. The partition's
 ECO (flow/eco.tcl) mends slew, late port
 registers and every hold endpoint under 8 ps at FF with at least 25 ps of
 setup slack, then routes the whole block again on its guides. A slew
