@@ -43,8 +43,12 @@ their hand-off views.
     again.
   - Every other check passed, DRC 0 and clocks among them (port skew of
     clk 49.4 ps at SS against 50).
-- The project's own checks on R20 are in the table below and in
-  runs/r20_clean.rst.
+- The project's own checks on R20: hold_buffers fails at the top (8.31%
+  of its cell area against under 8%) and flat timing fails on the
+  sign-off's two paths (func at SS -8.0 ps, shift at FF -12.0 ps); Vt
+  mix, outline, scan_in select, scan shift simulation and the four-state
+  check pass, and every bad case fails as meant (table below,
+  runs/r20_clean.rst).
 
 R20 is worse than R18, which failed setup alone (-12.4 ps). What changed
 since R18, with the runs that decided it (runs/r20_clean.rst):
@@ -61,8 +65,8 @@ since R18, with the runs that decided it (runs/r20_clean.rst):
 - The tree stage feeds each run of a split leaf from the nearest tree
   buffer (04093fe), after one run, fed over 274 um of out-and-back wire,
   read 43 to 68 ps late at FF alone (T23, T25). The fault moved: lane 4's
-  lane_data registers now read up to 29 ps late at FF against their SS
-  offset.
+  lane_data registers read up to 29 ps late at FF against their SS
+  offset on T26's tree (placement parasitics).
 
 The common cause of the hold and setup misses at the north ports: in an
 STA session on T26, the hold of lane_data[304] in shift at FF reads
