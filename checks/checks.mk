@@ -121,6 +121,10 @@ endef
 # nets, so one is kept for the file to read cleanly.
 BAD_PARTITIONS = u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 BAD_PART_SPEF  = $(CHECKS_OUT)/bad/part_spef
+# The top's sign-off folder with one north input's -min delay changed in
+# the effective SDC of func at SS, so that the mean arrival it gives for clk
+# disagrees with the other inputs'.
+BAD_TOP_MEAN   = $(CHECKS_OUT)/bad/top_mean
 
 part_spef_links = rm -rf $(1); \
                   for partition in $(BAD_PARTITIONS); do \
@@ -139,6 +143,11 @@ checks-bad: $(PART_ODB) $(TOP_DEVELOPMENT_ODB) $(DEVELOPMENT)/layout/final.v $(C
 	  rm $(BAD_PART_SPEF)_empty/u_part5/$$tag.spef; \
 	  awk '{print} /^\*END/ {exit}' $(PART_SIGNOFF)/parasitics/$$tag.spef > $(BAD_PART_SPEF)_empty/u_part5/$$tag.spef; \
 	done
+	@rm -rf $(BAD_TOP_MEAN); mkdir -p $(BAD_TOP_MEAN)/layout $(BAD_TOP_MEAN)/parasitics $(BAD_TOP_MEAN)/timing/func/SS; \
+	ln -s $(abspath $(TOP_SIGNOFF))/layout/final.v $(BAD_TOP_MEAN)/layout/final.v; \
+	ln -s $(abspath $(TOP_SIGNOFF))/parasitics/SS.spef $(BAD_TOP_MEAN)/parasitics/SS.spef; \
+	sed -E '/^set_input_delay .* -min .*\[get_ports \{in_valid\}\]$$/s/^set_input_delay [-0-9.]+ /set_input_delay 0.123456 /' \
+	  $(TOP_SIGNOFF)/timing/func/SS/effective.sdc > $(BAD_TOP_MEAN)/timing/func/SS/effective.sdc
 	$(call expect_failure,vt_mix,$(CHECK_PYTHON) checks/vt_mix.py $(PART_ODB) $(CHECK_CASES)/slvt_bar.mk,FAIL SLVT .* bar 0.1%)
 	$(call expect_failure,loose_bar,$(CHECK_PYTHON) checks/vt_mix.py $(PART_ODB) $(CHECK_CASES)/loose_bar.mk,FAIL settings: SLVT_MAX_PCT)
 	$(call expect_failure,hold_buffers,$(CHECK_PYTHON) checks/hold_buffers.py $(PART_ODB) $(CHECK_CASES)/hold_bar.mk,FAIL hold buffers .* bar under 1%)
@@ -147,4 +156,5 @@ checks-bad: $(PART_ODB) $(TOP_DEVELOPMENT_ODB) $(DEVELOPMENT)/layout/final.v $(C
 	$(call expect_failure,outline_top,$(CHECK_PYTHON) checks/outline.py $(TOP_DEVELOPMENT_ODB) $(CHECK_CASES)/outline_bar.mk,FAIL channel u_part)
 	$(call expect_failure,flat_timing,$(call flat_command,$(DEVELOPMENT),0,func),FAILED: func. missing $(DEVELOPMENT)/parasitics/SS.spef)
 	$(call expect_failure,flat_part_missing,$(call flat_command,$(TOP_SIGNOFF),0,func,$(BAD_PART_SPEF)_missing,$(CHECKS_OUT)/bad/flat),FAILED: func. missing $(BAD_PART_SPEF)_missing/u_part5/SS.spef)
+	$(call expect_failure,flat_port_mean,$(call flat_command,$(BAD_TOP_MEAN),0,func,,$(CHECKS_OUT)/bad/flat),gives clk two means)
 	$(call expect_failure,flat_part_empty,$(call flat_command,$(TOP_SIGNOFF),0,func,$(BAD_PART_SPEF)_empty,$(CHECKS_OUT)/bad/flat),FAIL slow u_part5: [0-9]+ of [0-9]+ loaded nets without wire)

@@ -282,12 +282,14 @@ if {[catch {
   # registers (the integration notes' port section). Linked flat, the
   # partitions' 345,000 registers would set that mean: on T18 it came about
   # 30 ps later at SS and read -26.0 ps of setup on in_data, where the top's
-  # sign-off read +10.3 ps. The reference register of each clock is taken
-  # from the top's sign-off run of the same mode and corner, and the SDC
-  # uses it in place of its own mean. A development run, before the top has
-  # a sign-off run, takes the SDC's own mean over every register, with a
-  # note. A warning while reading the SDC, such as a name that matches
-  # nothing, fails the check.
+  # sign-off read +10.3 ps. The mean of each clock is taken from the top's
+  # sign-off run of the same mode and corner, and the SDC uses it in place
+  # of its own (::port_mean, in ps). Every input's -min budget is 0 ps from
+  # the mean, so the -min input delays of a clock in that run's effective
+  # SDC are its mean, and they must all agree. A development run, before
+  # the top has a sign-off run, takes the SDC's own mean over every
+  # register, with a note. A warning while reading the SDC, such as a name
+  # that matches nothing, fails the check.
   set effective $top_out/timing/$mode/[dict get $corner_files $corner]/effective.sdc
   set effective_text ""
   if {$allow_missing_top_spef && ![file isfile $effective]} {
@@ -298,18 +300,25 @@ if {[catch {
     set effective_text [read $channel]
     close $channel
   }
-  foreach {match clock pin} [regexp -all -inline -- \
-      {-clock \[get_clocks \{([^\}]+)\}\] -m(?:ax|in) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]} $effective_text] {
-    if {[info exists ::port_reference($clock)] && $::port_reference($clock) ne $pin} {
-      stop "$effective names two reference registers for $clock"
+  foreach line [split $effective_text "\n"] {
+    if {![string match "set_input_delay *" $line] || [string first " -min " $line] < 0} {
+      continue
     }
-    set ::port_reference($clock) $pin
+    if {![regexp {^set_input_delay (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\] -min -add_delay \[get_ports \{[^\}]+\}\]$} \
+        $line -> delay clock]} {
+      stop "$effective: cannot parse '$line'"
+    }
+    set mean [expr {$delay * 1000.0}]
+    if {[info exists ::port_mean($clock)] && abs($::port_mean($clock) - $mean) > 0.0015} {
+      stop "$effective gives $clock two means, $::port_mean($clock) and $mean ps"
+    }
+    set ::port_mean($clock) $mean
   }
-  if {$effective_text ne "" && ![info exists ::port_reference(clk)]} {
-    stop "$effective names no reference register for clk"
+  if {$effective_text ne "" && ![info exists ::port_mean(clk)]} {
+    stop "$effective gives no mean arrival for clk"
   }
-  foreach clock [lsort [array names ::port_reference]] {
-    lappend notes "port budgets of $clock from $::port_reference($clock)"
+  foreach clock [lsort [array names ::port_mean]] {
+    lappend notes [format "port budgets of %s from a mean arrival of %.3f ps" $clock $::port_mean($clock)]
   }
   set ::clock_tree_built 1
   sta::redirect_string_begin

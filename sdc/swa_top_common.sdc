@@ -139,19 +139,79 @@ set_max_transition 320 [current_design]
 # ------------------------------- Port budgets ------------------------------
 
 source /opt/signoff/sdc.tcl
-# The budgets count from the mean clock arrival at the top's own registers.
+
+# The budgets count from the mean clock arrival at the top's own registers,
+# at each corner. Sign-off times one corner a session, and there the outside
+# edge is the ideal clock edge plus that mean (mean_clock_arrival): the
+# neighbour's launch and capture registers hang on the neighbour's tree, so
+# neither the top's 5% derates nor its reconvergence credit apply to them.
+# [at_mean_arrival] instead times the outside edge at the clock pin of the
+# top register nearest the mean. For clk that is a south retime register
+# (u_retime/out_entry[642] in R20), whose clock path shares only the clk
+# port and the root buffer with the north port registers, so the derates
+# took 5% of its whole latency from every port path on top of the port
+# register's own: lane_data[304] read +45.1 ps of shift hold at FF without
+# derates and -9.9 ps with them (T26), and every north input bit took two to
+# three hold cells, which cost setup at SS.
+#
+# The flow's sessions load the slow and fast corners together, and a port
+# delay has one value for both, so there the delays stay referenced to the
+# register nearest the mean. On the inputs, most of them north, the derate
+# of that register's latency is given back: the slow corner's on the -max
+# delays, where setup binds, and the fast corner's on the -min delays, where
+# hold binds; the other corner of each stays more pessimistic than
+# sign-off. The outputs, nearly all of them south retime registers that
+# share most of their clock path with the reference register, keep the
+# reference's timing: on R20's database their reconvergence credit made
+# them 33.7 ps better at FF and 55.9 ps at SS than the mean, so the flow
+# leaves their hold short and the ECO, timed as sign-off times, mends it
+# ahead of each port's driver (flow/eco_top_mode.tcl).
+#
 # Flat timing (checks/flat_timing.tcl) links the partitions' netlists, whose
-# registers would set that mean instead, so it names the reference register
-# that the top's sign-off chose for each clock in ::port_reference.
-if {[info exists ::port_reference(clk)]} {
-  set core_outside [list -clock clk -reference_pin [get_pins $::port_reference(clk)]]
-} else {
-  set core_outside [at_mean_arrival clk]
+# registers would set the mean instead; it sets ::port_mean(CLOCK), in ps,
+# to the mean that the top's sign-off used in the same mode and corner.
+#
+# port_outside returns the words that name the outside clock, and the
+# offsets in ps that the input and the output delays take on top of their
+# budgets: {words input_min input_max output_min output_max}. The mean
+# comes later than the ideal edge at the outside register, so it delays an
+# input and leaves an output more time.
+proc port_outside {clock} {
+  global port_mean
+  if {[info exists port_mean($clock)]} {
+    set mean $port_mean($clock)
+    return [list [list -clock $clock] $mean $mean [expr {-$mean}] [expr {-$mean}]]
+  }
+  if {[llength [sta::scenes]] == 1} {
+    set mean [mean_clock_arrival $clock]
+    return [list [list -clock $clock] $mean $mean [expr {-$mean}] [expr {-$mean}]]
+  }
+  set words [at_mean_arrival $clock]
+  if {[lsearch -exact $words -reference_pin] < 0} {
+    # Before the tree: the ideal edge.
+    return [list $words 0.0 0.0 0.0 0.0]
+  }
+  set derate_share 0.05
+  set early_back [expr { $derate_share * [mean_clock_arrival $clock fast]}]
+  set late_back  [expr {-$derate_share * [mean_clock_arrival $clock slow]}]
+  return [list $words $early_back $late_back 0.0 0.0]
 }
-if {[info exists ::port_reference($host_clock)]} {
-  set host_outside [list -clock $host_clock -reference_pin [get_pins $::port_reference($host_clock)]]
-} else {
-  set host_outside [at_mean_arrival $host_clock]
+
+set core_sides [port_outside clk]
+set host_sides [port_outside $host_clock]
+
+# Sets the -min and -max delays of ports on one side, in ps from the mean.
+proc port_budget {command sides min max ports} {
+  lassign $sides outside input_min input_max output_min output_max
+  if {$command eq "set_input_delay"} {
+    set min_offset $input_min
+    set max_offset $input_max
+  } else {
+    set min_offset $output_min
+    set max_offset $output_max
+  }
+  $command {*}$outside -max [expr {$max + $max_offset}] $ports
+  $command {*}$outside -min [expr {$min + $min_offset}] $ports
 }
 
 set north_inputs  [get_ports {in_valid in_data*}]
@@ -164,25 +224,17 @@ set test_inputs   [get_ports {test_mode scan_en scan_in*}]
 set test_outputs  [get_ports scan_out*]
 
 # North stream
-set_input_delay  {*}$core_outside -max  500 $north_inputs
-set_input_delay  {*}$core_outside -min    0 $north_inputs
-set_output_delay {*}$core_outside -max  500 $north_outputs
-set_output_delay {*}$core_outside -min    0 $north_outputs
+port_budget set_input_delay  $core_sides 0  500 $north_inputs
+port_budget set_output_delay $core_sides 0  500 $north_outputs
 
 # South output and credits
-set_input_delay  {*}$core_outside -max  400 $south_inputs
-set_input_delay  {*}$core_outside -min    0 $south_inputs
-set_output_delay {*}$core_outside -max  400 $south_outputs
-set_output_delay {*}$core_outside -min    0 $south_outputs
+port_budget set_input_delay  $core_sides 0  400 $south_inputs
+port_budget set_output_delay $core_sides 0  400 $south_outputs
 
 # AHB-Lite
-set_input_delay  {*}$host_outside -max 1100 $host_inputs
-set_input_delay  {*}$host_outside -min    0 $host_inputs
-set_output_delay {*}$host_outside -max 1100 $host_outputs
-set_output_delay {*}$host_outside -min    0 $host_outputs
+port_budget set_input_delay  $host_sides 0 1100 $host_inputs
+port_budget set_output_delay $host_sides 0 1100 $host_outputs
 
 # Test ports
-set_input_delay  {*}$core_outside -max  500 $test_inputs
-set_input_delay  {*}$core_outside -min    0 $test_inputs
-set_output_delay {*}$core_outside -max  500 $test_outputs
-set_output_delay {*}$core_outside -min    0 $test_outputs
+port_budget set_input_delay  $core_sides 0  500 $test_inputs
+port_budget set_output_delay $core_sides 0  500 $test_outputs

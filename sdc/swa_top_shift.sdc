@@ -35,5 +35,4 @@ source sdc/swa_top_common.sdc
 
 # The synchroniser is bypassed in shift, so rst_n is an ordinary input
 # against clk.
-set_input_delay {*}$core_outside -max 500 [get_ports rst_n]
-set_input_delay {*}$core_outside -min   0 [get_ports rst_n]
+port_budget set_input_delay $core_sides 0 500 [get_ports rst_n]
