@@ -46,9 +46,49 @@ proc endpoint_slacks {delay limit} {
   return $slacks
 }
 
+# The pin that a hold cell goes ahead of, for an endpoint: the endpoint
+# itself, or for an output port the input of the cell that drives it (the
+# port's buffer or the register's output inverter), which stays the port's
+# driver.
+proc mend_pin {name} {
+  if {[llength [get_pins -quiet $name]]} {
+    return $name
+  }
+  set port [get_ports -quiet $name]
+  if {![llength $port] || [get_property $port direction] ne "output"} {
+    return ""
+  }
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return ""
+  }
+  set net [get_nets -quiet [[$bterm getNet] getName]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+    return ""
+  }
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  if {[llength $inputs] != 1} {
+    return ""
+  }
+  return [get_full_name $inputs]
+}
+
+proc endpoint_object {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    return $pin
+  }
+  return [get_ports $name]
+}
+
 proc hold_slack {name} {
   set worst {}
-  foreach path [find_timing_paths -path_delay min -to [get_pins $name]] {
+  foreach path [find_timing_paths -path_delay min -to [endpoint_object $name]] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -102,11 +142,15 @@ proc pin_location {name} {
 # A new cell goes between the endpoint and its net, beside the pin, so the
 # most recent cell of a chain is the one that drives the endpoint.
 proc add_cell {name master} {
-  insert_buffer -load_pins [get_pins $name] -buffer_cell $master -location [pin_location $name] \
+  set pin [mend_pin $name]
+  if {$pin eq ""} {
+    error "no pin to mend $name at"
+  }
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $master -location [pin_location $pin] \
     -buffer_name hold_eco_$::mode -net_name hold_eco_${::mode}_net
-  set cell [driver_cell [get_pins $name]]
+  set cell [driver_cell [get_pins $pin]]
   if {$cell eq "" || [get_property $cell ref_name] ne $master} {
-    error "no $master drives $name after insert_buffer"
+    error "no $master drives $pin after insert_buffer"
   }
   return $cell
 }
@@ -115,7 +159,7 @@ proc add_cell {name master} {
 # A cell beside a pin inside a module takes that module's prefix.
 proc chain_delay {name} {
   set total 0.0
-  set pin [get_pins $name]
+  set pin [get_pins [mend_pin $name]]
   while {1} {
     set cell [driver_cell $pin]
     if {$cell eq "" || ![regexp {(^|/)hold_eco_} [get_full_name $cell]]} {
@@ -147,7 +191,7 @@ proc setup_left {name} {
 
 # The last cell of the chain goes one size down, or out at the smallest.
 proc shrink {name chain} {
-  set cell   [driver_cell [get_pins $name]]
+  set cell   [driver_cell [get_pins [mend_pin $name]]]
   set index  [lsearch -exact $::sizes [lindex $chain end]]
   if {$index > 0} {
     set master [lindex $::sizes [expr {$index - 1}]]
@@ -188,12 +232,15 @@ proc grow {name chain} {
   return [list $chain $reason]
 }
 
-# No cell goes on a net that carries a clock, nor on a port.
+# No cell goes on a net that carries a clock. An output port is mended
+# ahead of its driver (mend_pin); an input port, or an output without a
+# single buffer or inverter as its driver, is not mended.
 proc mendable {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
+  set mend [mend_pin $name]
+  if {$mend eq ""} {
     return "port"
   }
+  set pin [get_pins $mend]
   if {[llength [get_property $pin clocks]]} {
     return "clock net"
   }
