@@ -386,7 +386,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
         puts "round 2: slew driver $name, $master, is a port's buffer and stays"
         continue
       }
-      if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(.*)$} $master all base size flavor]} {
+      # A hold cell has one weak drive in every delay (xp67): an HB1xp67 of
+      # the first round drove 63 um into u_part7/scan_in[5] with 368 ps at
+      # the pin (R20), where the legalizer had moved it from the
+      # partition's edge. It gives way to the smallest buffer of its flavor
+      # that brings the net under the limit; its delay is lost, and this
+      # round's survey and mend put any hold delay that is then missing
+      # beside the endpoint.
+      if {[regexp {^HB[0-9]xp67_ASAP7_75t_(.*)$} $master all flavor]} {
+        set base BUF
+        set size 1
+      } elseif {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(.*)$} $master all base size flavor]} {
         puts "round 2: slew driver $name, $master, has no stronger size"
         continue
       }
@@ -469,6 +479,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {[dict exists $mend $mode slow mend]} {
       foreach chain [dict get $mend $mode slow mend] {
         set name [lindex $chain 0]
+        # An output port is mended ahead of its driver, as in
+        # eco_top_mode.tcl.
+        if {![llength [get_pins -quiet $name]]} {
+          set net [[[$block findBTerm $name] getNet] getName]
+          set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+          set name [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+        }
         foreach master [lrange $chain 1 end] {
           set iterm [sta::sta_to_db_pin [get_pins $name]]
           insert_buffer -load_pins [get_pins $name] -buffer_cell $master -location [cell_place $iterm] \
