@@ -376,10 +376,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
       # A port's buffer stays as it is: its input is the port's load, which
       # the SDC's driving cell sees. Upsized to BUFx24, three of them took
       # func setup at SS from -8.3 to -332.2 ps in R14.
+      # The scan inputs are the exception: their only timing is the 5 ns
+      # bound of set_max_delay -from scan_in*, so a larger pin on the port
+      # costs nothing that is timed at speed. In T27 the BUFx4f behind
+      # scan_in[2] drove the east channel into u_part7/scan_in[2] with
+      # 327 ps at the pin.
       set port_fed 0
       foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
-          set port_fed 1
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach bterm [[$iterm getNet] getBTerms] {
+            if {![string match scan_in* [$bterm getName]]} {
+              set port_fed 1
+            }
+          }
         }
       }
       if {$port_fed} {
