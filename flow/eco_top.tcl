@@ -323,7 +323,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set unhold_count [llength $unhold]
   }
 
-  # Setup, second round only. The first round's full reroute moved func
+  # Setup and slew, from the second round on. The first round's full reroute moved func
   # setup at SS from -5.1 to -29.0 ps on the sequencer's registers behind
   # in_valid (R13). The repair sizes and buffers in the func view, with
   # buffer removal and pin swaps left out so that every net it changes
@@ -331,7 +331,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # with the round's delay cells. ECO_SETUP_PASSES = 0 leaves the repair
   # out and keeps the slew step.
   set setup_changed {}
-  if {$round == 2} {
+  if {$round >= 2} {
     set masters {}
     foreach inst [$block getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -392,21 +392,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
       }
       if {$port_fed} {
-        puts "round 2: slew driver $name, $master, is a port's buffer and stays"
+        puts "round $round: slew driver $name, $master, is a port's buffer and stays"
         continue
       }
-      # A hold cell has one weak drive in every delay (xp67): an HB1xp67 of
-      # the first round drove 63 um into u_part7/scan_in[5] with 368 ps at
-      # the pin (R20), where the legalizer had moved it from the
-      # partition's edge. It gives way to the smallest buffer of its flavor
-      # that brings the net under the limit; its delay is lost, and this
-      # round's survey and mend put any hold delay that is then missing
-      # beside the endpoint.
-      if {[regexp {^HB[0-9]xp67_ASAP7_75t_(.*)$} $master all flavor]} {
-        set base BUF
-        set size 1
-      } elseif {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(.*)$} $master all base size flavor]} {
-        puts "round 2: slew driver $name, $master, has no stronger size"
+      # A hold cell has one weak drive in every delay (xp67). u_part7's
+      # east edge faces a 2 um gap without rows, so a cell meant for one of
+      # its pins is legalized north of the partition: an HB1xp67 drove 63 um
+      # into u_part7/scan_in[5] with 368 ps at the pin (R20), and 400 ps in
+      # T28. The hold cell keeps its delay, and a buffer of ECO_DRIVE_CELL
+      # beside it drives its loads.
+      if {[regexp {^HB[0-9]xp67_ASAP7_75t_} $master]} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        set origin [[sta::sta_to_db_inst $cell] getLocation]
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -load_pins $loads -buffer_cell $::env(ECO_DRIVE_CELL) \
+          -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
+          -buffer_name hold_eco_drive -net_name hold_eco_drive_net
+        puts "round $round: slew driver $name $master keeps its delay, $::env(ECO_DRIVE_CELL) added behind it"
+        continue
+      }
+      if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(.*)$} $master all base size flavor]} {
+        puts "round $round: slew driver $name, $master, has no stronger size"
         continue
       }
       set sizes {}
@@ -425,11 +432,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
           break
         }
       }
-      puts "round 2: slew driver $name $master -> [get_property $cell ref_name]"
+      puts "round $round: slew driver $name $master -> [get_property $cell ref_name]"
     }
     if {$::env(ECO_SETUP_PASSES) > 0 && [catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
           -skip_last_gasp -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -max_passes $::env(ECO_SETUP_PASSES)} message]} {
-      puts "round 2: setup repair stopped: $message"
+      puts "round $round: setup repair stopped: $message"
     }
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -437,7 +444,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         lappend setup_changed $name
       }
     }
-    puts "round 2: cells changed by the slew and setup repairs: [llength $setup_changed]"
+    puts "round $round: cells changed by the slew and setup repairs: [llength $setup_changed]"
     if {[llength $setup_changed]} {
       set database $work/setup.odb
       write_db $database
