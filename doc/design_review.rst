@@ -244,3 +244,42 @@ The lane valid registers stay clocked late, as CR-4 asks. In the clean
 run R20 in_valid to lane 0's valid register failed setup at SS by 8.0 ps
 once the ECO's func hold mend had put a hold cell on its now short path,
 so CR-4's test fails in R20 as it did in R18 (-12.4 ps).
+
+
+4 Port Budget Reference
+=======================
+
+Run R20 missed setup in func at SS (-8.0 ps) and hold in shift at FF
+(-12.0 ps) at the north ports, with two or three hold cells on every
+lane_data path. An STA session on T26 read the hold of lane_data[304] in
+shift at FF at +45.1 ps without derates and -9.9 ps with them. The
+constraint that decided it was checked again against the requirement
+that the budgets count from the mean clock arrival at the top's
+registers. Both findings below were shown with a failing case.
+
+=====  ========  ========  ============================================  ========================================  ==========================================
+ID     Severity  Status    Failing case                                  Fix                                       Covered by
+=====  ========  ========  ============================================  ========================================  ==========================================
+PB-1   serious   open      The port delays named as their reference the  In a session with one corner, as         sign-off's sdc check (budgets against
+                           clock pin of the register nearest the mean,   sign-off times, the outside edge is the   the mean) and slack of func at SS and
+                           a south retime register. Its clock path       ideal clock edge plus the mean arrival    shift at FF on the north ports; flat
+                           shares only the clk port and the root buffer  (mean_clock_arrival). The flow's          timing reads the same mean
+                           with the north port registers, so 5% of its   two-corner sessions keep the reference
+                           whole latency fell on every north port path,  register and give back the derate of its
+                           though the neighbour's launch register is     latency on the inputs.
+                           not on this tree.
+PB-2   serious   open      With the mean as a number, the south outputs  The ECO, timed one corner a session as    sign-off output hold in func and capture
+                           lose the reconvergence credit that the        sign-off times, mends an output's hold    at FF
+                           south reference register gave them: on R20's  ahead of the port's driver, which it
+                           database func hold at FF read -8.7 ps on      could not before.
+                           out_entry[473] (+1.2 ps before), 173
+                           outputs under zero.
+=====  ========  ========  ============================================  ========================================  ==========================================
+
+T27, a staged build of the top at 3d1d5e2 to e8a5ec3 on the partition of
+R20, read sign-off slack of +2.75 ps for setup (func at SS, a stagger
+counter into a group gate's enable) and +8.0 ps for hold (func at FF),
+with every mode and corner passing; shift hold at FF passed at +8.0 ps.
+The ECO put 1,165 delay cells in, most of them ahead of the south
+outputs, and the top's hold buffers came to 5.85% of its cell area
+(8.31% in R20). Both rows stay open until a clean rebuild covers them.

@@ -46,6 +46,13 @@ are counted from the mean clock arrival at the top's clk registers, not
 from the clk port, and are given below for functional mode. The SDC drives
 each input with a BUFx2_ASAP7_75t_R and loads each output with 5 fF.
 
+The outside edge of a budget is the ideal clock edge delayed by that mean
+arrival, a number at each corner (mean_clock_arrival in the SDC): the
+neighbour's launch and capture registers take none of this block's
+derates, and no reconvergence credit from its tree. A neighbour budgets
+against the same edge, so it needs the mean arrival at each corner; the
+table at the end of this section gives it from the last clean run.
+
 ==========================================  =====  ======  ========  ========  ======================
 Ports                                       Dir    Clock   Max ns    Min ns    Left inside, SS
 ==========================================  =====  ======  ========  ========  ======================

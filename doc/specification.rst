@@ -659,7 +659,9 @@ which the timing reports show.
 ----------------
 
 The external budgets are counted from the mean clock arrival at the top's
-clk registers. They leave the time below inside the block at the slow corner.
+clk registers, taken at each corner as a delay of the ideal clock edge, so
+that the block's derates stay on its own clock paths. They leave the time
+below inside the block at the slow corner.
 
 =================  ==========  ============  ===========================================
 Ports              Edge        Outside       Inside

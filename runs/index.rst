@@ -58,6 +58,9 @@ R19    swa_part  4beae40      stopped            --       --          --        
 T26    swa_top   04093fe      trim, STA          -9.2     --          -11.9 FF  0         --     --
 R20    swa_part  04093fe      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
 R20    swa_top   04093fe      trim, sign-off     -8.0     -0.013      -12.0 FF  0         0      2,392
+T27    swa_top   e8a5ec3      trim, sign-off     +2.8     0           +8.0 FF   0         0      2,379
+T28    swa_top   c12b796      trim, timing       +2.8     0           +8.0 FF   0         --     2,379
+T29    swa_top   2d6efef      trim, timing       +2.7     0           +8.0 FF   0         --     2,380
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
@@ -71,4 +74,7 @@ reading; T22b was stopped in its ECO stage. For T23, T24 and T26 the
 slack is an STA session's on the trimmed database and the hold the ECO
 stage's reading after its reroute (worst mode at FF); for T25 both are
 the ECO stage's, before the trim. T24 ran a tree-stage trial on top of
-6c50c27 that was not committed.
+6c50c27 that was not committed. T27 to T29 and R21 are recorded in
+r21_clean.rst; T27 ran the whole sign-off (without the partition's
+netlist for its gate-level runs) and T28 and T29 its placement and
+timing groups, on staged builds of the top on R20's partition.

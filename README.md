@@ -191,12 +191,13 @@ partition's routed utilization (53% within 3 points), the core aspect
 ratio of both levels and the top's channels of at most 12 um.
 flat_timing.tcl links swa_top with the routed netlists of its eight
 partitions, reads each level's SPEF and the mode's SDC, one corner a
-session, with the port budgets counted from the reference register that
-the top's sign-off chose for each clock (the top's own clk registers, as
-the integration notes define them), and fails on negative setup slack at the slow corner or hold slack
+session, with the port budgets counted from the mean arrival that the
+top's sign-off used for each clock in the same mode and corner (the mean
+over the top's own registers, as the integration notes define it), and fails on negative setup slack at the slow corner or hold slack
 at the fast corner in func, shift and capture, on any loaded net without
 wire and on any load that its driver's extracted network does not reach (it
-is shown failing with one partition's SPEF missing or cut).
+is shown failing with one partition's SPEF missing or cut, and with an
+effective SDC whose inputs disagree on the mean).
 
 The testbench's shift run (+test=shift) holds the core idle in test mode
 and shifts random data into all eight scan chains for 1,200 shifts at the
@@ -209,9 +210,11 @@ hclk alone and scan_en is free, so the top's ECO stage (flow/eco_top.tcl)
 judges hold and removal with the sign-off SDC of each mode, func, shift
 and capture, one mode and corner a session. It takes the flow's hold cells
 off the worst paths of setup misses, mends every endpoint under 8 ps with
-delay cells beside its pin under a setup guard in all modes, routes the
-block again, and in a second round upsizes slew drivers and mends what is
-left (its setup repair is off, ECO_SETUP_PASSES = 0, after it failed on
+delay cells beside its pin (for an output port, ahead of the port's
+buffer or inverter) under a setup guard in all modes, routes the block
+again, and in a second round upsizes slew drivers (a hold cell over the
+limit gives way to a buffer, and of the ports' buffers only the scan
+inputs' may grow) and mends what is left (its setup repair is off, ECO_SETUP_PASSES = 0, after it failed on
 R13's routed top). A trim stage (flow/trim_top.tcl) then reads the ECO's
 SPEF and swaps the delay buffers ahead of each clock leaf whose port
 registers sit over 45 ps after their mean at either corner from RVT to
