@@ -33,7 +33,7 @@ DR-2   serious   covered   The free-running stagger counter also         The cou
                            last bit of u_part2 after it had moved.
                            Three unloads in four came out one bit
                            short.
-DR-3   serious   partly    The group gates took scan_en on their test    The test enables of the four group gates  scan shift simulation counting one pulse
+DR-3   serious   covered   The group gates took scan_en on their test    The test enables of the four group gates  scan shift simulation counting one pulse
                            enable, and the ASAP7 gate passes the clock   are tied low, and only their enables      a group in every four, in group order
                            while that pin is high, so all four groups    make the stagger.                         (passes on the final netlists, 879,308
                                                                                                                    checks, run R11); shift IR run on the
@@ -63,15 +63,15 @@ DR-8   serious   covered   Case analysis on test_mode in the flow's SDC  The flo
                            OpenSTA passes no edge through such a gate,   set the mode.                             fails on the bad cases in tests/cases
                            so the registers behind it were neither
                            timed nor repaired.
-DR-9   serious   open      Boundary registers a few um apart have a few  Minimum port delays put the boundary      own hold-buffer script at each level
+DR-9   serious   covered   Boundary registers a few um apart have a few  Minimum port delays put the boundary      own hold-buffer script at each level
                            ps of fast-corner hold margin, and two        buffers in the partition. The south       (partition 6.51%, top 13.2%, run R11) and
                            buffers on each of about 2,600 paths exceed   strip is clocked early and the north      flat timing at the fast corner; the top
                                                                                                                    misses the 8% cap
                            the top's 8% cap. The macros' 50 ps input     strip late, and macro clock pins are
                            hold adds about five buffers to each of 513   tapped about 50 ps early.
                            inputs.
-DR-10  moderate  partly    26,000 cells of 0.15 um2 and 3,210 um2 of     The 17% growth allowance is stated, and   floorplan script and check in CI (runs
-                 covered   macros fill only 48% of 86 x 172 um, and a    the outline is derived again from the     R02 and R03: 51.9% predicted after
+DR-10  moderate  covered   26,000 cells of 0.15 um2 and 3,210 um2 of     The 17% growth allowance is stated, and   floorplan script and check in CI (runs
+                           macros fill only 48% of 86 x 172 um, and a    the outline is derived again from the     R02 and R03: 51.9% predicted after
                            53% core of 82 x 164 um cannot hold the 107   first synthesis with the macro column as  routing, 48.4% placed); routed 51.5%
                            um west macro column in its north two         a height floor.                           (run R06), 1.5 points under the 53%
                            thirds.                                                                                 target
@@ -129,6 +129,18 @@ The scan shift simulation, the hold-buffer script, the floorplan check and
 sdc/check_clocks.tcl are the project's own scripts, and the other covers
 are sign-off or flow runs.
 
+The clean run R22 (commit 29aab97), one `make signoff` from an empty build
+folder, ran every cover of DR-3, DR-9, DR-10 and DR-11 on the release
+design. DR-3: the scan shift simulation passed on the final netlists of
+both levels (952,051 bits, 878,828 group clock checks), and shift power
+and IR ran at both levels (the top 3.46 mW, 0.191% on VDD). DR-9: the
+hold buffers took 6.84% of the partition's cell area and 5.91% of the
+top's (checks/hold_buffers.py), and flat timing passed hold at FF in
+func, shift and capture (+3.6, +5.9, +3.6 ps) with setup at SS (+2.1 ps in
+func). DR-10: the partition routed at 52.2%, within 3 points of 53%
+(checks/outline.py). DR-11: pulse-width slack in shift passed at both
+levels (the partition +319.8 ps, the top +371.0 ps at SS).
+
 
 2 Raised Without a Failing Case
 ===============================
@@ -136,8 +148,11 @@ are sign-off or flow runs.
 The top's share of static drop was also questioned. The top has one bump
 per rail for every 5,000 um2, and a top share of 1.8% held only below about
 1.1 W/mm2. The split was moved to 2.0% for the top and 0.4% for the
-partition. This is open, and the sign-off IR runs of both levels, for the
-dense workload and for shift, will cover it.
+partition. The sign-off IR runs of both levels, for the dense workload and
+for shift, cover it: in the clean run R22 the top dropped 1.667% on VDD and
+1.885% on VSS at 309.2 mW of dense tiles and the partition 0.232% and
+0.220%, and in shift 0.191% and 0.128% at the top and 0.026% and 0.034%
+in the partition, all within the split.
 
 
 3 Port-Register Arrival Plan
@@ -156,7 +171,7 @@ the table gives the faults that were shown with a failing case.
 =====  ========  ========  ============================================  ========================================  ==========================================
 ID     Severity  Status    Failing case                                  Fix                                       Covered by
 =====  ========  ========  ============================================  ========================================  ==========================================
-CR-1   moderate  open      The mean is taken over all 3,020 clk          The offsets are stated and reported       tree report of the top (rows "vs mean" at
+CR-1   moderate  covered   The mean is taken over all 3,020 clk          The offsets are stated and reported       tree report of the top (rows "vs mean" at
                            registers of the top (1,028 north, 1,992      against sign-off's mean at both corners.  slow and fast) and sign-off
                            south), not over the 2,600 port registers,    The north input registers stay early      clocks:port_skew
                            so a south delay D puts the south 0.34 D      and two buffers go ahead of every other
@@ -164,7 +179,7 @@ CR-1   moderate  open      The mean is taken over all 3,020 clk          The off
                            late and the north 0.66 D early. The delay
                            is built at SS and shrinks to about 0.6 of
                            itself at FF.
-CR-2   serious   open      With the north strip spread over 179 ps at    The leaf balance legalizes its delay      sign-off clocks:port_skew at SS, TT and
+CR-2   serious   covered   With the north strip spread over 179 ps at    The leaf balance legalizes its delay      sign-off clocks:port_skew at SS, TT and
                            the tree stage (R11), a north offset of 30    buffers before each round reads the       FF
                            ps puts north port registers past the 50 ps   arrivals, and leaves longer than 40 um
                            window.                                       are split, before the strip offset is
@@ -246,6 +261,16 @@ once the ECO's func hold mend had put a hold cell on its now short path,
 so CR-4's test fails in R20 as it did in R18 (-12.4 ps).
 
 
+The clean run R22 (commit 29aab97) covers CR-1 to CR-4 on the release
+design. Sign-off's port skew of clk was 46.2 ps at SS, 40.4 ps at TT and
+40.0 ps at FF against 50 ps (CR-1, CR-2); the tree report gives the
+offsets against the mean. The top's hold buffers took 5.91% of its cell
+area, and hold and removal passed in every mode at SS and FF, the worst
++8.1 ps at FF (CR-3). Setup in func at SS passed with +2.1 ps on the
+stagger counter, and no path into a lane valid register or in_ready was
+the worst (CR-4).
+
+
 4 Port Budget Reference
 =======================
 
@@ -260,7 +285,7 @@ registers. Both findings below were shown with a failing case.
 =====  ========  ========  ============================================  ========================================  ==========================================
 ID     Severity  Status    Failing case                                  Fix                                       Covered by
 =====  ========  ========  ============================================  ========================================  ==========================================
-PB-1   serious   open      The port delays named as their reference the  In a session with one corner, as         sign-off's sdc check (budgets against
+PB-1   serious   covered   The port delays named as their reference the  In a session with one corner, as         sign-off's sdc check (budgets against
                            clock pin of the register nearest the mean,   sign-off times, the outside edge is the   the mean) and slack of func at SS and
                            a south retime register. Its clock path       ideal clock edge plus the mean arrival    shift at FF on the north ports; flat
                            shares only the clk port and the root buffer  (mean_clock_arrival). The flow's          timing reads the same mean
@@ -268,7 +293,7 @@ PB-1   serious   open      The port delays named as their reference the  In a se
                            whole latency fell on every north port path,  register and give back the derate of its
                            though the neighbour's launch register is     latency on the inputs.
                            not on this tree.
-PB-2   serious   open      With the mean as a number, the south outputs  The ECO, timed one corner a session as    sign-off output hold in func and capture
+PB-2   serious   covered   With the mean as a number, the south outputs  The ECO, timed one corner a session as    sign-off output hold in func and capture
                            lose the reconvergence credit that the        sign-off times, mends an output's hold    at FF
                            south reference register gave them: on R20's  ahead of the port's driver, which it
                            database func hold at FF read -8.7 ps on      could not before.
@@ -282,4 +307,12 @@ counter into a group gate's enable) and +8.0 ps for hold (func at FF),
 with every mode and corner passing; shift hold at FF passed at +8.0 ps.
 The ECO put 1,165 delay cells in, most of them ahead of the south
 outputs, and the top's hold buffers came to 5.85% of its cell area
-(8.31% in R20). Both rows stay open until a clean rebuild covers them.
+(8.31% in R20).
+
+The clean run R22 (commit 29aab97) covers both rows: sign-off's sdc check
+passed with the budgets against the mean, setup in func at SS passed with
++2.1 ps (on the stagger counter, not a north port) and hold in shift at
+FF with +8.1 ps (in_data[238] into its lane register), output hold in
+func and capture at FF passed with +8.6 and +8.2 ps on out_entry[332],
+and flat timing read the same means from the top's sign-off and passed
+in every mode.

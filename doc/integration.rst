@@ -18,8 +18,9 @@ both levels, the partition's abstract and timing models, netlists, SPEF and
 the SDC of each mode.
 
 Every figure below names the run that made it (see the run table). The
-top is not yet signed off, and the final figures will come from one clean
-rebuild of both levels. Where a figure has not been measured, this is said.
+figures of release 1.0 come from the clean run R22 (commit 29aab97), in
+which both levels passed sign-off. Where a figure has not been measured,
+this is said.
 
 
 2 Ports and Budgets
@@ -78,14 +79,23 @@ functional mode scan_in keeps its minimum of 0 and is bounded at 5 ns in
 place of its 0.5 ns, since with scan_en low no scan flop samples SI;
 checks/scan_in_select.py proves that on each level's routed database.
 
-The clock reaches the port registers through the top's tree. In run R11
-the latency from the clk port was 792 ps at SS, and the port registers sat
-up to 78 ps from their mean against the limit of 50 ps. The chip's launch
-and capture clocks must be balanced to this arrival. Run R12 is built to
-the arrival plan of the specification (section 11.1), with the north strip
-about 30 ps before the mean at SS and 18 ps at FF, and the south strip
-about 15 ps after it at SS and 9 ps at FF. Its figures are not yet
-measured.
+The clock reaches the port registers through the top's tree, with the
+north strip's input registers early and the south strip late
+(specification, section 11.1). In run R22 the port registers sat within
+46.2 ps of their mean at SS, 40.4 ps at TT and 40.0 ps at FF (limit 50
+ps), and the hclk port registers within 49.7 ps at SS (limit 125 ps).
+The chip's launch and capture clocks must be balanced to the mean
+arrival, which the table gives per mode and corner from R22's sign-off
+(ps from the clock port, the values of mean_clock_arrival).
+
+========  ======  =========  =========  =========
+Mode      Clock   SS         TT         FF
+========  ======  =========  =========  =========
+func      clk     773.802    582.246    473.724
+func      hclk    393.815    308.349    259.728
+shift     clk     764.790    570.174    459.808
+capture   clk     776.386    583.484    474.164
+========  ======  =========  =========  =========
 
 
 3 Clocks and Resets
@@ -197,8 +207,9 @@ The loop is 12 cycles at R = 0. Full rate needs CREDIT_DEPTH >= 11 + R +
 b for windows of b beats, so dense windows (b = 5) keep full rate for R up
 to 8 and single-beat windows for R up to 12. The bench's workload run
 measured 960 cycles for a dense tile of 192 windows at R = 8, and a window
-latency of 8 cycles from issue to its first beat (RTL, recorded with run
-R11). The latency is the same for every window and never exceeds 11.
+latency of 8 cycles from issue to its first beat (on the RTL, and
+on the final netlists of both levels together in run R22). The latency is
+the same for every window and never exceeds 11.
 
 
 5 Power Pins and Bumps
@@ -246,15 +257,15 @@ measured drops are listed below.
 =========  ==========================  ==========================  ======  ====
 Level      Workload                    Drop                        Bar     Run
 =========  ==========================  ==========================  ======  ====
-swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R20
-swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R20
-swa_top    dense tiles, 309.1 mW       1.666% VDD, 1.885% VSS      2.0%    R20
-swa_top    scan shift, 3.44 mW         0.191% VDD, 0.128% VSS      2.0%    R20
+swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R22
+swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R22
+swa_top    dense tiles, 309.2 mW       1.667% VDD, 1.885% VSS      2.0%    R22
+swa_top    scan shift, 3.46 mW         0.191% VDD, 0.128% VSS      2.0%    R22
 =========  ==========================  ==========================  ======  ====
 
 Both levels meet their bars in both workloads. At the top the worst VDD
-point lies in u_part4 near the middle and the worst VSS point in u_part7
-at the east end (R20; in R18 the worst VDD point was in u_part0). The
+point lies in u_part0 at the west end and the worst VSS point in u_part7
+at the east end (R22). The
 top's shift figure counts its own cells; the partitions' shift power is
 the partition's row. The IR maps of these
 runs are in doc/images (ir_LEVEL_WORKLOAD_NET.png).
@@ -264,7 +275,7 @@ runs are in doc/images (ir_LEVEL_WORKLOAD_NET.png).
 ====================
 
 swa_part.lef describes the partition as a CLASS BLOCK macro of 100.656 x
-196.560 um, written from the routed partition of run R09. Its pins are
+196.560 um, written from the routed partition of run R22. Its pins are
 listed below.
 
 ==========  =====  =====  ==========================================================
@@ -292,14 +303,14 @@ top grid cross the partition and join its M6 power pins.
 ========================
 
 The timing model is written for three corners, listed below, from the
-routed partition of run R09 with its extracted parasitics.
+routed partition of run R22 with its extracted parasitics.
 
 =========================  ======  =======  =====  ====================================
 File                       Corner  Voltage  Temp   Clock latency, earliest to latest
 =========================  ======  =======  =====  ====================================
-swa_part_slow.lib          SS      0.63 V   100 C  222 to 386 ps
-swa_part_fast.lib          FF      0.77 V   0 C    138 to 239 ps
-swa_part_typical.lib       TT      0.70 V   25 C   169 to 289 ps
+swa_part_slow.lib          SS      0.63 V   100 C  213 to 371 ps
+swa_part_fast.lib          FF      0.77 V   0 C    127 to 233 ps
+swa_part_typical.lib       TT      0.70 V   25 C   159 to 281 ps
 =========================  ======  =======  =====  ====================================
 
 Each corner is written in its own session, because with several corners
@@ -323,7 +334,7 @@ pins, which are tapped ahead of the registers.
 The model leaves out the points below.
 
 * Paths inside the partition, which are signed off on the partition
-  itself (R09).
+  itself (R22).
 * Crosstalk delay, which OpenSTA does not compute at either level.
 * On-chip variation on the paths inside the partition (see above).
 * The case analysis of each mode. The model is written with scan_en free,
@@ -341,8 +352,9 @@ The model leaves out the points below.
 
 The macros have a typical Liberty view only, which the partition's SDC
 derates by 10% each way at every corner. For flat timing, the partition's
-SPEF leaves out the wire from each input pin to its first cell, 877 nets in
-the flat run of R11.
+SPEF carries the wire from each input pin to its first cell: in R22 the
+flat runs found 808 of 808 loaded partition input nets with their inner
+wire (in R11, 877 had none).
 
 
 8 SRAM Models
@@ -394,10 +406,15 @@ shift must be a multiple of four clk pulses. In capture scan_en is low, all
 group gates are open, and every group takes the same clk pulse, at a
 period of 10 ns.
 
-In run R11 scan_en reached u_part7 through a chain of buffers, 2.23 ns
-late at SS in shift, so the tester's settling time for scan_en is not yet
-known. The top also missed shift and capture hold by up to 73 ps at SS in
-that run.
+scan_en reaches the partitions through a buffer tree, per group and
+then per partition, that the tree stage builds (flow/scan_enable_top.tcl).
+The top's SDC bounds what scan_en and test_mode reach to 5 ns, half a
+shift period, and the tester keeps at least one shift period (10 ns)
+between a switch of scan_en and the next clk pulse; in R22 the worst of
+these paths kept 3.0 ns of the 5 ns at SS.
+Shift and capture hold passed at both corners with the stagger offsets
+applied (R22: +8.1 ps at FF, +17.9 ps at SS at the top, +6.6 and +27.8
+ps in the partition).
 
 9.2 Chains
 ----------
@@ -409,14 +426,14 @@ goes to an earlier one. Every scan flop is an SDFHx1 with only QN, so a
 chain returns scan_in inverted when its length is odd. The lengths are
 listed below.
 
-Chain lengths of run R18, from the stitch reports (doc/scan_tables.rst
+Chain lengths of run R22, from the stitch reports (doc/scan_tables.rst
 gives every segment):
 
 =====================  ==============  ===========  =====
 Chain                  Chains          Flops        Run
 =====================  ==============  ===========  =====
-block chain            0 to 4          9,154        R18
-block chain            5 to 7          9,153        R18
+block chain            0 to 4          9,154        R22
+block chain            5 to 7          9,153        R22
 =====================  ==============  ===========  =====
 
 A full load takes 4 x 9,154 = 36,616 clk pulses, 91.5 us at 2.5 ns. The
@@ -424,7 +441,7 @@ stagger counter, the two flops of the reset synchronizer and the other
 registers with an asynchronous reset (specification, section 6) are not
 scanned. The document SWA Scan Chains and Shift Groups gives each segment
 in shift order. The scan shift simulation on the final netlists of
-both levels passed in R18, with 952,051 bits and 878,828 group clock checks.
+both levels passed in R22, with 952,051 bits and 878,828 group clock checks.
 
 9.3 Memory BIST
 ---------------
@@ -452,7 +469,7 @@ crossings and its polling (R09). rst_n during a run stops it with done 0.
 9.4 Shift power
 ---------------
 
-The partition's shift power is 9.6 mW in run R18 (the testbench's shift
+The partition's shift power is 9.6 mW in run R22 (the testbench's shift
 run of 1,200 shifts at 2.5 ns), 3.1 mW of it in the macros, which their
-wrappers hold idle in shift. The top's own cells take 3.33 mW in the same
-workload (R18), so the whole block shifts at about 8 x 9.6 + 3.3 = 80 mW.
+wrappers hold idle in shift. The top's own cells take 3.46 mW in the same
+workload (R22), so the whole block shifts at about 8 x 9.6 + 3.5 = 80 mW.

@@ -1000,15 +1000,17 @@ below, with the drops measured at full-rate dense tiles.
 ==========  =====  ===========================================  ======================  ====
 Level       Drop   From                                         Measured                Run
 ==========  =====  ===========================================  ======================  ====
-top         2.0%   bumps to the partition power pins            2.07% VDD, 4.81% VSS    R11
-partition   0.4%   power pins to the cell rails and macro pins  0.239%                  R09
+top         2.0%   bumps to the partition power pins            1.667% VDD, 1.885% VSS  R22
+partition   0.4%   power pins to the cell rails and macro pins  0.232% VDD, 0.220% VSS  R22
 ==========  =====  ===========================================  ======================  ====
 
 The top takes the larger share, because its mesh carries the current of
-all eight partitions, 304 mW in run R11, from bumps 50 um apart, while the
+all eight partitions, 309 mW in run R22, from bumps 50 um apart, while the
 partition's M6 pins lie 4.32 um apart over its whole core. The top's worst
-drop is at the east end of the north strip, where the VSS M8 strap stops
-8 um short of the core edge (R11).
+drop was at the east end of the north strip in run R11 (4.81% on VSS),
+where the VSS M8 strap stopped 8 um short of the core edge; with the
+strap carried to the edge, the worst VSS point of R22 lies in u_part7 at
+the east end and the worst VDD point in u_part0 at the west end.
 
 Macro power for IR takes 0.9 mW per 128x64 and 1.4 mW per 256x64 at one
 access a cycle, and 0.05 mW idle. All 56 macros at full access give
@@ -1019,10 +1021,11 @@ current may not be drawn from the grid in that analysis.
 
 The analysis is made for full-rate dense tiles and, separately, for scan
 shift with random data, where the macro chip enables are held low. The
-partition's shift power of 16.5 mW in run R11 counts its macros at one
-access a cycle, 10.1 mW of it, and is overstated. Its drop was 0.07% on
-VDD and 0.08% on VSS. The corrected shift power, and the top's shift power
-and drop, are not yet measured.
+partition's shift power of 16.5 mW in run R11 counted its macros at one
+access a cycle and was overstated. With the macros idle in shift (0.05 mW
+each), run R22 measured 9.6 mW in the partition (3.1 mW of it in the
+macros) with 0.026% drop on VDD and 0.034% on VSS, and 3.46 mW in the
+top's own cells with 0.191% and 0.128%.
 
 
 11 Hold Plan
@@ -1056,8 +1059,8 @@ registers and the configuration registers of each partition. A delay
 of D on the south leaves therefore puts the south about 0.34 D after the
 mean and the north about 0.66 D before it. The south strip is delayed by
 two buffers after the leaf balance, which gives D of about 45 ps at SS and
-about 27 ps at FF. The plan below is implemented by run R12 and is not yet
-measured.
+about 27 ps at FF. The plan below is built; run R22 measured the port
+registers within 46.2 ps of the mean at SS and 40.0 ps at FF.
 
 =======================================  =================  =================
 Quantity                                 SS                 FF
@@ -1116,8 +1119,10 @@ removal check would need about 130 ps of delay at the fast corner against
 the early north strip, so the top's reset registers for the partitions sit
 in the late south strip.
 
-These figures are the plan that run R12 implements, with the partition
-built to them, and are not yet measured. Run R11 was built with both
+These figures are the plan that the partition is built to; in run R22 the
+partition's hold buffers, the boundary's among them, took 6.84% of its
+cell area and flat timing passed hold at FF across the boundary in every
+mode. Run R11 was built with both
 strips at the mean, on the partition of run R09. Its port registers sat up
 to 78 ps from the mean, its hold buffers took 13.2% of the top's cell
 area, and shift and capture missed hold by up to 73 ps.
@@ -1130,40 +1135,40 @@ drive the macros. The macros need 50 ps of input hold, which would
 otherwise take about five buffers on each of the 513 macro inputs of a
 partition, 150 um2. The early tap costs 50 ps of setup into the macros,
 and the read data arrives 50 ps earlier. The partition's hold buffers took
-6.51% of its cell area in run R09. The top's share under the plan of
-section 11.1 is measured by run R12.
+6.51% of its cell area in run R09. In run R22 the partition's share was
+6.84% and the top's 5.91% under the plan of section 11.1.
 
 
 12 Budgets
 ==========
 
 Each target is planned and measured as the table gives. The bench figures
-are from the runs on the RTL, and the others name their run.
+and the others come from the clean run R22 (commit 29aab97).
 
 ==============================  =====================================  =====================================  ======================================
 Target                          Plan                                   Measured by                            Result
 ==============================  =====================================  =====================================  ======================================
 issue to first beat <= 11       8 cycles, equal for every window       bench latency run on RTL and           8 for every measured window on
-                                                                       netlists, FIGURE window_latency        the RTL
-dense tile, at most 1,280       192 windows x 5 beats, 960 cycles      bench workload run,                    960 on the RTL, turnaround 8
+                                                                       netlists, FIGURE window_latency        the RTL and the final netlists (R22)
+dense tile, at most 1,280       192 windows x 5 beats, 960 cycles      bench workload run,                    960, turnaround 8 (R22)
 cycles                                                                 FIGURE dense_tile_cycles
-sparse tile, at most 256        192 windows, one a cycle               bench sparse run,                      192 on the RTL, and the final
-cycles                                                                 FIGURE sparse_tile_cycles              pass of 96 windows in 96 cycles
-clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      routed: +21.8 ps partition (R09),
-                                                                       modes                                  -3,486 ps top on scan_en (R11)
-hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      +2.9 ps partition (R09), top -0.8 ps
-                                                                       modes                                  in func, -73 ps in shift at SS (R11)
-SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   routed: 0.25% partition (R09),
-                                only                                                                          0.58% top (R11)
-hold buffers < 8% of cell area  boundary hold in the partition,        own script per level                   6.51% partition (R09), 13.2% top
-                                port hold by arrival (section 11)                                             with strips at the mean (R11)
-partition 1:2 at 53%            section 9.1                            floorplan check in CI, routed          1:2, 51.9% predicted, 51.8% routed
-                                                                       utilization                            (R09)
-top about 4:1, channels <= 12   section 9.3                            floorplan check in CI                  4.05:1, channels of 11.664 um (R11)
-routing layers                  M1-M6 and M1-M7, power on M8-M9        sign-off routing check                 passed on both levels (R09, R11)
-static IR <= 3% at 1.25x        2.0% top, 0.4% partition at power      sign-off IR, dense and shift           dense: 0.239% partition (R09), top
-                                                                       workloads                              2.07% VDD and 4.81% VSS (R11). Shift:
-                                                                                                              0.08% partition (R11), top not run
+sparse tile, at most 256        192 windows, one a cycle               bench sparse run,                      192, and the final pass of 96
+cycles                                                                 FIGURE sparse_tile_cycles              windows in 96 cycles (R22)
+clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      +8.2 ps partition, +2.1 ps top,
+                                                                       modes                                  flat timing +2.1 ps (R22)
+hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      +6.6 ps partition, +8.1 ps top,
+                                                                       modes                                  flat timing +3.6 ps (R22)
+SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   0.25% partition, 0.54% top (R22)
+                                only
+hold buffers < 8% of cell area  boundary hold in the partition,        own script per level                   6.84% partition, 5.91% top (R22)
+                                port hold by arrival (section 11)
+partition 1:2 at 53%            section 9.1                            floorplan check in CI, routed          1:1.996, 52.2% routed (R22)
+                                                                       utilization
+top about 4:1, channels <= 12   section 9.3                            floorplan check in CI                  4.05:1, channels of 11.66 um (R22)
+routing layers                  M1-M6 and M1-M7, power on M8-M9        sign-off routing check                 passed on both levels (R22)
+static IR <= 3% at 1.25x        2.0% top, 0.4% partition at power      sign-off IR, dense and shift           dense: top 1.885%, partition
+                                                                       workloads                              0.232%; shift: top 0.191%,
+                                                                                                              partition 0.034% (R22)
 partition ports                 register within 20 um, 0.6 ns outside  partition SDC and sign-off port        passed, port registers within
-                                                                       budgets                                49.8 ps of the mean (R09)
+                                                                       budgets                                37.9 ps of the mean (R22)
 ==============================  =====================================  =====================================  ======================================

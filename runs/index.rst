@@ -61,6 +61,9 @@ R20    swa_top   04093fe      trim, sign-off     -8.0     -0.013      -12.0 FF  
 T27    swa_top   e8a5ec3      trim, sign-off     +2.8     0           +8.0 FF   0         0      2,379
 T28    swa_top   c12b796      trim, timing       +2.8     0           +8.0 FF   0         --     2,379
 T29    swa_top   2d6efef      trim, timing       +2.7     0           +8.0 FF   0         --     2,380
+R21    both      74128f5      stopped (machine)  --       --          --        --        --     --
+R22    swa_part  29aab97      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R22    swa_top   29aab97      trim, sign-off     +2.1     0           +8.1 FF   0         0      2,382
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
@@ -74,7 +77,8 @@ reading; T22b was stopped in its ECO stage. For T23, T24 and T26 the
 slack is an STA session's on the trimmed database and the hold the ECO
 stage's reading after its reroute (worst mode at FF); for T25 both are
 the ECO stage's, before the trim. T24 ran a tree-stage trial on top of
-6c50c27 that was not committed. T27 to T29 and R21 are recorded in
-r21_clean.rst; T27 ran the whole sign-off (without the partition's
+6c50c27 that was not committed. T27 to T29, R21 and R22 are recorded
+in r21_clean.rst; R21 was lost with its machine, and R22, the clean run
+of release 1.0, passed sign-off at both levels; T27 ran the whole sign-off (without the partition's
 netlist for its gate-level runs) and T28 and T29 its placement and
 timing groups, on staged builds of the top on R20's partition.

@@ -12,123 +12,108 @@ port and register reference. The testbench carries its own scoreboard,
 written from the specification; its geometry run first checks that
 scoreboard against the reference model's vectors in tests/cases.
 
-![Routed partition: macro columns west and east, loader at the north, window engine between the macro pins, compactor across the south (run R12)](doc/images/swa_part_units.png)
+![Routed partition: macro columns west and east, loader at the north, window engine in the middle and the west, compactor in the south and east (run R22)](doc/images/swa_part_units.png)
 
 ## Status
 
-**The top level is not signed off, and release 1.0 is not made.** The
-last clean `make signoff` is run R20: commit 04093fe, `make signoff
-THREADS=10 RELEASE=1` from a fresh clone with an empty build folder and an
-empty HOME, from 01:38 to 03:39 (2 h 1 min), both levels built from RTL to GDS with
-their hand-off views.
+**Release 1.0: both levels are signed off.** The release is built from
+commit 29aab97 by run R22, one `make signoff THREADS=10 RELEASE=1` from a
+fresh clone with an empty build folder and an empty HOME, from 07:32 to
+11:36 (4 h 4 min on this machine's 2.0 GHz cores; R20 took 2 h 1 min on
+a faster machine), both levels built from RTL to GDS with their hand-off
+views. The commit tagged v1.0 adds to 29aab97 only this file, the
+documents, the run records and the pictures that R22 drew.
 
-- swa_part: SIGNOFF PASS, 29 passed, under the release bars (the lock
-  comparison judged), with R18's figures to the last digit.
-- swa_top: SIGNOFF FAIL, 27 passed; failed: slack, electrical, record.
-  - Setup in func at SS: -8.0 ps on in_valid into
-    u_fanout/g_lane[0].valid_q, 4 of 7,362 endpoints, TNS -13.0 ps (the
-    others: in_valid into u_fanout/in_ready and u_sequencer/tile_row[1],
-    in_data[307] into its lane register, -2.0 to -1.5 ps).
-  - Hold in shift at FF: -12.0 ps on in_valid into
-    u_sequencer/image_open, 23 of 7,210 endpoints, TNS -104 ps, most of
-    them lane 4's lane_data registers (lane_data[288] to [307]).
-  - Electrical: 5 pins over the 320 ps slew limit at SS, the worst
-    u_part7/scan_in[5] at 367.9 ps, driven by the ECO's hold cell
-    hold_eco_shift4693 (360.6 ps at its own output). The limit on the
-    partitions' pins is new in R20 (2ec888d); R18 did not check them.
-  - Record: cell area 2,391.7 um2 against 2,326.4 recorded (the buffers
-    that the slew limit asked for, and the ECO's cells), and the
-    exceptions cover 834 endpoints against 828 recorded. The 6 further
-    endpoints have not been examined, so the record was not written
-    again.
-  - Every other check passed, DRC 0 and clocks among them (port skew of
-    clk 49.4 ps at SS against 50).
-- The project's own checks on R20: hold_buffers fails at the top (8.31%
-  of its cell area against under 8%) and flat timing fails on the
-  sign-off's two paths (func at SS -8.0 ps, shift at FF -12.0 ps); Vt
-  mix, outline, scan_in select, scan shift simulation and the four-state
-  check pass, and every bad case fails as meant (table below,
-  runs/r20_clean.rst).
+- swa_part: SIGNOFF PASS with --release, 29 passed (frozen, antenna,
+  rebuilt, levels and faults not applicable), with R18's and R20's
+  figures to the last digit.
+- swa_top: SIGNOFF PASS with --release, 30 passed (frozen, antenna,
+  rebuilt and faults not applicable), the gate-level runs on the
+  partitions' final netlists.
+- Both shift configurations (power and IR in shift) pass at both levels.
+- The project's own checks pass at both levels: Vt mix, hold buffers,
+  outline and channels, scan_in select, flat timing in func, shift and
+  capture (setup at SS, hold at FF), scan shift simulation through every
+  chain on the final netlists, and the four-state check; each of the 10
+  bad cases of checks-bad, the scan simulation's and the four-state
+  check's fails as meant.
+- `make handoff` on R22's build folder gathered 35 files (761 MB) with a
+  manifest of commit 29aab97, not dirty (runs/r21_clean.rst gives it).
+- signoff/pending is empty: no item is open against the limits.
 
-R20 is worse than R18, which failed setup alone (-12.4 ps). What changed
-since R18, with the runs that decided it (runs/r20_clean.rst):
+What is left, as known weaknesses rather than open items:
 
-- The lanes' valid and tag registers sit in the middle fence beside
-  in_valid and the sequencer (6c50c27). The 400 um runs to lanes 0 and 7
-  left those paths: in T24 in_valid to lane 0 read +41.3 ps and the tag
-  path +192 ps. In R20 the valid register failed again, now by a hold
-  cell of the ECO's func mend (92 ps at SS) on its short path.
-- The top's SDC holds every pin to 320 ps of slew (2ec888d). A
-  partition's timing view has no slew limit on its inputs, and in T24 a
-  net into u_part7/in_tag[2] had 1.6 ns of slew with nothing reporting
-  it.
-- The tree stage feeds each run of a split leaf from the nearest tree
-  buffer (04093fe), after one run, fed over 274 um of out-and-back wire,
-  read 43 to 68 ps late at FF alone (T23, T25). The fault moved: lane 4's
-  lane_data registers read up to 29 ps late at FF against their SS
-  offset on T26's tree (placement parasitics).
+- The top's setup margin at SS is +2.1 ps, on the stagger counter into
+  group 0's gate enable, and its hold margin at FF is +8.1 ps. The
+  partition has +8.2 ps of setup and +6.6 ps of hold. Flat timing reads
+  hold at FF 3.6 ps in func (4 to 5 ps below the levels' own readings).
+- Port register skew at the top is 46.2 ps at SS against 50 ps.
+- The partition has 31,226 logic cells at TILE_ROWS 6 against the plan's
+  about 26,000 (20% over); the top's 15,491 placed cells are within its
+  plan.
+- One mutant of 30 survives at the top (an inverted background in a
+  partition's BIST, rtl/swa_mbist.sv), one control mutant of 20 at the
+  partition. Both stay listed; the bar is met.
+- The SRAM macros have only a typical Liberty view and the project's own
+  simulation models, so the bench figures that rest on them, the BIST
+  cycle counts and the macros' power are estimates.
 
-The common cause of the hold and setup misses at the north ports: in an
-STA session on T26, the hold of lane_data[304] in shift at FF reads
-+45.1 ps without derates and -9.9 ps with the 5% derates. The reference
-register of the port budgets shares only the clock port and the root
-buffer with the port registers, so 55 ps of the hold budget goes to
-derates on the unshared clock paths. Every lane_data path carries two or
-three HB4xp67 hold cells for it (230 to 330 ps at SS), which leaves its
-setup at SS with tens of ps, and any leaf that sits later at FF than its
-SS offset predicts breaks one or the other.
+runs/index.rst gives the commit of each run; runs/r21_clean.rst records
+T27 to T29, R21 (lost with its machine) and R22. RTL freeze was declared
+at commit 041cde4; the one RTL change since, at d1b4255 (the core reset
+asserted asynchronously through its distribution registers, in_ready and
+out_valid cleared without a clock edge), gives its reason in its commit
+message.
 
-runs/index.rst gives the commit of each run, runs/r20_clean.rst the
-record of T23 to T26, R19 and R20, runs/r18_clean.rst that of P18, T22
-and R18, runs/r16_r17_clean.rst that of R16, T21 and R17. RTL freeze was
-declared at commit 041cde4; the one RTL change since, at d1b4255 (the
-core reset asserted asynchronously through its distribution registers,
-in_ready and out_valid cleared without a clock edge), gives its reason in
-its commit message. 6c50c27 changed a comment in rtl/swa_fanout.sv only.
-
-The partition's timing view leaves the derates of its inside paths out
-(write_timing_model writes no derate), so the top reads boundary hold
-better than flat timing (22.6 ps in R14). The top's SDC gives the hold
-checks at the partitions' clock pins 20 ps more uncertainty, and flat
-timing of R20 in func at FF passes with +1.2 ps; setup across the boundary is
-left to flat timing. Flat timing takes the port budgets' reference
-registers from the top's sign-off, as the integration notes count the
-budgets from the top's own clk registers.
+The port budgets count from the mean clock arrival at the top's own
+registers, a number at each corner (mean_clock_arrival in the SDC; the
+integration notes give it per mode and corner). The partition's timing
+view leaves the derates of its inside paths out, so the top's SDC gives
+the hold checks at the partitions' clock pins 20 ps more uncertainty,
+and setup across the boundary is left to flat timing, which passes.
 
 The table gives each target of the specification against its measured
-figure and the run that gave it (records in runs/). Slack is sign-off's,
-with 5% derates and the clock uncertainties, setup at SS and hold at FF.
+figure in R22 (commit 29aab97). Slack is sign-off's, with 5% derates and
+the clock uncertainties, setup at SS and hold at FF unless named.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps (shift +6.50 ns, capture +8.74 ns); swa_top -8.0 ps in func on in_valid to lane 0's valid register, 4 endpoints, TNS -13.0 ps (TT +137.1 ps, FF +216.2 ps), shift +55.0 ps, capture +2,971.4 ps; flat timing -8.0 ps in func on the same path | R20 | partition closed; top open (runs/r20_clean.rst) |
-| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps; swa_top +1.2 ps (+13.5 ps at SS); flat timing +1.2 ps | R20 | closed |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF in both; swa_top shift -12.0 ps at FF (23 endpoints, TNS -104 ps, in_valid to u_sequencer/image_open and lane 4's lane_data registers) and +5.2 ps at SS, capture +2.9 ps at FF and +5.2 ps at SS, every removal check passing; flat timing the same (shift -12.0 ps at FF; setup +55.0 ps shift, +2,971.5 ps capture at SS) | R20 | top open in shift |
-| Window latency | at most 11 cycles, equal for all | 8 for every measured window on RTL; +test=latency passes on the final netlists of both levels together (top gatesim with the partitions' netlists, 24 of 24 runs) | R20 | closed |
-| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R20 (partition bench) | closed on RTL |
-| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R20 (partition bench) | closed on RTL |
-| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block | R20 | closed |
-| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6 | R20 | measured, 20% over |
-| Top size | about 16,000 cells of its own | 15,345 placed cells, 2,391.7 um2 | R20 | measured |
-| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R20 | closed |
-| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2 | R20 | closed |
-| Port register skew | within 50 ps of the mean | swa_part 37.9 ps; swa_top clk 49.4 ps at SS, 39.5 ps at TT, 43.8 ps at FF; hclk 48.0 ps within its 125 ps | R20 | closed, top by 0.6 ps |
-| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 29.7 ps | R20 | closed |
-| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 1.67%, VSS 1.89% at 309.1 mW | R20 | closed |
-| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.191%, VSS 0.128% at 3.44 mW of its own cells | R20 | closed |
-| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.59% (checks/vt_mix.py) | R20 | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.84%; swa_top 8.31% (2,176 cells, 198.6 um2; checks/hold_buffers.py) | R20 | top open |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits | R20 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 (96.7%) and 20/20 | R20 | closed |
-| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R20 | closed |
-| DRC | no violations | swa_part 0 (44 windows); swa_top 0 (414 windows) | R20 | closed |
-| Electrical | the kit's slew and capacitance limits | swa_part passes; swa_top 5 pins over 320 ps at SS, worst u_part7/scan_in[5] 367.9 ps behind the ECO's hold cell hold_eco_shift4693 (the partitions' pins are held to the limit since 2ec888d) | R20 | top open |
+| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps, TNS 0 (shift +6.50 ns, capture +8.74 ns); swa_top +2.1 ps in func, TNS 0 (TT +170.3 ps, FF +249.8 ps), shift +26.6 ps, capture +3,025.0 ps; flat timing +2.1 ps func, +26.6 ps shift, +3,025.0 ps capture | R22 | closed |
+| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps (+27.8 ps at SS); swa_top +8.1 ps (+22.5 ps at SS); flat timing +3.6 ps | R22 | closed |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF, +27.8 ps at SS in both; swa_top shift +8.1 ps at FF and +17.9 ps at SS, capture +8.1 ps at FF and +17.9 ps at SS; removal +14.3 ps at FF; flat timing shift +5.9 ps, capture +3.6 ps at FF | R22 | closed |
+| Window latency | at most 11 cycles, equal for all | 8 for every measured window, on the RTL and on the final netlists of both levels together (top gate-level runs with the partitions' netlists, 24 of 24) | R22 | closed |
+| Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R22 | closed |
+| Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R22 | closed |
+| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block (all 56 macros; the fault run fails the right macro) | R22 | closed |
+| Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6, 43,298 placed | R22 | measured, 20% over |
+| Top size | about 16,000 cells of its own | 15,491 placed cells, 2,381.6 um2 | R22 | closed |
+| Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R22 | closed |
+| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2, 84.0% utilization | R22 | closed |
+| Port register skew | within 50 ps of the mean | swa_part 37.9 ps at SS, 34.1 TT, 31.8 FF; swa_top clk 46.2 ps at SS, 40.4 TT, 40.0 FF; hclk 49.7 ps within its 125 ps | R22 | closed |
+| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 30.1 ps | R22 | closed |
+| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 1.667%, VSS 1.885% at 309.2 mW | R22 | closed |
+| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.191%, VSS 0.128% at 3.46 mW of its own cells | R22 | closed |
+| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.54% (checks/vt_mix.py) | R22 | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.84% (6,047 cells); swa_top 5.91% (1,550 cells, 140.5 um2; checks/hold_buffers.py) | R22 | closed |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits, 878,828 group clock checks | R22 | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 (96.7%) and 20/20 | R22 | closed |
+| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R22 | closed |
+| DRC | no violations | swa_part 0; swa_top 0; router 0 at both levels | R22 | closed |
+| Electrical | the kit's slew and capacitance limits | both levels pass; worst slew at the top 279 ps at SS (limit 320), at the partition 297 ps | R22 | closed |
 
-The partition picture above is drawn by flow/unit_picture.py from the
-routed database, each unit's cells in its own colour.
-IR drop maps of both workloads are kept as pictures in doc/images
-(ir_LEVEL_WORKLOAD_NET.png, from run R20, drawn by flow/ir_map.py from the sign-off
-voltage tables).
+The partition picture above is drawn by flow/unit_picture.py from R22's
+routed database, each unit's cells in its own colour. IR drop maps of
+both workloads at both levels and on both rails are kept in doc/images,
+drawn by flow/ir_map.py from R22's sign-off voltage tables with a scale
+in mV and the worst point marked:
+[partition, dense, VDD](doc/images/ir_swa_part_dense_VDD.png),
+[VSS](doc/images/ir_swa_part_dense_VSS.png);
+[partition, shift, VDD](doc/images/ir_swa_part_shift_VDD.png),
+[VSS](doc/images/ir_swa_part_shift_VSS.png);
+[top, dense, VDD](doc/images/ir_swa_top_dense_VDD.png),
+[VSS](doc/images/ir_swa_top_dense_VSS.png);
+[top, shift, VDD](doc/images/ir_swa_top_shift_VDD.png),
+[VSS](doc/images/ir_swa_top_shift_VSS.png).
 
 ## Building and testing
 
@@ -158,14 +143,14 @@ any step failed or did not run. The top's sign-off and shift runs are
 given `-D part_model=build/signoff/swa_part/layout/final.v`, so that its
 gate-level runs simulate each partition as its final netlist; without it
 (as in CI, where no partition is built) the partition's RTL stands in. It
-runs outside CI. Run R20 ran it in one piece from a fresh clone of
-commit 04093fe with an empty build folder and an empty HOME at THREADS =
-10 in 2 h 1 min: the partition's build 44 min, its sign-off (17 min)
-and shift run beside the top's build (38 min), the top's sign-off 32
-min, most of it DRC, with the shift run and the simulations beside it,
-then the project's own checks and their bad cases. `make handoff` on
-R18's build folder gathered 35 files (760 MB) with a manifest of
-commit 274982d; on R20's, see runs/r20_clean.rst.
+runs outside CI. Run R22 ran it in one piece from a fresh clone of
+commit 29aab97 with an empty build folder and an empty HOME at THREADS =
+10 in 4 h 4 min on 2.0 GHz cores: the partition's build 85 min, its
+sign-off (33 min) and shift run (20 min) beside the top's build (90
+min), the top's sign-off 54 min with the shift run and the simulations
+beside it, then the project's own checks (6 min) and their bad cases (8
+min). `make handoff` on R22's build folder gathered 35 files (761 MB)
+with a manifest of commit 29aab97 (runs/r21_clean.rst gives it).
 
 Other targets:
 
