@@ -25,13 +25,23 @@ channels. The levels below are also the names of the sign-off
 configurations. Logic cells are the cells of the synthesized netlist
 without buffers and ties, counted at the RTL of run R03.
 
-============  ==========  ==================  =================  ========  ==============================
-Level         Module      Instances           Logic cells        Estimate  Macros
-============  ==========  ==================  =================  ========  ==============================
-top           swa_top     1                   7,932 of its own   16,000    none
-partition     swa_part    u_part0 to u_part7  31,209 each        26,000    5 fakeram7_128x64,
-                          (west to east)                                   2 fakeram_256x64
-============  ==========  ==================  =================  ========  ==============================
+============  ==========  ==================  =================  ========  =========  ==============================
+Level         Module      Instances           Logic cells        Estimate  Corrected  Macros
+============  ==========  ==================  =================  ========  =========  ==============================
+top           swa_top     1                   7,932 of its own   16,000    16,000     none
+partition     swa_part    u_part0 to u_part7  31,209 each        26,000    31,500     5 fakeram7_128x64,
+                          (west to east)                                              2 fakeram_256x64
+============  ==========  ==================  =================  ========  =========  ==============================
+
+The estimate is the plan's figure, made before any synthesis. The
+corrected figure is the partition's planned size at TILE_ROWS 6, taken
+from the trial synthesis below with about 1% added for the RTL changes
+up to freeze. The compactor alone takes about 14,400 cells at any
+TILE_ROWS, because its 72-entry list, the merge of nine packed tap lists
+and the 16-entry beat select do not depend on the tile height. Going
+from 8 rows to 6 removes only about 2,000 cells of column registers, so
+no accepted TILE_ROWS reaches the estimate. The top keeps its estimate,
+which its 15,491 placed cells of run R22 meet.
 
 The parameters are held in the package swa_pkg and are never overridden by
 an instance. They are listed below.
@@ -192,7 +202,7 @@ sparse window a cycle (section 4.5).
 The throughput per window does not depend on TILE_ROWS. The block's
 targets of 1,280 cycles for a dense tile and 256 for a sparse one apply to
 tiles of eight rows. For six-row tiles they are upper bounds, which the
-testbench figures of section 12 meet.
+testbench figures of section 13 meet.
 
 
 4 Partition
@@ -1139,7 +1149,51 @@ and the read data arrives 50 ps earlier. The partition's hold buffers took
 6.84% and the top's 5.91% under the plan of section 11.1.
 
 
-12 Budgets
+12 Repair Targets
+=================
+
+The flow's repairs work to targets inside the specification's limits, so
+that the steps after them, and the small differences between two builds
+of one commit, stay within the limits. Two clean builds of release 1.0
+differed by 20 ps of setup and 90 ps of worst slew at the top, where the
+ECO's slew step then sized only nets over the limit. Each target is
+listed below with its reason.
+
+=============  ===========================  ========  ========  ===========================================
+Level          Step and target              Value     Limit     Reason
+=============  ===========================  ========  ========  ===========================================
+both           hold at FF, tree and route   10 ps     0 ps      the ECO's reroute moved hold by up to 10 ps
+both           slew at SS, global route     256 ps    320 ps    extracted slew read up to 9% above the
+                                                                global route's estimate
+swa_part       setup at SS, tree            0 ps      0 ps      no margin; sign-off read +8.2 and +7.8 ps
+                                                                in two builds of release 1.0
+swa_part       port register skew, ECO      45 ps     50 ps     routing moves a leaf by a few ps
+swa_part       hold at FF, ECO              8 ps      0 ps      the ECO's full reroute moved hold by up to
+                                                                4 ps
+swa_part       setup guard of a hold cell   25 ps     0 ps      the hold cells' wires are estimated until
+                                                                the reroute
+swa_part       slew at SS, ECO              288 ps    320 ps    the full reroute follows
+swa_part       slew at SS, last pass        304 ps    320 ps    only the sized nets are routed again
+swa_top        setup at SS, tree            25 ps     0 ps      the ECO's full reroute took 24 ps from
+                                                                in_valid's path, and no later step repairs
+                                                                setup
+swa_top        hold at FF and SS, ECO       8 ps      0 ps      as the partition, in each mode
+swa_top        setup guard of a hold cell   10 ps     0 ps      as the partition, with the tree's margin
+                                                                behind it
+swa_top        slew at SS, ECO              272 ps    320 ps    the last round's reroute follows, and such
+                                                                a reroute moved a partition net by 45 ps
+swa_top        reach of a hold cell         20 um     none      an xp67 delay cell on a longer run or a
+                                                                partition pin gave 340 to 370 ps
+swa_top        port register skew, trim     45 ps     50 ps     a leaf whose registers have under 15 ps of
+                                                                setup is trimmed to 48 ps only
+=============  ===========================  ========  ========  ===========================================
+
+A hold cell never drives a partition pin or a load more than 20 um away.
+Such loads are handed to a BUFx12f beside the cell, in every round of the
+top's ECO. The cell keeps its delay, and the buffer adds a few ps of hold.
+
+
+13 Budgets
 ==========
 
 Each target is planned and measured as the table gives. The bench figures

@@ -34,6 +34,37 @@ proc functional_view {} {
   }
 }
 
+# optimize_mirroring at the end of a long session gave one cell another
+# orientation in one build of four (4_1_cts, hold5741), while sessions
+# that had only read the database agreed every time. The stage saves its
+# legal placement, mirrors it in a session of its own and takes the new
+# orientations back.
+proc mirror_cells {name} {
+  file mkdir $::out_dir/reports
+  set ::env(MIRROR_DATABASE) $::out_dir/reports/${name}_legal.odb
+  set ::env(MIRROR_LISTING)  $::out_dir/reports/${name}_mirror.txt
+  file delete -force $::env(MIRROR_LISTING)
+  write_db $::env(MIRROR_DATABASE)
+  exec openroad -no_init -no_splash -exit -threads 1 -log $::out_dir/logs/${name}_mirror.log flow/mirror.tcl 2>@1
+  set channel [open $::env(MIRROR_LISTING)]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  if {[lindex $lines end] ne "end"} {
+    error "$::env(MIRROR_LISTING): incomplete, no end line"
+  }
+  set block [ord::get_db_block]
+  foreach line [lrange $lines 0 end-1] {
+    lassign $line name orient x y
+    set inst [$block findInst $name]
+    if {[llength $line] != 4 || $inst eq "NULL"} {
+      error "$::env(MIRROR_LISTING): cannot apply '$line'"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+  puts "mirrored in a session of its own: [expr {[llength $lines] - 1}] cells"
+}
+
 proc save_stage {name} {
   write_db $::out_dir/$name.odb
 }

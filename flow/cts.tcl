@@ -186,7 +186,7 @@ report_corners tree
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
-optimize_mirroring
+mirror_cells 4_1_cts
 check_placement -verbose
 estimate_parasitics -placement
 report_corners repaired

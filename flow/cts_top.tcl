@@ -1364,7 +1364,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_
   puts "hold repair stopped: $message"
 }
 detailed_placement
-optimize_mirroring
+mirror_cells 4_1_cts
 check_placement -verbose
 estimate_parasitics -placement
 report_corners repaired

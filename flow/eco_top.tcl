@@ -349,6 +349,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # core's west and east edges, 0.60 ns at their loads (R13). Each driver
     # of a net over the limit at SS takes the smallest stronger size of its
     # own cell that brings the net under it.
+    # The step works to a target under the specification's limit, so that
+    # the round's reroute and a rebuild's small differences keep it under.
+    set slew_target [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+    set_max_transition $slew_target [current_design]
     utl::redirectFileBegin $work/slew.rpt
     report_check_types -max_slew -violators -scenes slow
     utl::redirectFileEnd
@@ -428,7 +432,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"] {
           set worst [tcl::mathfunc::max $worst [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
         }
-        if {$worst < 0.8 * 320.0} {
+        if {$worst < $slew_target} {
           break
         }
       }
@@ -539,6 +543,73 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   check_placement -verbose
 
+  # Drive buffers. A hold cell's output (xp67) is weak, so it never drives
+  # a partition pin or a run longer than ECO_HOLD_REACH_UM: a buffer of
+  # ECO_DRIVE_CELL beside it takes its loads. In a rebuild of release 1.0,
+  # shift hold cells meant for u_part7's east edge were legalized north of
+  # the partition and drove scan_in[5] and scan_in[1] at 371 and 341 ps at
+  # SS, over the limit of 320.
+  set reach [expr {$::env(ECO_HOLD_REACH_UM) * $dbu}]
+  set drives {}
+  foreach name $added {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^HB[0-9]xp67_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set box [$output getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getBBox]
+      set distance [expr {abs(([$load xMin] + [$load xMax]) / 2 - $x) + abs(([$load yMin] + [$load yMax]) / 2 - $y)}]
+      if {[[[$iterm getInst] getMaster] isBlock] || $distance > $reach} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set cell [get_cells $name]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+      -filter "direction == input"]
+    set origin [$inst getLocation]
+    insert_buffer -load_pins $loads -buffer_cell $::env(ECO_DRIVE_CELL) \
+      -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
+      -buffer_name hold_eco_drive -net_name hold_eco_drive_net
+    set driver ""
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $::env(ECO_DRIVE_CELL)} {
+      error "no $::env(ECO_DRIVE_CELL) behind hold cell $name after insert_buffer"
+    }
+    lappend drives [$driver getName]
+  }
+  puts "round $round: drive buffers behind hold cells: [llength $drives]"
+  dict set drive_cells $round [llength $drives]
+  if {[llength $drives]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getName] ni $drives && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    lappend added {*}$drives
+  }
+
   # Reroute
   set touched {}
   foreach name $added {
@@ -647,6 +718,11 @@ puts $channel [format "%-24s %12.1f" hold_margin_ps $margin]
 puts $channel [format "%-24s %12.1f" setup_guard_ps $::env(ECO_SETUP_GUARD_PS)]
 puts $channel [format "%-24s %12d" hold_cells_removed $unhold_count]
 puts $channel [format "%-24s %12d" delay_cells_added [llength $added]]
+set drive_total 0
+dict for {round count} $drive_cells {
+  incr drive_total $count
+}
+puts $channel [format "%-24s %12d" drive_buffers_added $drive_total]
 puts $channel [format "%-24s %12d" router_violations $router_violations]
 puts $channel [format "%-24s %12d" antenna_violations $antenna_violations]
 puts $channel ""

@@ -203,7 +203,7 @@ CTS_SETTINGS = CORNERS CLOCK_PORT CLOCK_WIRE_LAYER MACRO_CLOCK_PIN MACRO_CLOCK_L
 export $(CTS_SETTINGS)
 
 $(OUT)/4_1_cts.hash: $(OUT)/3_4_stitch.odb FORCE
-	$(call stamp,$(OUT)/3_4_stitch.odb $(SDC_SOURCES) $(CTS_SCRIPT) flow/corners.tcl flow/common.tcl $(CTS_INPUTS),$(call VALUES,$(CTS_SETTINGS) ROUTING_LAYERS CLOCK_LAYERS))
+	$(call stamp,$(OUT)/3_4_stitch.odb $(SDC_SOURCES) $(CTS_SCRIPT) flow/corners.tcl flow/common.tcl flow/mirror.tcl $(CTS_INPUTS),$(call VALUES,$(CTS_SETTINGS) ROUTING_LAYERS CLOCK_LAYERS))
 
 $(OUT)/4_1_cts.odb: $(OUT)/4_1_cts.hash $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 	$(OPENROAD) -log $(OUT)/logs/4_1_cts.log $(CTS_SCRIPT)

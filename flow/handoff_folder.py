@@ -39,7 +39,10 @@ def git(*command):
 
 
 commit = git("rev-parse", "HEAD").strip()
-changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+# A release run of make signoff records its figures in runs/signoff.csv,
+# which is then committed with the run's record.
+changed = [line for line in git("status", "--porcelain").splitlines()
+           if line.strip() and line[3:] != "runs/signoff.csv"]
 label = f"commit {commit[:7]}" + (" with local changes" if changed else "")
 
 # ------------------------------- Expected files ----------------------------

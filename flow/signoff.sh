@@ -17,10 +17,25 @@ out=build/signoff
 # only, which --release does not allow, so they stay as they are.
 release=()
 if [ "${RELEASE:-0}" = 1 ]; then
-  release=(--release)
+  release=(--release --record)
 fi
 mkdir -p "$out"
 rm -f "$out"/*.status
+
+# ------------------------------- Machine -----------------------------------
+
+# Builds of one commit are compared by their stage hashes, so each run
+# keeps the processor and the tool versions that made it.
+{
+  echo "date     $(date -u +%Y-%m-%dT%H:%M:%SZ)"
+  echo "commit   $(git rev-parse HEAD 2>/dev/null)"
+  echo "threads  $threads"
+  lscpu | grep -E '^(Model name|CPU family|Model|Thread\(s\) per core|Core\(s\) per socket|Socket\(s\)|CPU\(s\)):'
+  echo "flags    $(grep -m 1 -o -w -E 'avx512[a-z]*|avx2|fma|sse4_2' /proc/cpuinfo | sort -u | tr '\n' ' ')"
+  echo "openroad $(openroad -version 2>&1 | head -n 1)"
+  echo "yosys    $(yosys -V 2>&1 | head -n 1)"
+  echo "signoff  $(signoff --version 2>&1 | head -n 1)"
+} >"$out/machine.txt"
 
 # ------------------------------- Steps -------------------------------------
 

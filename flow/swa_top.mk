@@ -246,15 +246,20 @@ GDS_ALLOW_EMPTY   = fakeram.*
 ECO_SCRIPT           = flow/eco_top.tcl
 ECO_INPUTS           = flow/eco_top_mode.tcl sdc/swa_top_func.sdc sdc/swa_top_shift.sdc sdc/swa_top_capture.sdc
 ECO_EXTRA_SETTINGS   = ECO_HOLD_LARGE_CELLS ECO_HOLD_CHAIN ECO_SETUP_GUARD_PS ECO_ROUNDS ECO_DRIVE_CELL HOLD_DELAY_CELLS \
-                       ECO_SETUP_MARGIN_PS ECO_SETUP_PASSES ECO_INPUT_BUFFER
+                       ECO_SETUP_MARGIN_PS ECO_SETUP_PASSES ECO_INPUT_BUFFER ECO_HOLD_REACH_UM ECO_SLEW_LIMIT_PS
 ECO_HOLD_MARGIN_PS   = 8
 ECO_HOLD_CELL        = HB1xp67_ASAP7_75t_R
 ECO_HOLD_LARGE_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 ECO_HOLD_CHAIN       = 3
 ECO_SETUP_GUARD_PS   = 10
 ECO_ROUNDS           = 3
-# The buffer that the slew step puts behind a hold cell over the limit.
+# A hold cell drives no partition pin and no load farther than the reach:
+# a buffer of ECO_DRIVE_CELL beside it takes such loads. The slew step
+# sizes drivers to the margin under the specification's limit.
 ECO_DRIVE_CELL       = BUFx12f_ASAP7_75t_R
+ECO_HOLD_REACH_UM    = 20
+ECO_SLEW_LIMIT_PS    = 320
+ECO_SLEW_MARGIN_PCT  = 15
 # Setup repair in the func view after the first round's full reroute. Left
 # out: on R13's routed top it stopped with RSZ-0074, and in the next trial it
 # sized with wire-load parasitics and removed five buffers whose nets it did
