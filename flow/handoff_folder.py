@@ -39,10 +39,7 @@ def git(*command):
 
 
 commit = git("rev-parse", "HEAD").strip()
-# A release run of make signoff records its figures in runs/signoff.csv,
-# which is then committed with the run's record.
-changed = [line for line in git("status", "--porcelain").splitlines()
-           if line.strip() and line[3:] != "runs/signoff.csv"]
+changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
 label = f"commit {commit[:7]}" + (" with local changes" if changed else "")
 
 # ------------------------------- Expected files ----------------------------

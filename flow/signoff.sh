@@ -14,10 +14,12 @@ out=build/signoff
 
 # RELEASE=1 runs both levels' sign-off with the release bars (--release),
 # under which nothing may stand open. The shift runs judge power and IR
-# only, which --release does not allow, so they stay as they are.
+# only, which --release does not allow, so they stay as they are. A
+# release run compares its figures with runs/signoff.csv and may not
+# write them: they are recorded by a run of their own.
 release=()
 if [ "${RELEASE:-0}" = 1 ]; then
-  release=(--release --record)
+  release=(--release)
 fi
 mkdir -p "$out"
 rm -f "$out"/*.status
