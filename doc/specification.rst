@@ -321,6 +321,15 @@ reaches each of these registers in the cycle it is decided, through the
 enables of their clock gates. A bank conflict therefore delays a window
 before issue and never changes its latency.
 
+The release point of a tile buffer is not visible at the ports. A release
+at the request of the last column, a few cycles early, would change no
+window. The loader fills a released buffer from column 0 in stream order,
+the reads still open are of column 31, and the loader reaches column 31
+only 186 beats later. An early release moves only the cycles at which
+in_space and in_ready rise again, and this specification does not fix
+those cycles. A mutant of the release condition (tile_done in
+swa_window) therefore survives every test at the ports.
+
 4.6 Compactor and latency
 -------------------------
 
@@ -771,12 +780,53 @@ cycle after the read, and a mismatch sets the macro's bit in the fail map
 until the next start. The run ends with bist_done set and bist_fail set
 when any bit of the map is set.
 
+The background is read only while the engine runs. It selects the data
+of each write and compare and ends the run after the checkerboard. After
+the last read the engine drains for three cycles with every chip enable
+low and its port deselected in the wrappers, and each start loads the
+solid background before the first write. A change of the background
+between runs reaches no port, no pin of an enabled macro and no macro
+word, so a mutant that inverts it while the engine is idle survives
+every test.
+
 While BIST runs the engine owns the macros through the wrappers and
 in_ready is low. The platform's models of both macros OR their writes or
 have no body, so simulations use the project's own models, which overwrite,
 return read data one cycle after the edge, and give X while the chip enable
 is low and in a write cycle. The design never uses the read data of a write
 cycle. Results that rest on these models say so.
+
+8.3 Mutants without an effect at the ports
+------------------------------------------
+
+The mutants below survived the testbench at the sign-off draw or at the
+draw of seed 2. None changed any port of the block in a bench that
+records every port in all 12 runs, with and without the mutant. The
+reason for each is given below. For the two of the sign-off draw it is
+also given in sections 4.5 and 8.2, and for the BIST background a proof
+from reset found no difference at swa_mbist's outputs. The reasons for
+the others are read from the RTL and were not proved.
+
+=====  ====  =========================  ==================================  ==========================================
+Level  Draw  Place                      Change                              Reason
+=====  ====  =========================  ==================================  ==========================================
+top    CI    swa_mbist, background      inverted while idle                 read only while the engine runs (8.2)
+part   CI    swa_window, tile release   release at the last request         moves only in_ready cycles (4.5)
+top    2     swa_window, word_fresh[1]  stuck at 1                          the halo word is captured three columns
+                                                                            before it is used
+top    2     swa_sequencer, busy hold   lost                                image_open and the partitions' busy cover
+                                                                            every accepted beat
+top    2     swa_window, row_captured   bit 3 stuck at 1                    at six rows, bank 3's one read always ends
+                                                                            before the second reads of banks 0 and 1
+top    2     swa_window, column_valid   term stuck at 1                     two reads of u_bitmap swap by a cycle
+top    2     swa_window, last row load  inverted                            the zero-column state lasts one cycle
+part   2     swa_window, in_image       stuck at 0                          only the partition's busy between tiles,
+                                                                            which image_open covers
+part   2     swa_mbist, op_small        inverted                            the 128-word macros run the same March C-
+                                                                            in the upper half of the sweep
+part   2     swa_window, word_parity    stuck at 0 on writes                a write's parity is never used, and each
+                                                                            read reloads it
+=====  ====  =========================  ==================================  ==========================================
 
 
 9 Floorplans

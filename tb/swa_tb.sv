@@ -1035,6 +1035,16 @@ module swa_tb;
     return result;
   endfunction
 
+  function automatic int group_windows(input int lane, input int group);
+    int windows;
+    windows = 0;
+    for (int window = 0; window < image.window_group[lane].size(); window++) begin
+      if (image.window_group[lane][window] == group)
+        windows++;
+    end
+    return windows;
+  endfunction
+
   // Cycles from the first beat of a tile to the first beat of the next, the
   // worst over the lanes
   function automatic longint tile_cycles(input int tile_row, input int tile);
@@ -1142,6 +1152,16 @@ module swa_tb;
     end
     figure("final_pass_cycles", last - first + 1);
 
+    // One window a cycle in the final pass, on every lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint cycles;
+      int     windows;
+      cycles  = group_end(lane, image.final_group()) - group_start(lane, image.final_group()) + 1;
+      windows = group_windows(lane, image.final_group());
+      if (cycles != windows)
+        fail($sformatf("lane %0d: the final pass of %0d sparse windows takes %0d cycles", lane, windows, cycles));
+    end
+
     // Final pass under credit stalls
     clear_expected();
     turnaround_min = 0;
@@ -1150,6 +1170,17 @@ module swa_tb;
       stall_credits(image.image_beats - image.image_width - 16);
     join
     report_image("sparse, credit stalls in the final pass");
+
+    // The next image follows at once, so its loads meet the final pass of
+    // the one before on u_bitmap.
+    clear_expected();
+    for (int round = 0; round < 2; round++) begin
+      image.make_image(SPARSE);
+      expect_image();
+      send_image();
+    end
+    wait_drained(40000, "sparse, images back to back");
+    report_image("sparse, two images back to back");
   endtask
 
   // Hold every lane's credits for random stretches, starting after a given
@@ -1983,6 +2014,45 @@ module swa_tb;
     configure(1, 1, 1);
     run_image(MIXED, 20000, "registers, after rst_n");
     report_image("registers, after rst_n");
+
+    // Busy from each partition alone
+    disable_core();
+    wait_idle_disabled("before the busy checks");
+    for (int lane = 0; lane < LANES; lane++)
+      busy_from_lane(lane);
+  endtask
+
+  // One lane's credits are held through an image, so once the other lanes
+  // have drained only its partition still holds windows. STATUS must read
+  // busy, and the write rule must refuse GEOMETRY and BIST_CTRL.
+  task automatic busy_from_lane(input int lane);
+    string context_text;
+    context_text = $sformatf("lane %0d alone holds windows", lane);
+    clear_expected();
+    configure(1, 1, 1);
+    credit_hold[lane] = 1'b1;
+    image.make_image(MIXED);
+    expect_image();
+    send_image();
+    disable_core();
+
+    for (int other = 0; other < LANES; other++) begin
+      while (other != lane && image.expected_beats[other].size() != 0)
+        @(negedge clk);
+    end
+    wait_cycles(40);
+    wait_settled(context_text);
+    if (image.expected_beats[lane].size() == 0)
+      fail($sformatf("%s: the lane sent every beat with its credits held", context_text));
+    read_expect(ADDR_STATUS, 32'h1 << STATUS_BUSY, 32'h1 << STATUS_BUSY, {"STATUS busy while ", context_text});
+    write_expect(ADDR_GEOMETRY, 32'h0000_0101, 1'b1, {"GEOMETRY while ", context_text});
+    write_expect(ADDR_BIST_CTRL, 32'h1, 1'b1, {"BIST_CTRL while ", context_text});
+    $display("registers: STATUS busy with %0d beats held in lane %0d alone", image.expected_beats[lane].size(),
+             lane);
+
+    credit_hold[lane] = 1'b0;
+    wait_drained(20000, context_text);
+    wait_idle_disabled(context_text);
   endtask
 
   task automatic bist_run(input logic [7:0] expect_fail, input logic [31:0] expect_fail0,
