@@ -64,6 +64,13 @@ T29    swa_top   2d6efef      trim, timing       +2.7     0           +8.0 FF   
 R21    both      74128f5      stopped (machine)  --       --          --        --        --     --
 R22    swa_part  29aab97      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
 R22    swa_top   29aab97      trim, sign-off     +2.1     0           +8.1 FF   0         0      2,382
+X1     swa_part  e89b31e      ECO, sign-off      +7.8     0           +5.1 FF   0         0      6,398
+X1     swa_top   e89b31e      trim, sign-off     +22.6    0           +8.1 FF   0         0      2,388
+A      swa_part  e89b31e      ECO, stopped       --       --          --        --        --     --
+B      swa_part  e89b31e      clock tree         --       --          --        --        --     --
+R23    both      9ecbb92      top global route   --       --          --        --        --     --
+R24    swa_part  9ecbb92      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R24    swa_top   9ecbb92      trim, STA          +2.5     0           +8.0 FF   0         --     --
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
@@ -81,4 +88,7 @@ the ECO stage's, before the trim. T24 ran a tree-stage trial on top of
 in r21_clean.rst; R21 was lost with its machine, and R22, the clean run
 of release 1.0, passed sign-off at both levels; T27 ran the whole sign-off (without the partition's
 netlist for its gate-level runs) and T28 and T29 its placement and
-timing groups, on staged builds of the top on R20's partition.
+timing groups, on staged builds of the top on R20's partition. X1, a
+clean build of release 1.0 on a second machine, A and B on this one, and
+R23 and R24, the clean runs of release 1.0.1, are recorded in
+r23_rebuild.rst; X1 failed the top's electrical check.

@@ -16,50 +16,95 @@ scoreboard against the reference model's vectors in tests/cases.
 
 ## Status
 
-**Release 1.0: both levels are signed off.** The release is built from
-commit 29aab97 by run R22, one `make signoff THREADS=10 RELEASE=1` from a
-fresh clone with an empty build folder and an empty HOME, from 07:32 to
-11:36 (4 h 4 min on this machine's 2.0 GHz cores; R20 took 2 h 1 min on
-a faster machine), both levels built from RTL to GDS with their hand-off
-views. The commit tagged v1.0 adds to 29aab97 only this file, the
-documents, the run records and the pictures that R22 drew.
+**Release 1.0.1 is built but not yet released.** Commit 9ecbb92 holds
+its design and flow. Run R24 ran `make signoff THREADS=10 RELEASE=1` on
+it from a fresh clone, with an empty build folder and an empty HOME, from
+16:15 on a machine with 15 cores reported as AMD EPYC (AVX2
+and FMA, no AVX-512).
 
 - swa_part: SIGNOFF PASS with --release, 29 passed (frozen, antenna,
-  rebuilt, levels and faults not applicable), with R18's and R20's
-  figures to the last digit.
-- swa_top: SIGNOFF PASS with --release, 30 passed (frozen, antenna,
-  rebuilt and faults not applicable), the gate-level runs on the
-  partitions' final netlists.
-- Both shift configurations (power and IR in shift) pass at both levels.
-- The project's own checks pass at both levels: Vt mix, hold buffers,
-  outline and channels, scan_in select, flat timing in func, shift and
-  capture (setup at SS, hold at FF), scan shift simulation through every
-  chain on the final netlists, and the four-state check; each of the 10
-  bad cases of checks-bad, the scan simulation's and the four-state
-  check's fails as meant.
-- `make handoff` on R22's build folder gathered 35 files (761 MB) with a
-  manifest of commit 29aab97, not dirty (runs/r21_clean.rst gives it).
-- signoff/pending is empty: no item is open against the limits.
+  rebuilt, levels and faults not applicable), with R22's figures to the
+  last digit.
+- swa_top: no verdict yet. Its sign-off run (from 20:13) was still in
+  the DRC check when this file was written. Its timing reports, already
+  written, read setup at SS of +2.5 ps in func, +27.2 ps in shift and
+  +3,021.8 ps in capture, hold at FF of +8.0 ps, +8.1 ps and +8.0 ps,
+  and a worst slew at SS of 279.4 ps against 320 ps.
+- Both shift configurations pass power and IR. The project's own
+  checks follow the top's sign-off and had not run, and the scan shift
+  simulation had not ended.
+- signoff/pending is empty.
+
+The release needs a second clean run that gives the same verdicts, and
+that run has not finished. R23, started beside R24 from another fresh
+clone, built databases equal to R24's at every stage it reached: every
+stage of the partition, and the top up to global routing. It was stopped
+there to leave the machine to R24, and its sign-off did not run.
+runs/r23_rebuild.rst gives the stage hashes of every build named here.
+
+**Release 1.0 did not rebuild to SIGNOFF PASS.** A clean build of the
+release 1.0 commit (e89b31e) on a second machine of the same kind,
+2 h 22 min, ended with SIGNOFF FAIL at the top on the electrical check:
+slew at SS of 370.7 ps at u_part7/scan_in[5], 363.7 ps at
+hold_eco_shift4763/Y and 340.6 ps at u_part7/scan_in[1], against 320 ps,
+in func, shift and capture. Its partition passed with +7.8 ps of setup
+and +5.1 ps of hold (R22: +8.2 and +6.6 ps), and its top read +22.6 ps
+of setup (R22: +2.1 ps). The cause and the changes of 1.0.1:
+
+- The tree stage's optimize_mirroring gave one cell another orientation
+  in one of four sessions on one machine, so two builds of one commit
+  could part there. Both tree stages now mirror in a session of their
+  own, which gave the same result every time.
+- Shift hold cells meant for u_part7's east edge were legalized north of
+  the partition and drove its scan_in pins over long runs. In the top's
+  ECO a hold cell now never drives a partition pin or a load more than
+  20 um away: a BUFx12f beside it takes those loads. The ECO's slew step
+  sizes to 272 ps, 15% under the limit, in place of the nets over the
+  limit alone.
+- Each repair target of the flow and the ECOs, with its margin under the
+  specification's limit and its reason, is in section 12 of the
+  specification.
+- make signoff keeps the processor and the tool versions in
+  build/signoff/machine.txt. runs/signoff.csv now holds R24's
+  partition figures (setup +8.211 ps, hold +6.640 ps), written by a
+  recording run of its own on R24's build (bench, size, placement,
+  routing, power, slack and exceptions), since the sign-off command does
+  not record a release run. The top's rows are still T28's (setup
+  +2.75 ps, hold +8.01 ps); its recording run did not fit in the session.
 
 What is left, as known weaknesses rather than open items:
 
-- The top's setup margin at SS is +2.1 ps, on the stagger counter into
-  group 0's gate enable, and its hold margin at FF is +8.1 ps. The
-  partition has +8.2 ps of setup and +6.6 ps of hold. Flat timing reads
-  hold at FF 3.6 ps in func (4 to 5 ps below the levels' own readings).
-- Port register skew at the top is 46.2 ps at SS against 50 ps.
-- The partition has 31,226 logic cells at TILE_ROWS 6 against the plan's
-  about 26,000 (20% over); the top's 15,491 placed cells are within its
-  plan.
-- One mutant of 30 survives at the top (an inverted background in a
-  partition's BIST, rtl/swa_mbist.sv), one control mutant of 20 at the
-  partition. Both stay listed; the bar is met.
+- The partition's tree stage repairs setup to 0 ps on placement
+  parasitics, the one repair target without a margin (specification,
+  section 12). Sign-off reads +8.2 ps of setup and +6.6 ps of hold at
+  the partition in R24; X1's partition read +7.8 and +5.1 ps.
+- The top's setup margin at SS is +2.5 ps in func, from the core
+  reset synchroniser's second stage into lane 0's reset distribution
+  register, g_part_reset[0].rst_n_q (R22: +2.1 ps; X1: +22.6 ps), and
+  its hold at FF is +8.0 ps. The worst slew at SS is 279.4 ps, against
+  the limit of 320 ps and X1's 370.7 ps.
+- The partition has 31,226 logic cells at TILE_ROWS 6, against the
+  plan's estimate of about 26,000 and the corrected planned size of
+  31,500 (specification, section 1).
+- One mutant of the sign-off draw survives at each level: the BIST
+  background inverted while the engine is idle (top), and a tile buffer
+  released at its last column's request (partition). Neither changes
+  anything at the ports, and the specification gives the reasons
+  (sections 4.5, 8.2 and 8.3). At the draw of seed 2 the top catches
+  27 of 30 and 18 of 20 and the partition 30 of 30 and 17 of 20; the
+  eight survivors are listed in section 8.3 with reasons read from the
+  RTL, not proved.
 - The SRAM macros have only a typical Liberty view and the project's own
   simulation models, so the bench figures that rest on them, the BIST
   cycle counts and the macros' power are estimates.
 
 runs/index.rst gives the commit of each run; runs/r21_clean.rst records
-T27 to T29, R21 (lost with its machine) and R22. RTL freeze was declared
+T27 to T29, R21 (lost with its machine) and R22, and runs/r23_rebuild.rst
+the rebuild of release 1.0 and runs R23 and R24. The figures in this
+file come from R24 (commit 9ecbb92) where they name it, else from R22
+(commit 29aab97), whose partition R24 matched to the last digit. The
+bench checks of commit 0cbf213 came after R24 and were run on the RTL
+only (bench and mutants). RTL freeze was declared
 at commit 041cde4; the one RTL change since, at d1b4255 (the core reset
 asserted asynchronously through its distribution registers, in_ready and
 out_valid cleared without a clock edge), gives its reason in its commit
@@ -78,9 +123,9 @@ the clock uncertainties, setup at SS and hold at FF unless named.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps, TNS 0 (shift +6.50 ns, capture +8.74 ns); swa_top +2.1 ps in func, TNS 0 (TT +170.3 ps, FF +249.8 ps), shift +26.6 ps, capture +3,025.0 ps; flat timing +2.1 ps func, +26.6 ps shift, +3,025.0 ps capture | R22 | closed |
-| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps (+27.8 ps at SS); swa_top +8.1 ps (+22.5 ps at SS); flat timing +3.6 ps | R22 | closed |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF, +27.8 ps at SS in both; swa_top shift +8.1 ps at FF and +17.9 ps at SS, capture +8.1 ps at FF and +17.9 ps at SS; removal +14.3 ps at FF; flat timing shift +5.9 ps, capture +3.6 ps at FF | R22 | closed |
+| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps, TNS 0 (shift +6.50 ns, capture +8.74 ns); swa_top +2.5 ps in func, TNS 0 (TT +167.1 ps, FF +246.3 ps), shift +27.2 ps, capture +3,021.8 ps; flat timing not yet read for R24 (R22: +2.1 ps func) | R24 | closed |
+| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps (+27.8 ps at SS); swa_top +8.0 ps (+22.4 ps at SS); flat timing not yet read for R24 (R22: +3.6 ps) | R24 | closed |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF, +27.8 ps at SS in both; swa_top shift +8.1 ps at FF and +16.6 ps at SS, capture +8.0 ps at FF and +16.6 ps at SS; flat timing not yet read for R24 (R22: shift +5.9 ps, capture +3.6 ps at FF) | R24 | closed |
 | Window latency | at most 11 cycles, equal for all | 8 for every measured window, on the RTL and on the final netlists of both levels together (top gate-level runs with the partitions' netlists, 24 of 24) | R22 | closed |
 | Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R22 | closed |
 | Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R22 | closed |
