@@ -1246,9 +1246,10 @@ top's ECO. The cell keeps its delay, and the buffer adds a few ps of hold.
 13 Budgets
 ==========
 
-Each target is planned and measured as the table gives. The bench figures
-and the others come from the clean run R24 (commit 9ecbb92), whose
-partition figures equal those of R22 (commit 29aab97).
+Each target is planned and measured as the table gives. The timing
+figures come from the clean run R25 (commit bbf1066) and the others from
+R22 (commit 29aab97), as each row names. R24 to R26 gave the partition
+R22's figures to the last digit.
 
 ==============================  =====================================  =====================================  ======================================
 Target                          Plan                                   Measured by                            Result
@@ -1260,9 +1261,9 @@ cycles                                                                 FIGURE de
 sparse tile, at most 256        192 windows, one a cycle               bench sparse run,                      192, and the final pass of 96
 cycles                                                                 FIGURE sparse_tile_cycles              windows in 96 cycles (R22)
 clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      +8.2 ps partition, +2.5 ps top
-                                                                       modes                                  (R24)
+                                                                       modes                                  (R25)
 hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      +6.6 ps partition, +8.0 ps top
-                                                                       modes                                  (R24)
+                                                                       modes                                  (R25)
 SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   0.25% partition, 0.54% top (R22)
                                 only
 hold buffers < 8% of cell area  boundary hold in the partition,        own script per level                   6.84% partition, 5.91% top (R22)

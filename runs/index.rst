@@ -71,6 +71,10 @@ B      swa_part  e89b31e      clock tree         --       --          --        
 R23    both      9ecbb92      top global route   --       --          --        --        --     --
 R24    swa_part  9ecbb92      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
 R24    swa_top   9ecbb92      trim, STA          +2.5     0           +8.0 FF   0         --     --
+R25    swa_part  bbf1066      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R25    swa_top   bbf1066      trim, sign-off     +2.5     0           +8.0 FF   0         0      2,394
+R26    swa_part  bbf1066      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R26    swa_top   bbf1066      trim, killed       --       --          --        --        --     --
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
@@ -92,3 +96,7 @@ timing groups, on staged builds of the top on R20's partition. X1, a
 clean build of release 1.0 on a second machine, A and B on this one, and
 R23 and R24, the clean runs of release 1.0.1, are recorded in
 r23_rebuild.rst; X1 failed the top's electrical check.
+R25 and R26, two clean runs of release 1.0.1 side by side on a processor
+with AVX-512, are recorded in r25_release.rst; their databases equal
+R24's at every stage, and R26's top sign-off was killed when the machine
+ran out of memory.

@@ -16,31 +16,35 @@ scoreboard against the reference model's vectors in tests/cases.
 
 ## Status
 
-**Release 1.0.1 is built but not yet released.** Commit 9ecbb92 holds
-its design and flow. Run R24 ran `make signoff THREADS=10 RELEASE=1` on
-it from a fresh clone, with an empty build folder and an empty HOME, from
-16:15 on a machine with 15 cores reported as AMD EPYC (AVX2
-and FMA, no AVX-512).
+**Release 1.0.1 has one clean run that passes at both levels; the
+second clean run has not finished its top sign-off, so 1.0.1 is not yet
+tagged.** Commit bbf1066 holds its design and flow (those of 9ecbb92,
+with the bench checks of 0cbf213). Runs R25 and R26 ran `make signoff
+THREADS=10 RELEASE=1` on it, side by side, each from a fresh clone with
+an empty build folder and an empty HOME, from 21:48 on 2026-12-23, on a
+machine with 15 cores reported as Intel Xeon at 2.0 GHz (AVX2, FMA and
+AVX-512) and 47 GB.
 
-- swa_part: SIGNOFF PASS with --release, 29 passed (frozen, antenna,
-  rebuilt, levels and faults not applicable), with R22's figures to the
-  last digit.
-- swa_top: no verdict yet. Its sign-off run (from 20:13) was still in
-  the DRC check when this file was written. Its timing reports, already
-  written, read setup at SS of +2.5 ps in func, +27.2 ps in shift and
-  +3,021.8 ps in capture, hold at FF of +8.0 ps, +8.1 ps and +8.0 ps,
-  and a worst slew at SS of 279.4 ps against 320 ps.
-- Both shift configurations pass power and IR. The project's own
-  checks follow the top's sign-off and had not run, and the scan shift
-  simulation had not ended.
+- Both builds gave the same database at every stage of both levels, and
+  the same as R24's, which ran on an AMD EPYC without AVX-512
+  (runs/r25_release.rst gives the hashes).
+- swa_part: SIGNOFF PASS with --release in both runs, 29 passed (frozen,
+  antenna, rebuilt, levels and faults not applicable), with R22's and
+  R24's figures to the last digit.
+- swa_top: in both runs the sign-off run was killed by the kernel at
+  01:34, when the two top sign-offs and their simulations side by side
+  ran out of memory. R25's top half of the sign-off script (the top's
+  sign-off, its shift run, the own checks and the simulations) then ran
+  again alone on its finished build: SIGNOFF PASS with
+  --release, 30 passed (frozen, antenna, rebuilt and faults not
+  applicable), 01:38 to 02:49, with setup at SS of +2.5 ps in func,
+  +27.2 ps in shift and +3,021.8 ps in capture and hold at FF of +8.0,
+  +8.1 and +8.0 ps. Its shift run, the own checks and their bad cases,
+  the scan shift simulation and the four-state check passed.
+- R26's top half was not run again, for lack of time. Its databases
+  equal R25's at every stage, but that is not a verdict, and the release
+  tag waits for a second run that passes in full.
 - signoff/pending is empty.
-
-The release needs a second clean run that gives the same verdicts, and
-that run has not finished. R23, started beside R24 from another fresh
-clone, built databases equal to R24's at every stage it reached: every
-stage of the partition, and the top up to global routing. It was stopped
-there to leave the machine to R24, and its sign-off did not run.
-runs/r23_rebuild.rst gives the stage hashes of every build named here.
 
 **Release 1.0 did not rebuild to SIGNOFF PASS.** A clean build of the
 release 1.0 commit (e89b31e) on a second machine of the same kind,
@@ -65,12 +69,12 @@ of setup (R22: +2.1 ps). The cause and the changes of 1.0.1:
   specification's limit and its reason, is in section 12 of the
   specification.
 - make signoff keeps the processor and the tool versions in
-  build/signoff/machine.txt. runs/signoff.csv now holds R24's
-  partition figures (setup +8.211 ps, hold +6.640 ps), written by a
-  recording run of its own on R24's build (bench, size, placement,
-  routing, power, slack and exceptions), since the sign-off command does
-  not record a release run. The top's rows are still T28's (setup
-  +2.75 ps, hold +8.01 ps); its recording run did not fit in the session.
+  build/signoff/machine.txt. runs/signoff.csv holds R24's partition
+  figures (setup +8.211 ps, hold +6.640 ps), which R25 and R26 repeat,
+  and R25's top figures (setup +2.528 ps, hold +8.015 ps), each written
+  by a recording run of its own on a finished build (bench, size,
+  placement, routing, power, slack and exceptions), since the sign-off
+  command does not record a release run.
 
 What is left, as known weaknesses rather than open items:
 
@@ -99,12 +103,11 @@ What is left, as known weaknesses rather than open items:
   cycle counts and the macros' power are estimates.
 
 runs/index.rst gives the commit of each run; runs/r21_clean.rst records
-T27 to T29, R21 (lost with its machine) and R22, and runs/r23_rebuild.rst
-the rebuild of release 1.0 and runs R23 and R24. The figures in this
-file come from R24 (commit 9ecbb92) where they name it, else from R22
-(commit 29aab97), whose partition R24 matched to the last digit. The
-bench checks of commit 0cbf213 came after R24 and were run on the RTL
-only (bench and mutants). RTL freeze was declared
+T27 to T29, R21 (lost with its machine) and R22, runs/r23_rebuild.rst
+the rebuild of release 1.0 and runs R23 and R24, and runs/r25_release.rst
+runs R25 and R26. The figures in this file come from R25 (commit
+bbf1066) where they name it, else from R22 (commit 29aab97), whose
+partition R24 to R26 matched to the last digit. RTL freeze was declared
 at commit 041cde4; the one RTL change since, at d1b4255 (the core reset
 asserted asynchronously through its distribution registers, in_ready and
 out_valid cleared without a clock edge), gives its reason in its commit
@@ -118,32 +121,33 @@ the hold checks at the partitions' clock pins 20 ps more uncertainty,
 and setup across the boundary is left to flat timing, which passes.
 
 The table gives each target of the specification against its measured
-figure in R22 (commit 29aab97). Slack is sign-off's, with 5% derates and
+figure in the run named in each row. R25 and R26 gave the same figure
+wherever both ran, so the smaller margin of the two is that figure. Slack is sign-off's, with 5% derates and
 the clock uncertainties, setup at SS and hold at FF unless named.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps, TNS 0 (shift +6.50 ns, capture +8.74 ns); swa_top +2.5 ps in func, TNS 0 (TT +167.1 ps, FF +246.3 ps), shift +27.2 ps, capture +3,021.8 ps; flat timing not yet read for R24 (R22: +2.1 ps func) | R24 | closed |
-| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps (+27.8 ps at SS); swa_top +8.0 ps (+22.4 ps at SS); flat timing not yet read for R24 (R22: +3.6 ps) | R24 | closed |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF, +27.8 ps at SS in both; swa_top shift +8.1 ps at FF and +16.6 ps at SS, capture +8.0 ps at FF and +16.6 ps at SS; flat timing not yet read for R24 (R22: shift +5.9 ps, capture +3.6 ps at FF) | R24 | closed |
+| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps, TNS 0 (shift +6.50 ns, capture +8.74 ns); swa_top +2.5 ps in func, TNS 0 (TT +167.1 ps, FF +246.3 ps), shift +27.2 ps, capture +3,021.8 ps; flat timing +2.5 ps func, +27.2 ps shift | R25 | closed |
+| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps (+27.8 ps at SS); swa_top +8.0 ps (+22.4 ps at SS); flat timing +3.6 ps | R25 | closed |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF, +27.8 ps at SS in both; swa_top shift +8.1 ps at FF and +16.6 ps at SS, capture +8.0 ps at FF and +16.6 ps at SS; flat timing shift +5.9 ps, capture +3.6 ps at FF | R25 | closed |
 | Window latency | at most 11 cycles, equal for all | 8 for every measured window, on the RTL and on the final netlists of both levels together (top gate-level runs with the partitions' netlists, 24 of 24) | R22 | closed |
 | Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R22 | closed |
 | Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R22 | closed |
 | Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block (all 56 macros; the fault run fails the right macro) | R22 | closed |
 | Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6, 43,298 placed | R22 | measured, 20% over |
-| Top size | about 16,000 cells of its own | 15,491 placed cells, 2,381.6 um2 | R22 | closed |
+| Top size | about 16,000 cells of its own | 15,515 placed cells, 2,394.2 um2 | R25 | closed |
 | Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R22 | closed |
 | Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2, 84.0% utilization | R22 | closed |
 | Port register skew | within 50 ps of the mean | swa_part 37.9 ps at SS, 34.1 TT, 31.8 FF; swa_top clk 46.2 ps at SS, 40.4 TT, 40.0 FF; hclk 49.7 ps within its 125 ps | R22 | closed |
-| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 30.1 ps | R22 | closed |
+| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 30.5 ps | R25 | closed |
 | Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 1.667%, VSS 1.885% at 309.2 mW | R22 | closed |
 | Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.191%, VSS 0.128% at 3.46 mW of its own cells | R22 | closed |
-| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.54% (checks/vt_mix.py) | R22 | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.84% (6,047 cells); swa_top 5.91% (1,550 cells, 140.5 um2; checks/hold_buffers.py) | R22 | closed |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits, 878,828 group clock checks | R22 | closed |
+| SLVT share | at most 32% per level | swa_part 0.25% (R22), swa_top 0.50% (checks/vt_mix.py) | R25 | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.84% (6,047 cells, R22); swa_top 6.45% (1,594 cells, 154.3 um2; checks/hold_buffers.py) | R25 | closed |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits, 878,828 group clock checks | R25 | closed |
 | Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 (96.7%) and 20/20 | R22 | closed |
 | Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R22 | closed |
-| DRC | no violations | swa_part 0; swa_top 0; router 0 at both levels | R22 | closed |
+| DRC | no violations | swa_part 0; swa_top 0; router 0 at both levels | R25 | closed |
 | Electrical | the kit's slew and capacitance limits | both levels pass; worst slew at the top 279 ps at SS (limit 320), at the partition 297 ps | R22 | closed |
 
 The partition picture above is drawn by flow/unit_picture.py from R22's
