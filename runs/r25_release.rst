@@ -186,13 +186,18 @@ hold +8.015 ps, cell area 2,394.17 um2, wire length 248,450 um and
 run's. The partition's rows, written from R24's build, equal R25's and
 R26's figures.
 
+Hand-off
+========
+
+`make handoff` on R25's build (03:09 to 03:13) gathered 35 files
+(761 MB) with a manifest of commit bbf1066.
+
 Not done
 ========
 
 - R26's top sign-off, its shift run, own checks and simulations were
   killed at 01:34 and not run again. Release 1.0.1 therefore has one
   clean run that passed at both levels, and v1.0.1 is not tagged.
-- make handoff was not run on R25's build.
 - The two top halves need to run one after the other on a machine of
   47 GB; make signoff itself runs only one, so this limits only runs
   side by side.
