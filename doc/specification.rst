@@ -1248,8 +1248,9 @@ top's ECO. The cell keeps its delay, and the buffer adds a few ps of hold.
 
 Each target is planned and measured as the table gives. The timing
 figures come from the clean run R25 (commit bbf1066) and the others from
-R22 (commit 29aab97), as each row names. R24 to R26 gave the partition
-R22's figures to the last digit.
+R22 (commit 29aab97), as each row names. R27, the second clean run of
+release 1.0.1, gave R25's figures at both levels, and R24 to R27 gave the
+partition R22's figures to the last digit.
 
 ==============================  =====================================  =====================================  ======================================
 Target                          Plan                                   Measured by                            Result

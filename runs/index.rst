@@ -75,6 +75,8 @@ R25    swa_part  bbf1066      ECO, sign-off      +8.2     0           +6.6 FF   
 R25    swa_top   bbf1066      trim, sign-off     +2.5     0           +8.0 FF   0         0      2,394
 R26    swa_part  bbf1066      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
 R26    swa_top   bbf1066      trim, killed       --       --          --        --        --     --
+R27    swa_part  6d91b0c      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R27    swa_top   6d91b0c      trim, sign-off     +2.5     0           +8.0 FF   0         0      2,394
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
@@ -100,3 +102,6 @@ R25 and R26, two clean runs of release 1.0.1 side by side on a processor
 with AVX-512, are recorded in r25_release.rst; their databases equal
 R24's at every stage, and R26's top sign-off was killed when the machine
 ran out of memory.
+R27, the second clean run of release 1.0.1 that passes in full, alone
+and in one run, is recorded in r27_release.rst with the release; its
+databases and figures equal R25's.

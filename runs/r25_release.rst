@@ -196,8 +196,8 @@ Not done
 ========
 
 - R26's top sign-off, its shift run, own checks and simulations were
-  killed at 01:34 and not run again. Release 1.0.1 therefore has one
-  clean run that passed at both levels, and v1.0.1 is not tagged.
+  killed at 01:34 and not run again. R27 (r27_release.rst), run alone,
+  is the second clean run of release 1.0.1 that passed at both levels.
 - The two top halves need to run one after the other on a machine of
   47 GB; make signoff itself runs only one, so this limits only runs
   side by side.

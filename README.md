@@ -16,34 +16,32 @@ scoreboard against the reference model's vectors in tests/cases.
 
 ## Status
 
-**Release 1.0.1 has one clean run that passes at both levels; the
-second clean run has not finished its top sign-off, so 1.0.1 is not yet
-tagged.** Commit bbf1066 holds its design and flow (those of 9ecbb92,
-with the bench checks of 0cbf213). Runs R25 and R26 ran `make signoff
-THREADS=10 RELEASE=1` on it, side by side, each from a fresh clone with
-an empty build folder and an empty HOME, from 21:48 on 2026-12-23, on a
-machine with 15 cores reported as Intel Xeon at 2.0 GHz (AVX2, FMA and
-AVX-512) and 47 GB.
+**Release 1.0.1 is signed off at both levels by two clean runs, R25
+and R27, and tagged v1.0.1.** Its design and flow are those of commit
+bbf1066 (the design and flow of 9ecbb92 with the bench checks of
+0cbf213); the commits after it change only documents and runs/signoff.csv.
+Each run was `make signoff THREADS=10 RELEASE=1` from a fresh clone with
+an empty build folder and an empty HOME, on a machine with 15 cores
+reported as Intel Xeon at 2.0 GHz (AVX2, FMA and AVX-512) and 47 GB.
 
-- Both builds gave the same database at every stage of both levels, and
-  the same as R24's, which ran on an AMD EPYC without AVX-512
-  (runs/r25_release.rst gives the hashes).
-- swa_part: SIGNOFF PASS with --release in both runs, 29 passed (frozen,
-  antenna, rebuilt, levels and faults not applicable), with R22's and
-  R24's figures to the last digit.
-- swa_top: in both runs the sign-off run was killed by the kernel at
-  01:34, when the two top sign-offs and their simulations side by side
-  ran out of memory. R25's top half of the sign-off script (the top's
-  sign-off, its shift run, the own checks and the simulations) then ran
-  again alone on its finished build: SIGNOFF PASS with
-  --release, 30 passed (frozen, antenna, rebuilt and faults not
-  applicable), 01:38 to 02:49, with setup at SS of +2.5 ps in func,
-  +27.2 ps in shift and +3,021.8 ps in capture and hold at FF of +8.0,
-  +8.1 and +8.0 ps. Its shift run, the own checks and their bad cases,
-  the scan shift simulation and the four-state check passed.
-- R26's top half was not run again, for lack of time. Its databases
-  equal R25's at every stage, but that is not a verdict, and the release
-  tag waits for a second run that passes in full.
+- R27 ran commit 6d91b0c alone, from 03:20 to 08:03 on 2026-12-24
+  (4 h 43 min), and every step passed in one uninterrupted run: swa_part
+  and swa_top SIGNOFF PASS with --release (29 and 30 passed), both shift
+  runs, the own checks and their bad cases, the scan shift simulation
+  and the four-state check (runs/r27_release.rst).
+- R25 and R26 ran bbf1066 side by side from 21:48 on 2026-12-23. Both
+  partitions passed with --release. At 01:34 the kernel ran out of memory
+  and killed both tops' sign-off runs; R25's top half of the sign-off
+  script then ran again alone on its finished build and passed in full,
+  with --release. R26's top half was not run again
+  (runs/r25_release.rst).
+- R25, R26 and R27 gave the same database at every stage of both levels,
+  and the same as R24's, which ran on an AMD EPYC without AVX-512. R25's
+  and R27's sign-off figures are equal, the bench's simulation time
+  aside, so the smaller margin of the two is that figure.
+- The top's figures: setup at SS +2.5 ps in func, +27.2 ps in shift and
+  +3,021.8 ps in capture; hold at FF +8.0, +8.1 and +8.0 ps; IR 1.885% at
+  309.2 mW. The partition's: setup +8.2 ps and hold +6.6 ps.
 - signoff/pending is empty.
 
 **Release 1.0 did not rebuild to SIGNOFF PASS.** A clean build of the
@@ -70,7 +68,7 @@ of setup (R22: +2.1 ps). The cause and the changes of 1.0.1:
   specification.
 - make signoff keeps the processor and the tool versions in
   build/signoff/machine.txt. runs/signoff.csv holds R24's partition
-  figures (setup +8.211 ps, hold +6.640 ps), which R25 and R26 repeat,
+  figures (setup +8.211 ps, hold +6.640 ps), which R25 to R27 repeat,
   and R25's top figures (setup +2.528 ps, hold +8.015 ps), each written
   by a recording run of its own on a finished build (bench, size,
   placement, routing, power, slack and exceptions), since the sign-off
@@ -104,10 +102,12 @@ What is left, as known weaknesses rather than open items:
 
 runs/index.rst gives the commit of each run; runs/r21_clean.rst records
 T27 to T29, R21 (lost with its machine) and R22, runs/r23_rebuild.rst
-the rebuild of release 1.0 and runs R23 and R24, and runs/r25_release.rst
-runs R25 and R26. The figures in this file come from R25 (commit
-bbf1066) where they name it, else from R22 (commit 29aab97), whose
-partition R24 to R26 matched to the last digit. RTL freeze was declared
+the rebuild of release 1.0 and runs R23 and R24, runs/r25_release.rst
+runs R25 and R26, and runs/r27_release.rst run R27 and the release. The
+figures in this file come from R25 (commit bbf1066) where they name it,
+and R27 (commit 6d91b0c, the same design and flow) gave the same ones;
+the others come from R22 (commit 29aab97), whose partition R24 to R27
+matched to the last digit. RTL freeze was declared
 at commit 041cde4; the one RTL change since, at d1b4255 (the core reset
 asserted asynchronously through its distribution registers, in_ready and
 out_valid cleared without a clock edge), gives its reason in its commit
@@ -121,8 +121,9 @@ the hold checks at the partitions' clock pins 20 ps more uncertainty,
 and setup across the boundary is left to flat timing, which passes.
 
 The table gives each target of the specification against its measured
-figure in the run named in each row. R25 and R26 gave the same figure
-wherever both ran, so the smaller margin of the two is that figure. Slack is sign-off's, with 5% derates and
+figure in the run named in each row. R25 and R27, the two clean runs of
+release 1.0.1, gave the same figure wherever both ran, so the smaller
+margin of the two is that figure. Slack is sign-off's, with 5% derates and
 the clock uncertainties, setup at SS and hold at FF unless named.
 
 | Target | Specification | Measured | Run | State |
