@@ -116,6 +116,9 @@ clk      shift      400 MHz     0.4 ns          300 / 10 ps, 100 MHz a group (se
 clk      capture    100 MHz     5.0 ns          300 / 10 ps, all groups take the same pulse
 =======  =========  ==========  ==============  ===========================================
 
+hclk may be stopped between AHB-Lite transfers. The core goes on, and the
+status copies refresh once hclk runs again.
+
 In test_mode the register file runs on group 0's clock through u_hclk_mux,
 so hclk is not used, and the AHB-Lite ports are timed against clk.
 
@@ -161,11 +164,12 @@ access after each reset does is given below (interface document, section
 Reset      First AHB-Lite access                     First stream beat
 =========  ========================================  ============================================
 rst_n      served normally in the first hclk         in_ready stays low until the configuration
-           cycle. Reads are OKAY, and STATUS can     has come back from the register file, about
-           show core_reset 1 for up to three hclk    15 clk cycles after release if a control
-           cycles. Control writes get ERROR while    write has been accepted since hresetn. The
-           core_reset reads 1, and all but the       first beat taken is position (0, 0) of a new
-           enable-clear write while pending reads 1  image, so the source restarts the cut image
+           cycle. Reads are OKAY, and STATUS can     has come back from the register file,
+           show core_reset 1 for up to three hclk    within 15 clk cycles after release if a
+           cycles. Control writes get ERROR while    CTRL or GEOMETRY write or a BIST start has
+           core_reset reads 1, and all but the       been accepted since hresetn. The first beat
+           enable-clear write while pending reads 1  taken is position (0, 0) of a new image, so
+                                                     the source restarts the cut image
 hresetn    served normally in the first hclk         not affected. The core goes on with the
            cycle. Reads are OKAY and STATUS.pending  configuration it holds
            reads 1 until status has come back.
@@ -450,8 +454,8 @@ Each partition runs March C- on its seven macros, with a solid and a
 checkerboard background, in 5,125 clk cycles. BIST is run through the
 registers as follows, with the core in functional mode.
 
-1. Check that STATUS.configured reads 1. After rst_n this needs a control
-   write accepted since hresetn.
+1. Check that STATUS.configured reads 1. After rst_n this needs a CTRL or
+   GEOMETRY write or a BIST start accepted since hresetn.
 2. Leave CTRL.enable at 0 and wait until STATUS.busy, STATUS.core_enable
    and STATUS.pending read 0.
 3. Write 1 to BIST_CTRL. BIST_STATUS then reads running 0xFF, and in_ready

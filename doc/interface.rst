@@ -120,19 +120,20 @@ reach it before in_ready falls.
 5.1 Beats
 ---------
 
-A lane sends one beat in each cycle that its out_valid is high. There is
-no ready signal, because the block sends only against credits. Entry k of
-a beat sits in out_entry[15k+14:15k] as {tap[3:0], channel[2:0],
-value[7:0]}. out_count gives the number of entries, from 0 to 16, and the
-entries at or above it are zero. out_last marks the last beat of a window.
-An empty window gives a single beat with out_count 0 and out_last 1.
-out_last, out_count and out_entry carry data only while out_valid is high,
-and are zero in any cycle without a beat. The partitions clear them while their
-reset is applied, and the top's retiming registers copy them without a
-reset of their own, so before the first reset they can be unknown. The
-entries, beats and windows come in the order of sections 2.5 and 2.6 of
-the specification, so the array can count windows and beats without
-coordinates.
+A lane sends one beat in each cycle that its out_valid is high. There is no
+ready signal, because the block sends only against credits. Entry k of a
+beat sits in out_entry[15k+14:15k] as {tap[3:0], channel[2:0], value[7:0]}.
+out_count gives the number of entries, from 0 to 16, and the entries at or
+above it are zero. out_last marks the last beat of a window. An empty
+window gives a single beat with out_count 0 and out_last 1. out_last,
+out_count and out_entry carry data only while out_valid is high, and are
+zero in any cycle without a beat, except in the first two clk cycles after
+rst_n is asserted, when they can still hold the last beat. The partitions
+clear them while their reset is applied, and the top's retiming registers
+copy them without a reset of their own, so before the first reset they can
+be unknown. The entries, beats and windows come in the order of sections
+2.5 and 2.6 of the specification, so the array can count windows and beats
+without coordinates.
 
 5.2 Credits
 -----------
@@ -202,12 +203,13 @@ Offset  Name          Access  Reset         Content
 The reset values are those read after both resets. STATUS.core_reset
 follows rst_n and is shown as 0 above. STATUS, BIST_STATUS, BIST_FAIL0,
 BIST_FAIL1 and the two counters are copies of clk-domain state, which the
-status crossing refreshes every few hclk cycles. rst_n clears their
-clk-domain sources. The clk-domain busy flag and both counters are
-registered from events across the row, so they follow those events one or
-two clk cycles later than the other fields (specification, section 5.6).
-hresetn alone resets CTRL and GEOMETRY, and sets STATUS.pending, but the
-status copies keep showing the core (section 10.2).
+status crossing refreshes so that a word read is at most 10 hclk cycles old
+at the rated clocks. rst_n clears their clk-domain sources. The clk-domain
+busy flag and both counters are registered from events across the row, so
+they follow those events one or two clk cycles later than the other fields
+(specification, section 5.6). hresetn alone resets CTRL and GEOMETRY, and
+sets STATUS.pending, but the status copies keep showing the core (section
+10.2).
 
 7.2 Fields
 ----------
@@ -236,6 +238,8 @@ BIST_STATUS   15:8     done            the last run of u_part{g} has ended, in b
 BIST_STATUS   23:16    fail            that run found a fault, in bit g, valid with done
 BIST_FAIL0    8k+6:8k  map             bist_fail_map of u_part{k}, k = 0 to 3
 BIST_FAIL1    8k+6:8k  map             bist_fail_map of u_part{k+4}, k = 0 to 3
+INPUT_COUNT   31:0     count           wrapping at 2^32
+WINDOW_COUNT  31:0     count           wrapping at 2^32
 ============  =======  ==============  ==========================================================
 
 A fail map bit is set for a macro in which any compare of the run failed.
@@ -336,14 +340,14 @@ STATUS.core_reset reads 1, until the first status produced after that
 reset has come back. An enable-clear write accepted while pending already
 reads 1 extends the pending time to the status that shows it. STATUS.pending
 0 therefore means that the core has taken every accepted control write, and
-STATUS.configured, STATUS.core_enable and BIST_STATUS show the result.
-STATUS.busy can follow one status word later, so in the first status word
-after a BIST start it can read 0 while BIST_STATUS shows the run.
+STATUS.configured, STATUS.core_enable and BIST_STATUS show the result. At
+the rated clocks pending falls within 20 hclk cycles of the OKAY cycle of
+the last accepted control write or of the release of either reset.
 
 When a BIST start is accepted, BIST_STATUS reads running 0xFF, done 0 and
-fail 0, and BIST_FAIL0 and BIST_FAIL1 read 0, until pending falls. From
-then on they show the engines. A read right after a start therefore never
-returns the result of an earlier run.
+fail 0, BIST_FAIL0 and BIST_FAIL1 read 0, and STATUS.busy reads 1, until
+pending falls. From then on they show the engines. A read right after a
+start therefore never returns the result of an earlier run.
 
 
 9 Concurrent Requests
@@ -365,8 +369,8 @@ fixed as below, or the order is free and either order is correct.
    * - Loader and window engine on one tile buffer
      - The loader writes only a buffer that the engine has released, after
        the read data of its last column has been captured. The engine reads a
-       column only after the loader has written its bitmap word, the last
-       write of the column.
+       buffer only after the loader has written the bitmap word of its last
+       column.
    * - Window engine on one halo address
      - The read of an image column comes before the write-back of the same
        column. The final pass reads the halo banks before the next image
@@ -394,7 +398,7 @@ fixed as below, or the order is free and either order is correct.
    * - hresetn during a BIST run
      - The run goes on. BIST_STATUS shows the engines again from hresetn,
        and the result once the run ends.
-   * - hresetn during the wait state of a control write
+   * - hresetn during the wait state or the OKAY cycle of a control write
      - The write has no effect.
    * - Status arrives as STATUS or a counter is read
      - Order free. The read returns the whole older or the whole newer status
@@ -424,15 +428,15 @@ again. AHB reads are served, STATUS.core_reset and STATUS.pending read 1
 after the synchronizer, and control writes get ERROR.
 
 After release, in_ready stays low until the core has loaded its
-configuration again, which takes about 15 clk cycles when a control write
-has been accepted since hresetn. An in_valid held high from the first cycle
-after release is not taken before then. The first beat taken is position
-(0, 0) of a new image, so the source restarts the image that was cut. If
-CTRL.enable is 1 the core runs again without a register write. An AHB
-access in the first hclk cycle after release is served normally. A read
-may still show core_reset 1 for up to three hclk cycles. Control writes
-get ERROR while core_reset reads 1, and all but the enable-clear write
-also while pending reads 1.
+configuration again, which happens within 15 clk cycles when a CTRL or
+GEOMETRY write or a BIST start has been accepted since hresetn. An in_valid
+held high from the first cycle after release is not taken before then. The
+first beat taken is position (0, 0) of a new image, so the source restarts
+the image that was cut. If CTRL.enable is 1 the core runs again without a
+register write. An AHB access in the first hclk cycle after release is
+served normally. A read may still show core_reset 1 for up to three hclk
+cycles. Control writes get ERROR while core_reset reads 1, and all but the
+enable-clear write also while pending reads 1.
 
 10.2 hresetn alone
 ------------------

@@ -146,10 +146,10 @@ r           6           7           8
 2.5 Issue order
 ---------------
 
-Windows issue as their anchor columns arrive. In tile row t and tile k, the
-windows of anchor column c issue once column c has been loaded, for c from
-32k to 32k+31. Within a column, the anchors issue from top to bottom, with
-r from t x TILE_ROWS to t x TILE_ROWS + TILE_ROWS - 1, and only those that
+Windows issue tile by tile, once the whole tile has been loaded. In tile
+row t and tile k, the windows of anchor columns 32k to 32k+31 issue column
+by column. Within a column, the anchors issue from top to bottom, with r
+from t x TILE_ROWS to t x TILE_ROWS + TILE_ROWS - 1, and only those that
 are anchors. Column 0 and row 0 hold no anchor.
 
 The anchors in column W issue from a zero column after the last tile of
@@ -191,13 +191,15 @@ differ.
 
 A window with 16 or fewer entries takes one cycle, and a window of b beats
 takes b cycles. The next window issues in the cycle after the last beat of
-the previous one. At stride 1, a tile outside tile row 0 and tile column 0
-holds 32 x TILE_ROWS anchors. At TILE_ROWS = 6 this is 192 windows, which
-take 192 x 5 = 960 cycles when dense and 192 cycles when every window has
-at most 16 entries. Input arrives at one beat a cycle, so the sparse rate
-matches the input rate exactly. These rates hold with credits returned
-within the turnaround of section 4.7. The final pass also issues one
-sparse window a cycle (section 4.5).
+the previous one. At stride 2, bank conflicts with the loader can hold a
+window for up to two cycles at each anchor column step (section 4.5). At
+stride 1, a tile outside tile row 0 and tile column 0 holds 32 x TILE_ROWS
+anchors. At TILE_ROWS = 6 this is 192 windows, which take 192 x 5 = 960
+cycles when dense and 192 cycles when every window has at most 16 entries.
+Input arrives at one beat a cycle, so the sparse rate matches the input
+rate exactly. These rates hold with credits returned within the turnaround
+of section 4.7. The final pass also issues one sparse window a cycle
+(section 4.5).
 
 The throughput per window does not depend on TILE_ROWS. The block's
 targets of 1,280 cycles for a dense tile and 256 for a sparse one apply to
@@ -312,14 +314,15 @@ read and the capture, so the final pass issues one sparse window a cycle.
 The loader may fill a free tile buffer with the next image while the final
 pass runs, because it never writes the halo banks.
 
-A window is held before issue while its columns are incomplete, while the
-compactor is still taking the previous window's beats, or while fewer
-credits are left than its beat count. The beat count comes from the column
-bitmaps before issue. The hold acts only on the issue side, which is the
-three issuing columns, the issue pointer and the compactor input. It
-reaches each of these registers in the cycle it is decided, through the
-enables of their clock gates. A bank conflict therefore delays a window
-before issue and never changes its latency.
+A window is held before issue while its tile is not completely loaded,
+while its columns are not yet in the registers, while the compactor is
+still taking the previous window's beats, or while fewer credits are left
+than its beat count. The beat count comes from the column bitmaps before
+issue. The hold acts only on the issue side, which is the three issuing
+columns, the issue pointer and the compactor input. It reaches each of
+these registers in the cycle it is decided, through the enables of their
+clock gates. A bank conflict therefore delays a window before issue and
+never changes its latency.
 
 The release point of a tile buffer is not visible at the ports. A release
 at the request of the last column, a few cycles early, would change no
@@ -469,7 +472,8 @@ placed in the south strip under its partition, and one register for each
 out_credit input. Neither has an enable. Only out_valid and the credit
 registers are reset, each lane's by its own reset register and without a
 clock edge (section 6). out_last, out_count and out_entry are used only with
-out_valid, so they have no reset and can be unknown after rst_n.
+out_valid, so they have no reset. They can be unknown before the first
+rst_n and hold the last beat for two clk cycles after an assertion.
 
 5.5 Registers and crossings
 ---------------------------
@@ -478,24 +482,24 @@ The register file runs on hclk. Control writes take one wait state, in
 which hwdata is registered, and are decided from that register in the next
 cycle. A free-running toggle handshake in u_config_sync carries the word
 {valid, epoch, enable, stride, width_tiles, height_tiles, bist_toggle} to
-the clk domain. valid is set by any accepted control write (CTRL, GEOMETRY
-or BIST_CTRL) and cleared by hresetn. A BIST_CTRL write of 0 is not sent.
-The clk side echoes the epoch and copies bist_toggle at every transfer,
-with valid set or not. It loads enable and sets the configured flag at
-every transfer that has valid set. It loads stride and geometry only while
-it is disabled and idle, so a configuration can never change while an
-image or its windows are in the core. It starts BIST when bist_toggle
-differs from its copy and it is disabled and idle. A start that finds the
-core enabled or busy is dropped, and its toggle is copied. The first
-transfer after rst_n only copies bist_toggle and starts nothing, so a start
-written before the reset does not run again.
+the clk domain. valid is set by every accepted control write that is sent,
+so not by a BIST_CTRL write of 0, which is not sent. It is cleared by
+hresetn. The clk side echoes the epoch and copies bist_toggle at every
+transfer, with valid set or not. It loads enable and sets the configured
+flag at every transfer that has valid set. It loads stride and geometry
+only while it is disabled and idle, so a configuration can never change
+while an image or its windows are in the core. It starts BIST when
+bist_toggle differs from its copy and it is disabled and idle. A start that
+finds the core enabled or busy is dropped, and its toggle is copied. The
+first transfer after rst_n only copies bist_toggle and starts nothing, so a
+start written before the reset does not run again.
 
 u_status_sync carries the status word back to hclk the same way. It holds
 the echo of the epoch of the last transfer received, busy, configured, the
 core's enable, the BIST running, done and fail bits and fail maps, and the
 two counters. The status word that first echoes a new epoch already shows
 the result of that transfer, such as a BIST run in progress in
-BIST_STATUS. STATUS.busy can follow one status word later (section 5.6).
+BIST_STATUS and STATUS.busy (section 5.6).
 
 The epoch is a two-bit count of the transfers that carry a newly accepted
 control write. A write is unsent until the next transfer starts, and that
@@ -598,10 +602,10 @@ cancel its pending credits while rst_n is asserted, because the credit
 count returns to CREDIT_DEPTH and a credit for an older beat would let the
 block overfill the array.
 
-After rst_n the configuration comes back from the register file within
-about 15 clk cycles, if a control write has been accepted since hresetn. An
-enabled core then takes the next image from its first beat, so the source
-must restart the image that was cut.
+After rst_n the configuration comes back from the register file within 15
+clk cycles, if a CTRL or GEOMETRY write or a BIST start has been accepted
+since hresetn. An enabled core then takes the next image from its first
+beat, so the source must restart the image that was cut.
 
 hresetn is synchronous to hclk. The clk domain keeps its configuration and
 goes on with its images. The register file returns to its reset values and
@@ -717,7 +721,7 @@ partition's registers are clocked at the pin's arrival plus the latency in
 its timing model. The top's registers are delayed behind group 0's gate
 until they meet the partitions' registers, and a partition that is still
 early gets buffers at its pin. The leaves of the top's tree are then
-balanced to within 15 ps at SS in three rounds, and the strips are offset
+balanced to within 15 ps at SS in four rounds, and the strips are offset
 as section 11 gives. In test_mode the register file takes group 0's clock
 through u_hclk_mux with no delay of its own.
 
