@@ -28,7 +28,7 @@ module swa_config_sync
   output logic [WIDTH_BITS-1:0]  core_width_tiles,
   output logic [HEIGHT_BITS-1:0] core_height_tiles,
   output logic                   configured,
-  output logic                   linked,
+  output logic                   linked_echo,
   output logic [1:0]             epoch_echo,
   output logic                   core_bist_start
 );
@@ -77,7 +77,10 @@ module swa_config_sync
 
   // The epoch advances only with a word that carries a new control write, so
   // it counts transfers rather than writes and cannot wrap within one round
-  // trip of the status.
+  // trip of the status. While core_reset reads 1 no new toggle goes into a
+  // word and a start not yet sent is dropped, because the word in flight
+  // across rst_n may be older than the start and only the first transfer
+  // after the release is a plain copy.
   always_ff @(posedge hclk) begin
     if (source_reset) begin
       request     <= 1'b0;
@@ -86,7 +89,9 @@ module swa_config_sync
       hold_valid  <= 1'b0;
       hold_bist   <= 1'b0;
     end else begin
-      if (bist_start) begin
+      if (core_reset) begin
+        bist_toggle <= hold_bist;
+      end else if (bist_start) begin
         bist_toggle <= ~bist_toggle;
       end
 
@@ -94,7 +99,10 @@ module swa_config_sync
         request    <= ~request;
         epoch      <= epoch + {1'b0, unsent};
         hold_valid <= cfg_valid;
-        hold_bist  <= bist_toggle;
+      end
+
+      if (!outstanding && !core_reset) begin
+        hold_bist <= bist_toggle;
       end
     end
   end
@@ -114,6 +122,7 @@ module swa_config_sync
   // ===========================================================================
 
   logic       request_sync;
+  logic       linked;
   logic       transfer;
   logic       bist_copy;
   logic [1:0] epoch_loaded;
@@ -131,7 +140,9 @@ module swa_config_sync
 
   // The first transfer after rst_n only copies the BIST toggle, so a start
   // written before the reset does not run again. A start that finds the core
-  // enabled or busy is dropped.
+  // enabled or busy is dropped. The echo and its linked flag leave together
+  // one cycle after the load, with the busy flag of a BIST start, so that no
+  // status word pairs a new link with the reset value of the echo.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack               <= 1'b0;
@@ -143,10 +154,12 @@ module swa_config_sync
       core_height_tiles <= HEIGHT_BITS'(1);
       epoch_loaded      <= 2'd0;
       epoch_echo        <= 2'd0;
+      linked_echo       <= 1'b0;
       bist_copy         <= 1'b0;
       core_bist_start   <= 1'b0;
     end else begin
       epoch_echo      <= epoch_loaded;
+      linked_echo     <= linked;
       core_bist_start <= transfer & linked & core_free & (hold_bist != bist_copy);
 
       if (transfer) begin

@@ -145,7 +145,7 @@ module swa_top
   logic [WIDTH_BITS-1:0]   core_width_tiles;
   logic [HEIGHT_BITS-1:0]  core_height_tiles;
   logic                    configured;
-  logic                    linked;
+  logic                    linked_echo;
   logic [1:0]              epoch_echo;
   logic                    core_bist_start;
 
@@ -228,7 +228,7 @@ module swa_top
     .core_width_tiles  (core_width_tiles),
     .core_height_tiles (core_height_tiles),
     .configured        (configured),
-    .linked            (linked),
+    .linked_echo       (linked_echo),
     .epoch_echo        (epoch_echo),
     .core_bist_start   (core_bist_start)
   );
@@ -238,7 +238,7 @@ module swa_top
     .rst_n              (core_rst_n),
     .hresetn            (hresetn),
     .epoch_echo         (epoch_echo),
-    .linked             (linked),
+    .linked             (linked_echo),
     .busy               (core_busy),
     .configured         (configured),
     .core_enable        (core_enable),
