@@ -9,18 +9,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------- Top cells and mesh ------------------------
 
-# VDD and VSS alternate every 12.5 um on M8 and M9, 2 um wide (the layers'
-# widest), under bumps at 50 um pitch. With 1.6 um straps every 25 um the
-# static drop read 2.9% on VDD and 5.4% on VSS (R10), most of it on the
-# thin M9.
+# VDD and VSS alternate every 3.125 um on M8 and M9, 2 um wide (the layers'
+# widest) at the long-edge spacing of 1 um and a little more. The bumps
+# take turns between the rails at 50 um pitch, so each rail has one bump
+# per 5,000 um2, and the current spreads from it through this mesh. With
+# the rails alternating every 12.5 um the drop on such a bump array was
+# estimated at about twice that of the present mesh, above the top's 2.0%.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 2.160
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.640 -offset 2.700
-add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 10.50 -pitch 25.00 -offset 10.00
-add_pdn_stripe  -grid core -layer M9 -width 2.000 -spacing 10.50 -pitch 25.00 -offset 10.00
+add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 1.125 -pitch 6.250 -offset 0.625
+add_pdn_stripe  -grid core -layer M9 -width 2.000 -spacing 1.125 -pitch 6.250 -offset 0.625
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
