@@ -492,12 +492,19 @@ while an image or its windows are in the core. It starts BIST when
 bist_toggle differs from its copy and it is disabled and idle. A start that
 finds the core enabled or busy is dropped, and its toggle is copied. The
 first transfer after rst_n only copies bist_toggle and starts nothing, so a
-start written before the reset does not run again.
+start written before the reset does not run again. The word in flight across
+rst_n can be older than a start, so the hclk side also drops a start that
+it has not yet put into a word once STATUS.core_reset reads 1, and puts no
+new toggle into a word while it reads 1. A start accepted before
+STATUS.core_reset reads 1 is therefore lost, whatever the phase of the
+handshake.
 
 u_status_sync carries the status word back to hclk the same way. It holds
-the echo of the epoch of the last transfer received, busy, configured, the
-core's enable, the BIST running, done and fail bits and fail maps, and the
-two counters. The status word that first echoes a new epoch already shows
+the echo of the epoch of the last transfer received, the flag that a
+transfer has been received since rst_n, busy, configured, the core's
+enable, the BIST running, done and fail bits and fail maps, and the two
+counters. The echo and the flag are registered together one cycle after
+the transfer, so no word shows the flag with the echo's reset value. The status word that first echoes a new epoch already shows
 the result of that transfer, such as a BIST run in progress in
 BIST_STATUS and STATUS.busy (section 5.6).
 

@@ -122,504 +122,451 @@ from   = ["core_rst_n"]
 reason = "the core reset reaches the hclk domain only through the register file's reset synchroniser"
 
 # Power and IR: scan shift. Each partition counts with its own
-# run's power. Each rail has a bump on every second crossing of its own M9
-# and M8 straps, 50 um apart, the two rails interleaved, and each bump feeds
-# three points along its M9 strap under a 16 um pad. The points below were
-# written by flow/bumps.py from the top's grid.
+# run's power. The bumps form an array at 50 um pitch in x and y
+# with VDD and VSS taking turns from site to site, 18 x 4 sites over the
+# die. Each bump is a pad about 16 um across between a VDD and a VSS strap,
+# and feeds three points along each M9 strap of its rail under it. The
+# points below were written by flow/bumps.py from the top's grid.
 [power]
 mode     = "shift"
 workload = "+test=shift"
 from_ns  = "shift_start_ns"
 to_ns    = "shift_end_ns"
 sources.VDD = [
-  ["M9", 24.660, 24.660],
-  ["M9", 24.660, 18.660],
-  ["M9", 24.660, 30.660],
-  ["M9", 24.660, 74.660],
-  ["M9", 24.660, 68.660],
-  ["M9", 24.660, 80.660],
-  ["M9", 24.660, 124.660],
-  ["M9", 24.660, 118.660],
-  ["M9", 24.660, 130.660],
-  ["M9", 24.660, 174.660],
-  ["M9", 24.660, 168.660],
-  ["M9", 24.660, 180.660],
-  ["M9", 74.660, 24.660],
-  ["M9", 74.660, 18.660],
-  ["M9", 74.660, 30.660],
-  ["M9", 74.660, 74.660],
-  ["M9", 74.660, 68.660],
-  ["M9", 74.660, 80.660],
-  ["M9", 74.660, 124.660],
-  ["M9", 74.660, 118.660],
-  ["M9", 74.660, 130.660],
-  ["M9", 74.660, 174.660],
-  ["M9", 74.660, 168.660],
-  ["M9", 74.660, 180.660],
-  ["M9", 124.660, 24.660],
-  ["M9", 124.660, 18.660],
-  ["M9", 124.660, 30.660],
-  ["M9", 124.660, 74.660],
-  ["M9", 124.660, 68.660],
-  ["M9", 124.660, 80.660],
-  ["M9", 124.660, 124.660],
-  ["M9", 124.660, 118.660],
-  ["M9", 124.660, 130.660],
-  ["M9", 124.660, 174.660],
-  ["M9", 124.660, 168.660],
-  ["M9", 124.660, 180.660],
-  ["M9", 174.660, 24.660],
-  ["M9", 174.660, 18.660],
-  ["M9", 174.660, 30.660],
-  ["M9", 174.660, 74.660],
-  ["M9", 174.660, 68.660],
-  ["M9", 174.660, 80.660],
-  ["M9", 174.660, 124.660],
-  ["M9", 174.660, 118.660],
-  ["M9", 174.660, 130.660],
-  ["M9", 174.660, 174.660],
-  ["M9", 174.660, 168.660],
-  ["M9", 174.660, 180.660],
-  ["M9", 224.660, 24.660],
-  ["M9", 224.660, 18.660],
-  ["M9", 224.660, 30.660],
-  ["M9", 224.660, 74.660],
-  ["M9", 224.660, 68.660],
-  ["M9", 224.660, 80.660],
-  ["M9", 224.660, 124.660],
-  ["M9", 224.660, 118.660],
-  ["M9", 224.660, 130.660],
-  ["M9", 224.660, 174.660],
-  ["M9", 224.660, 168.660],
-  ["M9", 224.660, 180.660],
-  ["M9", 274.660, 24.660],
-  ["M9", 274.660, 18.660],
-  ["M9", 274.660, 30.660],
-  ["M9", 274.660, 74.660],
-  ["M9", 274.660, 68.660],
-  ["M9", 274.660, 80.660],
-  ["M9", 274.660, 124.660],
-  ["M9", 274.660, 118.660],
-  ["M9", 274.660, 130.660],
-  ["M9", 274.660, 174.660],
-  ["M9", 274.660, 168.660],
-  ["M9", 274.660, 180.660],
-  ["M9", 324.660, 24.660],
-  ["M9", 324.660, 18.660],
-  ["M9", 324.660, 30.660],
-  ["M9", 324.660, 74.660],
-  ["M9", 324.660, 68.660],
-  ["M9", 324.660, 80.660],
-  ["M9", 324.660, 124.660],
-  ["M9", 324.660, 118.660],
-  ["M9", 324.660, 130.660],
-  ["M9", 324.660, 174.660],
-  ["M9", 324.660, 168.660],
-  ["M9", 324.660, 180.660],
-  ["M9", 374.660, 24.660],
-  ["M9", 374.660, 18.660],
-  ["M9", 374.660, 30.660],
-  ["M9", 374.660, 74.660],
-  ["M9", 374.660, 68.660],
-  ["M9", 374.660, 80.660],
-  ["M9", 374.660, 124.660],
-  ["M9", 374.660, 118.660],
-  ["M9", 374.660, 130.660],
-  ["M9", 374.660, 174.660],
-  ["M9", 374.660, 168.660],
-  ["M9", 374.660, 180.660],
-  ["M9", 424.660, 24.660],
-  ["M9", 424.660, 18.660],
-  ["M9", 424.660, 30.660],
-  ["M9", 424.660, 74.660],
-  ["M9", 424.660, 68.660],
-  ["M9", 424.660, 80.660],
-  ["M9", 424.660, 124.660],
-  ["M9", 424.660, 118.660],
-  ["M9", 424.660, 130.660],
-  ["M9", 424.660, 174.660],
-  ["M9", 424.660, 168.660],
-  ["M9", 424.660, 180.660],
-  ["M9", 474.660, 24.660],
-  ["M9", 474.660, 18.660],
-  ["M9", 474.660, 30.660],
-  ["M9", 474.660, 74.660],
-  ["M9", 474.660, 68.660],
-  ["M9", 474.660, 80.660],
-  ["M9", 474.660, 124.660],
-  ["M9", 474.660, 118.660],
-  ["M9", 474.660, 130.660],
-  ["M9", 474.660, 174.660],
-  ["M9", 474.660, 168.660],
-  ["M9", 474.660, 180.660],
-  ["M9", 524.660, 24.660],
-  ["M9", 524.660, 18.660],
-  ["M9", 524.660, 30.660],
-  ["M9", 524.660, 74.660],
-  ["M9", 524.660, 68.660],
-  ["M9", 524.660, 80.660],
-  ["M9", 524.660, 124.660],
-  ["M9", 524.660, 118.660],
-  ["M9", 524.660, 130.660],
-  ["M9", 524.660, 174.660],
-  ["M9", 524.660, 168.660],
-  ["M9", 524.660, 180.660],
-  ["M9", 574.660, 24.660],
-  ["M9", 574.660, 18.660],
-  ["M9", 574.660, 30.660],
-  ["M9", 574.660, 74.660],
-  ["M9", 574.660, 68.660],
-  ["M9", 574.660, 80.660],
-  ["M9", 574.660, 124.660],
-  ["M9", 574.660, 118.660],
-  ["M9", 574.660, 130.660],
-  ["M9", 574.660, 174.660],
-  ["M9", 574.660, 168.660],
-  ["M9", 574.660, 180.660],
-  ["M9", 624.660, 24.660],
-  ["M9", 624.660, 18.660],
-  ["M9", 624.660, 30.660],
-  ["M9", 624.660, 74.660],
-  ["M9", 624.660, 68.660],
-  ["M9", 624.660, 80.660],
-  ["M9", 624.660, 124.660],
-  ["M9", 624.660, 118.660],
-  ["M9", 624.660, 130.660],
-  ["M9", 624.660, 174.660],
-  ["M9", 624.660, 168.660],
-  ["M9", 624.660, 180.660],
-  ["M9", 674.660, 24.660],
-  ["M9", 674.660, 18.660],
-  ["M9", 674.660, 30.660],
-  ["M9", 674.660, 74.660],
-  ["M9", 674.660, 68.660],
-  ["M9", 674.660, 80.660],
-  ["M9", 674.660, 124.660],
-  ["M9", 674.660, 118.660],
-  ["M9", 674.660, 130.660],
-  ["M9", 674.660, 174.660],
-  ["M9", 674.660, 168.660],
-  ["M9", 674.660, 180.660],
-  ["M9", 724.660, 24.660],
-  ["M9", 724.660, 18.660],
-  ["M9", 724.660, 30.660],
-  ["M9", 724.660, 74.660],
-  ["M9", 724.660, 68.660],
-  ["M9", 724.660, 80.660],
-  ["M9", 724.660, 124.660],
-  ["M9", 724.660, 118.660],
-  ["M9", 724.660, 130.660],
-  ["M9", 724.660, 174.660],
-  ["M9", 724.660, 168.660],
-  ["M9", 724.660, 180.660],
-  ["M9", 774.660, 24.660],
-  ["M9", 774.660, 18.660],
-  ["M9", 774.660, 30.660],
-  ["M9", 774.660, 74.660],
-  ["M9", 774.660, 68.660],
-  ["M9", 774.660, 80.660],
-  ["M9", 774.660, 124.660],
-  ["M9", 774.660, 118.660],
-  ["M9", 774.660, 130.660],
-  ["M9", 774.660, 174.660],
-  ["M9", 774.660, 168.660],
-  ["M9", 774.660, 180.660],
-  ["M9", 824.660, 24.660],
-  ["M9", 824.660, 18.660],
-  ["M9", 824.660, 30.660],
-  ["M9", 824.660, 74.660],
-  ["M9", 824.660, 68.660],
-  ["M9", 824.660, 80.660],
-  ["M9", 824.660, 124.660],
-  ["M9", 824.660, 118.660],
-  ["M9", 824.660, 130.660],
-  ["M9", 824.660, 174.660],
-  ["M9", 824.660, 168.660],
-  ["M9", 824.660, 180.660],
-  ["M9", 874.660, 24.660],
-  ["M9", 874.660, 18.660],
-  ["M9", 874.660, 30.660],
-  ["M9", 874.660, 74.660],
-  ["M9", 874.660, 68.660],
-  ["M9", 874.660, 80.660],
-  ["M9", 874.660, 124.660],
-  ["M9", 874.660, 118.660],
-  ["M9", 874.660, 130.660],
-  ["M9", 874.660, 174.660],
-  ["M9", 874.660, 168.660],
-  ["M9", 874.660, 180.660],
+  ["M9", 18.410, 29.160],
+  ["M9", 18.410, 35.160],
+  ["M9", 18.410, 41.160],
+  ["M9", 24.660, 29.160],
+  ["M9", 24.660, 35.160],
+  ["M9", 24.660, 41.160],
+  ["M9", 18.410, 129.160],
+  ["M9", 18.410, 135.160],
+  ["M9", 18.410, 141.160],
+  ["M9", 24.660, 129.160],
+  ["M9", 24.660, 135.160],
+  ["M9", 24.660, 141.160],
+  ["M9", 68.410, 79.160],
+  ["M9", 68.410, 85.160],
+  ["M9", 68.410, 91.160],
+  ["M9", 74.660, 79.160],
+  ["M9", 74.660, 85.160],
+  ["M9", 74.660, 91.160],
+  ["M9", 68.410, 179.160],
+  ["M9", 68.410, 185.160],
+  ["M9", 68.410, 191.160],
+  ["M9", 74.660, 179.160],
+  ["M9", 74.660, 185.160],
+  ["M9", 74.660, 191.160],
+  ["M9", 118.410, 29.160],
+  ["M9", 118.410, 35.160],
+  ["M9", 118.410, 41.160],
+  ["M9", 124.660, 29.160],
+  ["M9", 124.660, 35.160],
+  ["M9", 124.660, 41.160],
+  ["M9", 118.410, 129.160],
+  ["M9", 118.410, 135.160],
+  ["M9", 118.410, 141.160],
+  ["M9", 124.660, 129.160],
+  ["M9", 124.660, 135.160],
+  ["M9", 124.660, 141.160],
+  ["M9", 168.410, 79.160],
+  ["M9", 168.410, 85.160],
+  ["M9", 168.410, 91.160],
+  ["M9", 174.660, 79.160],
+  ["M9", 174.660, 85.160],
+  ["M9", 174.660, 91.160],
+  ["M9", 168.410, 179.160],
+  ["M9", 168.410, 185.160],
+  ["M9", 168.410, 191.160],
+  ["M9", 174.660, 179.160],
+  ["M9", 174.660, 185.160],
+  ["M9", 174.660, 191.160],
+  ["M9", 218.410, 29.160],
+  ["M9", 218.410, 35.160],
+  ["M9", 218.410, 41.160],
+  ["M9", 224.660, 29.160],
+  ["M9", 224.660, 35.160],
+  ["M9", 224.660, 41.160],
+  ["M9", 218.410, 129.160],
+  ["M9", 218.410, 135.160],
+  ["M9", 218.410, 141.160],
+  ["M9", 224.660, 129.160],
+  ["M9", 224.660, 135.160],
+  ["M9", 224.660, 141.160],
+  ["M9", 268.410, 79.160],
+  ["M9", 268.410, 85.160],
+  ["M9", 268.410, 91.160],
+  ["M9", 274.660, 79.160],
+  ["M9", 274.660, 85.160],
+  ["M9", 274.660, 91.160],
+  ["M9", 268.410, 179.160],
+  ["M9", 268.410, 185.160],
+  ["M9", 268.410, 191.160],
+  ["M9", 274.660, 179.160],
+  ["M9", 274.660, 185.160],
+  ["M9", 274.660, 191.160],
+  ["M9", 318.410, 29.160],
+  ["M9", 318.410, 35.160],
+  ["M9", 318.410, 41.160],
+  ["M9", 324.660, 29.160],
+  ["M9", 324.660, 35.160],
+  ["M9", 324.660, 41.160],
+  ["M9", 318.410, 129.160],
+  ["M9", 318.410, 135.160],
+  ["M9", 318.410, 141.160],
+  ["M9", 324.660, 129.160],
+  ["M9", 324.660, 135.160],
+  ["M9", 324.660, 141.160],
+  ["M9", 368.410, 79.160],
+  ["M9", 368.410, 85.160],
+  ["M9", 368.410, 91.160],
+  ["M9", 374.660, 79.160],
+  ["M9", 374.660, 85.160],
+  ["M9", 374.660, 91.160],
+  ["M9", 368.410, 179.160],
+  ["M9", 368.410, 185.160],
+  ["M9", 368.410, 191.160],
+  ["M9", 374.660, 179.160],
+  ["M9", 374.660, 185.160],
+  ["M9", 374.660, 191.160],
+  ["M9", 418.410, 29.160],
+  ["M9", 418.410, 35.160],
+  ["M9", 418.410, 41.160],
+  ["M9", 424.660, 29.160],
+  ["M9", 424.660, 35.160],
+  ["M9", 424.660, 41.160],
+  ["M9", 418.410, 129.160],
+  ["M9", 418.410, 135.160],
+  ["M9", 418.410, 141.160],
+  ["M9", 424.660, 129.160],
+  ["M9", 424.660, 135.160],
+  ["M9", 424.660, 141.160],
+  ["M9", 468.410, 79.160],
+  ["M9", 468.410, 85.160],
+  ["M9", 468.410, 91.160],
+  ["M9", 474.660, 79.160],
+  ["M9", 474.660, 85.160],
+  ["M9", 474.660, 91.160],
+  ["M9", 468.410, 179.160],
+  ["M9", 468.410, 185.160],
+  ["M9", 468.410, 191.160],
+  ["M9", 474.660, 179.160],
+  ["M9", 474.660, 185.160],
+  ["M9", 474.660, 191.160],
+  ["M9", 518.410, 29.160],
+  ["M9", 518.410, 35.160],
+  ["M9", 518.410, 41.160],
+  ["M9", 524.660, 29.160],
+  ["M9", 524.660, 35.160],
+  ["M9", 524.660, 41.160],
+  ["M9", 518.410, 129.160],
+  ["M9", 518.410, 135.160],
+  ["M9", 518.410, 141.160],
+  ["M9", 524.660, 129.160],
+  ["M9", 524.660, 135.160],
+  ["M9", 524.660, 141.160],
+  ["M9", 568.410, 79.160],
+  ["M9", 568.410, 85.160],
+  ["M9", 568.410, 91.160],
+  ["M9", 574.660, 79.160],
+  ["M9", 574.660, 85.160],
+  ["M9", 574.660, 91.160],
+  ["M9", 568.410, 179.160],
+  ["M9", 568.410, 185.160],
+  ["M9", 568.410, 191.160],
+  ["M9", 574.660, 179.160],
+  ["M9", 574.660, 185.160],
+  ["M9", 574.660, 191.160],
+  ["M9", 618.410, 29.160],
+  ["M9", 618.410, 35.160],
+  ["M9", 618.410, 41.160],
+  ["M9", 624.660, 29.160],
+  ["M9", 624.660, 35.160],
+  ["M9", 624.660, 41.160],
+  ["M9", 618.410, 129.160],
+  ["M9", 618.410, 135.160],
+  ["M9", 618.410, 141.160],
+  ["M9", 624.660, 129.160],
+  ["M9", 624.660, 135.160],
+  ["M9", 624.660, 141.160],
+  ["M9", 668.410, 79.160],
+  ["M9", 668.410, 85.160],
+  ["M9", 668.410, 91.160],
+  ["M9", 674.660, 79.160],
+  ["M9", 674.660, 85.160],
+  ["M9", 674.660, 91.160],
+  ["M9", 668.410, 179.160],
+  ["M9", 668.410, 185.160],
+  ["M9", 668.410, 191.160],
+  ["M9", 674.660, 179.160],
+  ["M9", 674.660, 185.160],
+  ["M9", 674.660, 191.160],
+  ["M9", 718.410, 29.160],
+  ["M9", 718.410, 35.160],
+  ["M9", 718.410, 41.160],
+  ["M9", 724.660, 29.160],
+  ["M9", 724.660, 35.160],
+  ["M9", 724.660, 41.160],
+  ["M9", 718.410, 129.160],
+  ["M9", 718.410, 135.160],
+  ["M9", 718.410, 141.160],
+  ["M9", 724.660, 129.160],
+  ["M9", 724.660, 135.160],
+  ["M9", 724.660, 141.160],
+  ["M9", 768.410, 79.160],
+  ["M9", 768.410, 85.160],
+  ["M9", 768.410, 91.160],
+  ["M9", 774.660, 79.160],
+  ["M9", 774.660, 85.160],
+  ["M9", 774.660, 91.160],
+  ["M9", 768.410, 179.160],
+  ["M9", 768.410, 185.160],
+  ["M9", 768.410, 191.160],
+  ["M9", 774.660, 179.160],
+  ["M9", 774.660, 185.160],
+  ["M9", 774.660, 191.160],
+  ["M9", 818.410, 29.160],
+  ["M9", 818.410, 35.160],
+  ["M9", 818.410, 41.160],
+  ["M9", 824.660, 29.160],
+  ["M9", 824.660, 35.160],
+  ["M9", 824.660, 41.160],
+  ["M9", 818.410, 129.160],
+  ["M9", 818.410, 135.160],
+  ["M9", 818.410, 141.160],
+  ["M9", 824.660, 129.160],
+  ["M9", 824.660, 135.160],
+  ["M9", 824.660, 141.160],
+  ["M9", 868.410, 79.160],
+  ["M9", 868.410, 85.160],
+  ["M9", 868.410, 91.160],
+  ["M9", 874.660, 79.160],
+  ["M9", 874.660, 85.160],
+  ["M9", 874.660, 91.160],
+  ["M9", 868.410, 179.160],
+  ["M9", 868.410, 185.160],
+  ["M9", 868.410, 191.160],
+  ["M9", 874.660, 179.160],
+  ["M9", 874.660, 185.160],
+  ["M9", 874.660, 191.160],
 ]
 sources.VSS = [
-  ["M9", 12.160, 12.160],
-  ["M9", 12.160, 6.160],
-  ["M9", 12.160, 18.160],
-  ["M9", 12.160, 62.160],
-  ["M9", 12.160, 56.160],
-  ["M9", 12.160, 68.160],
-  ["M9", 12.160, 112.160],
-  ["M9", 12.160, 106.160],
-  ["M9", 12.160, 118.160],
-  ["M9", 12.160, 162.160],
-  ["M9", 12.160, 156.160],
-  ["M9", 12.160, 168.160],
-  ["M9", 12.160, 212.160],
-  ["M9", 12.160, 206.160],
-  ["M9", 12.160, 218.160],
-  ["M9", 62.160, 12.160],
-  ["M9", 62.160, 6.160],
-  ["M9", 62.160, 18.160],
-  ["M9", 62.160, 62.160],
-  ["M9", 62.160, 56.160],
-  ["M9", 62.160, 68.160],
-  ["M9", 62.160, 112.160],
-  ["M9", 62.160, 106.160],
-  ["M9", 62.160, 118.160],
-  ["M9", 62.160, 162.160],
-  ["M9", 62.160, 156.160],
-  ["M9", 62.160, 168.160],
-  ["M9", 62.160, 212.160],
-  ["M9", 62.160, 206.160],
-  ["M9", 62.160, 218.160],
-  ["M9", 112.160, 12.160],
-  ["M9", 112.160, 6.160],
-  ["M9", 112.160, 18.160],
-  ["M9", 112.160, 62.160],
-  ["M9", 112.160, 56.160],
-  ["M9", 112.160, 68.160],
-  ["M9", 112.160, 112.160],
-  ["M9", 112.160, 106.160],
-  ["M9", 112.160, 118.160],
-  ["M9", 112.160, 162.160],
-  ["M9", 112.160, 156.160],
-  ["M9", 112.160, 168.160],
-  ["M9", 112.160, 212.160],
-  ["M9", 112.160, 206.160],
-  ["M9", 112.160, 218.160],
-  ["M9", 162.160, 12.160],
-  ["M9", 162.160, 6.160],
-  ["M9", 162.160, 18.160],
-  ["M9", 162.160, 62.160],
-  ["M9", 162.160, 56.160],
-  ["M9", 162.160, 68.160],
-  ["M9", 162.160, 112.160],
-  ["M9", 162.160, 106.160],
-  ["M9", 162.160, 118.160],
-  ["M9", 162.160, 162.160],
-  ["M9", 162.160, 156.160],
-  ["M9", 162.160, 168.160],
-  ["M9", 162.160, 212.160],
-  ["M9", 162.160, 206.160],
-  ["M9", 162.160, 218.160],
-  ["M9", 212.160, 12.160],
-  ["M9", 212.160, 6.160],
-  ["M9", 212.160, 18.160],
-  ["M9", 212.160, 62.160],
-  ["M9", 212.160, 56.160],
-  ["M9", 212.160, 68.160],
-  ["M9", 212.160, 112.160],
-  ["M9", 212.160, 106.160],
-  ["M9", 212.160, 118.160],
-  ["M9", 212.160, 162.160],
-  ["M9", 212.160, 156.160],
-  ["M9", 212.160, 168.160],
-  ["M9", 212.160, 212.160],
-  ["M9", 212.160, 206.160],
-  ["M9", 212.160, 218.160],
-  ["M9", 262.160, 12.160],
-  ["M9", 262.160, 6.160],
-  ["M9", 262.160, 18.160],
-  ["M9", 262.160, 62.160],
-  ["M9", 262.160, 56.160],
-  ["M9", 262.160, 68.160],
-  ["M9", 262.160, 112.160],
-  ["M9", 262.160, 106.160],
-  ["M9", 262.160, 118.160],
-  ["M9", 262.160, 162.160],
-  ["M9", 262.160, 156.160],
-  ["M9", 262.160, 168.160],
-  ["M9", 262.160, 212.160],
-  ["M9", 262.160, 206.160],
-  ["M9", 262.160, 218.160],
-  ["M9", 312.160, 12.160],
-  ["M9", 312.160, 6.160],
-  ["M9", 312.160, 18.160],
-  ["M9", 312.160, 62.160],
-  ["M9", 312.160, 56.160],
-  ["M9", 312.160, 68.160],
-  ["M9", 312.160, 112.160],
-  ["M9", 312.160, 106.160],
-  ["M9", 312.160, 118.160],
-  ["M9", 312.160, 162.160],
-  ["M9", 312.160, 156.160],
-  ["M9", 312.160, 168.160],
-  ["M9", 312.160, 212.160],
-  ["M9", 312.160, 206.160],
-  ["M9", 312.160, 218.160],
-  ["M9", 362.160, 12.160],
-  ["M9", 362.160, 6.160],
-  ["M9", 362.160, 18.160],
-  ["M9", 362.160, 62.160],
-  ["M9", 362.160, 56.160],
-  ["M9", 362.160, 68.160],
-  ["M9", 362.160, 112.160],
-  ["M9", 362.160, 106.160],
-  ["M9", 362.160, 118.160],
-  ["M9", 362.160, 162.160],
-  ["M9", 362.160, 156.160],
-  ["M9", 362.160, 168.160],
-  ["M9", 362.160, 212.160],
-  ["M9", 362.160, 206.160],
-  ["M9", 362.160, 218.160],
-  ["M9", 412.160, 12.160],
-  ["M9", 412.160, 6.160],
-  ["M9", 412.160, 18.160],
-  ["M9", 412.160, 62.160],
-  ["M9", 412.160, 56.160],
-  ["M9", 412.160, 68.160],
-  ["M9", 412.160, 112.160],
-  ["M9", 412.160, 106.160],
-  ["M9", 412.160, 118.160],
-  ["M9", 412.160, 162.160],
-  ["M9", 412.160, 156.160],
-  ["M9", 412.160, 168.160],
-  ["M9", 412.160, 212.160],
-  ["M9", 412.160, 206.160],
-  ["M9", 412.160, 218.160],
-  ["M9", 462.160, 12.160],
-  ["M9", 462.160, 6.160],
-  ["M9", 462.160, 18.160],
-  ["M9", 462.160, 62.160],
-  ["M9", 462.160, 56.160],
-  ["M9", 462.160, 68.160],
-  ["M9", 462.160, 112.160],
-  ["M9", 462.160, 106.160],
-  ["M9", 462.160, 118.160],
-  ["M9", 462.160, 162.160],
-  ["M9", 462.160, 156.160],
-  ["M9", 462.160, 168.160],
-  ["M9", 462.160, 212.160],
-  ["M9", 462.160, 206.160],
-  ["M9", 462.160, 218.160],
-  ["M9", 512.160, 12.160],
-  ["M9", 512.160, 6.160],
-  ["M9", 512.160, 18.160],
-  ["M9", 512.160, 62.160],
-  ["M9", 512.160, 56.160],
-  ["M9", 512.160, 68.160],
-  ["M9", 512.160, 112.160],
-  ["M9", 512.160, 106.160],
-  ["M9", 512.160, 118.160],
-  ["M9", 512.160, 162.160],
-  ["M9", 512.160, 156.160],
-  ["M9", 512.160, 168.160],
-  ["M9", 512.160, 212.160],
-  ["M9", 512.160, 206.160],
-  ["M9", 512.160, 218.160],
-  ["M9", 562.160, 12.160],
-  ["M9", 562.160, 6.160],
-  ["M9", 562.160, 18.160],
-  ["M9", 562.160, 62.160],
-  ["M9", 562.160, 56.160],
-  ["M9", 562.160, 68.160],
-  ["M9", 562.160, 112.160],
-  ["M9", 562.160, 106.160],
-  ["M9", 562.160, 118.160],
-  ["M9", 562.160, 162.160],
-  ["M9", 562.160, 156.160],
-  ["M9", 562.160, 168.160],
-  ["M9", 562.160, 212.160],
-  ["M9", 562.160, 206.160],
-  ["M9", 562.160, 218.160],
-  ["M9", 612.160, 12.160],
-  ["M9", 612.160, 6.160],
-  ["M9", 612.160, 18.160],
-  ["M9", 612.160, 62.160],
-  ["M9", 612.160, 56.160],
-  ["M9", 612.160, 68.160],
-  ["M9", 612.160, 112.160],
-  ["M9", 612.160, 106.160],
-  ["M9", 612.160, 118.160],
-  ["M9", 612.160, 162.160],
-  ["M9", 612.160, 156.160],
-  ["M9", 612.160, 168.160],
-  ["M9", 612.160, 212.160],
-  ["M9", 612.160, 206.160],
-  ["M9", 612.160, 218.160],
-  ["M9", 662.160, 12.160],
-  ["M9", 662.160, 6.160],
-  ["M9", 662.160, 18.160],
-  ["M9", 662.160, 62.160],
-  ["M9", 662.160, 56.160],
-  ["M9", 662.160, 68.160],
-  ["M9", 662.160, 112.160],
-  ["M9", 662.160, 106.160],
-  ["M9", 662.160, 118.160],
-  ["M9", 662.160, 162.160],
-  ["M9", 662.160, 156.160],
-  ["M9", 662.160, 168.160],
-  ["M9", 662.160, 212.160],
-  ["M9", 662.160, 206.160],
-  ["M9", 662.160, 218.160],
-  ["M9", 712.160, 12.160],
-  ["M9", 712.160, 6.160],
-  ["M9", 712.160, 18.160],
-  ["M9", 712.160, 62.160],
-  ["M9", 712.160, 56.160],
-  ["M9", 712.160, 68.160],
-  ["M9", 712.160, 112.160],
-  ["M9", 712.160, 106.160],
-  ["M9", 712.160, 118.160],
-  ["M9", 712.160, 162.160],
-  ["M9", 712.160, 156.160],
-  ["M9", 712.160, 168.160],
-  ["M9", 712.160, 212.160],
-  ["M9", 712.160, 206.160],
-  ["M9", 712.160, 218.160],
-  ["M9", 762.160, 12.160],
-  ["M9", 762.160, 6.160],
-  ["M9", 762.160, 18.160],
-  ["M9", 762.160, 62.160],
-  ["M9", 762.160, 56.160],
-  ["M9", 762.160, 68.160],
-  ["M9", 762.160, 112.160],
-  ["M9", 762.160, 106.160],
-  ["M9", 762.160, 118.160],
-  ["M9", 762.160, 162.160],
-  ["M9", 762.160, 156.160],
-  ["M9", 762.160, 168.160],
-  ["M9", 762.160, 212.160],
-  ["M9", 762.160, 206.160],
-  ["M9", 762.160, 218.160],
-  ["M9", 812.160, 12.160],
-  ["M9", 812.160, 6.160],
-  ["M9", 812.160, 18.160],
-  ["M9", 812.160, 62.160],
-  ["M9", 812.160, 56.160],
-  ["M9", 812.160, 68.160],
-  ["M9", 812.160, 112.160],
-  ["M9", 812.160, 106.160],
-  ["M9", 812.160, 118.160],
-  ["M9", 812.160, 162.160],
-  ["M9", 812.160, 156.160],
-  ["M9", 812.160, 168.160],
-  ["M9", 812.160, 212.160],
-  ["M9", 812.160, 206.160],
-  ["M9", 812.160, 218.160],
-  ["M9", 862.160, 12.160],
-  ["M9", 862.160, 6.160],
-  ["M9", 862.160, 18.160],
-  ["M9", 862.160, 62.160],
-  ["M9", 862.160, 56.160],
-  ["M9", 862.160, 68.160],
-  ["M9", 862.160, 112.160],
-  ["M9", 862.160, 106.160],
-  ["M9", 862.160, 118.160],
-  ["M9", 862.160, 162.160],
-  ["M9", 862.160, 156.160],
-  ["M9", 862.160, 168.160],
-  ["M9", 862.160, 212.160],
-  ["M9", 862.160, 206.160],
-  ["M9", 862.160, 218.160],
+  ["M9", 15.285, 79.160],
+  ["M9", 15.285, 85.160],
+  ["M9", 15.285, 91.160],
+  ["M9", 21.535, 79.160],
+  ["M9", 21.535, 85.160],
+  ["M9", 21.535, 91.160],
+  ["M9", 15.285, 179.160],
+  ["M9", 15.285, 185.160],
+  ["M9", 15.285, 191.160],
+  ["M9", 21.535, 179.160],
+  ["M9", 21.535, 185.160],
+  ["M9", 21.535, 191.160],
+  ["M9", 65.285, 29.160],
+  ["M9", 65.285, 35.160],
+  ["M9", 65.285, 41.160],
+  ["M9", 71.535, 29.160],
+  ["M9", 71.535, 35.160],
+  ["M9", 71.535, 41.160],
+  ["M9", 65.285, 129.160],
+  ["M9", 65.285, 135.160],
+  ["M9", 65.285, 141.160],
+  ["M9", 71.535, 129.160],
+  ["M9", 71.535, 135.160],
+  ["M9", 71.535, 141.160],
+  ["M9", 115.285, 79.160],
+  ["M9", 115.285, 85.160],
+  ["M9", 115.285, 91.160],
+  ["M9", 121.535, 79.160],
+  ["M9", 121.535, 85.160],
+  ["M9", 121.535, 91.160],
+  ["M9", 115.285, 179.160],
+  ["M9", 115.285, 185.160],
+  ["M9", 115.285, 191.160],
+  ["M9", 121.535, 179.160],
+  ["M9", 121.535, 185.160],
+  ["M9", 121.535, 191.160],
+  ["M9", 165.285, 29.160],
+  ["M9", 165.285, 35.160],
+  ["M9", 165.285, 41.160],
+  ["M9", 171.535, 29.160],
+  ["M9", 171.535, 35.160],
+  ["M9", 171.535, 41.160],
+  ["M9", 165.285, 129.160],
+  ["M9", 165.285, 135.160],
+  ["M9", 165.285, 141.160],
+  ["M9", 171.535, 129.160],
+  ["M9", 171.535, 135.160],
+  ["M9", 171.535, 141.160],
+  ["M9", 215.285, 79.160],
+  ["M9", 215.285, 85.160],
+  ["M9", 215.285, 91.160],
+  ["M9", 221.535, 79.160],
+  ["M9", 221.535, 85.160],
+  ["M9", 221.535, 91.160],
+  ["M9", 215.285, 179.160],
+  ["M9", 215.285, 185.160],
+  ["M9", 215.285, 191.160],
+  ["M9", 221.535, 179.160],
+  ["M9", 221.535, 185.160],
+  ["M9", 221.535, 191.160],
+  ["M9", 265.285, 29.160],
+  ["M9", 265.285, 35.160],
+  ["M9", 265.285, 41.160],
+  ["M9", 271.535, 29.160],
+  ["M9", 271.535, 35.160],
+  ["M9", 271.535, 41.160],
+  ["M9", 265.285, 129.160],
+  ["M9", 265.285, 135.160],
+  ["M9", 265.285, 141.160],
+  ["M9", 271.535, 129.160],
+  ["M9", 271.535, 135.160],
+  ["M9", 271.535, 141.160],
+  ["M9", 315.285, 79.160],
+  ["M9", 315.285, 85.160],
+  ["M9", 315.285, 91.160],
+  ["M9", 321.535, 79.160],
+  ["M9", 321.535, 85.160],
+  ["M9", 321.535, 91.160],
+  ["M9", 315.285, 179.160],
+  ["M9", 315.285, 185.160],
+  ["M9", 315.285, 191.160],
+  ["M9", 321.535, 179.160],
+  ["M9", 321.535, 185.160],
+  ["M9", 321.535, 191.160],
+  ["M9", 365.285, 29.160],
+  ["M9", 365.285, 35.160],
+  ["M9", 365.285, 41.160],
+  ["M9", 371.535, 29.160],
+  ["M9", 371.535, 35.160],
+  ["M9", 371.535, 41.160],
+  ["M9", 365.285, 129.160],
+  ["M9", 365.285, 135.160],
+  ["M9", 365.285, 141.160],
+  ["M9", 371.535, 129.160],
+  ["M9", 371.535, 135.160],
+  ["M9", 371.535, 141.160],
+  ["M9", 415.285, 79.160],
+  ["M9", 415.285, 85.160],
+  ["M9", 415.285, 91.160],
+  ["M9", 421.535, 79.160],
+  ["M9", 421.535, 85.160],
+  ["M9", 421.535, 91.160],
+  ["M9", 415.285, 179.160],
+  ["M9", 415.285, 185.160],
+  ["M9", 415.285, 191.160],
+  ["M9", 421.535, 179.160],
+  ["M9", 421.535, 185.160],
+  ["M9", 421.535, 191.160],
+  ["M9", 465.285, 29.160],
+  ["M9", 465.285, 35.160],
+  ["M9", 465.285, 41.160],
+  ["M9", 471.535, 29.160],
+  ["M9", 471.535, 35.160],
+  ["M9", 471.535, 41.160],
+  ["M9", 465.285, 129.160],
+  ["M9", 465.285, 135.160],
+  ["M9", 465.285, 141.160],
+  ["M9", 471.535, 129.160],
+  ["M9", 471.535, 135.160],
+  ["M9", 471.535, 141.160],
+  ["M9", 515.285, 79.160],
+  ["M9", 515.285, 85.160],
+  ["M9", 515.285, 91.160],
+  ["M9", 521.535, 79.160],
+  ["M9", 521.535, 85.160],
+  ["M9", 521.535, 91.160],
+  ["M9", 515.285, 179.160],
+  ["M9", 515.285, 185.160],
+  ["M9", 515.285, 191.160],
+  ["M9", 521.535, 179.160],
+  ["M9", 521.535, 185.160],
+  ["M9", 521.535, 191.160],
+  ["M9", 565.285, 29.160],
+  ["M9", 565.285, 35.160],
+  ["M9", 565.285, 41.160],
+  ["M9", 571.535, 29.160],
+  ["M9", 571.535, 35.160],
+  ["M9", 571.535, 41.160],
+  ["M9", 565.285, 129.160],
+  ["M9", 565.285, 135.160],
+  ["M9", 565.285, 141.160],
+  ["M9", 571.535, 129.160],
+  ["M9", 571.535, 135.160],
+  ["M9", 571.535, 141.160],
+  ["M9", 615.285, 79.160],
+  ["M9", 615.285, 85.160],
+  ["M9", 615.285, 91.160],
+  ["M9", 621.535, 79.160],
+  ["M9", 621.535, 85.160],
+  ["M9", 621.535, 91.160],
+  ["M9", 615.285, 179.160],
+  ["M9", 615.285, 185.160],
+  ["M9", 615.285, 191.160],
+  ["M9", 621.535, 179.160],
+  ["M9", 621.535, 185.160],
+  ["M9", 621.535, 191.160],
+  ["M9", 665.285, 29.160],
+  ["M9", 665.285, 35.160],
+  ["M9", 665.285, 41.160],
+  ["M9", 671.535, 29.160],
+  ["M9", 671.535, 35.160],
+  ["M9", 671.535, 41.160],
+  ["M9", 665.285, 129.160],
+  ["M9", 665.285, 135.160],
+  ["M9", 665.285, 141.160],
+  ["M9", 671.535, 129.160],
+  ["M9", 671.535, 135.160],
+  ["M9", 671.535, 141.160],
+  ["M9", 715.285, 79.160],
+  ["M9", 715.285, 85.160],
+  ["M9", 715.285, 91.160],
+  ["M9", 721.535, 79.160],
+  ["M9", 721.535, 85.160],
+  ["M9", 721.535, 91.160],
+  ["M9", 715.285, 179.160],
+  ["M9", 715.285, 185.160],
+  ["M9", 715.285, 191.160],
+  ["M9", 721.535, 179.160],
+  ["M9", 721.535, 185.160],
+  ["M9", 721.535, 191.160],
+  ["M9", 765.285, 29.160],
+  ["M9", 765.285, 35.160],
+  ["M9", 765.285, 41.160],
+  ["M9", 771.535, 29.160],
+  ["M9", 771.535, 35.160],
+  ["M9", 771.535, 41.160],
+  ["M9", 765.285, 129.160],
+  ["M9", 765.285, 135.160],
+  ["M9", 765.285, 141.160],
+  ["M9", 771.535, 129.160],
+  ["M9", 771.535, 135.160],
+  ["M9", 771.535, 141.160],
+  ["M9", 815.285, 79.160],
+  ["M9", 815.285, 85.160],
+  ["M9", 815.285, 91.160],
+  ["M9", 821.535, 79.160],
+  ["M9", 821.535, 85.160],
+  ["M9", 821.535, 91.160],
+  ["M9", 815.285, 179.160],
+  ["M9", 815.285, 185.160],
+  ["M9", 815.285, 191.160],
+  ["M9", 821.535, 179.160],
+  ["M9", 821.535, 185.160],
+  ["M9", 821.535, 191.160],
+  ["M9", 865.285, 29.160],
+  ["M9", 865.285, 35.160],
+  ["M9", 865.285, 41.160],
+  ["M9", 871.535, 29.160],
+  ["M9", 871.535, 35.160],
+  ["M9", 871.535, 41.160],
+  ["M9", 865.285, 129.160],
+  ["M9", 865.285, 135.160],
+  ["M9", 865.285, 141.160],
+  ["M9", 871.535, 129.160],
+  ["M9", 871.535, 135.160],
+  ["M9", 871.535, 141.160],
 ]
 
 # Test ports in functional mode, against clk
