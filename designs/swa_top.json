@@ -67,10 +67,10 @@
       "+test=geometry",
       "+test=credits",
       "+test=stalls",
-      "+test=core_reset",
+      "+test=core_reset,disable_reset_race",
       "+test=fabric_reset",
       "+test=registers",
-      "+test=bist",
+      "+test=bist,bist_reset_race",
       "+test=bist_fault +fault=u_part5.u_halo1 +bridge=u_part3.u_bank2 +couple=u_halo0",
       "+test=test_mode"
     ],

@@ -2315,6 +2315,282 @@ module swa_tb;
     fault_traffic(stuck, bridge);
   endtask
 
+  // A BIST start decided just before core_reset reads 1. The write's address
+  // phase is sampled at hclk edge h0, its wait state ends at h1 and its OKAY
+  // cycle at h2. rst_n falls between h0 and h2, where the two-flop
+  // synchronizer still shows core_reset 0 to the write. The start must be
+  // lost at the first load after the release.
+  localparam int BIST_RACE_ROUNDS = 16;
+  localparam int BIST_RACE_STEPS  = 50;
+  localparam int BIST_RACE_READS  = 20;
+
+  task automatic bist_reset_race_round(input int round, input real delay_ns, output bit accepted,
+                                       output bit older_first, output string problem);
+    string       context_text;
+    logic [31:0] status;
+    logic [31:0] bist_status;
+    bit          error;
+    int          hold_cycles;
+    int          polls;
+
+    hold_cycles  = $urandom_range(10, 20);
+    context_text = $sformatf("round %0d, rst_n %0.2f ns after h0 for %0d clk cycles", round, delay_ns, hold_cycles);
+    wait_status(32'h1F, 32'h1 << STATUS_CONFIGURED, {context_text, ", configured, disabled and idle"});
+    read_expect(ADDR_BIST_STATUS, 32'h00FF_FFFF, 32'h0, {context_text, ", before the start"});
+
+    fork
+      ahb_write(ADDR_BIST_CTRL, 32'h1, error);
+      begin
+        @(posedge hclk iff (hsel === 1'b1 && haddr === ADDR_BIST_CTRL));
+        #(delay_ns);
+        rst_n             = 1'b0;
+        reset_assert_edge = edge_count;
+        wait_cycles(hold_cycles - 1);
+        release_core_reset();
+      end
+    join
+    accepted = !error;
+
+    // A status word with the core configured but still pending comes from a
+    // load older than the start
+    older_first = 1'b0;
+    polls       = 0;
+    read_status(status);
+    while (status[STATUS_PENDING] !== 1'b0) begin
+      if (status[STATUS_CORE_RESET] === 1'b0 && status[STATUS_CONFIGURED] === 1'b1)
+        older_first = 1'b1;
+      polls++;
+      if (polls > 400)
+        fail($sformatf("bist_reset_race %s: STATUS stays 0x%08h after the release", context_text, status));
+      read_status(status);
+    end
+    if (older_first)
+      context_text = {context_text, ", behind an older load"};
+
+    // No run, no busy
+    problem = "";
+    for (int read = 1; read <= BIST_RACE_READS && problem == ""; read++) begin
+      read_okay(ADDR_BIST_STATUS, bist_status);
+      read_status(status);
+      if (bist_status[23:0] !== 24'h0 || status[4:0] !== 5'h1 << STATUS_CONFIGURED)
+        problem = $sformatf("%s: read %0d after pending fell gives BIST_STATUS 0x%08h and STATUS 0x%02h", context_text,
+                            read, bist_status, status[7:0]);
+      repeat (6) @(posedge hclk);
+    end
+
+    // rst_n stops a run that started
+    if (problem != "") begin
+      assert_core_reset();
+      wait_cycles(11);
+      release_core_reset();
+      return;
+    end
+
+    // The input opens once enabled
+    write_expect(ADDR_CTRL, {30'h0, 1'(image.stride - 1), 1'b1}, 1'b0, {context_text, ", CTRL enable"});
+    wait_settled({context_text, ", CTRL enable"});
+    for (int cycle = 0; cycle < 16 && in_ready !== 1'b1; cycle++)
+      @(negedge clk);
+    if (in_ready !== 1'b1)
+      fail($sformatf("bist_reset_race %s: in_ready low with the core enabled", context_text));
+    disable_core();
+    wait_idle_disabled({context_text, ", disabled again"});
+  endtask
+
+  task automatic test_bist_reset_race();
+    int    accepted_rounds;
+    int    older_rounds;
+    int    failed_rounds;
+    int    failed_older;
+    string first_problem;
+    string problem;
+    bit    accepted;
+    bit    older_first;
+    int    step;
+
+    clear_expected();
+    set_geometry(1, 1, 1);
+    wait_settled("power-on");
+    write_expect(ADDR_GEOMETRY, 32'h0000_0101, 1'b0, "GEOMETRY before the BIST races");
+    wait_settled("GEOMETRY before the BIST races");
+    write_expect(ADDR_CTRL, 32'h0, 1'b0, "CTRL enable 0 before the BIST races");
+    wait_settled("CTRL before the BIST races");
+
+    // Round r takes a random step in the r-th sixteenth of the 5 ns from h0
+    // to h2. Steps of 0.1 ns from 0.05 ns never meet a rising clk or hclk
+    // edge.
+    accepted_rounds = 0;
+    older_rounds    = 0;
+    failed_rounds   = 0;
+    failed_older    = 0;
+    first_problem   = "";
+    for (int round = 1; round <= BIST_RACE_ROUNDS; round++) begin
+      step = ((round - 1) * BIST_RACE_STEPS) / BIST_RACE_ROUNDS +
+             $urandom_range(0, BIST_RACE_STEPS / BIST_RACE_ROUNDS - 1);
+      bist_reset_race_round(round, 0.05 + 0.1 * step, accepted, older_first, problem);
+      accepted_rounds += int'(accepted);
+      older_rounds    += int'(accepted && older_first);
+      if (problem != "") begin
+        failed_rounds++;
+        failed_older += int'(older_first);
+        if (first_problem == "")
+          first_problem = problem;
+      end
+    end
+    note($sformatf("bist_reset_race: %0d of %0d starts accepted with rst_n between h0 and h2, %0d behind an older load",
+                   accepted_rounds, BIST_RACE_ROUNDS, older_rounds));
+    if (failed_rounds > 0)
+      fail($sformatf("bist_reset_race: BIST run or busy in %0d of %0d rounds, %0d behind an older load, first %s",
+                     failed_rounds, BIST_RACE_ROUNDS, failed_older, first_problem));
+    if (accepted_rounds < 12)
+      fail($sformatf("bist_reset_race: only %0d starts were accepted, too few to meet the race", accepted_rounds));
+  endtask
+
+  // The enable-clear write right after rst_n, while the core still loads a
+  // configuration sent before it. STATUS.pending must read 1 until a status
+  // word shows core_enable 0, and once fallen rise only with a new control
+  // write or reset.
+  localparam int DISABLE_RACE_ROUNDS = 128;
+  localparam int DISABLE_RACE_READS  = 12;
+
+  task automatic disable_reset_race_round(input int round, output bit older_after, output realtime okay_ns,
+                                          output realtime edge_ns, output string problem);
+    string       context_text;
+    string       trail;
+    int          stride_value;
+    int          reset_after;
+    int          hold_cycles;
+    int          hclk_wait;
+    int          refused;
+    int          reads;
+    int          settled_reads;
+    longint      start;
+    logic [31:0] status;
+    bit          error;
+    realtime     release_ns;
+
+    // The enable-clear write carries epoch 0, the echo that rst_n clears, so
+    // a status word from before the first load after the release would match
+    // it. hresetn advances the epoch once, so the first round makes three
+    // control writes and each later round four.
+    stride_value = 1 + round % 2;
+    if (round > 1) begin
+      write_expect(ADDR_CTRL, {30'h0, 1'(stride_value - 1), 1'b0}, 1'b0, "CTRL stride");
+      wait_settled("CTRL stride");
+    end
+    clear_expected();
+    configure(1, 1, stride_value);
+
+    // Reset in mid-image
+    image.make_image(MIXED);
+    expect_image();
+    input_abort      = 1'b0;
+    throttle_percent = 0;
+    start            = beats_accepted_since_reset;
+    reset_after      = $urandom_range(16, 64);
+    hold_cycles      = $urandom_range(10, 20);
+    hclk_wait        = $urandom_range(1, 2);
+    fork
+      send_image();
+      begin
+        while (beats_accepted_since_reset - start < reset_after)
+          @(negedge clk);
+        assert_core_reset();
+      end
+    join
+    reset_array();
+    wait_cycles(hold_cycles - 1);
+    release_core_reset();
+    release_ns = $realtime;
+
+    // Enable-clear write, repeated while core_reset still reads 1
+    @(posedge hclk);
+    edge_ns = $realtime - release_ns;
+    repeat (hclk_wait - 1) @(posedge hclk);
+    refused = 0;
+    ahb_write(ADDR_CTRL, {30'h0, 1'(stride_value - 1), 1'b0}, error);
+    while (error) begin
+      refused++;
+      if (refused > 4)
+        fail($sformatf("disable_reset_race round %0d: enable-clear write refused %0d times after the release", round,
+                       refused));
+      ahb_write(ADDR_CTRL, {30'h0, 1'(stride_value - 1), 1'b0}, error);
+    end
+    okay_ns      = $realtime - release_ns;
+    context_text = $sformatf("round %0d, rst_n for %0d clk cycles after %0d beats, OKAY %0.2f ns after the release",
+                             round, hold_cycles, reset_after, okay_ns);
+
+    // Twelve reads back to back, then polling until pending has read 0 four
+    // times in a row
+    older_after   = 1'b0;
+    problem       = "";
+    trail         = "";
+    reads         = 0;
+    settled_reads = 0;
+    while (reads < DISABLE_RACE_READS || settled_reads < 4) begin
+      read_status(status);
+      reads++;
+      trail = $sformatf("%s 0x%02h", trail, status[7:0]);
+      if (status[STATUS_CORE_ENABLE] === 1'b1 && status[STATUS_CONFIGURED] === 1'b1)
+        older_after = 1'b1;
+      if (problem == "" && status[STATUS_PENDING] === 1'b0 && status[STATUS_CORE_ENABLE] !== 1'b0)
+        problem = $sformatf("%s: pending 0 with core_enable 1 at read %0d", context_text, reads);
+      if (problem == "" && status[STATUS_PENDING] !== 1'b0 && settled_reads > 0)
+        problem = $sformatf("%s: pending 1 again at read %0d", context_text, reads);
+      settled_reads = (status[STATUS_PENDING] === 1'b0) ? settled_reads + 1 : 0;
+      if (reads > 400)
+        fail($sformatf("disable_reset_race %s: pending stays 1, STATUS reads%s", context_text, trail));
+    end
+    if (problem != "")
+      problem = {problem, ", STATUS reads", trail};
+    wait_idle_disabled({context_text, ", idle"});
+  endtask
+
+  task automatic test_disable_reset_race();
+    int      older_rounds;
+    int      failed_rounds;
+    string   first_problem;
+    string   problem;
+    bit      older_after;
+    realtime okay_ns;
+    realtime edge_ns;
+    realtime earliest_ns;
+    realtime latest_ns;
+    int      phase_rounds [5];
+
+    credit_mode    = CREDIT_AUTO;
+    turnaround_min = 0;
+    turnaround_max = MAX_TURNAROUND;
+    older_rounds   = 0;
+    failed_rounds  = 0;
+    first_problem  = "";
+    earliest_ns    = 1.0e9;
+    latest_ns      = 0.0;
+    phase_rounds   = '{default: 0};
+    wait_settled("power-on");
+    for (int round = 1; round <= DISABLE_RACE_ROUNDS; round++) begin
+      disable_reset_race_round(round, older_after, okay_ns, edge_ns, problem);
+      older_rounds += int'(older_after);
+      phase_rounds[int'($floor(edge_ns / 0.5)) % 5]++;
+      if (okay_ns < earliest_ns)
+        earliest_ns = okay_ns;
+      if (okay_ns > latest_ns)
+        latest_ns = okay_ns;
+      if (problem != "") begin
+        failed_rounds++;
+        if (first_problem == "")
+          first_problem = problem;
+      end
+    end
+    note($sformatf("disable_reset_race: first hclk edge after the release, by half ns: %0d, %0d, %0d, %0d, %0d rounds",
+                   phase_rounds[0], phase_rounds[1], phase_rounds[2], phase_rounds[3], phase_rounds[4]));
+    note($sformatf("disable_reset_race: OKAY %0.2f to %0.2f ns after the release, then the older enable in %0d rounds",
+                   earliest_ns, latest_ns, older_rounds));
+    if (failed_rounds > 0)
+      fail($sformatf("disable_reset_race: pending wrong after the enable-clear write in %0d of %0d rounds, first %s",
+                     failed_rounds, DISABLE_RACE_ROUNDS, first_problem));
+  endtask
+
   // Capture conditions, with test_mode high and scan_en low. Every group
   // takes clk and the register file the group 0 clock, so hclk stays low
   // and the bus runs on clk.
@@ -2379,8 +2655,8 @@ module swa_tb;
   // Main
   // ---------------------------------------------------------------------------
 
-  initial begin
-    test_mode   = 1'b0;
+  // Bench state at the start of each test
+  function automatic void start_state();
     scan_en     = 1'b0;
     scan_in     = 8'h00;
     in_valid    = 1'b0;
@@ -2418,6 +2694,14 @@ module swa_tb;
     reset_array();
 
     clear_expected();
+  endfunction
+
+  // A run may name several tests, separated by commas, which follow each
+  // other from a power-on reset. Capture and shift conditions run alone.
+  string tests [$];
+
+  initial begin
+    int first;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2427,30 +2711,47 @@ module swa_tb;
     void'($urandom(seed));
     test_mode = (test_name == "test_mode" || test_name == "shift");
 
-    power_on_reset();
-    read_tile_rows();
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        tests.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    foreach (tests[index]) begin
+      if (tests.size() > 1 && (tests[index] == "test_mode" || tests[index] == "shift"))
+        fail($sformatf("test %s runs alone", tests[index]));
+    end
 
-    case (test_name)
-      "workload":     test_workload();
-      "sparse":       test_sparse();
-      "latency":      test_latency();
-      "geometry":     test_geometry();
-      "credits":      test_credits();
-      "stalls":       test_stalls();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "registers":    test_registers();
-      "bist":         test_bist();
-      "bist_fault":   test_bist_fault();
-      "test_mode":    test_test_mode();
-      "shift":        test_shift();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[index]) begin
+      start_state();
+      power_on_reset();
+      read_tile_rows();
 
-    wait_cycles(50);
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (image.expected_beats[lane].size() != 0)
-        fail($sformatf("lane %0d: %0d beats never arrived", lane, image.expected_beats[lane].size()));
+      case (tests[index])
+        "workload":           test_workload();
+        "sparse":             test_sparse();
+        "latency":            test_latency();
+        "geometry":           test_geometry();
+        "credits":            test_credits();
+        "stalls":             test_stalls();
+        "core_reset":         test_core_reset();
+        "fabric_reset":       test_fabric_reset();
+        "registers":          test_registers();
+        "bist":               test_bist();
+        "bist_fault":         test_bist_fault();
+        "bist_reset_race":    test_bist_reset_race();
+        "disable_reset_race": test_disable_reset_race();
+        "test_mode":          test_test_mode();
+        "shift":              test_shift();
+        default:              fail($sformatf("unknown test %s", tests[index]));
+      endcase
+
+      wait_cycles(50);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (image.expected_beats[lane].size() != 0)
+          fail($sformatf("lane %0d: %0d beats never arrived", lane, image.expected_beats[lane].size()));
+      end
     end
     if (!failed) begin
       $display("%s: %0d cycles", test_name, edge_count);
