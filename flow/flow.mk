@@ -244,7 +244,11 @@ export $(ECO_SETTINGS) $(ECO_EXTRA_SETTINGS)
 # port-register trim, the partition's slew pass.
 TRIM_SCRIPT  ?=
 TRIM_INPUTS  ?=
-export ROUTED_STAGE = $(if $(TRIM_SCRIPT),6_trim,$(if $(ECO_SCRIPT),6_eco,5_2_route))
+# A level that names a mend script takes it after the trim: the top's setup
+# mend in the sign-off modes.
+MEND_SCRIPT  ?=
+MEND_INPUTS  ?=
+export ROUTED_STAGE = $(if $(MEND_SCRIPT),6_mend,$(if $(TRIM_SCRIPT),6_trim,$(if $(ECO_SCRIPT),6_eco,5_2_route)))
 
 $(OUT)/6_eco.hash: $(OUT)/5_2_route.odb FORCE
 	$(call stamp,$(OUT)/5_2_route.odb $(SDC_SOURCES) $(ECO_SCRIPT) flow/corners.tcl flow/common.tcl $(ECO_INPUTS),$(call VALUES,$(ECO_SETTINGS) CORNERS CLOCK_PORT DETAIL_ROUTE_ITERATIONS $(ECO_EXTRA_SETTINGS)))
@@ -257,6 +261,12 @@ $(OUT)/6_trim.hash: $(OUT)/6_eco.odb FORCE
 
 $(OUT)/6_trim.odb: $(OUT)/6_trim.hash
 	$(OPENROAD) -log $(OUT)/logs/6_trim.log $(TRIM_SCRIPT)
+
+$(OUT)/6_mend.hash: $(OUT)/6_trim.odb FORCE
+	$(call stamp,$(OUT)/6_trim.odb $(SDC_SOURCES) $(MEND_SCRIPT) flow/corners.tcl flow/common.tcl $(MEND_INPUTS),$(call VALUES,CORNERS CLOCK_PORT $(MEND_SETTINGS)))
+
+$(OUT)/6_mend.odb: $(OUT)/6_mend.hash
+	$(OPENROAD) -log $(OUT)/logs/6_mend.log $(MEND_SCRIPT)
 
 .PHONY: eco
 eco: $(OUT)/$(ROUTED_STAGE).odb

@@ -114,7 +114,7 @@ PARTITION_VIEWS   = build/swa_part/views
 override SLOW_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT,SS) $(PARTITION_VIEWS)/swa_part_slow.lib
 override FAST_LIB_FILES = $(call KIT_LIBS,RVT LVT SLVT,FF) $(PARTITION_VIEWS)/swa_part_fast.lib
 export SLOW_LIB_FILES FAST_LIB_FILES PARTITION_VIEWS
-$(OUT)/4_1_cts.odb $(OUT)/5_1_grt.odb $(OUT)/6_eco.odb $(OUT)/6_trim.odb $(OUT)/final.odb: private EXTRA_LIBS =
+$(OUT)/4_1_cts.odb $(OUT)/5_1_grt.odb $(OUT)/6_eco.odb $(OUT)/6_trim.odb $(OUT)/6_mend.odb $(OUT)/final.odb: private EXTRA_LIBS =
 
 CTS_SCRIPT        = flow/cts_top.tcl
 CTS_INPUTS        = flow/clock_report_top.tcl flow/scan_enable_top.tcl flow/scan_reorder_top.tcl $(PARTITION_VIEWS)/swa_part_slow.lib $(PARTITION_VIEWS)/swa_part_fast.lib
@@ -282,6 +282,17 @@ TRIM_ROUNDS          = 6
 TRIM_VT_STEPS        = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 TRIM_SETTINGS        = TRIM_LATE_PS TRIM_HARD_LATE_PS TRIM_SETUP_GUARD_PS TRIM_ROUNDS TRIM_VT_STEPS SCAN_ENABLE_PORT TEST_MODE_PORT
 export TRIM_SETTINGS $(TRIM_SETTINGS)
+
+# ------------------------------- Mend --------------------------------------
+
+# Setup in the sign-off modes at SS, mended by Vt swaps on the worst paths
+# of the endpoints under the target, which is the ECO's setup guard.
+MEND_SCRIPT          = flow/mend_top.tcl
+MEND_INPUTS          = flow/mend_top_mode.tcl sdc/swa_top_func.sdc sdc/swa_top_shift.sdc sdc/swa_top_capture.sdc
+MEND_SETUP_PS        = 10
+MEND_ROUNDS          = 3
+MEND_SETTINGS        = MEND_SETUP_PS MEND_ROUNDS
+export MEND_SETTINGS $(MEND_SETTINGS)
 
 # ------------------------------- Picture -----------------------------------
 
