@@ -21,16 +21,16 @@ swa_top,bench_dense_tile_cycles,960
 swa_top,bench_final_pass_cycles,96
 swa_top,bench_sparse_tile_cycles,192
 swa_top,bench_window_latency,8
-swa_top,cell_area_um2,2394.17
+swa_top,cell_area_um2,2446.52
 swa_top,core_area_um2,191570
 swa_top,die_area_um2,196353
 swa_top,excepted_endpoints,834
 swa_top,exceptions,14
-swa_top,hold_slack_ns,0.008015
+swa_top,hold_slack_ns,0.007618
 swa_top,max_delays_ns,8.5
 swa_top,period_ns,1
-swa_top,power_mw,309.193
-swa_top,setup_slack_ns,0.002528
-swa_top,synth_cells,8439
+swa_top,power_mw,309.676
+swa_top,setup_slack_ns,0.028494
+swa_top,synth_cells,8447
 swa_top,timed_endpoints,28239
-swa_top,wire_length_um,248450
+swa_top,wire_length_um,250379
