@@ -211,6 +211,12 @@ dict for {name entry} $offsets {
 puts [format "trim: %d swaps, latest port register %.1f ps after the mean" [llength $swaps] $worst]
 report_slack after
 
+# A leaf still later than the hard limit fails the stage here, since
+# sign-off would find it over its window.
+if {$worst > $hard_limit} {
+  error [format "trim: latest port register %.1f ps after the mean, over %.1f ps" $worst $hard_limit]
+}
+
 # ------------------------------- Save --------------------------------------
 
 save_stage 6_trim
