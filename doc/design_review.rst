@@ -148,11 +148,13 @@ levels (the partition +319.8 ps, the top +371.0 ps at SS).
 The top's share of static drop was also questioned. The top has one bump
 per rail for every 5,000 um2, and a top share of 1.8% held only below about
 1.1 W/mm2. The split was moved to 2.0% for the top and 0.4% for the
-partition. The sign-off IR runs of both levels, for the dense workload and
-for shift, cover it: in the clean run R22 the top dropped 1.667% on VDD and
-1.885% on VSS at 309.2 mW of dense tiles and the partition 0.232% and
-0.220%, and in shift 0.191% and 0.128% at the top and 0.026% and 0.034%
-in the partition, all within the split.
+partition, and the top's M8 and M9 rails were made to alternate every
+3.125 um. The sign-off IR runs of both levels, for the dense workload and
+for shift, cover it on a bump array at 50 um pitch with the rails taking
+turns. In run R28 the top dropped 0.752% on VDD and 1.112% on VSS at
+309.7 mW of dense tiles and the partition 0.232% and 0.220%, and in
+shift 0.094% and 0.121% at the top and 0.026% and 0.034% in the
+partition, all within the split.
 
 
 3 Port-Register Arrival Plan

@@ -81,20 +81,21 @@ checks/scan_in_select.py proves that on each level's routed database.
 
 The clock reaches the port registers through the top's tree, with the
 north strip's input registers early and the south strip late
-(specification, section 11.1). In run R22 the port registers sat within
-46.2 ps of their mean at SS, 40.4 ps at TT and 40.0 ps at FF (limit 50
-ps), and the hclk port registers within 49.7 ps at SS (limit 125 ps).
+(specification, section 11.1). In run R28 the port registers sat within
+38.1 ps of their mean at SS, 39.1 ps at TT and 40.3 ps at FF (limit 50
+ps), and the hclk port registers within 60.1 ps at SS (limit 125 ps).
 The chip's launch and capture clocks must be balanced to the mean
-arrival, which the table gives per mode and corner from R22's sign-off
-(ps from the clock port, the values of mean_clock_arrival).
+arrival, which the table gives per mode and corner from R28's sign-off
+(ps from the clock port, the values of mean_clock_arrival that flat
+timing read at SS and FF; R28 did not log them at TT).
 
 ========  ======  =========  =========  =========
 Mode      Clock   SS         TT         FF
 ========  ======  =========  =========  =========
-func      clk     773.802    582.246    473.724
-func      hclk    393.815    308.349    259.728
-shift     clk     764.790    570.174    459.808
-capture   clk     776.386    583.484    474.164
+func      clk     790.525    --         483.905
+func      hclk    387.553    --         255.061
+shift     clk     763.259    --         454.861
+capture   clk     792.688    --         483.654
 ========  ======  =========  =========  =========
 
 
@@ -232,26 +233,32 @@ partition  M6      straps 0.288 um wide, pairs every 4.32 um, the
 top        M7      straps 0.544 um wide, pairs every 10.8 um, crossing
                    the partitions' M6 pins
 top        M8, M9  straps 2.0 um wide, VDD and VSS alternating every
-                   12.5 um, the top's power pins on M9
+                   3.125 um, the top's power pins on M9
 =========  ======  ====================================================
 
 Signals use M1 to M7 at the top and M1 to M6 inside the partitions, so M8
-and M9 carry power alone. Each rail is fed from bumps 50 um apart in both
-directions, on every second crossing of its own M9 and M8 straps. The two
-rails interleave 12.5 um apart in x and in y. The bump points of the
-routed top of run R11 are given below in die coordinates.
+and M9 carry power alone. The block is fed from the chip's bump array at
+50 um pitch in x and y, with VDD and VSS taking turns from site to site.
+The IR analysis places 18 x 4 sites on the die, given below in die
+coordinates, with VDD on the sites where k + j is even and VSS on the
+others, 36 bumps a rail.
 
-=====  =====  ===========================  ===========================
-Rail   Bumps  x, um                        y, um
-=====  =====  ===========================  ===========================
-VDD    72     24.66 + 50k, k = 0 to 17     24.66 + 50j, j = 0 to 3
-VSS    90     12.16 + 50k, k = 0 to 17     12.16 + 50j, j = 0 to 4
-=====  =====  ===========================  ===========================
+=====  =====  ==============================  ==============================
+Rail   Bumps  x, um                           y, um
+=====  =====  ==============================  ==============================
+VDD    36     19.973 + 50k, k = 0 to 17       35.16 + 50j, j = 0 to 3, k + j
+                                              even
+VSS    36     19.973 + 50k, k = 0 to 17       35.16 + 50j, j = 0 to 3, k + j
+                                              odd
+=====  =====  ==============================  ==============================
 
-The IR analysis takes each bump as a pad about 16 um across, fed at three
-points along its M9 strap, 6 um apart. The chip's bump map must place a
-bump of the same rail on each of these points, or the top's drop must be
-analysed again on the chip's map.
+Each site lies midway between a VDD and a VSS M9 strap. The analysis takes
+each bump as a pad about 16 um across that feeds the two M9 straps of its
+rail under it, at three points 6 um apart along each. The chip's array
+may sit at another offset, since the mesh is the same every 6.25 um, but
+it must keep the pitch and the alternation, and a bump of each rail must
+cover its rail's straps, or the top's drop must be analysed again on the
+chip's map.
 
 The static drop is limited to 3% at 1.25 times the workload's power, which
 is 2.4% at the measured power. It is split as 2.0% for the top, from the
@@ -261,18 +268,17 @@ measured drops are listed below.
 =========  ==========================  ==========================  ======  ====
 Level      Workload                    Drop                        Bar     Run
 =========  ==========================  ==========================  ======  ====
-swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R22
-swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R22
-swa_top    dense tiles, 309.2 mW       1.667% VDD, 1.885% VSS      2.0%    R22
-swa_top    scan shift, 3.46 mW         0.191% VDD, 0.128% VSS      2.0%    R22
+swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R28
+swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R28
+swa_top    dense tiles, 309.7 mW       0.752% VDD, 1.112% VSS      2.0%    R28
+swa_top    scan shift, 3.52 mW         0.094% VDD, 0.121% VSS      2.0%    R28
 =========  ==========================  ==========================  ======  ====
 
 Both levels meet their bars in both workloads. At the top the worst VDD
-point lies in u_part0 at the west end and the worst VSS point in u_part7
-at the east end (R22). The
-top's shift figure counts its own cells; the partitions' shift power is
-the partition's row. The IR maps of these
-runs are in doc/images (ir_LEVEL_WORKLOAD_NET.png).
+point lies in u_part4 and the worst VSS point in u_part7 at the east end
+(R28). The top's shift figure counts its own cells, and the partitions'
+shift power is the partition's row. The IR maps of these runs are in
+doc/images (ir_LEVEL_WORKLOAD_NET.png).
 
 
 6 Partition Abstract

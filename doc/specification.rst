@@ -1051,17 +1051,25 @@ partition  M1, M2  0.018     0.54 um, on the rows          horizontal
 partition  M5      0.120     2.16 um                       vertical
 partition  M6      0.288     4.32 um, power pins           horizontal
 top        M7      0.544     10.8 um                       vertical
-top        M8      2.000     25.0 um                       horizontal
-top        M9      2.000     25.0 um, power pins           vertical
+top        M8      2.000     6.25 um                       horizontal
+top        M9      2.000     6.25 um, power pins           vertical
 =========  ======  ========  ============================  =========================
 
-The M8 and M9 straps are the widest that the layers allow, and VDD and VSS
-alternate on them every 12.5 um. A bump of each rail stands on every second
-crossing of its own M9 and M8 straps. Each rail's bumps are therefore 50 um
-apart in both directions, and the two rails interleave 12.5 um apart in x
-and in y. The routed top of run R11 has 72 VDD and 90 VSS bumps. The IR
-analysis takes each bump as a pad about 16 um across, fed at three points
-6 um apart along its M9 strap.
+The M8 and M9 straps are the widest that the layers allow, and VDD and
+VSS alternate on them every 3.125 um, 1.125 um apart, just over the 1 um
+that the rules ask between long edges. The chip's bumps form one array at
+50 um pitch in x and y, with VDD and VSS taking turns from site to site,
+so each rail has one bump per 5,000 um2. The current of a bump spreads
+through the M8 and M9 mesh, which carries no signal, so the mesh is made
+as dense as the rules allow. With the rails alternating every 12.5 um an
+estimate on the top's floorplan gave about 5.6% of drop on such an array.
+
+The IR analysis takes the whole number of sites nearest to the die's size
+in each direction, 18 x 4, centred on the die, 36 bumps a rail (one per
+5,450 um2). Each site stands midway between a VDD and a VSS M9 strap, and
+its pad, about 16 um across, feeds the two M9 straps of its own rail under
+it at three points 6 um apart. flow/bumps.py derives the sites from the
+top's grid.
 
 The limit is 3% of static drop on each rail at 1.25 times the workload's
 power. Static drop scales with power, so 3% / 1.25 = 2.4% is allowed at the
@@ -1071,17 +1079,17 @@ below, with the drops measured at full-rate dense tiles.
 ==========  =====  ===========================================  ======================  ====
 Level       Drop   From                                         Measured                Run
 ==========  =====  ===========================================  ======================  ====
-top         2.0%   bumps to the partition power pins            1.667% VDD, 1.885% VSS  R22
-partition   0.4%   power pins to the cell rails and macro pins  0.232% VDD, 0.220% VSS  R22
+top         2.0%   bumps to the partition power pins            0.752% VDD, 1.112% VSS  R28
+partition   0.4%   power pins to the cell rails and macro pins  0.232% VDD, 0.220% VSS  R28
 ==========  =====  ===========================================  ======================  ====
 
 The top takes the larger share, because its mesh carries the current of
-all eight partitions, 309 mW in run R22, from bumps 50 um apart, while the
-partition's M6 pins lie 4.32 um apart over its whole core. The top's worst
-drop was at the east end of the north strip in run R11 (4.81% on VSS),
-where the VSS M8 strap stopped 8 um short of the core edge; with the
-strap carried to the edge, the worst VSS point of R22 lies in u_part7 at
-the east end and the worst VDD point in u_part0 at the west end.
+all eight partitions, 310 mW in run R28, from one bump per rail every
+5,000 um2, while the partition's M6 pins lie 4.32 um apart over its whole
+core. The M8 strap of each rail reaches the core edge, since a VSS strap
+that stopped 8 um short of it gave 4.81% at the east end of the north
+strip in run R11. In R28 the worst VSS point lies in u_part7 at the east
+end and the worst VDD point in u_part4.
 
 Macro power for IR takes 0.9 mW per 128x64 and 1.4 mW per 256x64 at one
 access a cycle, and 0.05 mW idle. All 56 macros at full access give
@@ -1094,9 +1102,9 @@ The analysis is made for full-rate dense tiles and, separately, for scan
 shift with random data, where the macro chip enables are held low. The
 partition's shift power of 16.5 mW in run R11 counted its macros at one
 access a cycle and was overstated. With the macros idle in shift (0.05 mW
-each), run R22 measured 9.6 mW in the partition (3.1 mW of it in the
-macros) with 0.026% drop on VDD and 0.034% on VSS, and 3.46 mW in the
-top's own cells with 0.191% and 0.128%.
+each), run R28 measured 9.6 mW in the partition (3.1 mW of it in the
+macros) with 0.026% drop on VDD and 0.034% on VSS, and 3.52 mW in the
+top's own cells with 0.094% and 0.121%.
 
 
 11 Hold Plan
@@ -1236,8 +1244,8 @@ swa_part       setup guard of a hold cell   25 ps     0 ps      the hold cells' 
 swa_part       slew at SS, ECO              288 ps    320 ps    the full reroute follows
 swa_part       slew at SS, last pass        304 ps    320 ps    only the sized nets are routed again
 swa_top        setup at SS, tree            25 ps     0 ps      the ECO's full reroute took 24 ps from
-                                                                in_valid's path, and no later step repairs
-                                                                setup
+                                                                in_valid's path, and only the mend below
+                                                                repairs setup after it
 swa_top        hold at FF and SS, ECO       8 ps      0 ps      as the partition, in each mode
 swa_top        setup guard of a hold cell   10 ps     0 ps      as the partition, with the tree's margin
                                                                 behind it
@@ -1247,7 +1255,15 @@ swa_top        reach of a hold cell         20 um     none      an xp67 delay ce
                                                                 partition pin gave 340 to 370 ps
 swa_top        port register skew, trim     45 ps     50 ps     a leaf whose registers have under 15 ps of
                                                                 setup is trimmed to 48 ps only
+swa_top        setup at SS, mend            10 ps     0 ps      the flow's SDC runs the host registers on
+                                                                hclk alone, so a port path of the register
+                                                                file in shift is first timed here
 =============  ===========================  ========  ========  ===========================================
+
+The mend times each sign-off mode at SS and swaps every RVT logic cell on
+the worst path of an endpoint under 10 ps to LVT, which needs no new
+route. It fails unless every mode then meets setup at SS and hold at both
+corners.
 
 A hold cell never drives a partition pin or a load more than 20 um away.
 Such loads are handed to a BUFx12f beside the cell, in every round of the
@@ -1257,11 +1273,9 @@ top's ECO. The cell keeps its delay, and the buffer adds a few ps of hold.
 13 Budgets
 ==========
 
-Each target is planned and measured as the table gives. The timing
-figures come from the clean run R25 (commit bbf1066) and the others from
-R22 (commit 29aab97), as each row names. R27, the second clean run of
-release 1.0.1, gave R25's figures at both levels, and R24 to R27 gave the
-partition R22's figures to the last digit.
+Each target is planned and measured as the table gives, in run R28
+(release 1.0.2) or R22 (commit 29aab97), as each row names. R24 to R28
+gave the partition R22's figures to the last digit.
 
 ==============================  =====================================  =====================================  ======================================
 Target                          Plan                                   Measured by                            Result
@@ -1272,21 +1286,21 @@ dense tile, at most 1,280       192 windows x 5 beats, 960 cycles      bench wor
 cycles                                                                 FIGURE dense_tile_cycles
 sparse tile, at most 256        192 windows, one a cycle               bench sparse run,                      192, and the final pass of 96
 cycles                                                                 FIGURE sparse_tile_cycles              windows in 96 cycles (R22)
-clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      +8.2 ps partition, +2.5 ps top
-                                                                       modes                                  (R25)
-hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      +6.6 ps partition, +8.0 ps top
-                                                                       modes                                  (R25)
-SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   0.25% partition, 0.54% top (R22)
+clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      +8.2 ps partition, +28.5 ps top
+                                                                       modes                                  (R28)
+hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      +6.6 ps partition, +7.6 ps top
+                                                                       modes                                  (R28)
+SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   0.25% partition, 0.66% top (R28)
                                 only
-hold buffers < 8% of cell area  boundary hold in the partition,        own script per level                   6.84% partition, 5.91% top (R22)
+hold buffers < 8% of cell area  boundary hold in the partition,        own script per level                   6.84% partition, 7.15% top (R28)
                                 port hold by arrival (section 11)
 partition 1:2 at 53%            section 9.1                            floorplan check in CI, routed          1:1.996, 52.2% routed (R22)
                                                                        utilization
 top about 4:1, channels <= 12   section 9.3                            floorplan check in CI                  4.05:1, channels of 11.66 um (R22)
 routing layers                  M1-M6 and M1-M7, power on M8-M9        sign-off routing check                 passed on both levels (R22)
-static IR <= 3% at 1.25x        2.0% top, 0.4% partition at power      sign-off IR, dense and shift           dense: top 1.885%, partition
-                                                                       workloads                              0.232%; shift: top 0.191%,
-                                                                                                              partition 0.034% (R22)
+static IR <= 3% at 1.25x        2.0% top, 0.4% partition at power      sign-off IR, dense and shift           dense: top 1.112%, partition
+                                                                       workloads                              0.232%; shift: top 0.121%,
+                                                                                                              partition 0.034% (R28)
 partition ports                 register within 20 um, 0.6 ns outside  partition SDC and sign-off port        passed, port registers within
                                                                        budgets                                37.9 ps of the mean (R22)
 ==============================  =====================================  =====================================  ======================================

@@ -77,6 +77,9 @@ R26    swa_part  bbf1066      ECO, sign-off      +8.2     0           +6.6 FF   
 R26    swa_top   bbf1066      trim, killed       --       --          --        --        --     --
 R27    swa_part  6d91b0c      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
 R27    swa_top   6d91b0c      trim, sign-off     +2.5     0           +8.0 FF   0         0      2,394
+R28    swa_part  50e3305      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R28a   swa_top   d424657      trim, sign-off     -4.1     -0.004      +7.6 FF   0         --     2,447
+R28    swa_top   4534a9c      mend, sign-off     +28.5    0           +7.6 FF   0         0      2,447
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
@@ -105,3 +108,6 @@ ran out of memory.
 R27, the second clean run of release 1.0.1 that passes in full, alone
 and in one run, is recorded in r27_release.rst with the release; its
 databases and figures equal R25's.
+R28, release 1.0.2, is recorded in r28_release.rst. Its build was made in
+steps at five commits in one folder; R28a is its first recording run of
+the top, on the trim's database of b2b08e3, before the setup mend.

@@ -16,75 +16,52 @@ scoreboard against the reference model's vectors in tests/cases.
 
 ## Status
 
-**Release 1.0.1 is signed off at both levels by two clean runs, R25
-and R27, and tagged v1.0.1.** Its design and flow are those of commit
-bbf1066 (the design and flow of 9ecbb92 with the bench checks of
-0cbf213); the commits after it change only documents and runs/signoff.csv.
-Each run was `make signoff THREADS=10 RELEASE=1` from a fresh clone with
-an empty build folder and an empty HOME, on a machine with 15 cores
-reported as Intel Xeon at 2.0 GHz (AVX2, FMA and AVX-512) and 47 GB.
+**Release 1.0.2 is signed off at both levels by run R28.** Its design and
+flow are those of commit 4534a9c; the commits after it change only
+documents. R28 was built in one build folder on a machine with 15 cores reported as
+AMD EPYC (AVX2 and FMA) and 47 GB, and its release sign-off of the top
+ran at commit 4534a9c, with the trim's rounds raised, on the partition's
+release sign-off at 50e3305 (runs/r28_release.rst). swa_part and swa_top
+passed SIGNOFF PASS with --release (29 and 30 passed), and so did both
+shift runs, the own checks and their bad cases, the scan shift
+simulation and the four-state check.
 
-- R27 ran commit 6d91b0c alone, from 03:20 to 08:03 on 2026-12-24
-  (4 h 43 min), and every step passed in one uninterrupted run: swa_part
-  and swa_top SIGNOFF PASS with --release (29 and 30 passed), both shift
-  runs, the own checks and their bad cases, the scan shift simulation
-  and the four-state check (runs/r27_release.rst).
-- R25 and R26 ran bbf1066 side by side from 21:48 on 2026-12-23. Both
-  partitions passed with --release. At 01:34 the kernel ran out of memory
-  and killed both tops' sign-off runs; R25's top half of the sign-off
-  script then ran again alone on its finished build and passed in full,
-  with --release. R26's top half was not run again
-  (runs/r25_release.rst).
-- R25, R26 and R27 gave the same database at every stage of both levels,
-  and the same as R24's, which ran on an AMD EPYC without AVX-512. R25's
-  and R27's sign-off figures are equal, the bench's simulation time
-  aside, so the smaller margin of the two is that figure.
-- The top's figures: setup at SS +2.5 ps in func, +27.2 ps in shift and
-  +3,021.8 ps in capture; hold at FF +8.0, +8.1 and +8.0 ps; IR 1.885% at
-  309.2 mW. The partition's: setup +8.2 ps and hold +6.6 ps.
-- signoff/pending is empty.
+Release 1.0.2 changes three things against 1.0.1:
 
-**Release 1.0 did not rebuild to SIGNOFF PASS.** A clean build of the
-release 1.0 commit (e89b31e) on a second machine of the same kind,
-2 h 22 min, ended with SIGNOFF FAIL at the top on the electrical check:
-slew at SS of 370.7 ps at u_part7/scan_in[5], 363.7 ps at
-hold_eco_shift4763/Y and 340.6 ps at u_part7/scan_in[1], against 320 ps,
-in func, shift and capture. Its partition passed with +7.8 ps of setup
-and +5.1 ps of hold (R22: +8.2 and +6.6 ps), and its top read +22.6 ps
-of setup (R22: +2.1 ps). The cause and the changes of 1.0.1:
+- The configuration crossing loses every BIST start accepted before
+  STATUS.core_reset reads 1, whatever the phase of its handshake, and the
+  status word's linked flag is registered with the epoch echo, so that
+  STATUS.pending no longer falls on a word older than an enable-clear
+  write made just after rst_n (specification, section 5.5). The bench's
+  tests bist_reset_race (16 rounds, 9 of them with an older word in
+  flight) and disable_reset_race (128 rounds) fail on the RTL of 1.0.1,
+  in 5 and 15 rounds of the sign-off draw, and pass on the new one.
+- The top's static IR is analysed on a bump array at 50 um pitch with
+  VDD and VSS taking turns from site to site, 36 bumps a rail on the die,
+  and the M8 and M9 rails alternate every 3.125 um
+  (specification, section 10).
+- A stage after the top's trim (flow/mend_top.tcl) times each sign-off
+  mode at SS and swaps the RVT logic cells of any path under 10 ps of
+  setup to LVT. In R28 it mended the register file's path to hrdata[4] in
+  shift, -4.1 to +28.5 ps, with 9 cells.
 
-- The tree stage's optimize_mirroring gave one cell another orientation
-  in one of four sessions on one machine, so two builds of one commit
-  could part there. Both tree stages now mirror in a session of their
-  own, which gave the same result every time.
-- Shift hold cells meant for u_part7's east edge were legalized north of
-  the partition and drove its scan_in pins over long runs. In the top's
-  ECO a hold cell now never drives a partition pin or a load more than
-  20 um away: a BUFx12f beside it takes those loads. The ECO's slew step
-  sizes to 272 ps, 15% under the limit, in place of the nets over the
-  limit alone.
-- Each repair target of the flow and the ECOs, with its margin under the
-  specification's limit and its reason, is in section 12 of the
-  specification.
-- make signoff keeps the processor and the tool versions in
-  build/signoff/machine.txt. runs/signoff.csv holds R24's partition
-  figures (setup +8.211 ps, hold +6.640 ps), which R25 to R27 repeat,
-  and R25's top figures (setup +2.528 ps, hold +8.015 ps), each written
-  by a recording run of its own on a finished build (bench, size,
-  placement, routing, power, slack and exceptions), since the sign-off
-  command does not record a release run.
+The top's figures in R28: setup at SS +36.0 ps in func, +28.5 ps in shift
+and +2,972.7 ps in capture; hold at FF +7.6 ps in every mode; static IR 0.752% on VDD and 1.112% on VSS at 309.7 mW.
+The partition's build equals that of release 1.0.1 at every stage, and
+its figures are 1.0.1's: setup +8.2 ps and hold +6.6 ps. signoff/pending
+is empty.
 
 What is left, as known weaknesses rather than open items:
 
+- R28 is the only run of release 1.0.2, and it was built in steps at
+  five commits in one build folder (runs/r28_release.rst), not from an
+  empty folder at one commit.
 - The partition's tree stage repairs setup to 0 ps on placement
   parasitics, the one repair target without a margin (specification,
-  section 12). Sign-off reads +8.2 ps of setup and +6.6 ps of hold at
-  the partition in R24; X1's partition read +7.8 and +5.1 ps.
-- The top's setup margin at SS is +2.5 ps in func, from the core
-  reset synchroniser's second stage into lane 0's reset distribution
-  register, g_part_reset[0].rst_n_q (R22: +2.1 ps; X1: +22.6 ps), and
-  its hold at FF is +8.0 ps. The worst slew at SS is 279.4 ps, against
-  the limit of 320 ps and X1's 370.7 ps.
+  section 12). Sign-off reads +8.2 ps of setup and +6.6 ps of hold at the
+  partition.
+- The top's hold at FF is +7.6 ps, and its hold buffers take
+  7.15% of its cell area against the limit of 8%.
 - The partition has 31,226 logic cells at TILE_ROWS 6, against the
   plan's estimate of about 26,000 and the corrected planned size of
   31,500 (specification, section 1).
@@ -92,26 +69,20 @@ What is left, as known weaknesses rather than open items:
   background inverted while the engine is idle (top), and a tile buffer
   released at its last column's request (partition). Neither changes
   anything at the ports, and the specification gives the reasons
-  (sections 4.5, 8.2 and 8.3). At the draw of seed 2 the top catches
-  27 of 30 and 18 of 20 and the partition 30 of 30 and 17 of 20; the
-  eight survivors are listed in section 8.3 with reasons read from the
-  RTL, not proved.
+  (sections 4.5, 8.2 and 8.3).
+- The worst slew at the top is 313.8 ps at SS, at output_port_25/A,
+  against the limit of 320 ps (1.0.1: 279.4 ps).
 - The SRAM macros have only a typical Liberty view and the project's own
   simulation models, so the bench figures that rest on them, the BIST
   cycle counts and the macros' power are estimates.
 
-runs/index.rst gives the commit of each run; runs/r21_clean.rst records
-T27 to T29, R21 (lost with its machine) and R22, runs/r23_rebuild.rst
-the rebuild of release 1.0 and runs R23 and R24, runs/r25_release.rst
-runs R25 and R26, and runs/r27_release.rst run R27 and the release. The
-figures in this file come from R25 (commit bbf1066) where they name it,
-and R27 (commit 6d91b0c, the same design and flow) gave the same ones;
-the others come from R22 (commit 29aab97), whose partition R24 to R27
-matched to the last digit. RTL freeze was declared
-at commit 041cde4; the one RTL change since, at d1b4255 (the core reset
-asserted asynchronously through its distribution registers, in_ready and
-out_valid cleared without a clock edge), gives its reason in its commit
-message.
+runs/index.rst gives the commit of each run, and runs/r28_release.rst
+records R28. The figures in this file come from R28 where they name it,
+and from R22 (commit 29aab97), whose partition R24 to R28 matched to the
+last digit, where they name R22. RTL freeze was declared at commit
+041cde4; the RTL changes since, at d1b4255 (the core reset asserted
+asynchronously through its distribution registers) and at c568a33 (the
+configuration crossing), give their reasons in their commit messages.
 
 The port budgets count from the mean clock arrival at the top's own
 registers, a number at each corner (mean_clock_arrival in the SDC; the
@@ -121,40 +92,39 @@ the hold checks at the partitions' clock pins 20 ps more uncertainty,
 and setup across the boundary is left to flat timing, which passes.
 
 The table gives each target of the specification against its measured
-figure in the run named in each row. R25 and R27, the two clean runs of
-release 1.0.1, gave the same figure wherever both ran, so the smaller
-margin of the two is that figure. Slack is sign-off's, with 5% derates and
+figure in the run named in each row. The partition of R28 equals that of
+R22 to R27, so its figures from those runs stand. Slack is sign-off's, with 5% derates and
 the clock uncertainties, setup at SS and hold at FF unless named.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps, TNS 0 (shift +6.50 ns, capture +8.74 ns); swa_top +2.5 ps in func, TNS 0 (TT +167.1 ps, FF +246.3 ps), shift +27.2 ps, capture +3,021.8 ps; flat timing +2.5 ps func, +27.2 ps shift | R25 | closed |
-| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps (+27.8 ps at SS); swa_top +8.0 ps (+22.4 ps at SS); flat timing +3.6 ps | R25 | closed |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF, +27.8 ps at SS in both; swa_top shift +8.1 ps at FF and +16.6 ps at SS, capture +8.0 ps at FF and +16.6 ps at SS; flat timing shift +5.9 ps, capture +3.6 ps at FF | R25 | closed |
-| Window latency | at most 11 cycles, equal for all | 8 for every measured window, on the RTL and on the final netlists of both levels together (top gate-level runs with the partitions' netlists, 24 of 24) | R22 | closed |
+| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps, TNS 0 (shift +6.50 ns, capture +8.74 ns); swa_top +28.5 ps in shift, TNS 0, +29.2 ps in func (TT +165.8 ps, FF +238.2 ps), capture +2,972.9 ps; flat timing +16.4 ps func, +28.5 ps shift, +2,973.0 ps capture | R28 | closed |
+| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps (+27.8 ps at SS); swa_top +7.6 ps (+26.1 ps at SS); flat timing +6.5 ps | R28 | closed |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF, +27.8 ps at SS in both; swa_top shift +7.6 ps at FF and +15.0 ps at SS, capture +7.6 ps at FF and +15.0 ps at SS; flat timing shift +6.5 ps, capture +6.5 ps at FF | R28 | closed |
+| Window latency | at most 11 cycles, equal for all | 8 for every measured window, on the RTL and on the final netlists of both levels together (top gate-level runs with the partitions' netlists, 24 of 24) | R28 | closed |
 | Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | R22 | closed |
 | Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | R22 | closed |
-| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block (all 56 macros; the fault run fails the right macro) | R22 | closed |
+| Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block (all 56 macros; the fault run fails the right macro) | R28 | closed |
 | Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6, 43,298 placed | R22 | measured, 20% over |
-| Top size | about 16,000 cells of its own | 15,515 placed cells, 2,394.2 um2 | R25 | closed |
+| Top size | about 16,000 cells of its own | 16,246 placed cells, 2,446.5 um2 | R28 | closed |
 | Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | R22 | closed |
-| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2, 84.0% utilization | R22 | closed |
-| Port register skew | within 50 ps of the mean | swa_part 37.9 ps at SS, 34.1 TT, 31.8 FF; swa_top clk 46.2 ps at SS, 40.4 TT, 40.0 FF; hclk 49.7 ps within its 125 ps | R22 | closed |
-| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 30.5 ps | R25 | closed |
-| Static IR, dense tiles | 0.4% partition, 2.0% top | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 1.667%, VSS 1.885% at 309.2 mW | R22 | closed |
-| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.191%, VSS 0.128% at 3.46 mW of its own cells | R22 | closed |
-| SLVT share | at most 32% per level | swa_part 0.25% (R22), swa_top 0.50% (checks/vt_mix.py) | R25 | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.84% (6,047 cells, R22); swa_top 6.45% (1,594 cells, 154.3 um2; checks/hold_buffers.py) | R25 | closed |
-| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,051 bits, 878,828 group clock checks | R25 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 (96.7%) and 20/20 | R22 | closed |
-| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | R22 | closed |
-| DRC | no violations | swa_part 0; swa_top 0; router 0 at both levels | R25 | closed |
-| Electrical | the kit's slew and capacitance limits | both levels pass; worst slew at the top 279 ps at SS (limit 320), at the partition 297 ps | R22 | closed |
+| Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2, 84.1% utilization | R28 | closed |
+| Port register skew | within 50 ps of the mean | swa_part 37.9 ps at SS, 34.1 TT, 31.8 FF (R22); swa_top clk 38.1 ps at SS, 39.1 TT, 40.3 FF; hclk 60.1 ps within its 125 ps | R28 | closed |
+| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps (R25); swa_top 48.4 ps | R28 | closed |
+| Static IR, dense tiles | 0.4% partition, 2.0% top, on a 50 um bump array with the rails alternating | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 0.752%, VSS 1.112% at 309.7 mW | R28 | closed |
+| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.094%, VSS 0.121% at 3.52 mW of its own cells | R28 | closed |
+| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.66% (checks/vt_mix.py) | R28 | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.84% (6,047 cells); swa_top 7.15% (1,931 cells, 174.7 um2; checks/hold_buffers.py) | R28 | closed |
+| Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,058 bits, 878,828 group clock checks | R28 | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20 (R22); swa_top 29/30 (96.7%) and 20/20 | R28 | closed |
+| Coverage | 90% of lines and branches | swa_part 99.9% and 97.9% (R22); swa_top 99.7% and 98.3% | R28 | closed |
+| DRC | no violations | swa_part 0; swa_top 0; router 0 at both levels | R28 | closed |
+| Electrical | the kit's slew and capacitance limits | both levels pass; worst slew at the top 313.8 ps at SS (limit 320), at the partition 297 ps (R22) | R28 | closed |
 
 The partition picture above is drawn by flow/unit_picture.py from R22's
 routed database, each unit's cells in its own colour. IR drop maps of
 both workloads at both levels and on both rails are kept in doc/images,
-drawn by flow/ir_map.py from R22's sign-off voltage tables with a scale
+drawn by flow/ir_map.py from R28's sign-off voltage tables with a scale
 in mV and the worst point marked:
 [partition, dense, VDD](doc/images/ir_swa_part_dense_VDD.png),
 [VSS](doc/images/ir_swa_part_dense_VSS.png);
@@ -255,7 +225,11 @@ SPEF and swaps the delay buffers ahead of each clock leaf whose port
 registers sit over 45 ps after their mean at either corner from RVT to
 LVT, then SLVT, a few ps each, which needs no new route; a leaf whose
 registers have under 15 ps of setup is trimmed only to 48 ps, since a
-swap moves its clock earlier at SS too. The partition's
+swap moves its clock earlier at SS too. A mend stage (flow/mend_top.tcl)
+then times each sign-off mode at SS, one mode a session, swaps every RVT
+logic cell on the worst path of an endpoint under 10 ps of setup to LVT,
+and fails unless every mode meets setup at SS and hold at SS and FF. The
+partition's
 ECO (flow/eco.tcl) mends slew, late port
 registers and every hold endpoint under 8 ps at FF with at least 25 ps of
 setup slack, then routes the whole block again on its guides. A slew
