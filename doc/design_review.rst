@@ -287,7 +287,7 @@ registers. Both findings below were shown with a failing case.
 =====  ========  ========  ============================================  ========================================  ==========================================
 ID     Severity  Status    Failing case                                  Fix                                       Covered by
 =====  ========  ========  ============================================  ========================================  ==========================================
-PB-1   serious   covered   The port delays named as their reference the  In a session with one corner, as         sign-off's sdc check (budgets against
+PB-1   serious   covered   The port delays named as their reference the  In a session with one corner, as          sign-off's sdc check (budgets against
                            clock pin of the register nearest the mean,   sign-off times, the outside edge is the   the mean) and slack of func at SS and
                            a south retime register. Its clock path       ideal clock edge plus the mean arrival    shift at FF on the north ports; flat
                            shares only the clk port and the root buffer  (mean_clock_arrival). The flow's          timing reads the same mean
