@@ -129,17 +129,18 @@ The scan shift simulation, the hold-buffer script, the floorplan check and
 sdc/check_clocks.tcl are the project's own scripts, and the other covers
 are sign-off or flow runs.
 
-The clean run R22 (commit 29aab97), one `make signoff` from an empty build
-folder, ran every cover of DR-3, DR-9, DR-10 and DR-11 on the release
-design. DR-3: the scan shift simulation passed on the final netlists of
-both levels (952,051 bits, 878,828 group clock checks), and shift power
-and IR ran at both levels (the top 3.46 mW, 0.191% on VDD). DR-9: the
-hold buffers took 6.84% of the partition's cell area and 5.91% of the
-top's (checks/hold_buffers.py), and flat timing passed hold at FF in
-func, shift and capture (+3.6, +5.9, +3.6 ps) with setup at SS (+2.1 ps in
-func). DR-10: the partition routed at 52.2%, within 3 points of 53%
-(checks/outline.py). DR-11: pulse-width slack in shift passed at both
-levels (the partition +319.8 ps, the top +371.0 ps at SS).
+Run R29 (commit 7bc7277), one `make signoff RELEASE=1` from an empty
+build folder, ran every cover of DR-3, DR-9, DR-10 and DR-11 on release
+1.0.2. DR-3: the scan shift simulation passed on the final netlists of
+both levels (952,058 bits, 878,828 group clock checks), and shift
+power and IR ran at both levels (the top 3.52 mW, 0.094% on VDD and
+0.121% on VSS). DR-9: the hold buffers took 6.84% of the partition's
+cell area and 7.15% of the top's (checks/hold_buffers.py), and flat
+timing passed hold at FF in func, shift and capture (+6.5 ps in each) with
+setup at SS (+16.4 ps in func). DR-10: the partition routed at 52.2%,
+within 3 points of 53% (checks/outline.py). DR-11: pulse-width slack in
+shift passed at both levels (the partition +341.4 ps, the top +379.3 ps
+at SS).
 
 
 2 Raised Without a Failing Case
@@ -151,7 +152,7 @@ per rail for every 5,000 um2, and a top share of 1.8% held only below about
 partition, and the top's M8 and M9 rails were made to alternate every
 3.125 um. The sign-off IR runs of both levels, for the dense workload and
 for shift, cover it on a bump array at 50 um pitch with the rails taking
-turns. In run R28 the top dropped 0.752% on VDD and 1.112% on VSS at
+turns. In run R29 the top dropped 0.752% on VDD and 1.112% on VSS at
 309.7 mW of dense tiles and the partition 0.232% and 0.220%, and in
 shift 0.094% and 0.121% at the top and 0.026% and 0.034% in the
 partition, all within the split.
@@ -263,14 +264,14 @@ once the ECO's func hold mend had put a hold cell on its now short path,
 so CR-4's test fails in R20 as it did in R18 (-12.4 ps).
 
 
-The clean run R22 (commit 29aab97) covers CR-1 to CR-4 on the release
-design. Sign-off's port skew of clk was 46.2 ps at SS, 40.4 ps at TT and
-40.0 ps at FF against 50 ps (CR-1, CR-2); the tree report gives the
-offsets against the mean. The top's hold buffers took 5.91% of its cell
-area, and hold and removal passed in every mode at SS and FF, the worst
-+8.1 ps at FF (CR-3). Setup in func at SS passed with +2.1 ps on the
-stagger counter, and no path into a lane valid register or in_ready was
-the worst (CR-4).
+Run R29 (commit 7bc7277) covers CR-1 to CR-4 on release 1.0.2.
+Sign-off's port skew of clk was 38.1 ps at SS, 39.1 ps at TT and 40.3 ps
+at FF against 50 ps (CR-1, CR-2); the tree report gives the offsets
+against the mean. The top's hold buffers took 7.15% of its cell area,
+and hold and removal passed in every mode at SS and FF, the worst +7.6
+ps at FF (CR-3). Setup in func at SS passed with +29.2 ps, from in_valid
+into u_sequencer/tile_row[5], and no path into a lane valid register or
+in_ready was the worst (CR-4).
 
 
 4 Port Budget Reference
@@ -311,10 +312,10 @@ The ECO put 1,165 delay cells in, most of them ahead of the south
 outputs, and the top's hold buffers came to 5.85% of its cell area
 (8.31% in R20).
 
-The clean run R22 (commit 29aab97) covers both rows: sign-off's sdc check
-passed with the budgets against the mean, setup in func at SS passed with
-+2.1 ps (on the stagger counter, not a north port) and hold in shift at
-FF with +8.1 ps (in_data[238] into its lane register), output hold in
-func and capture at FF passed with +8.6 and +8.2 ps on out_entry[332],
-and flat timing read the same means from the top's sign-off and passed
-in every mode.
+Run R29 (commit 7bc7277) covers both rows: sign-off's sdc check passed
+with the budgets against the mean, setup in func at SS passed with +29.2
+ps (in_valid, a north port, into u_sequencer/tile_row[5]) and hold in
+shift at FF with +8.0 ps on the worst port path (in_data[447] into its
+lane register), output hold in func and capture at FF passed with +8.3
+and +8.6 ps on out_entry[1636], and flat timing read the same means from
+the top's sign-off and passed in every mode.

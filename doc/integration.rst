@@ -17,10 +17,10 @@ AHB-Lite registers sit at the west edge. The block is delivered as GDS of
 both levels, the partition's abstract and timing models, netlists, SPEF and
 the SDC of each mode.
 
-Every figure below names the run that made it (see the run table). The
-figures of release 1.0 come from the clean run R22 (commit 29aab97), in
-which both levels passed sign-off. Where a figure has not been measured,
-this is said.
+The figures below come from run R29, one `make signoff RELEASE=1` of
+release 1.0.2 (commit 7bc7277) from an empty build folder, in which both
+levels passed sign-off, unless a figure names another run (see the run
+table). Where a figure has not been measured, this is said.
 
 
 2 Ports and Budgets
@@ -81,21 +81,20 @@ checks/scan_in_select.py proves that on each level's routed database.
 
 The clock reaches the port registers through the top's tree, with the
 north strip's input registers early and the south strip late
-(specification, section 11.1). In run R28 the port registers sat within
-38.1 ps of their mean at SS, 39.1 ps at TT and 40.3 ps at FF (limit 50
-ps), and the hclk port registers within 60.1 ps at SS (limit 125 ps).
-The chip's launch and capture clocks must be balanced to the mean
-arrival, which the table gives per mode and corner from R28's sign-off
-(ps from the clock port, the values of mean_clock_arrival that flat
-timing read at SS and FF; R28 did not log them at TT).
+(specification, section 11.1). The port registers sit within 38.1 ps of
+their mean at SS, 39.1 ps at TT and 40.3 ps at FF (limit 50 ps), and the
+hclk port registers within 60.1 ps at SS (limit 125 ps). The chip's
+launch and capture clocks must be balanced to the mean arrival, which
+the table gives per mode and corner from the top's sign-off (ps from the
+clock port; flat timing takes the same values as mean_clock_arrival).
 
 ========  ======  =========  =========  =========
 Mode      Clock   SS         TT         FF
 ========  ======  =========  =========  =========
-func      clk     790.525    --         483.905
-func      hclk    387.553    --         255.061
-shift     clk     763.259    --         454.861
-capture   clk     792.688    --         483.654
+func      clk     790.525    594.620    483.905
+func      hclk    387.553    302.998    255.061
+shift     clk     763.259    566.544    454.861
+capture   clk     792.688    595.253    483.654
 ========  ======  =========  =========  =========
 
 
@@ -212,8 +211,8 @@ The loop is 12 cycles at R = 0. Full rate needs CREDIT_DEPTH >= 11 + R +
 b for windows of b beats, so dense windows (b = 5) keep full rate for R up
 to 8 and single-beat windows for R up to 12. The bench's workload run
 measured 960 cycles for a dense tile of 192 windows at R = 8, and a window
-latency of 8 cycles from issue to its first beat (on the RTL, and
-on the final netlists of both levels together in run R22). The latency is
+latency of 8 cycles from issue to its first beat, on the RTL and on the
+final netlists of both levels together. The latency is
 the same for every window and never exceeds 11.
 
 
@@ -268,15 +267,14 @@ measured drops are listed below.
 =========  ==========================  ==========================  ======  ====
 Level      Workload                    Drop                        Bar     Run
 =========  ==========================  ==========================  ======  ====
-swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R28
-swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R28
-swa_top    dense tiles, 309.7 mW       0.752% VDD, 1.112% VSS      2.0%    R28
-swa_top    scan shift, 3.52 mW         0.094% VDD, 0.121% VSS      2.0%    R28
+swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R29
+swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R29
+swa_top    dense tiles, 309.7 mW       0.752% VDD, 1.112% VSS      2.0%    R29
+swa_top    scan shift, 3.52 mW         0.094% VDD, 0.121% VSS      2.0%    R29
 =========  ==========================  ==========================  ======  ====
 
 Both levels meet their bars in both workloads. At the top the worst VDD
-point lies in u_part4 and the worst VSS point in u_part7 at the east end
-(R28). The top's shift figure counts its own cells, and the partitions'
+point lies in u_part4 and the worst VSS point in u_part7 at the east end. The top's shift figure counts its own cells, and the partitions'
 shift power is the partition's row. The IR maps of these runs are in
 doc/images (ir_LEVEL_WORKLOAD_NET.png).
 
@@ -285,7 +283,7 @@ doc/images (ir_LEVEL_WORKLOAD_NET.png).
 ====================
 
 swa_part.lef describes the partition as a CLASS BLOCK macro of 100.656 x
-196.560 um, written from the routed partition of run R22. Its pins are
+196.560 um, written from the routed partition. Its pins are
 listed below.
 
 ==========  =====  =====  ==========================================================
@@ -313,7 +311,7 @@ top grid cross the partition and join its M6 power pins.
 ========================
 
 The timing model is written for three corners, listed below, from the
-routed partition of run R22 with its extracted parasitics.
+routed partition with its extracted parasitics.
 
 =========================  ======  =======  =====  ====================================
 File                       Corner  Voltage  Temp   Clock latency, earliest to latest
@@ -344,7 +342,7 @@ pins, which are tapped ahead of the registers.
 The model leaves out the points below.
 
 * Paths inside the partition, which are signed off on the partition
-  itself (R22).
+  itself.
 * Crosstalk delay, which OpenSTA does not compute at either level.
 * On-chip variation on the paths inside the partition (see above).
 * The case analysis of each mode. The model is written with scan_en free,
@@ -362,9 +360,9 @@ The model leaves out the points below.
 
 The macros have a typical Liberty view only, which the partition's SDC
 derates by 10% each way at every corner. For flat timing, the partition's
-SPEF carries the wire from each input pin to its first cell: in R22 the
-flat runs found 808 of 808 loaded partition input nets with their inner
-wire (in R11, 877 had none).
+SPEF carries the wire from each input pin to its first cell: the flat
+runs find 808 of 808 loaded partition input nets with their inner wire
+(in R11, 877 had none).
 
 
 8 SRAM Models
@@ -420,11 +418,11 @@ scan_en reaches the partitions through a buffer tree, per group and
 then per partition, that the tree stage builds (flow/scan_enable_top.tcl).
 The top's SDC bounds what scan_en and test_mode reach to 5 ns, half a
 shift period, and the tester keeps at least one shift period (10 ns)
-between a switch of scan_en and the next clk pulse; in R22 the worst of
-these paths kept 3.0 ns of the 5 ns at SS.
-Shift and capture hold passed at both corners with the stagger offsets
-applied (R22: +8.1 ps at FF, +17.9 ps at SS at the top, +6.6 and +27.8
-ps in the partition).
+between a switch of scan_en and the next clk pulse; the worst of these
+paths keeps 3.0 ns of the 5 ns at SS.
+Shift and capture hold pass at both corners with the stagger offsets
+applied: +7.6 ps at FF and +15.0 ps at SS at the top, +6.6 and +27.8 ps
+in the partition.
 
 9.2 Chains
 ----------
@@ -436,14 +434,14 @@ goes to an earlier one. Every scan flop is an SDFHx1 with only QN, so a
 chain returns scan_in inverted when its length is odd. The lengths are
 listed below.
 
-Chain lengths of run R22, from the stitch reports (doc/scan_tables.rst
-gives every segment):
+Chain lengths, from the stitch reports (doc/scan_tables.rst gives every
+segment):
 
 =====================  ==============  ===========  =====
 Chain                  Chains          Flops        Run
 =====================  ==============  ===========  =====
-block chain            0 to 4          9,154        R22
-block chain            5 to 7          9,153        R22
+block chain            0 to 5          9,154        R29
+block chain            6 to 7          9,153        R29
 =====================  ==============  ===========  =====
 
 A full load takes 4 x 9,154 = 36,616 clk pulses, 91.5 us at 2.5 ns. The
@@ -451,7 +449,7 @@ stagger counter, the two flops of the reset synchronizer and the other
 registers with an asynchronous reset (specification, section 6) are not
 scanned. The document SWA Scan Chains and Shift Groups gives each segment
 in shift order. The scan shift simulation on the final netlists of
-both levels passed in R22, with 952,051 bits and 878,828 group clock checks.
+both levels passes, with 952,058 bits and 878,828 group clock checks.
 
 9.3 Memory BIST
 ---------------
@@ -479,7 +477,7 @@ crossings and its polling (R09). rst_n during a run stops it with done 0.
 9.4 Shift power
 ---------------
 
-The partition's shift power is 9.6 mW in run R22 (the testbench's shift
-run of 1,200 shifts at 2.5 ns), 3.1 mW of it in the macros, which their
-wrappers hold idle in shift. The top's own cells take 3.46 mW in the same
-workload (R22), so the whole block shifts at about 8 x 9.6 + 3.5 = 80 mW.
+The partition's shift power is 9.6 mW (the testbench's shift run of
+1,200 shifts at 2.5 ns), 3.1 mW of it in the macros, which their
+wrappers hold idle in shift. The top's own cells take 3.52 mW in the same
+workload, so the whole block shifts at about 8 x 9.6 + 3.5 = 80 mW.

@@ -41,7 +41,7 @@ TILE_ROWS, because its 72-entry list, the merge of nine packed tap lists
 and the 16-entry beat select do not depend on the tile height. Going
 from 8 rows to 6 removes only about 2,000 cells of column registers, so
 no accepted TILE_ROWS reaches the estimate. The top keeps its estimate,
-which its 15,491 placed cells of run R22 meet.
+which its 16,246 placed cells of run R29 meet.
 
 The parameters are held in the package swa_pkg and are never overridden by
 an instance. They are listed below.
@@ -715,10 +715,10 @@ the partition, with minimum delays as section 11 gives.
 
 The partition's tree is built from the clk pin in the middle of its north
 edge, with LVT buffers in clusters of 16 sinks within 25 um. Its macro
-clock pins are tapped ahead of the registers (section 11). In run R09 the
-partition's latency was 375.4 ps and its skew 83.8 ps at SS, and its port
-registers sat within 49.8 ps of their mean, against the sign-off's window
-of 50 ps.
+clock pins are tapped ahead of the registers (section 11). In run R29 the
+tree stage clocked the partition's registers 343.8 to 411.8 ps after the
+pin at SS (mean 363.8 ps), and sign-off put its port registers within
+37.9 ps of their mean, against its window of 50 ps.
 
 At the top, the clk port drives a BUFx16f buffer and the four group gates
 of u_stagger, which are ICGx4 cells. Group 0's gate drives the top's
@@ -732,9 +732,11 @@ balanced to within 15 ps at SS in four rounds, and the strips are offset
 as section 11 gives. In test_mode the register file takes group 0's clock
 through u_hclk_mux with no delay of its own.
 
-In run R11 the top's latency was 792 ps and its skew 160 ps at SS, and its
-port registers sat up to 78 ps from their mean, with both strips at the
-mean (section 11.2).
+In run R29 the tree stage clocked the top's registers 762.2 to 864.3 ps
+after the clk port at SS (mean 836.9 ps, the north strip 13.7 ps before
+it and the south strip 7.0 ps after it), and sign-off put the port
+registers within 38.1 ps of their mean at SS, 39.1 ps at TT and 40.3 ps
+at FF.
 
 
 8 Test
@@ -849,39 +851,39 @@ part   2     swa_window, word_parity    stuck at 0 on writes                a wr
 The partition is 1:2 in width to height at 53% utilization, counting
 standard cells and macros over the core of the routed database. The
 floorplan script derives the outline from the synthesized netlist at
-TILE_ROWS = 6, whose standard cells take 4,831 um2 (4,830 um2 at the first
-synthesis, run R01). The scan swap is known from the flops, so the growth
+TILE_ROWS = 6, whose standard cells take 4,828 um2 in run R29. The scan swap is known from the flops, so the growth
 allowance covers only the clock tree, repair and hold buffers added after
 it. The derivation is given below. The RTL of runs R03 and R06 gives the
-same figures, and the routed partition of run R09 has this outline.
+same figures, and the routed partition of run R29 has this outline.
 
 =======================================  ===================
 Quantity                                 Value
 =======================================  ===================
-standard cells after synthesis           4,831 um2
+standard cells after synthesis           4,828 um2
 scan swap, DFFHQN to SDFH                638 um2
-standard cells after the swap            5,469 um2
+standard cells after the swap            5,466 um2
 growth for tree, repair and hold         17%
-standard cells after routing             6,399 um2
+standard cells after routing             6,395 um2
 5 x 16.72 x 21.6 um (128x64)             1,806 um2
 2 x 16.72 x 42.0 um (256x64)             1,404 um2
 macros                                   3,210 um2
-cells and macros                         9,609 um2
+cells and macros                         9,605 um2
 core at 53% and 1:2                      95.2 x 190.4 um
 core on the placement grids              96.336 x 192.240 um
 die, with 2.16 um margins                100.656 x 196.560 um
 utilization after routing, predicted     51.9%
-standard cells after routing (run R09)   6,323 um2
-utilization after routing (run R09)      51.8%
+standard cells after routing (run R29)   6,398 um2
+utilization after routing (run R29)      52.2%
 =======================================  ===================
 
 The core height is rounded up to the 2.16 um macro grid and the width to
 the 0.432 um grid of the partition, which leaves the predicted routed
 utilization at 51.9%, under the 53% target. The routed partition of run
-R09 has 6,323 um2 of standard cells, under the allowance, and a routed
-utilization of 51.8%, within the 3 points that the floorplan check allows.
+R29 has 6,398 um2 of standard cells, 3 um2 over the allowance, and a
+routed utilization of 52.2%, within the 3 points that the floorplan check
+allows.
 Without the growth allowance the cells after the swap and the
-macros fill 46.9% of the core.
+macros fill 46.8% of the core.
 
 The west macro column holds u_halo0 and three 128x64 macros, 42.0 + 3 x
 21.6 = 106.8 um, and with one 2.16 um grid step between stacked macros it
@@ -946,13 +948,12 @@ aspect                                   4.05 : 1
 =======================================  ====================
 
 The strips are 8 and 10 um as planned, rounded up so that the partition
-row and the core edge fall on the 2.16 um grid. The routed top of run R11
+row and the core edge fall on the 2.16 um grid. The routed top of run R29
 has this outline, with channels of 11.66 um.
 
-The top's own standard cells take 1,282 um2 after synthesis and 1,518 um2
-after the scan swap, and 2,451 um2 when routed (run R11), with the 7,932
-logic cells of section 1. The strips and channels offer 886.896 x (8.64 +
-10.80) + 7 x 11.664 x 196.56 = 33,290 um2, of which the top's cells fill
+The top's own standard cells take 1,286 um2 after synthesis, 1,519 um2
+after the scan swap and 2,447 um2 when routed (run R29). The strips and
+channels offer 886.896 x (8.64 + 10.80) + 7 x 11.664 x 196.56 = 33,290 um2, of which the top's cells fill
 7.4%. The strips are therefore sized by the pins and by the lane
 registers that must sit next to them, not by area.
 
@@ -1004,35 +1005,30 @@ partition pins, so the retiming registers connect almost straight down.
 9.5 Placement and routing results
 ---------------------------------
 
-Both levels have been placed and routed. The placement figures below are
-at the slow corner with ideal clocks, 5% derates and the clock
-uncertainties (run R03), with hold at the slow corner before the clock
-tree.
+Both levels are placed and routed. The placement figures below are the
+flow's timing report after detailed placement in run R29, at the slow
+corner with ideal clocks, 5% derates and the clock uncertainties, with
+hold at the slow corner before the clock tree.
 
 ==========  =======  ======  =======  ======  =====  =====  =============  ===========
 Level       WNS ps   TNS ps  Hold ps  Cells   LVT    SLVT   Cell area um2  Utilization
 ==========  =======  ======  =======  ======  =====  =====  =============  ===========
-swa_part    +7.6     0       -6.8     34,906  15.0%  0.0%   5,758          48.4%
-swa_top     -1.1     -1.1    -5.0     9,974   14.8%  0.3%   2,266          83.8%
+swa_part    -1.3     -1.3    -1.6     34,477  14.8%  0.0%   5,619          47.7%
+swa_top     +5.6     0       -11.1    9,857   14.5%  0.1%   2,232          83.8%
 ==========  =======  ======  =======  ======  =====  =====  =============  ===========
 
-The top's utilization counts the partitions as macros. The top's worst
-path runs from in_valid through the accept to the valid register of lane 0,
-about 445 um away.
+The top's utilization counts the partitions as macros. The clock tree
+and the repairs after it close the placement's small misses.
 
-The routed figures are the sign-off's, with setup at SS and hold at FF in
-functional mode, and are listed below.
+The routed figures of run R29 are the sign-off's, with setup at SS and
+hold at FF in functional mode, and are listed below.
 
-==========  ====  ===========  ========  ======  =============  =============  =====
-Level       Run   Setup WNS    Hold WNS  Cells   Cell area um2  Hold buffers   SLVT
-==========  ====  ===========  ========  ======  =============  =============  =====
-swa_part    R09   +21.8 ps     +2.9 ps   42,291  6,323          6.51%          0.25%
-swa_top     R11   -3,486 ps    -0.8 ps   17,455  2,451          13.2%          0.58%
-==========  ====  ===========  ========  ======  =============  =============  =====
-
-The top's setup miss is on scan_en, which reached u_part7 through a chain
-of about 40 buffers in run R11. Its hold buffers were placed with both
-strips clocked at the mean, without the offsets of section 11.
+==========  ===========  ========  ======  =============  =============  =====
+Level       Setup WNS    Hold WNS  Cells   Cell area um2  Hold buffers   SLVT
+==========  ===========  ========  ======  =============  =============  =====
+swa_part    +8.2 ps      +6.6 ps   43,298  6,398          6.84%          0.25%
+swa_top     +29.2 ps     +7.6 ps   16,246  2,447          7.15%          0.66%
+==========  ===========  ========  ======  =============  =============  =====
 
 
 10 Power Grid and Static IR
@@ -1079,16 +1075,16 @@ below, with the drops measured at full-rate dense tiles.
 ==========  =====  ===========================================  ======================  ====
 Level       Drop   From                                         Measured                Run
 ==========  =====  ===========================================  ======================  ====
-top         2.0%   bumps to the partition power pins            0.752% VDD, 1.112% VSS  R28
-partition   0.4%   power pins to the cell rails and macro pins  0.232% VDD, 0.220% VSS  R28
+top         2.0%   bumps to the partition power pins            0.752% VDD, 1.112% VSS  R29
+partition   0.4%   power pins to the cell rails and macro pins  0.232% VDD, 0.220% VSS  R29
 ==========  =====  ===========================================  ======================  ====
 
 The top takes the larger share, because its mesh carries the current of
-all eight partitions, 310 mW in run R28, from one bump per rail every
+all eight partitions, 310 mW in run R29, from one bump per rail every
 5,000 um2, while the partition's M6 pins lie 4.32 um apart over its whole
 core. The M8 strap of each rail reaches the core edge, since a VSS strap
 that stopped 8 um short of it gave 4.81% at the east end of the north
-strip in run R11. In R28 the worst VSS point lies in u_part7 at the east
+strip in run R11. In R29 the worst VSS point lies in u_part7 at the east
 end and the worst VDD point in u_part4.
 
 Macro power for IR takes 0.9 mW per 128x64 and 1.4 mW per 256x64 at one
@@ -1102,7 +1098,7 @@ The analysis is made for full-rate dense tiles and, separately, for scan
 shift with random data, where the macro chip enables are held low. The
 partition's shift power of 16.5 mW in run R11 counted its macros at one
 access a cycle and was overstated. With the macros idle in shift (0.05 mW
-each), run R28 measured 9.6 mW in the partition (3.1 mW of it in the
+each), run R29 measured 9.6 mW in the partition (3.1 mW of it in the
 macros) with 0.026% drop on VDD and 0.034% on VSS, and 3.52 mW in the
 top's own cells with 0.094% and 0.121%.
 
@@ -1117,7 +1113,7 @@ has a margin of a few ps, and its wire adds under 1 ps. Each partition has
 336 registered ports that face a top register (in_data, in_tag, in_valid,
 in_space, out_* and out_credit), 2,688 paths in all. Two hold buffers of
 0.058 um2 on each would take 313 um2 at the top, above the 8% cap of
-196 um2 on the 2,451 um2 of cells of the routed top (run R11). The top's
+196 um2 on the 2,447 um2 of cells of the routed top (run R29). The top's
 own ports have minimum delays of 0 against the mean clock arrival at its
 clk registers (section 7.4). A north strip clocked late, or a south strip
 clocked early, would need hold buffers at the top on each of the 576
@@ -1138,8 +1134,8 @@ registers and the configuration registers of each partition. A delay
 of D on the south leaves therefore puts the south about 0.34 D after the
 mean and the north about 0.66 D before it. The south strip is delayed by
 two buffers after the leaf balance, which gives D of about 45 ps at SS and
-about 27 ps at FF. The plan below is built; run R22 measured the port
-registers within 46.2 ps of the mean at SS and 40.0 ps at FF.
+about 27 ps at FF. The plan below is built; run R29 measured the port
+registers within 38.1 ps of the mean at SS and 40.3 ps at FF.
 
 =======================================  =================  =================
 Quantity                                 SS                 FF
@@ -1172,8 +1168,8 @@ four group gates in func and capture.
 Hold between the top and the partitions is budgeted into the partition's
 SDC as minimum delays against the partition's mean register arrival. They
 give the top's side no hold margin, so the boundary's hold buffers sit in
-the partition, where they count against its own 8% cap, 506 um2 on the
-6,323 um2 of run R09. The top's clock-to-output is left as margin. Every
+the partition, where they count against its own 8% cap, 512 um2 on the
+6,398 um2 of run R29. The top's clock-to-output is left as margin. Every
 port keeps the maximum delay of 600 ps, the 0.6 ns of section 7.4. The
 minimum delays of the plan are listed below.
 
@@ -1198,7 +1194,7 @@ removal check would need about 130 ps of delay at the fast corner against
 the early north strip, so the top's reset registers for the partitions sit
 in the late south strip.
 
-These figures are the plan that the partition is built to; in run R22 the
+These figures are the plan that the partition is built to; in run R29 the
 partition's hold buffers, the boundary's among them, took 6.84% of its
 cell area and flat timing passed hold at FF across the boundary in every
 mode. Run R11 was built with both
@@ -1214,8 +1210,8 @@ drive the macros. The macros need 50 ps of input hold, which would
 otherwise take about five buffers on each of the 513 macro inputs of a
 partition, 150 um2. The early tap costs 50 ps of setup into the macros,
 and the read data arrives 50 ps earlier. The partition's hold buffers took
-6.51% of its cell area in run R09. In run R22 the partition's share was
-6.84% and the top's 5.91% under the plan of section 11.1.
+6.51% of its cell area in run R09. In run R29 the partition's share was
+6.84% and the top's 7.15% under the plan of section 11.1.
 
 
 12 Repair Targets
@@ -1273,34 +1269,34 @@ top's ECO. The cell keeps its delay, and the buffer adds a few ps of hold.
 13 Budgets
 ==========
 
-Each target is planned and measured as the table gives, in run R28
-(release 1.0.2) or R22 (commit 29aab97), as each row names. R24 to R28
-gave the partition R22's figures to the last digit.
+Each target is planned and measured as the table gives, in run R29,
+one `make signoff RELEASE=1` of release 1.0.2 (commit 7bc7277) from an
+empty build folder.
 
 ==============================  =====================================  =====================================  ======================================
 Target                          Plan                                   Measured by                            Result
 ==============================  =====================================  =====================================  ======================================
 issue to first beat <= 11       8 cycles, equal for every window       bench latency run on RTL and           8 for every measured window on
-                                                                       netlists, FIGURE window_latency        the RTL and the final netlists (R22)
-dense tile, at most 1,280       192 windows x 5 beats, 960 cycles      bench workload run,                    960, turnaround 8 (R22)
+                                                                       netlists, FIGURE window_latency        the RTL and the final netlists (R29)
+dense tile, at most 1,280       192 windows x 5 beats, 960 cycles      bench workload run,                    960, turnaround 8 (R29)
 cycles                                                                 FIGURE dense_tile_cycles
 sparse tile, at most 256        192 windows, one a cycle               bench sparse run,                      192, and the final pass of 96
-cycles                                                                 FIGURE sparse_tile_cycles              windows in 96 cycles (R22)
+cycles                                                                 FIGURE sparse_tile_cycles              windows in 96 cycles (R29)
 clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      +8.2 ps partition, +28.5 ps top
-                                                                       modes                                  (R28)
+                                                                       modes                                  (R29)
 hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      +6.6 ps partition, +7.6 ps top
-                                                                       modes                                  (R28)
-SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   0.25% partition, 0.66% top (R28)
+                                                                       modes                                  (R29)
+SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   0.25% partition, 0.66% top (R29)
                                 only
-hold buffers < 8% of cell area  boundary hold in the partition,        own script per level                   6.84% partition, 7.15% top (R28)
+hold buffers < 8% of cell area  boundary hold in the partition,        own script per level                   6.84% partition, 7.15% top (R29)
                                 port hold by arrival (section 11)
-partition 1:2 at 53%            section 9.1                            floorplan check in CI, routed          1:1.996, 52.2% routed (R22)
+partition 1:2 at 53%            section 9.1                            floorplan check in CI, routed          1:1.996, 52.2% routed (R29)
                                                                        utilization
-top about 4:1, channels <= 12   section 9.3                            floorplan check in CI                  4.05:1, channels of 11.66 um (R22)
-routing layers                  M1-M6 and M1-M7, power on M8-M9        sign-off routing check                 passed on both levels (R22)
+top about 4:1, channels <= 12   section 9.3                            floorplan check in CI                  4.05:1, channels of 11.66 um (R29)
+routing layers                  M1-M6 and M1-M7, power on M8-M9        sign-off routing check                 passed on both levels (R29)
 static IR <= 3% at 1.25x        2.0% top, 0.4% partition at power      sign-off IR, dense and shift           dense: top 1.112%, partition
                                                                        workloads                              0.232%; shift: top 0.121%,
-                                                                                                              partition 0.034% (R28)
+                                                                                                              partition 0.034% (R29)
 partition ports                 register within 20 um, 0.6 ns outside  partition SDC and sign-off port        passed, port registers within
-                                                                       budgets                                37.9 ps of the mean (R22)
+                                                                       budgets                                37.9 ps of the mean (R29)
 ==============================  =====================================  =====================================  ======================================

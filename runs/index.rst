@@ -80,6 +80,8 @@ R27    swa_top   6d91b0c      trim, sign-off     +2.5     0           +8.0 FF   
 R28    swa_part  50e3305      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
 R28a   swa_top   d424657      trim, sign-off     -4.1     -0.004      +7.6 FF   0         --     2,447
 R28    swa_top   4534a9c      mend, sign-off     +28.5    0           +7.6 FF   0         0      2,447
+R29    swa_part  7bc7277      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R29    swa_top   7bc7277      mend, sign-off     +28.5    0           +7.6 FF   0         0      2,447
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
@@ -111,3 +113,6 @@ databases and figures equal R25's.
 R28, release 1.0.2, is recorded in r28_release.rst. Its build was made in
 steps at five commits in one folder; R28a is its first recording run of
 the top, on the trim's database of b2b08e3, before the setup mend.
+R29, the clean run of release 1.0.2, one `make signoff RELEASE=1` from
+an empty build folder at one commit, is recorded in r29_release.rst; its
+databases and figures equal R28's.
