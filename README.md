@@ -69,8 +69,9 @@ Known weaknesses:
   simulation models, so the bench figures that rest on them, the BIST
   cycle counts and the macros' power are estimates.
 
-Every figure in this file comes from run R29 (commit 7bc7277), and
-runs/index.rst gives the commit of every run. RTL freeze was declared at
+Every figure in this file comes from run R29 (commit 7bc7277); the
+commits after 7bc7277 change only documents. runs/index.rst gives the
+commit of every run. RTL freeze was declared at
 commit 041cde4; the RTL changes since, at d1b4255 (the core reset
 asserted asynchronously through its distribution registers) and at
 c568a33 (the configuration crossing), give their reasons in their commit
