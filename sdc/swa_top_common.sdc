@@ -110,17 +110,25 @@ set_timing_derate -late  -net_delay  1.05
 # hold 22.6 ps better than flat timing did (u_part2/in_data[29] at FF, run
 # R14: +9.5 ps against -13.0 ps; 5% of the 214 ps inside clock path and of
 # the 124 ps inside data path make 16.9 ps of it, the clock pin's wire the
-# rest). The hold checks at the partitions' clock pins take 20 ps more
-# uncertainty for it. Setup misses the same derate, about 20 ps at SS, but
-# a setup uncertainty on these pins is read for every clock, hclk too,
-# whose own is larger, so setup across the boundary is left to flat timing
-# (checks/flat_timing.tcl), which read it passing but for the scan_in hop
-# in R14. Where the partitions are read as netlists (flat timing), there is
-# no view, the derates reach every cell, and this stays off.
+# rest). Setup misses the same derate, about 20 ps at SS. The checks at the
+# partitions' clock pins therefore take the core clock's uncertainty and
+# 20 ps more, for setup and for hold. A pin's uncertainty replaces its
+# clock's at that pin in OpenSTA for both checks, so both are given here.
+# The sign-off command reads a pin's setup uncertainty against the bar of
+# every clock of the mode, hclk's 75 ps in func too, so the pins' setup
+# uncertainty is at least the host clock's (host_setup_uncertainty, where a
+# mode file sets it): 75 ps in func, 25 ps more than the derate needs.
+# Where the partitions are read as netlists (flat timing), there is no
+# view, the derates reach every cell, and this stays off.
 set partition_views [get_lib_cells -quiet */swa_part]
 if {[llength $partition_views]} {
   set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == swa_part"] -filter "lib_pin_name == clk"]
-  set_clock_uncertainty -hold [expr {$core_hold_uncertainty + 20}] $partition_clock_pins
+  set partition_setup_uncertainty [expr {$core_setup_uncertainty + 20}]
+  if {[info exists host_setup_uncertainty]} {
+    set partition_setup_uncertainty [expr {max($partition_setup_uncertainty, $host_setup_uncertainty)}]
+  }
+  set_clock_uncertainty -setup $partition_setup_uncertainty $partition_clock_pins
+  set_clock_uncertainty -hold  [expr {$core_hold_uncertainty + 20}] $partition_clock_pins
 }
 
 # ------------------------------- Drivers and loads -------------------------

@@ -8,8 +8,9 @@ create_clock -name clk  -period 1000 [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set core_setup_uncertainty 30
 set core_hold_uncertainty  10
+set host_setup_uncertainty 75
 set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
-set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -setup $host_setup_uncertainty [get_clocks hclk]
 set_clock_uncertainty -hold  $core_hold_uncertainty [get_clocks {clk hclk}]
 set host_clock hclk
 
