@@ -129,17 +129,17 @@ The scan shift simulation, the hold-buffer script, the floorplan check and
 sdc/check_clocks.tcl are the project's own scripts, and the other covers
 are sign-off or flow runs.
 
-Run R29 (commit 7bc7277), one `make signoff RELEASE=1` from an empty
+Run R30 (commit 2d1f535), one `make signoff RELEASE=1` from an empty
 build folder, ran every cover of DR-3, DR-9, DR-10 and DR-11 on release
-1.0.2. DR-3: the scan shift simulation passed on the final netlists of
+1.0.3. DR-3: the scan shift simulation passed on the final netlists of
 both levels (952,058 bits, 878,828 group clock checks), and shift
-power and IR ran at both levels (the top 3.52 mW, 0.094% on VDD and
-0.121% on VSS). DR-9: the hold buffers took 6.84% of the partition's
-cell area and 7.15% of the top's (checks/hold_buffers.py), and flat
-timing passed hold at FF in func, shift and capture (+6.5 ps in each) with
-setup at SS (+16.4 ps in func). DR-10: the partition routed at 52.2%,
+power and IR ran at both levels (the top 3.52 mW, 0.098% on VDD and
+0.127% on VSS). DR-9: the hold buffers took 6.84% of the partition's
+cell area and 6.76% of the top's (checks/hold_buffers.py), and flat
+timing passed hold at FF in func, shift and capture (+4.5, +6.5 and
++4.6 ps) with setup at SS (+19.7 ps in func). DR-10: the partition routed at 52.2%,
 within 3 points of 53% (checks/outline.py). DR-11: pulse-width slack in
-shift passed at both levels (the partition +341.4 ps, the top +379.3 ps
+shift passed at both levels (the partition +341.4 ps, the top +371.7 ps
 at SS).
 
 
@@ -152,9 +152,9 @@ per rail for every 5,000 um2, and a top share of 1.8% held only below about
 partition, and the top's M8 and M9 rails were made to alternate every
 3.125 um. The sign-off IR runs of both levels, for the dense workload and
 for shift, cover it on a bump array at 50 um pitch with the rails taking
-turns. In run R29 the top dropped 0.752% on VDD and 1.112% on VSS at
-309.7 mW of dense tiles and the partition 0.232% and 0.220%, and in
-shift 0.094% and 0.121% at the top and 0.026% and 0.034% in the
+turns. In run R30 the top dropped 0.752% on VDD and 1.112% on VSS at
+309.6 mW of dense tiles and the partition 0.232% and 0.220%, and in
+shift 0.098% and 0.127% at the top and 0.026% and 0.034% in the
 partition, all within the split.
 
 
@@ -264,14 +264,23 @@ once the ECO's func hold mend had put a hold cell on its now short path,
 so CR-4's test fails in R20 as it did in R18 (-12.4 ps).
 
 
-Run R29 (commit 7bc7277) covers CR-1 to CR-4 on release 1.0.2.
-Sign-off's port skew of clk was 38.1 ps at SS, 39.1 ps at TT and 40.3 ps
+Run R30 (commit 2d1f535) covers CR-1 to CR-4 on release 1.0.3.
+Sign-off's port skew of clk was 38.9 ps at SS, 38.0 ps at TT and 38.9 ps
 at FF against 50 ps (CR-1, CR-2); the tree report gives the offsets
-against the mean. The top's hold buffers took 7.15% of its cell area,
-and hold and removal passed in every mode at SS and FF, the worst +7.6
-ps at FF (CR-3). Setup in func at SS passed with +29.2 ps, from in_valid
-into u_sequencer/tile_row[5], and no path into a lane valid register or
-in_ready was the worst (CR-4).
+against the mean. The top's hold buffers took 6.76% of its cell area,
+and hold and removal passed in every mode at SS and FF, the worst +4.5
+ps at FF on the output out_entry[594] (CR-3). Setup in func at SS passed
+with +41.7 ps, from the stagger counter into group 0's gate enable, and
++49.6 ps from in_valid into u_sequencer/tile_row[5]; no path into a lane
+valid register or in_ready was the worst (CR-4).
+
+The partitions' timing views leave out the derates of their inside
+paths (DR-9's finding of R14). Since commit 2d1f535 the top's SDC gives
+the partitions' clock pins a setup uncertainty as well as the hold
+uncertainty: 75 ps in func and 320 ps in shift and capture, with 30 ps
+of hold in every mode. In R30 the worst setup path into a partition at SS
+reads +61.7 ps in func (u_fanout/g_lane[7].tag_q[11] into u_part7) and
++1,035.9 ps in shift (scan_in[0] into u_part7).
 
 
 4 Port Budget Reference
@@ -312,10 +321,11 @@ The ECO put 1,165 delay cells in, most of them ahead of the south
 outputs, and the top's hold buffers came to 5.85% of its cell area
 (8.31% in R20).
 
-Run R29 (commit 7bc7277) covers both rows: sign-off's sdc check passed
-with the budgets against the mean, setup in func at SS passed with +29.2
-ps (in_valid, a north port, into u_sequencer/tile_row[5]) and hold in
-shift at FF with +8.0 ps on the worst port path (in_data[447] into its
-lane register), output hold in func and capture at FF passed with +8.3
-and +8.6 ps on out_entry[1636], and flat timing read the same means from
-the top's sign-off and passed in every mode.
+Run R30 (commit 2d1f535) covers both rows: sign-off's sdc check passed
+with the budgets against the mean, setup in func at SS passed with +49.6
+ps from in_valid, a north port, into u_sequencer/tile_row[5] (the worst
+path, +41.7 ps, is the stagger counter's), hold in shift at FF with +8.1
+ps on the worst port path (in_data[487] into its lane register), output
+hold in func and capture at FF passed with +4.5 and +4.6 ps on
+out_entry[594], and flat timing read the same means from the top's
+sign-off and passed in every mode.

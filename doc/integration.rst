@@ -17,8 +17,8 @@ AHB-Lite registers sit at the west edge. The block is delivered as GDS of
 both levels, the partition's abstract and timing models, netlists, SPEF and
 the SDC of each mode.
 
-The figures below come from run R29, one `make signoff RELEASE=1` of
-release 1.0.2 (commit 7bc7277) from an empty build folder, in which both
+The figures below come from run R30, one `make signoff RELEASE=1` of
+release 1.0.3 (commit 2d1f535) from an empty build folder, in which both
 levels passed sign-off, unless a figure names another run (see the run
 table). Where a figure has not been measured, this is said.
 
@@ -81,9 +81,9 @@ checks/scan_in_select.py proves that on each level's routed database.
 
 The clock reaches the port registers through the top's tree, with the
 north strip's input registers early and the south strip late
-(specification, section 11.1). The port registers sit within 38.1 ps of
-their mean at SS, 39.1 ps at TT and 40.3 ps at FF (limit 50 ps), and the
-hclk port registers within 60.1 ps at SS (limit 125 ps). The chip's
+(specification, section 11.1). The port registers sit within 38.9 ps of
+their mean at SS, 38.0 ps at TT and 38.9 ps at FF (limit 50 ps), and the
+hclk port registers within 62.8 ps at SS (limit 125 ps). The chip's
 launch and capture clocks must be balanced to the mean arrival, which
 the table gives per mode and corner from the top's sign-off (ps from the
 clock port; flat timing takes the same values as mean_clock_arrival).
@@ -91,10 +91,10 @@ clock port; flat timing takes the same values as mean_clock_arrival).
 ========  ======  =========  =========  =========
 Mode      Clock   SS         TT         FF
 ========  ======  =========  =========  =========
-func      clk     790.525    594.620    483.905
-func      hclk    387.553    302.998    255.061
-shift     clk     763.259    566.544    454.861
-capture   clk     792.688    595.253    483.654
+func      clk     782.074    588.484    478.929
+func      hclk    364.396    282.997    236.980
+shift     clk     763.640    566.811    455.059
+capture   clk     783.777    589.075    478.854
 ========  ======  =========  =========  =========
 
 
@@ -267,10 +267,10 @@ measured drops are listed below.
 =========  ==========================  ==========================  ======  ====
 Level      Workload                    Drop                        Bar     Run
 =========  ==========================  ==========================  ======  ====
-swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R29
-swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R29
-swa_top    dense tiles, 309.7 mW       0.752% VDD, 1.112% VSS      2.0%    R29
-swa_top    scan shift, 3.52 mW         0.094% VDD, 0.121% VSS      2.0%    R29
+swa_part   dense tiles, 36.8 mW        0.232% VDD, 0.220% VSS      0.4%    R30
+swa_part   scan shift, 9.6 mW          0.026% VDD, 0.034% VSS      0.4%    R30
+swa_top    dense tiles, 309.6 mW       0.752% VDD, 1.112% VSS      2.0%    R30
+swa_top    scan shift, 3.52 mW         0.098% VDD, 0.127% VSS      2.0%    R30
 =========  ==========================  ==========================  ======  ====
 
 Both levels meet their bars in both workloads. At the top the worst VDD
@@ -331,10 +331,16 @@ The top derates the model's delay arcs with its own 5%, but a setup or
 hold arc at an input holds the partition's inside clock and data paths,
 which no derate at the top reaches. On R14 the top read the hold of
 u_part2/in_data[29] at FF 22.6 ps better than flat timing did (+9.5
-against -13.0 ps). The top's SDC therefore gives the hold checks at the
-partitions' clock pins 20 ps more uncertainty; an integrator using the
-model elsewhere needs the same. Setup at the boundary misses the same
-derate, about 20 ps at SS, and is covered by flat timing. The model
+against -13.0 ps). Setup at the boundary misses the same derate, about
+20 ps at SS. The top's SDC therefore gives the partitions' clock pins the
+core clock's uncertainty and 20 ps more, for setup and for hold; an
+integrator using the model elsewhere needs the same. Both are set on the
+pins, since in OpenSTA a pin's uncertainty replaces its clock's for both
+checks, and one given alone leaves the other at zero. The setup figure
+is at least hclk's 75 ps, because the sign-off command reads a pin's
+uncertainty against every clock's bar: 75 ps in func, 320 ps in shift
+and capture, and 30 ps of hold in every mode. Flat timing reads the
+boundary with the partitions' netlists and no view. The model
 holds setup and hold arcs at the registered inputs, clock-to-output arcs
 and the clock tree latency. The earliest latency is at the macro clock
 pins, which are tapped ahead of the registers.
@@ -421,8 +427,9 @@ shift period, and the tester keeps at least one shift period (10 ns)
 between a switch of scan_en and the next clk pulse; the worst of these
 paths keeps 3.0 ns of the 5 ns at SS.
 Shift and capture hold pass at both corners with the stagger offsets
-applied: +7.6 ps at FF and +15.0 ps at SS at the top, +6.6 and +27.8 ps
-in the partition.
+applied: at the top +8.1 ps at FF and +8.5 ps at SS in shift and +4.6
+ps at FF and +18.0 ps at SS in capture, in the partition +6.6 and +27.8
+ps.
 
 9.2 Chains
 ----------
@@ -440,8 +447,8 @@ segment):
 =====================  ==============  ===========  =====
 Chain                  Chains          Flops        Run
 =====================  ==============  ===========  =====
-block chain            0 to 5          9,154        R29
-block chain            6 to 7          9,153        R29
+block chain            0 to 5          9,154        R30
+block chain            6 to 7          9,153        R30
 =====================  ==============  ===========  =====
 
 A full load takes 4 x 9,154 = 36,616 clk pulses, 91.5 us at 2.5 ns. The

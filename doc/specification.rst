@@ -41,7 +41,7 @@ TILE_ROWS, because its 72-entry list, the merge of nine packed tap lists
 and the 16-entry beat select do not depend on the tile height. Going
 from 8 rows to 6 removes only about 2,000 cells of column registers, so
 no accepted TILE_ROWS reaches the estimate. The top keeps its estimate,
-which its 16,246 placed cells of run R29 meet.
+which its 16,032 placed cells of run R30 meet.
 
 The parameters are held in the package swa_pkg and are never overridden by
 an instance. They are listed below.
@@ -715,7 +715,7 @@ the partition, with minimum delays as section 11 gives.
 
 The partition's tree is built from the clk pin in the middle of its north
 edge, with LVT buffers in clusters of 16 sinks within 25 um. Its macro
-clock pins are tapped ahead of the registers (section 11). In run R29 the
+clock pins are tapped ahead of the registers (section 11). In run R30 the
 tree stage clocked the partition's registers 343.8 to 411.8 ps after the
 pin at SS (mean 363.8 ps), and sign-off put its port registers within
 37.9 ps of their mean, against its window of 50 ps.
@@ -732,10 +732,10 @@ balanced to within 15 ps at SS in four rounds, and the strips are offset
 as section 11 gives. In test_mode the register file takes group 0's clock
 through u_hclk_mux with no delay of its own.
 
-In run R29 the tree stage clocked the top's registers 762.2 to 864.3 ps
+In run R30 the tree stage clocked the top's registers 762.2 to 864.3 ps
 after the clk port at SS (mean 836.9 ps, the north strip 13.7 ps before
 it and the south strip 7.0 ps after it), and sign-off put the port
-registers within 38.1 ps of their mean at SS, 39.1 ps at TT and 40.3 ps
+registers within 38.9 ps of their mean at SS, 38.0 ps at TT and 38.9 ps
 at FF.
 
 
@@ -851,10 +851,10 @@ part   2     swa_window, word_parity    stuck at 0 on writes                a wr
 The partition is 1:2 in width to height at 53% utilization, counting
 standard cells and macros over the core of the routed database. The
 floorplan script derives the outline from the synthesized netlist at
-TILE_ROWS = 6, whose standard cells take 4,828 um2 in run R29. The scan swap is known from the flops, so the growth
+TILE_ROWS = 6, whose standard cells take 4,828 um2 in run R30. The scan swap is known from the flops, so the growth
 allowance covers only the clock tree, repair and hold buffers added after
 it. The derivation is given below. The RTL of runs R03 and R06 gives the
-same figures, and the routed partition of run R29 has this outline.
+same figures, and the routed partition of run R30 has this outline.
 
 =======================================  ===================
 Quantity                                 Value
@@ -872,14 +872,14 @@ core at 53% and 1:2                      95.2 x 190.4 um
 core on the placement grids              96.336 x 192.240 um
 die, with 2.16 um margins                100.656 x 196.560 um
 utilization after routing, predicted     51.9%
-standard cells after routing (run R29)   6,398 um2
-utilization after routing (run R29)      52.2%
+standard cells after routing (run R30)   6,398 um2
+utilization after routing (run R30)      52.2%
 =======================================  ===================
 
 The core height is rounded up to the 2.16 um macro grid and the width to
 the 0.432 um grid of the partition, which leaves the predicted routed
 utilization at 51.9%, under the 53% target. The routed partition of run
-R29 has 6,398 um2 of standard cells, 3 um2 over the allowance, and a
+R30 has 6,398 um2 of standard cells, 3 um2 over the allowance, and a
 routed utilization of 52.2%, within the 3 points that the floorplan check
 allows.
 Without the growth allowance the cells after the swap and the
@@ -948,13 +948,13 @@ aspect                                   4.05 : 1
 =======================================  ====================
 
 The strips are 8 and 10 um as planned, rounded up so that the partition
-row and the core edge fall on the 2.16 um grid. The routed top of run R29
+row and the core edge fall on the 2.16 um grid. The routed top of run R30
 has this outline, with channels of 11.66 um.
 
 The top's own standard cells take 1,286 um2 after synthesis, 1,519 um2
-after the scan swap and 2,447 um2 when routed (run R29). The strips and
+after the scan swap and 2,433 um2 when routed (run R30). The strips and
 channels offer 886.896 x (8.64 + 10.80) + 7 x 11.664 x 196.56 = 33,290 um2, of which the top's cells fill
-7.4%. The strips are therefore sized by the pins and by the lane
+7.3%. The strips are therefore sized by the pins and by the lane
 registers that must sit next to them, not by area.
 
 9.4 Top placement and ports
@@ -1006,7 +1006,7 @@ partition pins, so the retiming registers connect almost straight down.
 ---------------------------------
 
 Both levels are placed and routed. The placement figures below are the
-flow's timing report after detailed placement in run R29, at the slow
+flow's timing report after detailed placement in run R30, at the slow
 corner with ideal clocks, 5% derates and the clock uncertainties, with
 hold at the slow corner before the clock tree.
 
@@ -1020,14 +1020,14 @@ swa_top     +5.6     0       -11.1    9,857   14.5%  0.1%   2,232          83.8%
 The top's utilization counts the partitions as macros. The clock tree
 and the repairs after it close the placement's small misses.
 
-The routed figures of run R29 are the sign-off's, with setup at SS and
+The routed figures of run R30 are the sign-off's, with setup at SS and
 hold at FF in functional mode, and are listed below.
 
 ==========  ===========  ========  ======  =============  =============  =====
 Level       Setup WNS    Hold WNS  Cells   Cell area um2  Hold buffers   SLVT
 ==========  ===========  ========  ======  =============  =============  =====
 swa_part    +8.2 ps      +6.6 ps   43,298  6,398          6.84%          0.25%
-swa_top     +29.2 ps     +7.6 ps   16,246  2,447          7.15%          0.66%
+swa_top     +41.7 ps     +4.5 ps   16,032  2,433          6.76%          0.62%
 ==========  ===========  ========  ======  =============  =============  =====
 
 
@@ -1075,16 +1075,16 @@ below, with the drops measured at full-rate dense tiles.
 ==========  =====  ===========================================  ======================  ====
 Level       Drop   From                                         Measured                Run
 ==========  =====  ===========================================  ======================  ====
-top         2.0%   bumps to the partition power pins            0.752% VDD, 1.112% VSS  R29
-partition   0.4%   power pins to the cell rails and macro pins  0.232% VDD, 0.220% VSS  R29
+top         2.0%   bumps to the partition power pins            0.752% VDD, 1.112% VSS  R30
+partition   0.4%   power pins to the cell rails and macro pins  0.232% VDD, 0.220% VSS  R30
 ==========  =====  ===========================================  ======================  ====
 
 The top takes the larger share, because its mesh carries the current of
-all eight partitions, 310 mW in run R29, from one bump per rail every
+all eight partitions, 310 mW in run R30, from one bump per rail every
 5,000 um2, while the partition's M6 pins lie 4.32 um apart over its whole
 core. The M8 strap of each rail reaches the core edge, since a VSS strap
 that stopped 8 um short of it gave 4.81% at the east end of the north
-strip in run R11. In R29 the worst VSS point lies in u_part7 at the east
+strip in run R11. In R30 the worst VSS point lies in u_part7 at the east
 end and the worst VDD point in u_part4.
 
 Macro power for IR takes 0.9 mW per 128x64 and 1.4 mW per 256x64 at one
@@ -1098,9 +1098,9 @@ The analysis is made for full-rate dense tiles and, separately, for scan
 shift with random data, where the macro chip enables are held low. The
 partition's shift power of 16.5 mW in run R11 counted its macros at one
 access a cycle and was overstated. With the macros idle in shift (0.05 mW
-each), run R29 measured 9.6 mW in the partition (3.1 mW of it in the
+each), run R30 measured 9.6 mW in the partition (3.1 mW of it in the
 macros) with 0.026% drop on VDD and 0.034% on VSS, and 3.52 mW in the
-top's own cells with 0.094% and 0.121%.
+top's own cells with 0.098% and 0.127%.
 
 
 11 Hold Plan
@@ -1113,7 +1113,7 @@ has a margin of a few ps, and its wire adds under 1 ps. Each partition has
 336 registered ports that face a top register (in_data, in_tag, in_valid,
 in_space, out_* and out_credit), 2,688 paths in all. Two hold buffers of
 0.058 um2 on each would take 313 um2 at the top, above the 8% cap of
-196 um2 on the 2,447 um2 of cells of the routed top (run R29). The top's
+195 um2 on the 2,433 um2 of cells of the routed top (run R30). The top's
 own ports have minimum delays of 0 against the mean clock arrival at its
 clk registers (section 7.4). A north strip clocked late, or a south strip
 clocked early, would need hold buffers at the top on each of the 576
@@ -1134,8 +1134,8 @@ registers and the configuration registers of each partition. A delay
 of D on the south leaves therefore puts the south about 0.34 D after the
 mean and the north about 0.66 D before it. The south strip is delayed by
 two buffers after the leaf balance, which gives D of about 45 ps at SS and
-about 27 ps at FF. The plan below is built; run R29 measured the port
-registers within 38.1 ps of the mean at SS and 40.3 ps at FF.
+about 27 ps at FF. The plan below is built; run R30 measured the port
+registers within 38.9 ps of the mean at SS and 38.9 ps at FF.
 
 =======================================  =================  =================
 Quantity                                 SS                 FF
@@ -1169,7 +1169,7 @@ Hold between the top and the partitions is budgeted into the partition's
 SDC as minimum delays against the partition's mean register arrival. They
 give the top's side no hold margin, so the boundary's hold buffers sit in
 the partition, where they count against its own 8% cap, 512 um2 on the
-6,398 um2 of run R29. The top's clock-to-output is left as margin. Every
+6,398 um2 of run R30. The top's clock-to-output is left as margin. Every
 port keeps the maximum delay of 600 ps, the 0.6 ns of section 7.4. The
 minimum delays of the plan are listed below.
 
@@ -1194,7 +1194,7 @@ removal check would need about 130 ps of delay at the fast corner against
 the early north strip, so the top's reset registers for the partitions sit
 in the late south strip.
 
-These figures are the plan that the partition is built to; in run R29 the
+These figures are the plan that the partition is built to; in run R30 the
 partition's hold buffers, the boundary's among them, took 6.84% of its
 cell area and flat timing passed hold at FF across the boundary in every
 mode. Run R11 was built with both
@@ -1210,8 +1210,8 @@ drive the macros. The macros need 50 ps of input hold, which would
 otherwise take about five buffers on each of the 513 macro inputs of a
 partition, 150 um2. The early tap costs 50 ps of setup into the macros,
 and the read data arrives 50 ps earlier. The partition's hold buffers took
-6.51% of its cell area in run R09. In run R29 the partition's share was
-6.84% and the top's 7.15% under the plan of section 11.1.
+6.51% of its cell area in run R09. In run R30 the partition's share was
+6.84% and the top's 6.76% under the plan of section 11.1.
 
 
 12 Repair Targets
@@ -1269,34 +1269,34 @@ top's ECO. The cell keeps its delay, and the buffer adds a few ps of hold.
 13 Budgets
 ==========
 
-Each target is planned and measured as the table gives, in run R29,
-one `make signoff RELEASE=1` of release 1.0.2 (commit 7bc7277) from an
+Each target is planned and measured as the table gives, in run R30,
+one `make signoff RELEASE=1` of release 1.0.3 (commit 2d1f535) from an
 empty build folder.
 
 ==============================  =====================================  =====================================  ======================================
 Target                          Plan                                   Measured by                            Result
 ==============================  =====================================  =====================================  ======================================
 issue to first beat <= 11       8 cycles, equal for every window       bench latency run on RTL and           8 for every measured window on
-                                                                       netlists, FIGURE window_latency        the RTL and the final netlists (R29)
-dense tile, at most 1,280       192 windows x 5 beats, 960 cycles      bench workload run,                    960, turnaround 8 (R29)
+                                                                       netlists, FIGURE window_latency        the RTL and the final netlists (R30)
+dense tile, at most 1,280       192 windows x 5 beats, 960 cycles      bench workload run,                    960, turnaround 8 (R30)
 cycles                                                                 FIGURE dense_tile_cycles
 sparse tile, at most 256        192 windows, one a cycle               bench sparse run,                      192, and the final pass of 96
-cycles                                                                 FIGURE sparse_tile_cycles              windows in 96 cycles (R29)
-clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      +8.2 ps partition, +28.5 ps top
-                                                                       modes                                  (R29)
-hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      +6.6 ps partition, +7.6 ps top
-                                                                       modes                                  (R29)
-SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   0.25% partition, 0.66% top (R29)
+cycles                                                                 FIGURE sparse_tile_cycles              windows in 96 cycles (R30)
+clk 1.0 GHz at SS               setup met after routing                sign-off timing, slow corner, all      +8.2 ps partition, +41.7 ps top
+                                                                       modes                                  (R30)
+hold at FF, shift included      section 11, stagger offsets applied    sign-off timing, fast corner, all      +6.6 ps partition, +4.5 ps top
+                                                                       modes                                  (R30)
+SLVT <= 32% per level           RVT and LVT first, SLVT by repair      own script per level                   0.25% partition, 0.62% top (R30)
                                 only
-hold buffers < 8% of cell area  boundary hold in the partition,        own script per level                   6.84% partition, 7.15% top (R29)
+hold buffers < 8% of cell area  boundary hold in the partition,        own script per level                   6.84% partition, 6.76% top (R30)
                                 port hold by arrival (section 11)
-partition 1:2 at 53%            section 9.1                            floorplan check in CI, routed          1:1.996, 52.2% routed (R29)
+partition 1:2 at 53%            section 9.1                            floorplan check in CI, routed          1:1.996, 52.2% routed (R30)
                                                                        utilization
-top about 4:1, channels <= 12   section 9.3                            floorplan check in CI                  4.05:1, channels of 11.66 um (R29)
-routing layers                  M1-M6 and M1-M7, power on M8-M9        sign-off routing check                 passed on both levels (R29)
+top about 4:1, channels <= 12   section 9.3                            floorplan check in CI                  4.05:1, channels of 11.66 um (R30)
+routing layers                  M1-M6 and M1-M7, power on M8-M9        sign-off routing check                 passed on both levels (R30)
 static IR <= 3% at 1.25x        2.0% top, 0.4% partition at power      sign-off IR, dense and shift           dense: top 1.112%, partition
-                                                                       workloads                              0.232%; shift: top 0.121%,
-                                                                                                              partition 0.034% (R29)
+                                                                       workloads                              0.232%; shift: top 0.127%,
+                                                                                                              partition 0.034% (R30)
 partition ports                 register within 20 um, 0.6 ns outside  partition SDC and sign-off port        passed, port registers within
-                                                                       budgets                                37.9 ps of the mean (R29)
+                                                                       budgets                                37.9 ps of the mean (R30)
 ==============================  =====================================  =====================================  ======================================

@@ -82,6 +82,8 @@ R28a   swa_top   d424657      trim, sign-off     -4.1     -0.004      +7.6 FF   
 R28    swa_top   4534a9c      mend, sign-off     +28.5    0           +7.6 FF   0         0      2,447
 R29    swa_part  7bc7277      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
 R29    swa_top   7bc7277      mend, sign-off     +28.5    0           +7.6 FF   0         0      2,447
+R30    swa_part  2d1f535      ECO, sign-off      +8.2     0           +6.6 FF   0         0      6,398
+R30    swa_top   2d1f535      mend, sign-off     +41.7    0           +4.5 FF   0         0      2,433
 =====  ========  ===========  =================  =======  ==========  ========  ========  =====  ==========
 
 Area is the standard-cell area; the partition's seven macros add
@@ -116,3 +118,8 @@ the top, on the trim's database of b2b08e3, before the setup mend.
 R29, the clean run of release 1.0.2, one `make signoff RELEASE=1` from
 an empty build folder at one commit, is recorded in r29_release.rst; its
 databases and figures equal R28's.
+R30, the clean run of release 1.0.3, one `make signoff RELEASE=1` from
+an empty build folder at commit 2d1f535 on an Intel processor, is
+recorded in r30_release.rst; the partition's databases equal R29's at
+every stage, and the top's from the clock tree stage on differ, since
+the top's SDC now gives the partitions' clock pins a setup uncertainty.

@@ -12,51 +12,42 @@ port and register reference. The testbench carries its own scoreboard,
 written from the specification; its geometry run first checks that
 scoreboard against the reference model's vectors in tests/cases.
 
-![Routed partition: macro columns west and east, loader at the north, window engine in the middle and the west, compactor in the south and east (run R29)](doc/images/swa_part_units.png)
+![Routed partition: macro columns west and east, loader at the north, window engine in the middle and the west, compactor in the south and east (run R30)](doc/images/swa_part_units.png)
 
 ## Status
 
-**Release 1.0.2 is signed off at both levels.** Run R29 made one `make
-signoff RELEASE=1` from a fresh clone of commit 7bc7277 with an empty
+**Release 1.0.3 is signed off at both levels.** Run R30 made one `make
+signoff RELEASE=1` from a fresh clone of commit 2d1f535 with an empty
 build folder and an empty HOME, at THREADS = 10, on a machine with 15
-cores reported as AMD EPYC (AVX2 and FMA) and 47 GB, and it ended with
-"signoff: every step passed" after 2 h 40 min. swa_part and swa_top gave
+cores reported as Intel Xeon (AVX-512) and 47 GB, and it ended with
+"signoff: every step passed" after 5 h 6 min. swa_part and swa_top gave
 SIGNOFF PASS with --release (29 and 30 passed), and both shift runs, the
 project's own checks and their bad cases, the scan shift simulation and
 the four-state check passed. `make handoff` then gathered the hand-off
-from the same build folder: 35 files, 801.6 MB, with a manifest of
-commit 7bc7277. runs/r29_release.rst records the run. signoff/pending is
+from the same build folder: 35 files, 801.3 MB, with a manifest of
+commit 2d1f535. runs/r30_release.rst records the run. signoff/pending is
 empty.
 
-Release 1.0.2 differs from 1.0.1 in three points:
-
-- The configuration crossing loses every BIST start accepted before
-  STATUS.core_reset reads 1, whatever the phase of its handshake, and the
-  status word's linked flag is registered with the epoch echo, so that
-  STATUS.pending does not fall on a word older than an enable-clear write
-  made just after rst_n (specification, section 5.5). The bench's tests
-  bist_reset_race and disable_reset_race check both.
-- The top's static IR is analysed on a bump array at 50 um pitch with
-  VDD and VSS taking turns from site to site, 36 bumps a rail on the die,
-  and the top's M8 and M9 rails alternate every 3.125 um (specification,
-  section 10).
-- A stage after the top's trim (flow/mend_top.tcl) times each sign-off
-  mode at SS and swaps the RVT logic cells of any path under 10 ps of
-  setup to LVT.
+Release 1.0.3 differs from 1.0.2 in one point: the top's SDC gives the
+partitions' clock pins a setup uncertainty beside their hold uncertainty
+(below), so that setup into the partitions is timed with it. From the
+clock tree stage on, the top's repairs see it, and the routed top
+differs from that of release 1.0.2. The partition is unchanged: every stage of its build equals
+that of release 1.0.2's run R29, byte for byte, though R30 ran on an
+Intel processor and R29 on an AMD one.
 
 Known weaknesses:
 
-- R29 is the only clean run of release 1.0.2. Its build equals, stage by
-  stage, that of run R28 on the same machine, but no second machine has
-  built release 1.0.2.
+- R30 is the only run of release 1.0.3. The partition's build has now
+  been repeated on two machines of different makers, but the top's only
+  on this one.
 - The partition's tree stage repairs setup to 0 ps on placement
   parasitics, the one repair target without a margin (specification,
   section 12).
-- Margins at the top are thin: hold at FF is +7.6 ps, the hold buffers
-  take 7.15% of the cell area against the limit of 8%, the worst slew is
-  313.8 ps at SS at output_port_25/A against 320 ps, and the trim's last
-  round leaves its latest leaf at 44.8 ps, under the 48 ps at which
-  the stage fails.
+- Margins at the top are thin: hold at FF is +4.5 ps (out_entry[594],
+  an output port), the hold buffers take 6.76% of the cell area against
+  the limit of 8%, and the trim's last round leaves its latest leaf at
+  45.0 ps, under the 48 ps at which the stage fails.
 - The partition has 31,226 logic cells at TILE_ROWS 6, against the
   plan's estimate of about 26,000 and the corrected planned size of
   31,500 (specification, section 1).
@@ -69,8 +60,8 @@ Known weaknesses:
   simulation models, so the bench figures that rest on them, the BIST
   cycle counts and the macros' power are estimates.
 
-Every figure in this file comes from run R29 (commit 7bc7277); the
-commits after 7bc7277 change only documents. runs/index.rst gives the
+Every figure in this file comes from run R30 (commit 2d1f535); the
+commits after 2d1f535 change only documents. runs/index.rst gives the
 commit of every run. RTL freeze was declared at
 commit 041cde4; the RTL changes since, at d1b4255 (the core reset
 asserted asynchronously through its distribution registers) and at
@@ -81,42 +72,45 @@ The port budgets count from the mean clock arrival at the top's own
 registers, a number at each corner (mean_clock_arrival in the SDC; the
 integration notes give it per mode and corner). The partition's timing
 view leaves the derates of its inside paths out, so the top's SDC gives
-the hold checks at the partitions' clock pins 20 ps more uncertainty,
-and setup across the boundary is left to flat timing, which passes.
+the checks at the partitions' clock pins the core clock's uncertainty and
+20 ps more, for setup and for hold. The setup figure is at least hclk's
+75 ps, since the sign-off command reads a pin's uncertainty against every
+clock's bar: 75 ps in func and 320 ps in shift and capture, and 30 ps of
+hold in every mode. Flat timing reads the boundary without views.
 
 The table gives each target of the specification against its figure in
-R29. Slack is sign-off's, with 5% derates and the clock uncertainties,
+R30. Slack is sign-off's, with 5% derates and the clock uncertainties,
 setup at SS and hold at FF unless named.
 
-| Target | Specification | Measured in R29 | State |
+| Target | Specification | Measured in R30 | State |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps, TNS 0 (shift +6.50 ns, capture +8.74 ns); swa_top +28.5 ps in shift, TNS 0, +29.2 ps in func (TT +165.8 ps, FF +238.2 ps), capture +2,972.9 ps; flat timing +16.4 ps func, +28.5 ps shift, +2,973.0 ps capture | closed |
-| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps (+27.8 ps at SS); swa_top +7.6 ps (+26.1 ps at SS); flat timing +6.5 ps | closed |
-| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF, +27.8 ps at SS in both; swa_top shift +7.6 ps at FF and +15.0 ps at SS, capture +7.6 ps at FF and +15.0 ps at SS; flat timing shift +6.5 ps, capture +6.5 ps at FF | closed |
+| Core clock, setup at SS | 1.0 GHz | swa_part +8.2 ps, TNS 0 (shift +6.50 ns, capture +8.74 ns); swa_top +41.7 ps in func, TNS 0 (TT +179.8 ps, FF +249.2 ps), +46.6 ps in shift, capture +2,989.8 ps; flat timing +19.7 ps func, +46.6 ps shift, +2,989.9 ps capture | closed |
+| Hold at FF, func | 10 ps uncertainty | swa_part +6.6 ps (+27.8 ps at SS); swa_top +4.5 ps (+25.4 ps at SS); flat timing +4.5 ps | closed |
+| Hold in shift and capture | as func, with the stagger offsets | swa_part +6.6 ps at FF, +27.8 ps at SS in both; swa_top shift +8.1 ps at FF and +8.5 ps at SS, capture +4.6 ps at FF and +18.0 ps at SS; flat timing shift +6.5 ps, capture +4.6 ps at FF | closed |
 | Window latency | at most 11 cycles, equal for all | 8 for every measured window, on the RTL and on the final netlists of both levels together (top gate-level runs with the partitions' netlists, 24 of 24) | closed |
 | Dense tile | 1,280 cycles at 8 rows | 960 at 6 rows (192 windows x 5 beats) | closed |
 | Sparse window rate | one a cycle | 192 cycles a tile, final pass 96 for 96 | closed |
 | Memory BIST on the final netlist | shown by simulation | +test=bist and +test=bist_fault pass on the final netlist of the whole block (all 56 macros; the fault run fails the right macro) | closed |
 | Partition size | about 26,000 cells | 31,226 logic cells at TILE_ROWS 6, 43,298 placed | measured, 20% over |
-| Top size | about 16,000 cells of its own | 16,246 placed cells, 2,446.5 um2 | closed |
+| Top size | about 16,000 cells of its own | 16,032 placed cells, 2,433.0 um2 | closed |
 | Partition outline | 1:2 at 53%, die at most 20,000 um2 | core 96.3 x 192.2 um, 52.2% routed, die 19,785 um2 | closed |
 | Top outline | about 4:1, channels at most 12 um, die at most 200,000 um2 | die 891.2 x 220.3 um (4.05:1), core 886.9 x 216.0 um, channels 11.66 um, die 196,353 um2, 84.1% utilization | closed |
-| Port register skew | within 50 ps of the mean | swa_part 37.9 ps at SS, 34.1 TT, 31.8 FF; swa_top clk 38.1 ps at SS, 39.1 TT, 40.3 FF; hclk 60.1 ps within its 125 ps | closed |
-| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 48.4 ps | closed |
-| Static IR, dense tiles | 0.4% partition, 2.0% top, on a 50 um bump array with the rails alternating | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 0.752%, VSS 1.112% at 309.7 mW | closed |
-| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.094%, VSS 0.121% at 3.52 mW of its own cells | closed |
-| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.66% (checks/vt_mix.py) | closed |
-| Hold buffers | under 8% of cell area | swa_part 6.84% (6,047 cells); swa_top 7.15% (1,931 cells, 174.7 um2; checks/hold_buffers.py) | closed |
+| Port register skew | within 50 ps of the mean | swa_part 37.9 ps at SS, 34.1 TT, 31.8 FF; swa_top clk 38.9 ps at SS, 38.0 TT, 38.9 FF; hclk 62.8 ps within its 125 ps | closed |
+| Clock-pin slew | at most 60 ps at TT | swa_part 52.3 ps; swa_top 47.9 ps | closed |
+| Static IR, dense tiles | 0.4% partition, 2.0% top, on a 50 um bump array with the rails alternating | swa_part VDD 0.232%, VSS 0.220% at 36.8 mW; swa_top VDD 0.752%, VSS 1.112% at 309.6 mW | closed |
+| Static IR, scan shift | as above | swa_part VDD 0.026%, VSS 0.034% at 9.6 mW; swa_top VDD 0.098%, VSS 0.127% at 3.52 mW of its own cells | closed |
+| SLVT share | at most 32% per level | swa_part 0.25%, swa_top 0.62% (checks/vt_mix.py) | closed |
+| Hold buffers | under 8% of cell area | swa_part 6.84% (6,047 cells); swa_top 6.76% (1,752 cells, 164.3 um2; checks/hold_buffers.py) | closed |
 | Scan | 8 balanced chains per level, staggered groups | 8 block chains of 9,153 to 9,154 flops; shift simulation on the final netlists of both levels passes, 952,058 bits, 878,828 group clock checks | closed |
 | Mutants | 26 of 30 and 14 of 20 caught | swa_part 30/30 and 19/20; swa_top 29/30 (96.7%) and 20/20 | closed |
 | Coverage | 90% of lines and branches | swa_part 99.9% and 97.9%; swa_top 99.7% and 98.3% | closed |
 | DRC | no violations | swa_part 0; swa_top 0; router 0 at both levels | closed |
-| Electrical | the kit's slew and capacitance limits | both levels pass; worst slew at SS 313.8 ps at the top (output_port_25/A) and 297.0 ps at the partition, limit 320 ps | closed |
+| Electrical | the kit's slew and capacitance limits | both levels pass; worst slew at SS 275.4 ps at the top (u_part7/scan_in[2]) and 297.0 ps at the partition, limit 320 ps | closed |
 
-The partition picture above is drawn by flow/unit_picture.py from R29's
+The partition picture above is drawn by flow/unit_picture.py from R30's
 routed database, each unit's cells in its own colour. IR drop maps of
 both workloads at both levels and on both rails are kept in doc/images,
-drawn by flow/ir_map.py from R29's sign-off voltage tables with a scale
+drawn by flow/ir_map.py from R30's sign-off voltage tables with a scale
 in mV and the worst point marked:
 [partition, dense, VDD](doc/images/ir_swa_part_dense_VDD.png),
 [VSS](doc/images/ir_swa_part_dense_VSS.png);
@@ -155,14 +149,14 @@ any step failed or did not run. The top's sign-off and shift runs are
 given `-D part_model=build/signoff/swa_part/layout/final.v`, so that its
 gate-level runs simulate each partition as its final netlist; without it
 (as in CI, where no partition is built) the partition's RTL stands in. It
-runs outside CI. Run R29 ran it in one piece from a fresh clone of
-commit 7bc7277 with an empty build folder and an empty HOME at THREADS =
-10 in 2 h 40 min on 15 cores: the partition's build 52 min, its sign-off
-(29 min) and shift run (12 min) beside the top's build (54 min), the
-top's sign-off 42 min with the shift run and the simulations beside it,
-then the project's own checks (4 min) and their bad cases (7 min).
-`make handoff` on that build folder then gathered 35 files (801.6 MB) in
-half a minute.
+runs outside CI. Run R30 ran it in one piece from a fresh clone of
+commit 2d1f535 with an empty build folder and an empty HOME at THREADS =
+10 in 5 h 6 min on 15 Intel Xeon cores: the partition's build 86 min, its
+sign-off (50 min) and shift run (17 min) beside the top's build (105
+min), the top's sign-off 92 min with the shift run and the simulations
+beside it, then the project's own checks (10 min) and their bad cases
+(13 min). `make handoff` on that build folder then gathered 35 files (801.3 MB) in one minute.
+On R29's AMD EPYC machine the same steps took 2 h 40 min.
 
 Other targets:
 
